@@ -1,0 +1,274 @@
+Interface
+=========
+
+Beysehir-EGR takes frames from the host processor on a 32-bit bus clocked by
+``io_clk``, queues them per virtual link (link) in a 32 KB buffer, regulates
+each link to its bandwidth allocation gap (BAG), and sends every frame on
+channel A, channel B or both over RMII. This note gives everything that is
+seen at the pins: the ports, the host packet formats, the configuration
+registers and tables, what appears on the wire, and the outcome wherever two
+requests meet on one resource. Figures for verification are given here once.
+
+Ports
+-----
+
+All signal pads are 3.3 V I/O cells. Inputs are sampled and outputs launched
+on the rising edge of their clock.
+
+============== ===== ======== ========= ===========================================
+port           dir   width    clock     function
+============== ===== ======== ========= ===========================================
+host_data      in    32       io_clk    host word, byte 0 of the word in bits 7:0
+host_valid     in    1        io_clk    word on host_data is valid
+host_sop       in    1        io_clk    first word of a packet
+host_eop       in    1        io_clk    last word of a packet
+host_bytes     in    2        io_clk    valid bytes in an end word (0 means 4)
+host_ready     out   1        io_clk    a word is taken in this cycle if valid
+txa_txd        out   2        io_clk    RMII transmit data, channel A
+txa_tx_en      out   1        io_clk    RMII transmit enable, channel A
+txb_txd        out   2        io_clk    RMII transmit data, channel B
+txb_tx_en      out   1        io_clk    RMII transmit enable, channel B
+core_clk       in    1                  core clock, 115 MHz
+io_clk         in    1                  host and RMII reference clock, 50 MHz
+core_rst_n     in    1        async     core domain reset, active low
+io_rst_n       in    1        async     I/O domain reset, active low
+cycle_start    in    1        async     cluster cycle start pulse from the companion
+test_mode      in    1        static    scan test mode, low in operation
+scan_en        in    1        static    scan shift enable, low in operation
+scan_in        in    4        core/io   scan chain inputs
+scan_out       out   4        core/io   scan chain outputs, low unless test_mode
+============== ===== ======== ========= ===========================================
+
+``io_clk`` is 50 MHz in operation and is both the host bus clock and the RMII
+reference clock. ``core_clk`` is asynchronous to it. ``cycle_start`` must be
+high for at least two ``core_clk`` periods. Every timing figure below that is
+given in core cycles assumes the 8.695 ns period.
+
+Host bus
+--------
+
+A word is transferred on a rising edge of ``io_clk`` at which both
+``host_valid`` and ``host_ready`` are high. ``host_ready`` is a registered
+output, so the host samples it in the same edge as the chip does. The host may
+hold ``host_valid`` high at any time, and may drop it between words of a
+packet.
+
+A packet is a run of words from one with ``host_sop`` to one with
+``host_eop``. Both may be set on one word. ``host_bytes`` is read only on the
+end word. Bytes of a packet are numbered from 0, and byte ``k`` is carried in
+bits ``8*(k mod 4)+7 .. 8*(k mod 4)`` of the packet's word ``k/4``.
+
+=========== ======================================================================
+word        contents
+=========== ======================================================================
+0           descriptor: bits 8:0 link index, bits 31:9 ignored
+1           ignored
+2 onwards   frame bytes for a data link, or configuration commands for link 511
+=========== ======================================================================
+
+Data frames
+~~~~~~~~~~~
+
+The frame bytes are the Ethernet frame from the destination address up to the
+end of the payload, without sequence number, padding or FCS. The chip adds
+these. Bytes 4 and 5 of the frame, the low half of the destination address,
+carry the link's identifier in network order (byte 4 is the high byte). A data
+frame has ``length`` bytes, at least 17 and at most 1513. Its buffer
+footprint is ``ceil(length/64)`` pages of 64 bytes.
+
+Framing rules
+~~~~~~~~~~~~~
+
+============================================== =====================================================
+case                                           outcome
+============================================== =====================================================
+word without ``host_sop`` outside a packet     discarded
+``host_sop`` inside a packet                   open packet dropped, new packet started
+packet that ends before word 2                 discarded
+data frame longer than the link's maximum      cut at the maximum, dropped, rest discarded
+data frame longer than 24 pages                cut at 24 pages, dropped, rest discarded
+data frame shorter than 17 bytes               dropped
+identifier in bytes 4 and 5 not the link's     dropped
+link not enabled                               dropped
+link already holds ``credit`` frames           dropped
+no free page in the buffer                     dropped, rest discarded
+============================================== =====================================================
+
+A dropped frame frees every page that it took. Frames of one link leave in
+the order in which their end words were taken.
+
+Configuration packets
+~~~~~~~~~~~~~~~~~~~~~
+
+A packet to link 511 carries configuration commands, one command in each pair
+of words from word 2 on. The first word of a pair is the low half of the
+command. A pair that is not complete at the end of the packet is ignored.
+Commands take effect in order, each before the next packet's first word is
+handled.
+
+=========== ====== ==========================================================
+bits        name   meaning
+=========== ====== ==========================================================
+63:60       op     1 link low half, 2 link high half, 3 schedule, 4 register
+59:48       --     ignored
+47:32       index  link index, schedule entry or register number
+31:0        data   value written
+=========== ====== ==========================================================
+
+Other ``op`` values are ignored. ``op`` 1 and 2 write bits 31:0 and 63:32 of
+the link's configuration word. Index bits above the table size are ignored.
+
+Link configuration word
+~~~~~~~~~~~~~~~~~~~~~~~
+
+======= =========== ==========================================================
+bits    field       meaning
+======= =========== ==========================================================
+20:0    bag         bandwidth allocation gap in ticks, at least 1
+31:21   max_length  longest frame in bytes, 17 to 1513
+47:32   identifier  expected value of frame bytes 4 and 5
+48      channel_a   send on channel A
+49      channel_b   send on channel B
+52:50   priority    7 is highest
+58:53   credit      most frames queued for the link, 0 to 63
+62:59   --          reserved, write 0
+63      enable      link accepts frames
+======= =========== ==========================================================
+
+A tick is eight core cycles (69.565 ns). A BAG of 128 ms is 1,840,000 ticks.
+A link with neither channel bit set accepts nothing. Changing a link's word
+while it has frames queued affects the decisions that follow, and never a
+frame already granted.
+
+Registers
+~~~~~~~~~
+
+====== ============= ======== ======================================================
+index  name          reset    meaning
+====== ============= ======== ======================================================
+0      control       0        bit 0 schedule enable
+1      time_load     --       writing loads the time base with bits 23:0
+2      cycle_length  0        cluster cycle length in ticks, bits 23:0
+====== ============= ======== ======================================================
+
+Other register numbers are ignored.
+
+Window schedule
+~~~~~~~~~~~~~~~
+
+The schedule holds up to 128 windows in 256 entries, two entries a window,
+in increasing order of start. Window ``w`` is entries ``2w`` and ``2w+1``.
+
+======= ========== ============================================================
+entry   bits       meaning
+======= ========== ============================================================
+2w      23:0       window start, ticks after the cycle start
+2w      24         channel A closed in this window
+2w      25         channel B closed in this window
+2w      26         shuffling: a frame in progress may run into the window
+2w      31         last window of the cycle
+2w+1    23:0       window end, ticks after the cycle start
+======= ========== ============================================================
+
+Time and windows
+----------------
+
+The time base counts ticks and wraps after 2^24 ticks (1.17 s). Times are
+compared modulo 2^24, and a time less than 2^23 ticks ahead is taken as the
+future. Each rising edge of ``cycle_start`` starts a cluster cycle at the
+current time. The next cycle is predicted to start ``cycle_length`` ticks
+after the current one, so windows of the next cycle are known before its
+``cycle_start`` arrives. A ``cycle_start`` moves the cycle to its own time.
+
+While the schedule is enabled, a channel is closed between the start and the
+end of every window that names it. No frame starts on a closed channel. Before
+a window that is not shuffling, a frame starts only if it ends on the wire,
+gap included, before the window starts. Its end is taken as the decision time
+plus ``wire_delay`` (2 ticks) plus the frame's duration,
+
+   duration = bytes + bytes/8 + bytes/32 + 2 ticks (divisions rounded down),
+
+where ``bytes`` is the wire length in bytes: 8 of preamble and start
+delimiter, ``max(length, 59) + 1`` of frame and sequence number, 4 of FCS and
+12 of gap. The formula overestimates the 1.15 ticks a byte of a 100 Mb/s line.
+Before a shuffling window, frames start as if there were no window.
+
+Eligibility and selection
+-------------------------
+
+A link's frames are queued in arrival order. A frame becomes eligible when
+the time reaches the link's next eligible time, which is the time at which
+the link's previous frame was granted on its last channel, plus the BAG. A
+link's first frame after reset, or after the link has been idle for longer
+than its BAG, is eligible at once.
+
+Up to ``ENTRIES`` (32) links compete at once, each with its head frame. For
+every free channel, one eligible head frame that is pending on that channel is
+granted, chosen by the highest priority, then the oldest eligible time, then
+the lowest link index. A channel is free when it has finished sending its
+last frame and its gap, and it is open. A frame for both channels is granted
+on each channel as that channel frees, and both copies carry the same
+sequence number. More links than entries wait in a backlog. A waiting link
+replaces an entry when it ranks above it, in this order of keys: eligible,
+pending on a free channel, priority. The replaced link keeps its pending
+copies and returns to the backlog.
+
+When a window end frees a channel, the first word of the frame granted there
+reaches the channel's transmit FIFO at most seven core cycles after the end.
+
+On the wire
+-----------
+
+Each frame is sent as: seven bytes 0x55, one byte 0xD5, the frame bytes, zero
+bytes up to a total of 59 frame and pad bytes, the sequence number byte, and
+the FCS (IEEE 802.3 CRC-32 over frame, pad and sequence number, sent low byte
+first). Each byte is sent as four dibits, bits 1:0 first. ``tx_en`` is high
+from the first preamble dibit to the last FCS dibit. At least 12 bytes (48
+``io_clk`` cycles) of gap follow every frame.
+
+A link's sequence number is 0 for its first frame after a core reset, then
+counts 1 to 255 and wraps to 1.
+
+Resets
+------
+
+Each reset asserts asynchronously and releases through a two-stage
+synchronizer in its own domain. ``test_mode`` bypasses both synchronizers.
+
+=========================== ============================================================
+event                       outcome
+=========================== ============================================================
+``core_rst_n`` low          core state cleared, configuration and schedule lost
+``core_rst_n`` released     512-cycle initialization, then configuration must be rewritten
+``io_rst_n`` low            host and RMII sides cleared
+either reset low            ``host_ready`` low, frame on the wire cut
+either reset released       ``host_ready`` stays low until both domains run and the core has initialized
+=========================== ============================================================
+
+A cut frame drops ``tx_en`` at once and gets no FCS. After the reset, the
+channel sends nothing until the next whole frame. A frame cut by an
+``io_rst_n`` counts as sent, and its pages are freed. A reset of one domain
+flushes the FIFOs between the domains on both sides, and the other domain
+drops the packet or frame that it had open. Each reset must be held low for
+at least four cycles of the slower clock (80 ns at 50 MHz) after both clocks
+run. The first word is taken at the earliest in the fourth ``io_clk`` cycle
+after ``host_ready`` rises.
+
+Where requests meet
+-------------------
+
+=============================================== ===============================================================
+case                                            outcome
+=============================================== ===============================================================
+A and B read the same buffer bank              same row: one access serves both; else A first, B next cycle
+read and ingress write to one bank             read first, write held in the bank's posted-write register
+state read and state write to one link          the read waits until the write is done (no forwarding)
+two operations on one link in the pipeline      issued in arrival order, second waits for the first's write
+grant, completion and backlog load in a cycle   grant and completion first, then enqueue, load, scrub
+configuration write to a link in use            takes effect from the next decision on that link
+two windows overlap on one channel              the channel is closed over their union
+``cycle_start`` during a window                 the window ends, the new cycle's windows apply
+host FIFO full                                  ``host_ready`` low
+transmit FIFO full                              the transmit unit waits, the wire is not affected
+equal priority and eligible time                lower link index wins
+=============================================== ===============================================================

@@ -1,0 +1,290 @@
+Microarchitecture
+=================
+
+This note fixes the units of ``egr_core``, the stores they own and the
+signals between them. Everything at the pins is in the interface note. A
+transfer between units takes place on a rising edge at which ``valid`` and
+``ready`` of its interface are both high, and ``valid`` never waits for
+``ready``.
+
+Units and domains
+-----------------
+
+================ ======== ====================== ===================================================
+instance         clock    root gate group        owns
+================ ======== ====================== ===================================================
+u_host_rx        io_clk   host (after input reg) input register, packing register
+u_host_fifo      both     write side: host       16 x 69 Gray-pointer FIFO
+u_ingress        core     ingress                frame parser, page filling
+u_cfg_ctrl       core     ingress                registers control, time_load, cycle_length
+u_policer        core     ingress                state pipeline, scrub, configuration and state SRAMs
+u_queue_mgr      core     queue                  link SRAM, free list, backlog, frame walks
+u_frame_buffer   core     buffer                 eight banks, arbiters, capture and read muxes
+u_elig_array     core     array                  ENTRIES entries, selection trees, start decisions
+u_timebase       core     always on              24-bit tick counter, cycle_start synchronizer
+u_tt_integration core     always on              schedule SRAM, window tracking per channel
+u_tx_ctrl_a/b    core     txa / txb              frame reader for one channel
+u_tx_fifo_a/b    both     read side: rmii_a/b    4 x 77 Gray-pointer FIFO
+u_rmii_tx_a/b    io_clk   rmii_a / rmii_b        serializer, CRC, gap
+u_clock_ctrl     both     always on              root gates and their enable registers
+================ ======== ====================== ===================================================
+
+The FIFOs' Gray pointers and every synchronizer are always clocked.
+
+Clock gating
+------------
+
+Each group has one ``clk_gate`` next to its clock root and one always-on
+enable register beside it. The register loads ``busy`` of the group's units
+OR'd with every ``valid`` into the group, so the gate passes the edge after
+the one at which a request first appears. A unit behind a root gate obeys
+two rules:
+
+* every ``ready`` that it drives is low while its group's enable register is
+  low, so nothing is taken on an edge that the gate stops;
+* its ``busy`` output is high while it holds work, a pending output or a
+  timer that must advance.
+
+The scrub raises the ingress group's ``busy`` once every 64 cycles. Leaf gates
+for enabled registers are added by synthesis.
+
+Stores
+------
+
+Configuration SRAM (512 x 64, one port, in u_policer)
+   The link configuration word of the interface note, one word per link.
+
+State SRAMs (two 512 x 32 two-port, in u_policer)
+   Port A reads, port B writes.
+
+   ======== ======= ============== =========================================================
+   SRAM     bits    field          meaning
+   ======== ======= ============== =========================================================
+   state0   23:0    next_eligible  earliest grant time of the next frame, ticks
+   state0   31:24   sequence       sequence number of the link's head frame
+   state1   8:0     head           first page of the head frame
+   state1   17:9    tail           first page of the last queued frame
+   state1   23:18   count          queued frames, the head frame included
+   state1   24      active         link is in the array, the backlog, or being advanced
+   state1   25      passed         next_eligible lies in the past
+   state1   27:26   saved_pending  copies still to grant, {B, A}, when saved_valid
+   state1   28      saved_valid    head frame returned from the array with saved_pending
+   ======== ======= ============== =========================================================
+
+Link SRAM (512 x 32, one port, in u_queue_mgr)
+   One word per page. ``next`` chains the pages of a frame and the free
+   list. ``next_frame`` and ``length`` are valid in a frame's first page.
+
+   ======= =========== ==========================================
+   bits    field       meaning
+   ======= =========== ==========================================
+   8:0     next        next page of the frame or of the free list
+   17:9    next_frame  first page of the link's next frame
+   28:18   length      frame length in bytes
+   ======= =========== ==========================================
+
+Buffer banks (eight 512 x 64, one port each, in u_frame_buffer)
+   Word ``w`` of page ``p`` is bank ``w``, row ``p``. Byte ``k`` of a frame is
+   in word ``k/8`` of the frame, bits ``8*(k mod 8)+7 .. 8*(k mod 8)``.
+
+Schedule SRAM (256 x 32, one port, in u_tt_integration)
+   The window schedule of the interface note.
+
+FIFO entries
+------------
+
+Host FIFO entry (69 bits)
+   ``{bytes[2:0], eop, sop, data[63:0]}``. ``data[31:0]`` is the earlier host
+   word. ``bytes`` gives the valid bytes of an end entry, 0 meaning 8. An
+   entry that starts a packet holds the descriptor and the ignored word.
+
+Transmit FIFO entry (77 bits)
+   ``{sequence[7:0], bytes[2:0], eop, sop, data[63:0]}``. ``sequence`` is
+   valid on the start entry.
+
+Interfaces
+----------
+
+Signals are named from the receiving unit's side in its own port list, with
+the prefixes given here. Widths: link 9, page 9, length 11, time 24.
+
+Host FIFO to ingress
+   ``fifo_valid``, ``fifo_ready``, ``fifo_data[68:0]``, and ``fifo_flush``,
+   high while the write side is in reset. Ingress drops any open frame when
+   ``fifo_flush`` rises.
+
+Ingress to frame buffer
+   ``wr_valid``, ``wr_ready``, ``wr_page``, ``wr_word[2:0]``, ``wr_data[63:0]``.
+   ``wr_ready`` falls only if the bank's posted-write register is still full.
+
+Ingress and queue manager, page allocation
+   ``alloc_valid``, ``alloc_ready``, ``alloc_page``, ``alloc_first`` (from
+   ingress: this page starts a frame), ``alloc_empty`` (the free list holds no
+   page beyond the offered one). When ingress takes a page with
+   ``alloc_first`` low, the queue manager writes the previous page's ``next``.
+
+Ingress to policer
+   Open: ``open_valid``, ``open_ready``, ``open_link``, answered a few cycles
+   later by ``open_done``, ``open_max_length``, ``open_enable``.
+   Enqueue: ``enq_valid``, ``enq_ready``, ``enq_link``, ``enq_first``,
+   ``enq_last``, ``enq_pages[4:0]``, ``enq_length``, ``enq_identifier[15:0]``,
+   ``enq_cut`` (frame was cut or a page was missing, must be dropped).
+
+Ingress to cfg_ctrl
+   ``cmd_valid``, ``cmd_ready``, ``cmd_data[63:0]``, one command per entry.
+
+cfg_ctrl outputs
+   To the policer ``cfgw_valid``, ``cfgw_ready``, ``cfgw_link``,
+   ``cfgw_high``, ``cfgw_data[31:0]``. To tt_integration ``sched_wr_valid``,
+   ``sched_wr_index[7:0]``, ``sched_wr_data[31:0]`` (always taken),
+   ``schedule_enable``, ``cycle_length``. To the time base ``time_load``,
+   ``time_load_value``.
+
+Policer to queue manager
+   One command per pipeline operation, ``qm_valid``, ``qm_ready``, carrying
+   any of: ``set_length`` (page, length), ``append`` (tail page, new first
+   page), ``free`` (first, last, pages, dual), ``advance`` (link, head page),
+   ``backlog_set`` (link). The queue manager carries out a command's link SRAM
+   work in the order given and commands in arrival order.
+
+Queue manager to policer
+   Load: ``load_valid``, ``load_ready``, ``load_link``, answered by
+   ``load_done``, ``load_head``, ``load_next_eligible``, ``load_passed``,
+   ``load_sequence``, ``load_priority[2:0]``, ``load_pending[1:0]``.
+   Head: ``head_valid``, ``head_ready``, ``head_link``, ``head_page``.
+
+Queue manager to array, offer
+   ``offer_valid``, ``offer_ready``, ``offer_link``, ``offer_head``,
+   ``offer_length``, ``offer_duration[11:0]``, ``offer_eligible_time``,
+   ``offer_passed``, ``offer_priority``, ``offer_pending[1:0]``,
+   ``offer_sequence[7:0]``. The array answers a taken offer a few cycles
+   later with ``offer_done`` and ``offer_accepted``. A rejected link goes back
+   to the backlog.
+
+Array to policer, events
+   ``release_valid``, ``release_link``, ``release_time`` when the head frame
+   has been granted on all its channels. ``save_valid``, ``save_link``,
+   ``save_pending[1:0]``, ``save_eligible`` when an entry is replaced. Both
+   enter the policer's event FIFO, release first in a shared cycle.
+
+Array to tx_ctrl, grant (one set per channel)
+   ``grant_valid``, ``grant_link``, ``grant_head``, ``grant_length``,
+   ``grant_sequence``, ``grant_dual`` (the frame goes on both channels). A
+   grant is only made while the channel's ``channel_free`` is high, and it is
+   always taken.
+
+tx_ctrl to array
+   ``channel_free``: tx_ctrl idle and its rmii_tx idle after the gap, as
+   seen through a synchronizer.
+
+tx_ctrl to frame buffer (one set per channel)
+   ``rd_valid``, ``rd_ready``, ``rd_page``, ``rd_word[2:0]``, and four cycles
+   after the request is taken ``rd_data_valid``, ``rd_data[63:0]``.
+
+tx_ctrl and queue manager, walk
+   ``walk_valid``, ``walk_ready``, ``walk_page``, answered by ``walk_done``
+   and ``walk_next``.
+
+tx_ctrl to policer, completion
+   ``done_valid``, ``done_ready``, ``done_first``, ``done_last``,
+   ``done_pages[4:0]``, ``done_dual``. Completions enter the event FIFO after
+   any event of the same cycle from the array.
+
+tt_integration to array (one set per channel)
+   ``window_closed``, ``window_next_start``, ``window_next_shuffle``,
+   ``window_next_valid``, each as it will stand in the next cycle.
+
+Time base
+   ``time_now`` (ticks) and ``time_tick`` (one cycle in eight) to every core
+   unit that reads time, and ``cycle_begin`` (one cycle) to tt_integration.
+
+State pipeline
+--------------
+
+The policer's pipeline is the only reader and writer of the configuration
+and state SRAMs. An operation is issued in cycle ``c``. The SRAMs sample its
+address at edge ``c+1``, their data is captured at ``c+2``, the new state is
+registered at ``c+3`` and written at ``c+4``. An operation on a link is not
+issued while another operation on the same link was issued in the four
+cycles before, so every read sees every earlier write and no read meets a
+write of its own address. There is no forwarding.
+
+Issue priority, highest first: initialization, event FIFO, head, enqueue,
+configuration write, open, load, scrub. A configuration write takes the
+configuration SRAM's port in its issue cycle and no read is issued then. The
+pipeline issues only while the queue manager's command FIFO has room for
+every operation in flight.
+
+============ ====================================================================================
+operation    effect
+============ ====================================================================================
+open         answers ingress with max_length and enable (enable and a channel bit)
+enqueue      admits or drops (interface note, framing rules). Admit: count+1, tail set; on an
+             empty link head set; ``set_length``; ``append`` when count was not zero;
+             ``backlog_set`` and active set when active was clear. Drop: ``free``
+load         answers the queue manager. pending is saved_pending if saved_valid, else the
+             link's channel bits
+save         saved_pending and saved_valid set, passed set if eligible, ``backlog_set``
+release      sequence advanced (0 then 1 to 255, wrapping to 1), next_eligible = time + bag,
+             passed and saved_valid cleared, count-1, ``advance`` if count stays above zero,
+             else active cleared
+head         head set, ``backlog_set``
+completion   ``free`` with the dual flag, so the queue manager frees after both copies
+scrub        one link every 64 cycles in turn: passed set once next_eligible is not in the future
+============ ====================================================================================
+
+The queue manager frees a dual frame on its second completion, matched by
+first page. Because releases and completions share the event FIFO and the
+queue manager keeps command order, a frame's ``advance`` always reads the
+link SRAM before the frame's ``free`` rewrites it.
+
+Eligibility array
+-----------------
+
+Each entry holds valid, link, head, length, duration, eligible time, a
+sticky eligible bit, priority, pending bits {B, A}, granted bits and
+sequence. An entry is eligible once ``time_now`` reaches its eligible time,
+or at once if ``passed`` came with the offer. For each channel a pipelined
+tree picks the best qualified entry (eligible, pending on the channel, and
+not granted there), ranked by priority, then oldest eligible time, then lowest
+link. The tree's result is checked again in the decision cycle, so an entry
+that changed meanwhile is not granted. The decision for a channel is
+registered in one cycle: it grants if ``channel_free`` will be high, the
+channel is open, and either the next window is shuffling, no window is known,
+or ``time_now + 2 + duration`` is not after the next window's start.
+
+When every pending bit of an entry has been granted, the entry sends
+``release`` and is freed. An offer takes a free entry, or replaces the
+lowest-ranked entry when the offer ranks above it by the keys eligible,
+pending on a free channel, priority; the replaced entry leaves as ``save``
+with its remaining pending bits, and its tree results in flight are
+discarded. Otherwise the offer is rejected.
+
+Window edge path
+----------------
+
+=========== =========================================================
+core cycle  step
+=========== =========================================================
+0           start decision registered at the window edge
+1           read request registered at bank 0
+2           SRAM samples the address
+3           word captured at the bank
+4           read mux registered
+5           word written into the transmit FIFO
+=========== =========================================================
+
+A second frame that starts on the other channel at the same edge finds bank 0
+taken unless it reads the same row, and lands at cycle 6. An assertion in
+tx_ctrl holds the bound of seven cycles from the decision to the transmit
+FIFO write.
+
+Frame walk and completion
+-------------------------
+
+tx_ctrl reads word 0 of the head page straight from its grant, and asks the
+queue manager for the next page while the current page is being read. It
+writes the last word with ``eop`` and the byte count from the length, then
+reports completion. When ``io_rst_n`` flushes its FIFO, it stops writing,
+walks the rest of the pages only to find the last one, and reports
+completion.
