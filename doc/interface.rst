@@ -188,7 +188,9 @@ plus ``wire_delay`` (2 ticks) plus the frame's duration,
 
    duration = bytes + bytes/8 + bytes/32 + 2 ticks (divisions rounded down),
 
-where ``bytes`` is the wire length in bytes: 8 of preamble and start
+The delay from the decision to the first preamble dibit is 2.1 to 2.6
+ticks, and the duration's extra 2 ticks cover the excess. Here ``bytes`` is the
+wire length in bytes: 8 of preamble and start
 delimiter, ``max(length, 59) + 1`` of frame and sequence number, 4 of FCS and
 12 of gap. The formula overestimates the 1.15 ticks a byte of a 100 Mb/s line.
 Before a shuffling window, frames start as if there were no window.
@@ -245,14 +247,16 @@ either reset low            ``host_ready`` low, frame on the wire cut
 either reset released       ``host_ready`` stays low until both domains run and the core has initialized
 =========================== ============================================================
 
-A cut frame drops ``tx_en`` at once and gets no FCS. After the reset, the
-channel sends nothing until the next whole frame. A frame cut by an
+An ``io_rst_n`` drops ``tx_en`` at once, and a ``core_rst_n`` within three
+``io_clk`` cycles. A cut frame gets no FCS. After the reset, the channel sends
+nothing until the next whole frame. A frame cut by an
 ``io_rst_n`` counts as sent, and its pages are freed. A reset of one domain
 flushes the FIFOs between the domains on both sides, and the other domain
 drops the packet or frame that it had open. Each reset must be held low for
 at least four cycles of the slower clock (80 ns at 50 MHz) after both clocks
-run. The first word is taken at the earliest in the fourth ``io_clk`` cycle
-after ``host_ready`` rises.
+run. After ``io_rst_n`` is released, with the core initialized, ``host_ready``
+rises on the fifth rising edge of ``io_clk``, and a word can be taken on the
+first edge at which it is high.
 
 Where requests meet
 -------------------

@@ -37,7 +37,9 @@ Clock gating
 Each group has one ``clk_gate`` next to its clock root and one always-on
 enable register beside it. The register loads ``busy`` of the group's units
 OR'd with every ``valid`` into the group, so the gate passes the edge after
-the one at which a request first appears. A unit behind a root gate obeys
+the one at which a request first appears. A group that receives pulses
+without a ``ready`` (grant, release, save, offer answers) also loads the
+sender's ``busy``. A unit behind a root gate obeys
 two rules:
 
 * every ``ready`` that it drives is low while its group's enable register is
@@ -75,13 +77,14 @@ Link SRAM (512 x 32, one port, in u_queue_mgr)
    One word per page. ``next`` chains the pages of a frame and the free
    list. ``next_frame`` and ``length`` are valid in a frame's first page.
 
-   ======= =========== ==========================================
+   ======= =========== ==========================================================
    bits    field       meaning
-   ======= =========== ==========================================
+   ======= =========== ==========================================================
    8:0     next        next page of the frame or of the free list
    17:9    next_frame  first page of the link's next frame
    28:18   length      frame length in bytes
-   ======= =========== ==========================================
+   29      copy_done   set by the first completion of a frame sent on both channels
+   ======= =========== ==========================================================
 
 Buffer banks (eight 512 x 64, one port each, in u_frame_buffer)
    Word ``w`` of page ``p`` is bank ``w``, row ``p``. Byte ``k`` of a frame is
@@ -96,7 +99,9 @@ FIFO entries
 Host FIFO entry (69 bits)
    ``{bytes[2:0], eop, sop, data[63:0]}``. ``data[31:0]`` is the earlier host
    word. ``bytes`` gives the valid bytes of an end entry, 0 meaning 8. An
-   entry that starts a packet holds the descriptor and the ignored word.
+   entry that starts a packet holds the descriptor and the ignored word. A
+   word with ``sop`` always starts a new entry, and a pending half entry is
+   discarded, since the framing rules drop its packet.
 
 Transmit FIFO entry (77 bits)
    ``{sequence[7:0], bytes[2:0], eop, sop, data[63:0]}``. ``sequence`` is
@@ -127,7 +132,7 @@ Ingress to policer
    Open: ``open_valid``, ``open_ready``, ``open_link``, answered a few cycles
    later by ``open_done``, ``open_max_length``, ``open_enable``.
    Enqueue: ``enq_valid``, ``enq_ready``, ``enq_link``, ``enq_first``,
-   ``enq_last``, ``enq_pages[4:0]``, ``enq_length``, ``enq_identifier[15:0]``,
+   ``enq_last``, ``enq_length``, ``enq_identifier[15:0]``,
    ``enq_cut`` (frame was cut or a page was missing, must be dropped).
 
 Ingress to cfg_ctrl
@@ -143,9 +148,11 @@ cfg_ctrl outputs
 Policer to queue manager
    One command per pipeline operation, ``qm_valid``, ``qm_ready``, carrying
    any of: ``set_length`` (page, length), ``append`` (tail page, new first
-   page), ``free`` (first, last, pages, dual), ``advance`` (link, head page),
-   ``backlog_set`` (link). The queue manager carries out a command's link SRAM
-   work in the order given and commands in arrival order.
+   page), ``free`` (first, last, dual), ``advance`` (link, head page),
+   ``backlog_set`` (link). The four-entry command FIFO sits in the policer, and
+   ``qm_ready`` rises when the queue manager has finished a command, so a
+   command is never lost while the queue group's clock is stopped. Commands
+   are carried out in arrival order.
 
 Queue manager to policer
    Load: ``load_valid``, ``load_ready``, ``load_link``, answered by
@@ -174,12 +181,15 @@ Array to tx_ctrl, grant (one set per channel)
    always taken.
 
 tx_ctrl to array
-   ``channel_free``: tx_ctrl idle and its rmii_tx idle after the gap, as
-   seen through a synchronizer.
+   ``channel_free``: tx_ctrl idle with no completion pending, its transmit
+   FIFO empty as seen from the core side, its io side out of reset, and its
+   rmii_tx idle after the gap as seen through a synchronizer. It stays high in
+   the grant cycle and falls on the next edge.
 
 tx_ctrl to frame buffer (one set per channel)
-   ``rd_valid``, ``rd_ready``, ``rd_page``, ``rd_word[2:0]``, and four cycles
-   after the request is taken ``rd_data_valid``, ``rd_data[63:0]``.
+   ``rd_valid``, ``rd_ready``, ``rd_page``, ``rd_word[2:0]``. ``rd_data_valid``
+   and ``rd_data[63:0]`` are high for one cycle, four cycles after the cycle in
+   which ``rd_valid`` and ``rd_ready`` are both high, and cannot be stalled.
 
 tx_ctrl and queue manager, walk
    ``walk_valid``, ``walk_ready``, ``walk_page``, answered by ``walk_done``
@@ -187,8 +197,8 @@ tx_ctrl and queue manager, walk
 
 tx_ctrl to policer, completion
    ``done_valid``, ``done_ready``, ``done_first``, ``done_last``,
-   ``done_pages[4:0]``, ``done_dual``. Completions enter the event FIFO after
-   any event of the same cycle from the array.
+   ``done_dual``. Completions enter the event FIFO after any event of the
+   same cycle from the array, and wait while two or more events are queued.
 
 tt_integration to array (one set per channel)
    ``window_closed``, ``window_next_start``, ``window_next_shuffle``,
@@ -207,7 +217,8 @@ address at edge ``c+1``, their data is captured at ``c+2``, the new state is
 registered at ``c+3`` and written at ``c+4``. An operation on a link is not
 issued while another operation on the same link was issued in the four
 cycles before, so every read sees every earlier write and no read meets a
-write of its own address. There is no forwarding.
+write of its own address. There is no forwarding. Open, configuration write
+and completion read no state word and are not held by this rule.
 
 Issue priority, highest first: initialization, event FIFO, head, enqueue,
 configuration write, open, load, scrub. A configuration write takes the
@@ -228,13 +239,16 @@ save         saved_pending and saved_valid set, passed set if eligible, ``backlo
 release      sequence advanced (0 then 1 to 255, wrapping to 1), next_eligible = time + bag,
              passed and saved_valid cleared, count-1, ``advance`` if count stays above zero,
              else active cleared
-head         head set, ``backlog_set``
+head         head set; the queue manager sets the link's backlog bit when the head is taken
 completion   ``free`` with the dual flag, so the queue manager frees after both copies
-scrub        one link every 64 cycles in turn: passed set once next_eligible is not in the future
+scrub        link ``time_now[11:3]``, so one link every 64 cycles: passed set once next_eligible
+             is not in the future
 ============ ====================================================================================
 
-The queue manager frees a dual frame on its second completion, matched by
-first page. Because releases and completions share the event FIFO and the
+Initialization clears every configuration word and sets passed in every
+state word, so a link's first frame after reset is eligible at once. The queue
+manager frees a dual frame on its second completion: the first sets
+``copy_done`` in the frame's first page. Because releases and completions share the event FIFO and the
 queue manager keeps command order, a frame's ``advance`` always reads the
 link SRAM before the frame's ``free`` rewrites it.
 

@@ -1,0 +1,258 @@
+Floorplan
+=========
+
+The chip is pad-limited in its outline and sized by area in its core. The
+pad ring sets the die, the measured cell area at 52% utilization sets the
+core, and the macros are placed along the data flow: host pads and host
+path in the west, buffer banks in the south-centre, policer SRAMs and the
+array in the north-centre, channel A on the north edge and channel B on the
+east edge. All coordinates below are in micrometres. Core coordinates count
+from the core's south-west corner.
+
+Die and core
+------------
+
+Each pad is 80 um wide and 180 um deep, and its row starts 140 um inside
+the die edge (70 um bond pad and 70 um to the seal ring). A corner cell is
+180 um square, so an edge gives 2 x (140 + 180) = 640 um to corners and
+offsets. We keep every supply pad off its neighbours with a 10 um I/O
+filler, because some supply pads break the kit's rules where they abut
+another pad. West and south each hold two supply pairs, which costs six
+fillers (60 um) per edge.
+
+===== ===== ================================ ==========
+edge  pads  row length                       die
+===== ===== ================================ ==========
+south 33    33 x 80 + 6 x 10 = 2700          2700 + 640 = 3340 wide
+west  28    28 x 80 + 6 x 10 = 2300          2300 + 640 = 2940 high
+===== ===== ================================ ==========
+
+North and east carry nine pads each and are spread evenly.
+
+The core area follows from the first synthesis of the full RTL. After scan
+replacement and placement repair the standard cells take 1.00 mm2 and the
+13 SRAMs 1.78 mm2. At 52% of the core less the keep-out that needs
+2.78 / 0.52 + 0.09 = 5.45 mm2.
+
+=================== ==================================== ==================
+item                value                                reason
+=================== ==================================== ==================
+die                 3340 x 2940                          pad rows
+core                2580.00 x 2109.24 (558 rows)         5.44 mm2 at 52%
+core origin         (380.16, 415.80)                     centred, on sites
+core aspect         1.22                                 limit 1.3
+core to pad row     60 um (east, west), 95 um (north,    core ring and pad
+                    south)                               straps
+=================== ==================================== ==================
+
+The core width is held at 2580 um so that the east and west pad rows keep
+60 um for the core ring (28 um) and its straps to the pads. The core
+height takes up the rest of the area. Both corners of the core lie on the
+0.48 x 3.78 um site grid.
+
+As placed, the first synthesis gives 54,600 standard cells (1.00 mm2) and
+50.7% on the previous 2162 um core, so the height was cut to 2109 um for
+52%. The outline is fixed again from the measured area when the RTL is
+frozen.
+
+Pad ring
+--------
+
+The host bus enters on the west edge and turns the south-west corner in
+bit order. Clocks, resets and ``cycle_start`` sit in the middle of the
+south edge, and the test ports at its east end. Channel A leaves on the
+north edge west of centre and channel B on the east edge in the southern
+half, so the two channels never share an edge.
+
+===== ======================= ==============================================================
+edge  order                   pads
+===== ======================= ==============================================================
+west  north to south          host_ready, host_valid, host_sop, host_eop, host_bytes[1:0],
+                              IOVDD, IOVSS, host_data[0:5], VDD, VSS, host_data[6:17]
+south west to east            host_data[18:31], VDD, VSS, core_clk, io_clk, core_rst_n,
+                              io_rst_n, cycle_start, IOVDD, IOVSS, test_mode, scan_en,
+                              scan_in[0:3], scan_out[0:3]
+north west to east, 198 apart txa_txd[0:1], txa_tx_en, VDD, VSS, IOVDD, IOVSS, VDD, VSS
+east  south to north, 158 apart VDD, VSS, txb_txd[0:1], txb_tx_en, IOVDD, IOVSS, VDD, VSS
+===== ======================= ==============================================================
+
+That is 59 signal pads and 20 supply pads. The six VDD and six VSS pads
+are paired: two pairs on north and east, one pair on west and south.
+The spacing on north and east is (2700 - 9 x 80) / 10 = 198 um and
+(2300 - 9 x 80) / 10 = 158 um. Bond pads sit on every pad, and
+``place_io_fill`` closes the gaps.
+
+Macros
+------
+
+The SRAMs have all their signal pins on one long edge, on Metal2. Every
+macro faces that edge to the logic that drives and captures it, because a
+read takes 6.4 to 6.7 ns from the clock at the slow corner and leaves
+little for wire.
+
+==================== ====== ===================== ====== ============================================
+macro                orient core position          pins   reason
+==================== ====== ===================== ====== ============================================
+banks 0, 4           MX     (425.76, 0), (1369.92, 0)     N  bottom row of the lower pair
+banks 1, 5           R0     (425.76, 321.30), ...  S      top row of the lower pair
+banks 2, 6           MX     (425.76, 532.98), ...  N      bottom row of the upper pair
+banks 3, 7           R0     (425.76, 854.28), ...  S      top row of the upper pair
+configuration        R90    (0, 1323.00)           E      on end against the west edge, north-west
+state 0, 1           R0     (788.64, 1886.22),     S      north edge, pins down onto policer and array
+                            (1554.24, 1886.22)
+link                 MX     (425.76, 1084.86)      N      above the west column, under queue manager
+schedule             R0     (2163.36, 1648.08)     S      flush east under the keep-out
+==================== ====== ===================== ====== ============================================
+
+Banks 0 to 3 form the west column and banks 4 to 7 the east column, which
+stands at x = 1369.92. The two columns straddle the core's centre line
+with a 160 um read channel between them, through which the read data goes
+north to the array and the transmit units beside the array's own feeds.
+West of the banks, the 426 um band holds the host receiver, host FIFO and
+ingress next to the host pads.
+
+The north row would not fit upright: the configuration SRAM (784 um), both
+state SRAMs (2 x 685 um), the keep-out (300 um) and their halos exceed the
+2580 um core. Turned R90, the configuration SRAM takes only 191 um of that
+row, and its pins face east onto the policer. The state SRAMs end 40 um
+west of the keep-out, 80 um apart, so channel A's logic has the north edge
+west of them, under its pads.
+
+``flow/macro_place.tcl`` finds every macro by its instance path, places it
+on the site grid with ``place_macro`` and marks it firm. It stops if a
+macro has no planned place, so a new SRAM in the RTL fails the floorplan
+step.
+
+Pin channels and halos
+----------------------
+
+Each pair of bank rows faces its pins into one shared channel.
+
+============================ ========== =======================================
+figure                       value      derivation
+============================ ========== =======================================
+pin channel                  129.96     130 um snapped to 3.78 um rows
+halo on pin faces            10         each side of the channel
+rows in a channel            29         (130 - 2 x 10) / 3.78
+scan flop sites per channel  1350       29 x 784.48 / 16.8
+flops needed per channel     about 216  128 capture, 88 input
+back-to-back gap             20.34      20 um snapped to rows
+bank stack                   1045.62    4 x 191.34 + 2 x 129.96 + 20.34
+halo on other faces          40         all macros
+============================ ========== =======================================
+
+The halos are hard placement blockages, clipped at the core edge. The
+channel flops use about a sixth of the channel, which leaves room for hold
+buffers and the write fan-out.
+
+Keep-out
+--------
+
+A 300 x 300 um square at the north-east core corner, core (2280, 1809.24)
+to (2580, 2109.24), is kept for the process monitor and temperature
+sensor. It carries:
+
+* a hard placement blockage,
+* routing obstructions on Metal1, Metal2, Metal3 and Metal4,
+* no rows, so the grid puts no Metal1 rails or rail vias there.
+
+Signals may cross it on Metal5, and the TopMetal1 and TopMetal2 straps run
+over it. The schedule SRAM and state SRAM 1 keep their 40 um halos clear
+of it.
+
+Power grid
+----------
+
+The grid is built on TopMetal1 and TopMetal2, with Metal1 rails along the
+rows and Metal5 only over the SRAMs.
+
+=================== ============== ================ ==============================
+element             layer          width, pitch     note
+=================== ============== ================ ==============================
+core ring           TopMetal1/2    10, 3 apart      5 um outside the core, joins
+                                                    the six VDD and six VSS pads
+vertical straps     TopMetal1      3.0, 75.6        one VDD/VSS pair per 75.6 um
+horizontal straps   TopMetal2      3.0, 75.6        one pair per 20 rows
+rails               Metal1         0.44             on every row
+SRAM stripes        Metal5         2.0, 20          over each upright SRAM
+=================== ============== ================ ==============================
+
+A rail reaches a via stack to TopMetal1 every 75.6 um of its own net, so no
+cell is more than 37.8 um along its rail from one. The SRAM supplies
+(``VDD!``, ``VDDARRAY!``, ``VSS!``) are Metal4 pins that run across the
+macro. The Metal5 stripes cross them and rise to the TopMetal1 straps.
+``VDD!`` covers only the 38.8 um periphery band of a 512 x 64 SRAM, and a
+20 um pitch puts two VDD stripes across it. Two microns of each net in
+every 20 um leave 80% of Metal5 over the banks to signals.
+
+The configuration SRAM is turned R90, so its Metal4 pins run east-west,
+parallel to Metal5. Its pins are joined by stacked vias straight to the
+TopMetal1 straps that cross it (two to three per net across its 191 um
+width).
+
+Static IR drop is judged by ``signoff`` at the full-load power of the
+testbench, not here.
+
+Scan chains
+-----------
+
+Every flip-flop is replaced by its scan twin after the floorplan
+(``flow/scan_replace.tcl``) and its SCE pin joins ``scan_en``. The chains
+are stitched after global placement (``flow/scan_stitch.tcl``):
+
+* The core is read in 16 horizontal strips, alternately west to east and
+  east to west, and that sequence is cut into four equal chains.
+* Within a chain the ``io_clk`` flops come first. One ``sg13g2_dllrq_1``
+  lockup latch, open while the io clock is low and with its reset tied
+  high, sits where the chain passes to ``core_clk``.
+* A chain never ends on a synchronizer's ``meta_q``.
+* Each chain runs from its ``scan_in`` pad to the gate that ANDs
+  ``scan_in`` with ``test_mode`` for ``scan_out`` in the RTL.
+
+============ ====== ============== ==============
+chain        flops  io_clk flops   lockup latch
+============ ====== ============== ==============
+0            2446   806            yes
+1            2446   717            yes
+2            2446   0              no
+3            2446   0              no
+============ ====== ============== ==============
+
+Flow and checks
+---------------
+
+``make place`` runs synthesis, floorplan and placement through detailed
+placement, with ``flow/config.mk`` and the hooks in ``flow/``. It then runs
+``flow/check_place.tcl`` on the placed database, which fails on:
+
+* a warning while the SDC is read (a constraint that matches nothing),
+* anything ``check_setup`` reports (an unconstrained endpoint, an
+  unclocked register, a loop),
+* a macro that is not fixed, lies outside the core, is off the
+  manufacturing grid or overlaps another,
+* a supply pin off its net, a grid that ``check_power_grid`` finds
+  broken, or a core supply pad that the ring does not reach.
+
+``make check-floorplan`` runs ``scripts/check_floorplan.tcl``, which holds
+the placed database and the flow settings to this note: utilization of
+52% +- 3 over the core less the keep-out, the keep-out contents, the pad
+edges and supply fillers, macro orientations, pin sides and bank channels,
+four chains within 1% of each other, and signal layers Metal1 to Metal5.
+``make test-check-floorplan`` feeds it a database with two pads swapped
+between the north and east edges and a configuration that allows signals
+on TopMetal1, and passes only if both fail.
+
+From a clean build on 8 threads, ``make place`` takes about 9 minutes
+(synthesis 1, floorplan 1, placement 7).
+
+Open points
+-----------
+
+* Setup at placement, with ideal clocks, is -7.5 ns worst and -4260 ns
+  total, nearly all on ``core_clk`` paths inside ``u_elig_array``.
+  Placement does not repair timing, and these paths need RTL work.
+* Signal wires are not yet checked layer by layer, because nothing is
+  routed. The check holds the flow's routing layers instead.
+* Clock-tree settings, the clock roots beside the root gates and the
+  antenna protection of the SRAM pins come with the clock-tree and
+  routing stages.

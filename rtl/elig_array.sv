@@ -1,0 +1,660 @@
+// Eligibility array: link heads, per-channel winners and start decisions.
+
+module elig_array #(
+  parameter int ENTRIES = 32
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic group_enable,
+  output logic busy,
+
+  // OFFER FROM THE QUEUE MANAGER
+  input  logic offer_valid,
+  output logic offer_ready,
+  input  logic [8:0] offer_link,
+  input  logic [8:0] offer_head,
+  input  logic [10:0] offer_length,
+  input  logic [11:0] offer_duration,
+  input  logic [23:0] offer_eligible_time,
+  input  logic offer_passed,
+  input  logic [2:0] offer_priority,
+  input  logic [1:0] offer_pending,        // {B, A}
+  input  logic [7:0] offer_sequence,
+  output logic offer_done,
+  output logic offer_accepted,
+
+  // EVENTS TO THE POLICER
+  output logic release_valid,
+  output logic [8:0] release_link,
+  output logic [23:0] release_time,
+  output logic save_valid,
+  output logic [8:0] save_link,
+  output logic [1:0] save_pending,
+  output logic save_eligible,
+
+  // CHANNEL A
+  input  logic channel_free_a,
+  input  logic window_closed_a,
+  input  logic [23:0] window_next_start_a,
+  input  logic window_next_shuffle_a,
+  input  logic window_next_valid_a,
+  output logic grant_valid_a,
+  output logic [8:0] grant_link_a,
+  output logic [8:0] grant_head_a,
+  output logic [10:0] grant_length_a,
+  output logic [7:0] grant_sequence_a,
+  output logic grant_dual_a,
+
+  // CHANNEL B
+  input  logic channel_free_b,
+  input  logic window_closed_b,
+  input  logic [23:0] window_next_start_b,
+  input  logic window_next_shuffle_b,
+  input  logic window_next_valid_b,
+  output logic grant_valid_b,
+  output logic [8:0] grant_link_b,
+  output logic [8:0] grant_head_b,
+  output logic [10:0] grant_length_b,
+  output logic [7:0] grant_sequence_b,
+  output logic grant_dual_b,
+
+  // TIME BASE
+  input  logic [23:0] time_now,
+  input  logic time_tick
+);
+
+  localparam int INDEX_WIDTH = $clog2(ENTRIES);
+  localparam int LEVELS = INDEX_WIDTH;
+  localparam int PAIRS = ENTRIES * (ENTRIES - 1) / 2;
+  localparam int WIRE_DELAY = 2;
+  localparam int LANES = 8;                                 // comparators shared by the entries
+  localparam int ROUNDS = (ENTRIES + LANES - 1) / LANES;
+
+  function automatic int pair(input int upper, input int lower);
+    return upper * ENTRIES - (upper * (upper + 1)) / 2 + (lower - upper - 1);
+  endfunction
+
+  function automatic int victim_stages();
+    int count = 0;
+    for (int l = 1; l <= LEVELS; l++)
+      if ((l % 2 == 1) || (l == LEVELS))
+        count++;
+    return count;
+  endfunction
+
+  // Offer phases: 1 clamps the time, the next ROUNDS compare the offer with
+  // LANES entries each, and the victim tree runs alongside so that its
+  // result is ready in the check phase. The commit phase follows it.
+  localparam int CHECK_PHASE = (ROUNDS > victim_stages() ? ROUNDS : victim_stages()) + 2;
+  localparam int COMMIT_PHASE = CHECK_PHASE + 1;
+  localparam int SNAPSHOT_PHASE = CHECK_PHASE - victim_stages();
+  localparam int PHASE_WIDTH = $clog2(COMMIT_PHASE + 1);
+
+  // Sign of a 24-bit modulo difference, high when a lies before b.
+  function automatic logic lies_before(input logic [23:0] a, input logic [23:0] b);
+    return 1'((a - b) >> 23);
+  endfunction
+
+  // A time is in the future when it lies 1 to 2^23-1 ticks ahead.
+  function automatic logic is_future(input logic [23:0] time_value, input logic [23:0] reference);
+    return !lies_before(time_value, reference) && (time_value != reference);
+  endfunction
+
+  // ENTRY STORE
+  logic [ENTRIES-1:0] entry_valid;
+  logic [ENTRIES-1:0][8:0] entry_link;
+  logic [ENTRIES-1:0][8:0] entry_head;
+  logic [ENTRIES-1:0][10:0] entry_length;
+  logic [ENTRIES-1:0][11:0] entry_duration;
+  logic [ENTRIES-1:0][23:0] entry_time;
+  logic [ENTRIES-1:0] entry_eligible;
+  logic [ENTRIES-1:0][2:0] entry_priority;
+  logic [ENTRIES-1:0][1:0] entry_pending;
+  logic [ENTRIES-1:0][1:0] entry_granted;
+  logic [ENTRIES-1:0][7:0] entry_sequence;
+  logic [PAIRS-1:0] ranks_above;           // pair (i, j), i < j: entry i ranks above entry j
+
+  // CHANNEL INPUTS AS VECTORS
+  logic [1:0] channel_free;
+  logic [1:0] window_closed;
+  logic [1:0][23:0] window_next_start;
+  logic [1:0] window_next_shuffle;
+  logic [1:0] window_next_valid;
+  logic [1:0] channel_open;
+
+  assign channel_free = {channel_free_b, channel_free_a};
+  assign window_closed = {window_closed_b, window_closed_a};
+  assign window_next_start = {window_next_start_b, window_next_start_a};
+  assign window_next_shuffle = {window_next_shuffle_b, window_next_shuffle_a};
+  assign window_next_valid = {window_next_valid_b, window_next_valid_a};
+  assign channel_open = channel_free & ~window_closed;
+
+  // OFFER PIPELINE
+  logic [PHASE_WIDTH-1:0] offer_phase;
+  logic offer_take;
+  logic commit;
+  logic [8:0] offer_link_q;
+  logic [8:0] offer_head_q;
+  logic [10:0] offer_length_q;
+  logic [11:0] offer_duration_q;
+  logic [23:0] offer_time_q;
+  logic offer_passed_q;
+  logic [2:0] offer_priority_q;
+  logic [1:0] offer_pending_q;
+  logic [7:0] offer_sequence_q;
+  logic offer_eligible_q;
+  logic offer_free_pending_q;
+  logic [ENTRIES-1:0] offer_above;         // offer ranks above the entry
+  logic offer_future;
+
+  assign offer_ready = group_enable && (offer_phase == '0);
+  assign offer_take = offer_valid && offer_ready;
+  assign commit = (offer_phase == PHASE_WIDTH'(COMMIT_PHASE));
+  assign offer_future = is_future(offer_time_q, time_now);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      offer_phase <= '0;
+    end else if (offer_take) begin
+      offer_phase <= PHASE_WIDTH'(1);
+    end else if (commit) begin
+      offer_phase <= '0;
+    end else if (offer_phase != '0) begin
+      offer_phase <= offer_phase + PHASE_WIDTH'(1);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      offer_link_q <= '0;
+      offer_head_q <= '0;
+      offer_length_q <= '0;
+      offer_duration_q <= '0;
+      offer_time_q <= '0;
+      offer_passed_q <= 1'b0;
+      offer_priority_q <= '0;
+      offer_pending_q <= '0;
+      offer_sequence_q <= '0;
+      offer_eligible_q <= 1'b0;
+    end else if (offer_take) begin
+      offer_link_q <= offer_link;
+      offer_head_q <= offer_head;
+      offer_length_q <= offer_length;
+      offer_duration_q <= offer_duration;
+      offer_time_q <= offer_eligible_time;
+      offer_passed_q <= offer_passed;
+      offer_priority_q <= offer_priority;
+      offer_pending_q <= offer_pending;
+      offer_sequence_q <= offer_sequence;
+    end else if (offer_phase == PHASE_WIDTH'(1)) begin
+      offer_eligible_q <= offer_passed_q || !offer_future;
+      // A passed time that reads as future has aged past half the range, so
+      // it is ordered as the oldest time that can still be told apart.
+      if (offer_passed_q && offer_future)
+        offer_time_q <= {~time_now[23], time_now[22:0]} + 24'd1;
+    end
+  end
+
+  // ORDER AGAINST EVERY ENTRY
+  // Each round compares the offer with LANES entries, entry round * LANES
+  // + lane in each lane.
+  logic [ROUNDS-1:0] round_select;
+  logic [LANES-1:0] lane_above;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      round_select <= '0;
+    end else begin
+      for (int r = 0; r < ROUNDS; r++)
+        round_select[r] <= (offer_phase == PHASE_WIDTH'(r + 1));
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      logic [2:0] lane_priority;
+      logic [23:0] lane_time;
+      logic [8:0] lane_link;
+      logic older;
+      logic tie;
+      lane_priority = '0;
+      lane_time = '0;
+      lane_link = '0;
+      for (int r = 0; r < ROUNDS; r++) begin
+        if (r * LANES + k < ENTRIES && round_select[r]) begin
+          lane_priority = entry_priority[r * LANES + k];
+          lane_time = entry_time[r * LANES + k];
+          lane_link = entry_link[r * LANES + k];
+        end
+      end
+      older = !lies_before(lane_time, offer_time_q) && (lane_time[22:0] != offer_time_q[22:0]);
+      tie = (lane_time[22:0] == offer_time_q[22:0]);
+      lane_above[k] = (offer_priority_q > lane_priority)
+                   || ((offer_priority_q == lane_priority)
+                       && (older || (tie && offer_link_q < lane_link)));
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      offer_above <= '0;
+      offer_free_pending_q <= 1'b0;
+    end else begin
+      for (int i = 0; i < ENTRIES; i++)
+        if (round_select[i / LANES])
+          offer_above[i] <= lane_above[i % LANES];
+      if (offer_phase == PHASE_WIDTH'(SNAPSHOT_PHASE))
+        offer_free_pending_q <= |(offer_pending_q & channel_open);
+    end
+  end
+
+  // VICTIM SEARCH
+  // Key {locked, valid, eligible, pending on a free channel, priority}; a free
+  // entry has key 0 and an entry with a copy already granted has all ones.
+  // The tree runs every cycle, and its result in the commit phase is the one
+  // built from the keys of the snapshot phase.
+  logic [ENTRIES-1:0][6:0] victim_keys;
+  logic [INDEX_WIDTH-1:0] victim_index;
+  logic [6:0] victim_key;
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (!entry_valid[i])
+        victim_keys[i] = '0;
+      else if (entry_granted[i] != 2'b00)
+        victim_keys[i] = '1;
+      else
+        victim_keys[i] = {2'b01, entry_eligible[i],
+                          |(entry_pending[i] & channel_open), entry_priority[i]};
+    end
+  end
+
+  elig_victim_tree #(
+    .ENTRIES(ENTRIES),
+    .KEY_WIDTH(7)
+  ) u_victim_tree (
+    .clk(clk),
+    .rst_n(rst_n),
+    .keys(victim_keys),
+    .victim_index(victim_index),
+    .victim_key(victim_key)
+  );
+
+  // CHECK AND COMMIT
+  // The victim is checked against its live state one cycle before the
+  // commit, so the wide write enables start from registers. No grant is
+  // decided for the victim in either cycle, so the check still holds at
+  // the commit.
+  logic check;
+  logic victim_live;
+  logic victim_locked;
+  logic offer_outranks;
+  logic accept;
+  logic [INDEX_WIDTH-1:0] commit_index;
+  logic commit_replaces;
+  logic [ENTRIES-1:0] commit_slot;
+
+  assign check = (offer_phase == PHASE_WIDTH'(CHECK_PHASE));
+  assign victim_live = entry_valid[victim_index];
+  assign victim_locked = (entry_granted[victim_index] != 2'b00);
+  assign offer_outranks = {2'b01, offer_eligible_q, offer_free_pending_q, offer_priority_q} > victim_key;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      accept <= 1'b0;
+      commit_index <= '0;
+      commit_replaces <= 1'b0;
+    end else begin
+      accept <= check && (!victim_live || (!victim_locked && offer_outranks));
+      if (check) begin
+        commit_index <= victim_index;
+        commit_replaces <= victim_live;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++)
+      commit_slot[i] = accept && (commit_index == INDEX_WIDTH'(i));
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      offer_done <= 1'b0;
+      offer_accepted <= 1'b0;
+      save_valid <= 1'b0;
+      save_link <= '0;
+      save_pending <= '0;
+      save_eligible <= 1'b0;
+    end else begin
+      offer_done <= commit;
+      offer_accepted <= accept;
+      save_valid <= accept && commit_replaces;
+      if (accept && commit_replaces) begin
+        save_link <= entry_link[commit_index];
+        save_pending <= entry_pending[commit_index];
+        save_eligible <= entry_eligible[commit_index];
+      end
+    end
+  end
+
+  // SELECTION AND START DECISION PER CHANNEL
+  logic [1:0] decide;
+  logic [1:0][INDEX_WIDTH-1:0] decide_index;
+  logic [1:0] grant_valid;
+  logic [1:0][8:0] grant_link;
+  logic [1:0][8:0] grant_head;
+  logic [1:0][10:0] grant_length;
+  logic [1:0][7:0] grant_sequence;
+  logic [1:0] grant_dual;
+
+  for (genvar c = 0; c < 2; c++) begin : channel
+    logic [ENTRIES-1:0] qualified;
+    logic tree_valid;
+    logic [INDEX_WIDTH-1:0] tree_index;
+
+    always_comb begin
+      for (int i = 0; i < ENTRIES; i++)
+        qualified[i] = entry_valid[i] && entry_eligible[i]
+                    && entry_pending[i][c] && !entry_granted[i][c];
+    end
+
+    elig_select_tree #(
+      .ENTRIES(ENTRIES)
+    ) u_select_tree (
+      .clk(clk),
+      .rst_n(rst_n),
+      .qualified(qualified),
+      .ranks_above(ranks_above),
+      .kill_valid(accept),
+      .kill_index(commit_index),
+      .winner_valid(tree_valid),
+      .winner_index(tree_index)
+    );
+
+    // FETCH DURATION
+    logic fetch_valid;
+    logic [INDEX_WIDTH-1:0] fetch_index;
+    logic [12:0] fetch_span;               // duration plus wire delay
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        fetch_valid <= 1'b0;
+        fetch_index <= '0;
+        fetch_span <= '0;
+      end else begin
+        fetch_valid <= tree_valid && !(accept && tree_index == commit_index);
+        fetch_index <= tree_index;
+        fetch_span <= {1'b0, entry_duration[tree_index]} + 13'(WIRE_DELAY);
+      end
+    end
+
+    // END TIME AND GRANT FIELDS
+    logic end_valid;
+    logic [INDEX_WIDTH-1:0] end_index;
+    logic [23:0] end_time;
+    logic [8:0] end_link;
+    logic [8:0] end_head;
+    logic [10:0] end_length;
+    logic [7:0] end_sequence;
+    logic end_dual;
+
+    // The end is taken from the time of the decision cycle, which is the
+    // next cycle's time_now.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        end_valid <= 1'b0;
+        end_index <= '0;
+        end_time <= '0;
+        end_link <= '0;
+        end_head <= '0;
+        end_length <= '0;
+        end_sequence <= '0;
+        end_dual <= 1'b0;
+      end else begin
+        end_valid <= fetch_valid && !(accept && fetch_index == commit_index);
+        end_index <= fetch_index;
+        end_time <= time_now + {11'd0, fetch_span} + {23'd0, time_tick};
+        end_link <= entry_link[fetch_index];
+        end_head <= entry_head[fetch_index];
+        end_length <= entry_length[fetch_index];
+        end_sequence <= entry_sequence[fetch_index];
+        end_dual <= (entry_pending[fetch_index] == 2'b11);
+      end
+    end
+
+    // DECISION
+    logic still_qualified;
+    logic is_victim;
+    logic may_start;
+    logic runs_into_window;
+    logic fits;
+
+    assign still_qualified = entry_valid[end_index] && entry_pending[end_index][c]
+                          && !entry_granted[end_index][c];
+    assign is_victim = (check && end_index == victim_index) || (accept && end_index == commit_index);
+    // channel_free is still high in the grant cycle and falls at its end.
+    assign may_start = channel_free[c] && !grant_valid[c] && !window_closed[c];
+    assign runs_into_window = is_future(end_time, window_next_start[c]);
+    assign fits = !window_next_valid[c] || window_next_shuffle[c] || !runs_into_window;
+    assign decide[c] = end_valid && still_qualified && !is_victim && may_start && fits;
+    assign decide_index[c] = end_index;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        grant_valid[c] <= 1'b0;
+        grant_link[c] <= '0;
+        grant_head[c] <= '0;
+        grant_length[c] <= '0;
+        grant_sequence[c] <= '0;
+        grant_dual[c] <= 1'b0;
+      end else begin
+        grant_valid[c] <= decide[c];
+        if (decide[c]) begin
+          grant_link[c] <= end_link;
+          grant_head[c] <= end_head;
+          grant_length[c] <= end_length;
+          grant_sequence[c] <= end_sequence;
+          grant_dual[c] <= end_dual;
+        end
+      end
+    end
+
+    // A channel is granted only while it is free and open, and an entry
+    // only once on each channel. The closed check is made in the decision
+    // cycle, where window_closed already describes the grant cycle.
+    // Lint takes disable iff for a synchronous use of the reset.
+    /* verilator lint_off SYNCASYNCNET */
+    grant_needs_free_channel: assert property (
+      @(posedge clk) disable iff (!rst_n) !grant_valid[c] || channel_free[c]);
+    grant_needs_open_channel: assert property (
+      @(posedge clk) disable iff (!rst_n) !decide[c] || !window_closed[c]);
+    grant_once_per_channel: assert property (
+      @(posedge clk) disable iff (!rst_n)
+      !decide[c] || (entry_valid[decide_index[c]] && !entry_granted[decide_index[c]][c]));
+    /* verilator lint_on SYNCASYNCNET */
+  end
+
+  assign grant_valid_a = grant_valid[0];
+  assign grant_link_a = grant_link[0];
+  assign grant_head_a = grant_head[0];
+  assign grant_length_a = grant_length[0];
+  assign grant_sequence_a = grant_sequence[0];
+  assign grant_dual_a = grant_dual[0];
+  assign grant_valid_b = grant_valid[1];
+  assign grant_link_b = grant_link[1];
+  assign grant_head_b = grant_head[1];
+  assign grant_length_b = grant_length[1];
+  assign grant_sequence_b = grant_sequence[1];
+  assign grant_dual_b = grant_dual[1];
+
+  // GRANT BOOKKEEPING
+  logic [ENTRIES-1:0][1:0] grant_hit;
+  logic [ENTRIES-1:0][1:0] granted_next;
+  logic [ENTRIES-1:0] finished;
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      grant_hit[i][0] = decide[0] && (decide_index[0] == INDEX_WIDTH'(i));
+      grant_hit[i][1] = decide[1] && (decide_index[1] == INDEX_WIDTH'(i));
+      granted_next[i] = entry_granted[i] | grant_hit[i];
+      finished[i] = (grant_hit[i] != 2'b00) && ((entry_pending[i] & ~granted_next[i]) == 2'b00);
+    end
+  end
+
+  // RELEASE EVENTS
+  // The release leaves in the cycle after the grant, from the grant
+  // registers. Two entries can finish in one cycle, one on each channel;
+  // the second waits one cycle in the spare register. Neither channel can
+  // be granted again in that cycle, because channel_free has fallen.
+  logic same_entry;
+  logic [1:0] released;
+  logic [1:0] grant_finished;
+  logic spare_valid;
+  logic [8:0] spare_link;
+  logic [23:0] spare_time;
+
+  assign same_entry = decide[0] && decide[1] && (decide_index[0] == decide_index[1]);
+  assign released[0] = decide[0] && finished[decide_index[0]];
+  assign released[1] = decide[1] && finished[decide_index[1]] && !same_entry;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      grant_finished <= '0;
+      release_valid <= 1'b0;
+      release_link <= '0;
+      release_time <= '0;
+      spare_valid <= 1'b0;
+      spare_link <= '0;
+      spare_time <= '0;
+    end else begin
+      grant_finished <= released;
+      release_valid <= (grant_finished != 2'b00) || spare_valid;
+      if (grant_finished[0]) begin
+        release_link <= grant_link[0];
+        release_time <= time_now;
+      end else if (grant_finished[1]) begin
+        release_link <= grant_link[1];
+        release_time <= time_now;
+      end else if (spare_valid) begin
+        release_link <= spare_link;
+        release_time <= spare_time;
+      end
+      spare_valid <= (grant_finished == 2'b11);
+      if (grant_finished == 2'b11) begin
+        spare_link <= grant_link[1];
+        spare_time <= time_now;
+      end
+    end
+  end
+
+  /* verilator lint_off SYNCASYNCNET */
+  spare_release_alone: assert property (
+    @(posedge clk) disable iff (!rst_n) !spare_valid || (grant_finished == 2'b00));
+  /* verilator lint_on SYNCASYNCNET */
+
+  // ELIGIBILITY SCAN
+  // The time moves once in eight cycles, so each lane checks one entry of
+  // its group per cycle and still sees every entry once per tick. The result
+  // is applied a cycle later, except to an entry just rewritten by an offer.
+  // The bit is sticky, so the time wrap never takes eligibility back.
+  logic [2:0] scan_group;
+  logic [2:0] scan_group_q;
+  logic [ROUNDS-1:0] scan_reached;
+  logic [ROUNDS-1:0] scan_reached_q;
+  logic accept_q;
+
+  always_comb begin
+    for (int g = 0; g < ROUNDS; g++) begin
+      logic [23:0] scan_time;
+      logic scan_valid;
+      scan_time = '0;
+      scan_valid = 1'b0;
+      for (int k = 0; k < LANES; k++) begin
+        if (g * LANES + k < ENTRIES && scan_group == 3'(k)) begin
+          scan_time = entry_time[g * LANES + k];
+          scan_valid = entry_valid[g * LANES + k];
+        end
+      end
+      scan_reached[g] = scan_valid && !is_future(scan_time, time_now);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scan_group <= '0;
+      scan_group_q <= '0;
+      scan_reached_q <= '0;
+      accept_q <= 1'b0;
+    end else begin
+      scan_group <= scan_group + 3'd1;
+      scan_group_q <= scan_group;
+      scan_reached_q <= scan_reached;
+      accept_q <= accept;
+    end
+  end
+
+  // ENTRY UPDATE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_valid <= '0;
+      entry_link <= '0;
+      entry_head <= '0;
+      entry_length <= '0;
+      entry_duration <= '0;
+      entry_time <= '0;
+      entry_eligible <= '0;
+      entry_priority <= '0;
+      entry_pending <= '0;
+      entry_granted <= '0;
+      entry_sequence <= '0;
+    end else begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        if (commit_slot[i]) begin
+          entry_valid[i] <= 1'b1;
+          entry_link[i] <= offer_link_q;
+          entry_head[i] <= offer_head_q;
+          entry_length[i] <= offer_length_q;
+          entry_duration[i] <= offer_duration_q;
+          entry_time[i] <= offer_time_q;
+          entry_eligible[i] <= offer_eligible_q;
+          entry_priority[i] <= offer_priority_q;
+          entry_pending[i] <= offer_pending_q;
+          entry_granted[i] <= 2'b00;
+          entry_sequence[i] <= offer_sequence_q;
+        end else begin
+          if (finished[i])
+            entry_valid[i] <= 1'b0;
+          entry_granted[i] <= granted_next[i];
+          if (scan_reached_q[i / LANES] && scan_group_q == 3'(i % LANES)
+              && !(accept_q && commit_index == INDEX_WIDTH'(i)))
+            entry_eligible[i] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // ORDER MATRIX
+  // A new entry takes its row and column from the comparison made when the
+  // offer was checked. No other entry can have changed in between because
+  // only the offer writes entries.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ranks_above <= '0;
+    end else begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        for (int j = i + 1; j < ENTRIES; j++) begin
+          if (commit_slot[i])
+            ranks_above[pair(i, j)] <= offer_above[j];
+          else if (commit_slot[j])
+            ranks_above[pair(i, j)] <= !offer_above[i];
+        end
+      end
+    end
+  end
+
+  // A grant starts a release in the next cycle, so it counts as work too.
+  assign busy = (entry_valid != '0) || (offer_phase != '0) || spare_valid
+             || (grant_valid != 2'b00);
+
+endmodule

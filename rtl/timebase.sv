@@ -1,0 +1,55 @@
+// Tick counter of eight core cycles and the cycle_start edge.
+
+module timebase (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic cycle_start,
+  input  logic time_load,
+  input  logic [23:0] time_load_value,
+  output logic [23:0] time_now,
+  output logic time_tick,            // high in the last cycle before time_now advances
+  output logic cycle_begin
+);
+
+  // TICKS
+  logic [2:0] prescale;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prescale <= '0;
+      time_tick <= 1'b0;
+      time_now <= '0;
+    end else if (time_load) begin
+      prescale <= '0;
+      time_tick <= 1'b0;
+      time_now <= time_load_value;
+    end else begin
+      prescale <= prescale + 3'd1;
+      time_tick <= (prescale == 3'd6);
+      if (time_tick)
+        time_now <= time_now + 24'd1;
+    end
+  end
+
+  // CYCLE START EDGE
+  logic cycle_start_sync;
+  logic cycle_start_seen;
+
+  sync_cell u_cycle_start_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(cycle_start),
+    .q(cycle_start_sync)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cycle_start_seen <= 1'b0;
+      cycle_begin <= 1'b0;
+    end else begin
+      cycle_start_seen <= cycle_start_sync;
+      cycle_begin <= cycle_start_sync && !cycle_start_seen;
+    end
+  end
+
+endmodule

@@ -1,0 +1,251 @@
+// Next window and closed state of one channel, read from the schedule.
+
+module tt_window_track #(
+  parameter int CHANNEL = 0              // 0 for A, 1 for B
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic enable,
+  input  logic cycle_restart,
+  input  logic rescan,                   // the schedule was written during this cycle
+  input  logic cycle_advance,
+  input  logic [23:0] cycle_length,
+  input  logic [23:0] relative_time,     // ticks from the cycle start to the next tick
+  input  logic [23:0] time_now,
+  input  logic time_tick,
+  output logic request_valid,
+  output logic [7:0] request_address,
+  input  logic read_valid,
+  input  logic [7:0] read_address,
+  input  logic [27:0] read_word,         // {last, shuffle, closes B, closes A, time}
+  output logic window_closed,
+  output logic [23:0] window_next_start,
+  output logic window_next_shuffle,
+  output logic window_next_valid
+);
+
+  typedef enum logic [2:0] {
+    TRACK_OFF,
+    TRACK_FETCH_START,
+    TRACK_FETCH_END,
+    TRACK_SETTLE,
+    TRACK_HOLD,
+    TRACK_DONE
+  } track_state_t;
+
+  track_state_t state;
+  track_state_t state_next;
+  logic ahead;                           // the pointer is in the predicted next cycle
+  logic ahead_next;
+  logic [6:0] window;
+  logic [6:0] window_next;
+  logic [23:0] start_offset;
+  logic [23:0] start_offset_next;
+  logic [23:0] end_offset;
+  logic [23:0] end_offset_next;
+  logic shuffle;
+  logic shuffle_next;
+  logic last;
+  logic last_next;
+  logic in_window;                       // closed at the next tick
+  logic in_window_next;
+  logic [23:0] open_at;                  // end of the union of started windows
+  logic [23:0] open_at_next;
+  logic closed_now;                      // closed at the current tick
+  logic closed_now_next;
+  logic blocking;                        // a timely-block window starts at the next tick
+  logic blocking_next;
+
+  // READ REQUEST
+  logic fetching;
+  logic hit;
+  logic [23:0] word_time;
+  logic word_closes;
+  logic word_shuffle;
+  logic word_last;
+
+  assign fetching = (state == TRACK_FETCH_START) || (state == TRACK_FETCH_END);
+  assign request_valid = enable && fetching;
+  assign request_address = {window, state == TRACK_FETCH_END};
+  assign hit = request_valid && read_valid && (read_address == request_address);
+  assign word_time = read_word[23:0];
+  assign word_closes = read_word[24 + CHANNEL];
+  assign word_shuffle = read_word[26];
+  assign word_last = read_word[27] || (window == 7'd127);
+
+  // WINDOW START AND END
+  logic due;
+  logic early;
+
+  assign due = !ahead && (start_offset <= relative_time);
+  assign early = (start_offset < relative_time);
+
+  always_comb begin
+    state_next = state;
+    ahead_next = ahead;
+    window_next = window;
+    start_offset_next = start_offset;
+    end_offset_next = end_offset;
+    shuffle_next = shuffle;
+    last_next = last;
+    in_window_next = in_window;
+    open_at_next = open_at;
+    closed_now_next = closed_now;
+    blocking_next = blocking;
+
+    if (!enable) begin
+      state_next = TRACK_OFF;
+      ahead_next = 1'b0;
+      in_window_next = 1'b0;
+      closed_now_next = 1'b0;
+      blocking_next = 1'b0;
+    end else if (cycle_restart) begin
+      // A cycle start ends any window. A pointer already in the predicted
+      // cycle keeps its place unless the schedule has been written since;
+      // any other starts again at window 0.
+      in_window_next = 1'b0;
+      closed_now_next = 1'b0;
+      blocking_next = 1'b0;
+      ahead_next = 1'b0;
+      if (state == TRACK_OFF || !ahead || rescan) begin
+        window_next = '0;
+        state_next = TRACK_FETCH_START;
+      end else if (state == TRACK_DONE && cycle_length != 24'd0) begin
+        window_next = '0;
+        ahead_next = 1'b1;
+        state_next = TRACK_FETCH_START;
+      end
+    end else begin
+      if (cycle_advance && state != TRACK_OFF) begin
+        if (open_at > cycle_length)
+          open_at_next = open_at - cycle_length;
+        else
+          open_at_next = '0;
+        if (!ahead) begin
+          window_next = '0;
+          state_next = TRACK_FETCH_START;
+        end else if (state == TRACK_DONE) begin
+          window_next = '0;
+          state_next = TRACK_FETCH_START;
+        end else begin
+          ahead_next = 1'b0;
+        end
+      end else begin
+        case (state)
+          TRACK_FETCH_START: begin
+            if (hit) begin
+              if (word_closes) begin
+                start_offset_next = word_time;
+                shuffle_next = word_shuffle;
+                last_next = word_last;
+                state_next = TRACK_FETCH_END;
+              end else if (word_last) begin
+                window_next = '0;
+                if (!ahead && cycle_length != 24'd0) begin
+                  ahead_next = 1'b1;
+                end else begin
+                  state_next = TRACK_DONE;
+                end
+              end else begin
+                window_next = window + 7'd1;
+              end
+            end
+          end
+          TRACK_FETCH_END: begin
+            if (hit) begin
+              end_offset_next = word_time;
+              state_next = TRACK_SETTLE;
+            end
+          end
+          TRACK_SETTLE, TRACK_HOLD: begin
+            state_next = TRACK_HOLD;
+            if (due) begin
+              in_window_next = 1'b1;
+              if (!in_window || end_offset > open_at)
+                open_at_next = end_offset;
+              // A window that starts at the next tick leaves no room for a
+              // frame in this one, unless it shuffles.
+              if (early)
+                closed_now_next = 1'b1;
+              else if (!shuffle)
+                blocking_next = 1'b1;
+              if (last) begin
+                window_next = '0;
+                if (!ahead && cycle_length != 24'd0) begin
+                  ahead_next = 1'b1;
+                  state_next = TRACK_FETCH_START;
+                end else begin
+                  state_next = TRACK_DONE;
+                end
+              end else begin
+                window_next = window + 7'd1;
+                state_next = TRACK_FETCH_START;
+              end
+            end
+          end
+          default: begin
+          end
+        endcase
+
+        if (in_window && !((state == TRACK_SETTLE || state == TRACK_HOLD) && due)
+            && open_at <= relative_time)
+          in_window_next = 1'b0;
+      end
+
+      if (time_tick) begin
+        closed_now_next = in_window_next;
+        blocking_next = 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= TRACK_OFF;
+      ahead <= 1'b0;
+      window <= '0;
+      start_offset <= '0;
+      end_offset <= '0;
+      shuffle <= 1'b0;
+      last <= 1'b0;
+      in_window <= 1'b0;
+      open_at <= '0;
+      closed_now <= 1'b0;
+      blocking <= 1'b0;
+    end else begin
+      state <= state_next;
+      ahead <= ahead_next;
+      window <= window_next;
+      start_offset <= start_offset_next;
+      end_offset <= end_offset_next;
+      shuffle <= shuffle_next;
+      last <= last_next;
+      in_window <= in_window_next;
+      open_at <= open_at_next;
+      closed_now <= closed_now_next;
+      blocking <= blocking_next;
+    end
+  end
+
+  // OUTPUTS
+  // The start is rebuilt every cycle from the time and the cycle's tick
+  // count, which move together, so neither a tick nor a predicted cycle
+  // start disturbs it. A fetched window is held back for one cycle in
+  // TRACK_SETTLE until this sum has caught up.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_next_start <= '0;
+    end else begin
+      window_next_start <= time_now + 24'd1 + start_offset - relative_time
+                         + (ahead ? cycle_length : 24'd0);
+    end
+  end
+
+  // A channel counts as closed while its next window is unknown, because a
+  // frame started then could run into that window.
+  assign window_closed = fetching || (state == TRACK_SETTLE) || blocking
+                      || (time_tick ? in_window : closed_now);
+  assign window_next_shuffle = shuffle;
+  assign window_next_valid = (state == TRACK_HOLD);
+
+endmodule
