@@ -29,10 +29,10 @@ west  28    28 x 80 + 6 x 10 = 2300          2300 + 640 = 2940 high
 
 North and east carry nine pads each and are spread evenly.
 
-The core area follows from the first synthesis of the full RTL. After scan
-replacement and placement repair the standard cells take 1.00 mm2 and the
+The core area follows from synthesis of the full RTL. After scan
+replacement and placement repair the standard cells take 1.01 mm2 and the
 13 SRAMs 1.78 mm2. At 52% of the core less the keep-out that needs
-2.78 / 0.52 + 0.09 = 5.45 mm2.
+2.79 / 0.52 + 0.09 = 5.46 mm2.
 
 =================== ==================================== ==================
 item                value                                reason
@@ -50,9 +50,9 @@ The core width is held at 2580 um so that the east and west pad rows keep
 height takes up the rest of the area. Both corners of the core lie on the
 0.48 x 3.78 um site grid.
 
-As placed, the first synthesis gives 54,600 standard cells (1.00 mm2) and
-50.7% on the previous 2162 um core, so the height was cut to 2109 um for
-52%. The outline is fixed again from the measured area when the RTL is
+As placed, the current RTL gives 55,351 standard cells (1.01 mm2) and
+52.2%. An earlier core 2162 um high gave 50.7%, so the height was cut to
+2109 um. The outline is fixed again from the measured area when the RTL is
 frozen.
 
 Pad ring
@@ -64,22 +64,22 @@ south edge, and the test ports at its east end. Channel A leaves on the
 north edge west of centre and channel B on the east edge in the southern
 half, so the two channels never share an edge.
 
-===== ======================= ==============================================================
-edge  order                   pads
-===== ======================= ==============================================================
-west  north to south          host_ready, host_valid, host_sop, host_eop, host_bytes[1:0],
-                              IOVDD, IOVSS, host_data[0:5], VDD, VSS, host_data[6:17]
-south west to east            host_data[18:31], VDD, VSS, core_clk, io_clk, core_rst_n,
-                              io_rst_n, cycle_start, IOVDD, IOVSS, test_mode, scan_en,
-                              scan_in[0:3], scan_out[0:3]
-north west to east, 198 apart txa_txd[0:1], txa_tx_en, VDD, VSS, IOVDD, IOVSS, VDD, VSS
-east  south to north, 158 apart VDD, VSS, txb_txd[0:1], txb_tx_en, IOVDD, IOVSS, VDD, VSS
-===== ======================= ==============================================================
+===== ================ ==============================================================
+edge  order            pads
+===== ================ ==============================================================
+west  north to south   host_ready, host_valid, host_sop, host_eop, host_bytes[1:0],
+                       IOVDD, IOVSS, host_data[0:5], VDD, VSS, host_data[6:17]
+south west to east     host_data[18:31], VDD, VSS, core_clk, io_clk, core_rst_n,
+                       io_rst_n, cycle_start, IOVDD, IOVSS, test_mode, scan_en,
+                       scan_in[0:3], scan_out[0:3]
+north west to east     txa_txd[0:1], txa_tx_en, VDD, VSS, IOVDD, IOVSS, VDD, VSS
+east  south to north   VDD, VSS, txb_txd[0:1], txb_tx_en, IOVDD, IOVSS, VDD, VSS
+===== ================ ==============================================================
 
 That is 59 signal pads and 20 supply pads. The six VDD and six VSS pads
 are paired: two pairs on north and east, one pair on west and south.
-The spacing on north and east is (2700 - 9 x 80) / 10 = 198 um and
-(2300 - 9 x 80) / 10 = 158 um. Bond pads sit on every pad, and
+The pads on north and east stand (2700 - 9 x 80) / 10 = 198 um and
+(2300 - 9 x 80) / 10 = 158 um apart. Bond pads sit on every pad, and
 ``place_io_fill`` closes the gaps.
 
 Macros
@@ -90,26 +90,29 @@ macro faces that edge to the logic that drives and captures it, because a
 read takes 6.4 to 6.7 ns from the clock at the slow corner and leaves
 little for wire.
 
-==================== ====== ===================== ====== ============================================
-macro                orient core position          pins   reason
-==================== ====== ===================== ====== ============================================
-banks 0, 4           MX     (425.76, 0), (1369.92, 0)     N  bottom row of the lower pair
-banks 1, 5           R0     (425.76, 321.30), ...  S      top row of the lower pair
-banks 2, 6           MX     (425.76, 532.98), ...  N      bottom row of the upper pair
-banks 3, 7           R0     (425.76, 854.28), ...  S      top row of the upper pair
-configuration        R90    (0, 1323.00)           E      on end against the west edge, north-west
-state 0, 1           R0     (788.64, 1886.22),     S      north edge, pins down onto policer and array
-                            (1554.24, 1886.22)
-link                 MX     (425.76, 1084.86)      N      above the west column, under queue manager
-schedule             R0     (2163.36, 1648.08)     S      flush east under the keep-out
-==================== ====== ===================== ====== ============================================
+============= ====== ================== ===== ==========================================
+macro         orient core position      pins  reason
+============= ====== ================== ===== ==========================================
+banks 0, 4    MX     y = 0              N     bottom row of the lower pair
+banks 1, 5    R0     y = 321.30         S     top row of the lower pair
+banks 2, 6    MX     y = 532.98         N     bottom row of the upper pair
+banks 3, 7    R0     y = 854.28         S     top row of the upper pair
+configuration R90    (0, 1323.00)       E     on end against the west edge, north-west
+state 0       R0     (788.64, 1886.22)  S     north edge, pins down onto the policer
+state 1       R0     (1554.24, 1886.22) S     north edge, pins down onto the array
+link          MX     (425.28, 1084.86)  N     above the west column, under the queue
+                                              manager
+schedule      R0     (2163.36, 1648.08) S     flush east under the keep-out, over the
+                                              integration unit
+============= ====== ================== ===== ==========================================
 
-Banks 0 to 3 form the west column and banks 4 to 7 the east column, which
-stands at x = 1369.92. The two columns straddle the core's centre line
+Banks 0 to 3 form the west column at x = 425.28 and banks 4 to 7 the east
+column at x = 1369.92. The two columns straddle the core's centre line
 with a 160 um read channel between them, through which the read data goes
 north to the array and the transmit units beside the array's own feeds.
-West of the banks, the 426 um band holds the host receiver, host FIFO and
-ingress next to the host pads.
+West of the banks, the 425 um band holds the host receiver, host FIFO and
+ingress next to the host pads. The 426 um band east of them holds channel
+B's transmit units under their pads.
 
 The north row would not fit upright: the configuration SRAM (784 um), both
 state SRAMs (2 x 685 um), the keep-out (300 um) and their halos exceed the
@@ -212,10 +215,10 @@ are stitched after global placement (``flow/scan_stitch.tcl``):
 ============ ====== ============== ==============
 chain        flops  io_clk flops   lockup latch
 ============ ====== ============== ==============
-0            2446   806            yes
-1            2446   717            yes
-2            2446   0              no
-3            2446   0              no
+0            2455   920            yes
+1            2456   603            yes
+2            2455   0              no
+3            2456   0              no
 ============ ====== ============== ==============
 
 Flow and checks
@@ -242,15 +245,18 @@ four chains within 1% of each other, and signal layers Metal1 to Metal5.
 between the north and east edges and a configuration that allows signals
 on TopMetal1, and passes only if both fail.
 
-From a clean build on 8 threads, ``make place`` takes about 9 minutes
-(synthesis 1, floorplan 1, placement 7).
+From a clean build on 8 threads, ``make place`` takes about 8 minutes
+(synthesis 1, floorplan 1, placement 6), and the early sign-off run and
+the floorplan check another minute.
 
 Open points
 -----------
 
-* Setup at placement, with ideal clocks, is -7.5 ns worst and -4260 ns
-  total, nearly all on ``core_clk`` paths inside ``u_elig_array``.
-  Placement does not repair timing, and these paths need RTL work.
+* Setup at placement, with ideal clocks and no timing repair, is -3.79 ns
+  worst and -1465 ns total. The worst paths run from the array's grant
+  registers to the bank address registers, through fanout trees of
+  ``sg13g2_buf_1`` that placement repair built. Hold is -0.70 ns before
+  any hold repair.
 * Signal wires are not yet checked layer by layer, because nothing is
   routed. The check holds the flow's routing layers instead.
 * Clock-tree settings, the clock roots beside the root gates and the

@@ -178,7 +178,11 @@ compared modulo 2^24, and a time less than 2^23 ticks ahead is taken as the
 future. Each rising edge of ``cycle_start`` starts a cluster cycle at the
 current time. The next cycle is predicted to start ``cycle_length`` ticks
 after the current one, so windows of the next cycle are known before its
-``cycle_start`` arrives. A ``cycle_start`` moves the cycle to its own time.
+``cycle_start`` arrives. A ``cycle_start`` moves the cycle to its own time. Windows apply from the
+first ``cycle_start`` after the schedule is enabled. A ``cycle_length`` of 0
+turns the prediction off. A load of the time base keeps the position in the
+cluster cycle. A window that ends after ``cycle_length`` closes the channel
+into the next cycle.
 
 While the schedule is enabled, a channel is closed between the start and the
 end of every window that names it. No frame starts on a closed channel. Before
@@ -200,14 +204,16 @@ Eligibility and selection
 
 A link's frames are queued in arrival order. A frame becomes eligible when
 the time reaches the link's next eligible time, which is the time at which
-the link's previous frame was granted on its last channel, plus the BAG. A
+the link's previous frame was granted on its last channel, plus the BAG (it
+is seen within one tick). A
 link's first frame after reset, or after the link has been idle for longer
 than its BAG, is eligible at once.
 
 Up to ``ENTRIES`` (32) links compete at once, each with its head frame. For
 every free channel, one eligible head frame that is pending on that channel is
 granted, chosen by the highest priority, then the oldest eligible time, then
-the lowest link index. A channel is free when it has finished sending its
+the lowest link index. A frame that has been eligible for longer than
+2^23 ticks counts as 2^23-1 ticks old. A channel is free when it has finished sending its
 last frame and its gap, and it is open. A frame for both channels is granted
 on each channel as that channel frees, and both copies carry the same
 sequence number. More links than entries wait in a backlog. A waiting link
@@ -271,6 +277,7 @@ two operations on one link in the pipeline      issued in arrival order, second 
 grant, completion and backlog load in a cycle   grant and completion first, then enqueue, load, scrub
 configuration write to a link in use            takes effect from the next decision on that link
 two windows overlap on one channel              the channel is closed over their union
+schedule written while enabled                  takes effect from the next ``cycle_start``
 ``cycle_start`` during a window                 the window ends, the new cycle's windows apply
 host FIFO full                                  ``host_ready`` low
 transmit FIFO full                              the transmit unit waits, the wire is not affected

@@ -71,6 +71,7 @@ State SRAMs (two 512 x 32 two-port, in u_policer)
    state1   25      passed         next_eligible lies in the past
    state1   27:26   saved_pending  copies still to grant, {B, A}, when saved_valid
    state1   28      saved_valid    head frame returned from the array with saved_pending
+   state1   29      saved_dual     the saved head frame goes on both channels
    ======== ======= ============== =========================================================
 
 Link SRAM (512 x 32, one port, in u_queue_mgr)
@@ -157,21 +158,23 @@ Policer to queue manager
 Queue manager to policer
    Load: ``load_valid``, ``load_ready``, ``load_link``, answered by
    ``load_done``, ``load_head``, ``load_next_eligible``, ``load_passed``,
-   ``load_sequence``, ``load_priority[2:0]``, ``load_pending[1:0]``.
+   ``load_sequence``, ``load_priority[2:0]``, ``load_pending[1:0]``,
+   ``load_dual``.
    Head: ``head_valid``, ``head_ready``, ``head_link``, ``head_page``.
 
 Queue manager to array, offer
    ``offer_valid``, ``offer_ready``, ``offer_link``, ``offer_head``,
    ``offer_length``, ``offer_duration[11:0]``, ``offer_eligible_time``,
    ``offer_passed``, ``offer_priority``, ``offer_pending[1:0]``,
-   ``offer_sequence[7:0]``. The array answers a taken offer a few cycles
+   ``offer_sequence[7:0]``, ``offer_dual``. The array answers a taken offer a few cycles
    later with ``offer_done`` and ``offer_accepted``. A rejected link goes back
    to the backlog.
 
 Array to policer, events
    ``release_valid``, ``release_link``, ``release_time`` when the head frame
    has been granted on all its channels. ``save_valid``, ``save_link``,
-   ``save_pending[1:0]``, ``save_eligible`` when an entry is replaced. Both
+   ``save_pending[1:0]`` (copies still to grant), ``save_eligible``,
+   ``save_dual`` when an entry is replaced. Both
    enter the policer's event FIFO, release first in a shared cycle.
 
 Array to tx_ctrl, grant (one set per channel)
@@ -203,9 +206,13 @@ tx_ctrl to policer, completion
 tt_integration to array (one set per channel)
    ``window_closed``, ``window_next_start``, ``window_next_shuffle``,
    ``window_next_valid``, each as it will stand in the next cycle.
+   ``window_closed`` is also high while the next window is being read from
+   the schedule, and in the last tick before a window that does not shuffle,
+   because a frame started then could run into it.
 
 Time base
-   ``time_now`` (ticks) and ``time_tick`` (one cycle in eight) to every core
+   ``time_now`` (ticks) and ``time_tick`` (high in the last cycle before
+   ``time_now`` advances, one cycle in eight) to every core
    unit that reads time, and ``cycle_begin`` (one cycle) to tt_integration.
 
 State pipeline
@@ -233,9 +240,10 @@ open         answers ingress with max_length and enable (enable and a channel bi
 enqueue      admits or drops (interface note, framing rules). Admit: count+1, tail set; on an
              empty link head set; ``set_length``; ``append`` when count was not zero;
              ``backlog_set`` and active set when active was clear. Drop: ``free``
-load         answers the queue manager. pending is saved_pending if saved_valid, else the
-             link's channel bits
-save         saved_pending and saved_valid set, passed set if eligible, ``backlog_set``
+load         answers the queue manager. pending and dual are saved_pending and saved_dual if
+             saved_valid, else the link's channel bits and whether both are set
+save         saved_pending, saved_dual and saved_valid set, passed set if eligible,
+             ``backlog_set``
 release      sequence advanced (0 then 1 to 255, wrapping to 1), next_eligible = time + bag,
              passed and saved_valid cleared, count-1, ``advance`` if count stays above zero,
              else active cleared
@@ -256,9 +264,14 @@ Eligibility array
 -----------------
 
 Each entry holds valid, link, head, length, duration, eligible time, a
-sticky eligible bit, priority, pending bits {B, A}, granted bits and
-sequence. An entry is eligible once ``time_now`` reaches its eligible time,
-or at once if ``passed`` came with the offer. For each channel a pipelined
+sticky eligible bit, priority, pending bits {B, A}, granted bits, a dual bit and
+sequence. ``grant_dual`` is the stored dual bit, so a frame reloaded after a
+replacement still has its pages freed only after both copies complete. An entry is eligible once ``time_now`` reaches its eligible time,
+or at once if ``passed`` came with the offer. A scan visits every entry once
+a tick, so an entry is seen as eligible at most one tick late. The order
+between two entries is fixed while both are present, so it is kept as one
+bit per pair, written when an offer is taken, and the tree reads these bits
+instead of times. For each channel a pipelined
 tree picks the best qualified entry (eligible, pending on the channel, and
 not granted there), ranked by priority, then oldest eligible time, then lowest
 link. The tree's result is checked again in the decision cycle, so an entry
@@ -270,9 +283,10 @@ or ``time_now + 2 + duration`` is not after the next window's start.
 When every pending bit of an entry has been granted, the entry sends
 ``release`` and is freed. An offer takes a free entry, or replaces the
 lowest-ranked entry when the offer ranks above it by the keys eligible,
-pending on a free channel, priority; the replaced entry leaves as ``save``
-with its remaining pending bits, and its tree results in flight are
-discarded. Otherwise the offer is rejected.
+pending on a free channel, priority (equal keys: lowest entry index). A
+partly granted entry can be replaced too. The replaced entry leaves as
+``save`` with the copies still to grant and its dual bit, and every tree
+result that it had won is discarded. Otherwise the offer is rejected.
 
 Window edge path
 ----------------
