@@ -1,0 +1,247 @@
+Verification
+============
+
+The top-level testbench (``egr_tb``) drives ``egr_chip`` at its pins and checks
+everything that leaves it against a transaction-level reference model. It does
+not look inside the chip, so the same bench runs on the RTL and on both
+netlists. The model and its scoreboard are a SystemVerilog package
+(``egr_model``), and the two RMII receivers are one module instantiated for A
+and B.
+Everything the bench expects comes from the Interface note.
+
+Bench
+-----
+
+``core_clk`` runs at the period given by ``+period_ns`` and ``io_clk`` at 20 ns,
+except in the capacity run. Both resets fall 1 ns after time zero and are held
+for the shortest length that the Interface note allows (four cycles of the
+slower clock once both clocks run), so every run starts with a minimum-length
+reset from whatever state the simulator chose. No output is judged before that
+reset ends and the core has finished its initialization.
+
+The host driver presents words on the falling edge of ``io_clk`` and reads
+``host_ready`` there, which is the value that the next rising edge samples. A
+word counts as taken on a rising edge at which ``host_valid`` and
+``host_ready`` were both high and no reset was low. Taken words go through the
+model of the framing rules; each completed packet either updates the model's
+configuration (link 511) or becomes a frame record with its static outcome.
+
+Each data frame carries a 32-bit tag in bytes 0 to 3, the link's identifier in
+bytes 4 and 5, and a pattern derived from the tag. The receivers sample
+``tx_en`` and ``txd`` on the falling edge and assemble bytes from dibits, bits
+1:0 first. A frame on the wire is matched to its record by the tag.
+
+A watchdog ends a run that is still going after a time set per run. The last
+line is ``BENCH PASS`` only when the scoreboard has counted no error.
+
+Checks on every run
+-------------------
+
+* The wire image is exact: preamble, start delimiter, frame, zero pad to 59
+  bytes, sequence number and FCS. A frame that does not end in a valid FCS is
+  an error unless a reset was asserted while it was on the wire, and a cut
+  frame must not end in a valid FCS.
+* At least 48 ``io_clk`` cycles of gap precede every whole frame.
+* Frames of one link appear in the order of their end words, each once on
+  every channel of the link and on no other. Both copies of a two-channel
+  frame carry the same sequence number.
+* Sequence numbers start at 0 after a core reset and then count 1 to 255,
+  wrapping to 1. The received number also tells how many frames the chip
+  admitted between two frames seen, which resolves outcomes that depend on
+  timing.
+* A frame that the framing rules drop never appears; a frame that the bench
+  marks as admitted must appear before the run ends.
+* A frame is admitted only while fewer than ``credit`` earlier frames of its
+  link could still be held, and dropped only while ``credit`` of them could be.
+* A frame starts no earlier than ``BAG - 1`` ticks after the last copy of the
+  link's previous frame started.
+* No frame starts on a channel while a window closes it, and a frame that
+  starts before a window that is not shuffling ends, gap included, before the
+  window starts.
+* ``host_ready`` is low at every rising ``io_clk`` edge while either reset is
+  low and for 512 core cycles after ``core_rst_n`` rises. After ``io_rst_n``
+  rises with the core initialized, it is low after the first four rising
+  edges and high after the fifth. ``tx_en`` falls at once on ``io_rst_n`` and
+  within three ``io_clk`` cycles of ``core_rst_n``. ``scan_out`` stays low.
+
+The bench takes the delay from a start decision to the first preamble dibit
+from the Interface note and uses it for window positions, BAG spacing and
+starts at a window end. The pins do not show the other latencies, so the
+bench allows the following. They only widen the set of outcomes that it
+accepts.
+
+================================== ====================== ===============================================
+allowance                          value                  used for
+================================== ====================== ===============================================
+end word taken to admission        3 us                   credit bounds, frames near a reset
+``cycle_start`` synchronizer       3 core cycles          window positions
+decision within its tick           1 tick                 end of a frame before a blocking window
+receiver sampling                  1 ``io_clk`` cycle     every time taken from the wire
+================================== ====================== ===============================================
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 36 36 16
+
+   * - run
+     - drives
+     - checks
+     - covers
+   * - ``workload``
+     - 38 links (12 A only, 12 B only, 14 on both), host at line rate for
+       400 us, then a drain. Link 7 is on both channels at priority 7.
+     - Every frame. Both channels busy at least 80% of the time. Link 7
+       waits on each channel no longer than the longest frame plus 5 us.
+     - R3, full-load activity for power
+   * - ``quarter``
+     - 8 links, host presenting a word every fourth cycle, BAG set so that
+       each channel is busy about a quarter of the time, 500 us.
+     - Every frame. Each channel busy 15% to 40% of the time.
+     - R7, quarter-load activity
+   * - ``idle``
+     - Schedule enabled with three windows, ``cycle_start`` every cycle,
+       no traffic, 300 us.
+     - Nothing on the wire, ``host_ready`` high.
+     - idle activity
+   * - ``capacity``
+     - ``io_clk`` at 4.348 ns, 52-byte frames back to back over eight links,
+       then 270 frames on one two-channel link.
+     - Prints ``FIGURE core_cycles_per_frame`` over 256 frames taken after
+       the first 64. Every frame, with the sequence number wrapping from 255
+       to 1.
+     - throughput figure
+   * - ``config``
+     - An unwritten link, ops 0 and 5 to 15 carrying writes, index bits above
+       the tables, two writes to a link in one packet, the low half alone, a
+       lone low word, packets that end before word 2, registers 3, 7 and
+       0xFFFF, a write that disables a link while its frame is on the wire,
+       ``time_load``.
+     - Frames admitted or dropped as the model says. A window from schedule
+       entries written through high index bits holds a frame. A long BAG
+       ends early after ``time_load``.
+     - configuration commands
+   * - ``policer``
+     - Runts, lengths at both limits, over 24 pages, a missing end, an end
+       without a start, identifier, disabled link, no channel, zero credit,
+       credit 3 behind a 1,000,000-tick BAG, then a buffer fill.
+     - Each outcome, and a fill that takes exactly 512 pages.
+     - R9
+   * - ``windows``
+     - Block, shuffle and overlapping windows under traffic, a predicted
+       second cycle, ``cycle_start`` inside a window, a schedule written
+       while enabled, ``cycle_length`` of 0, directed cases.
+     - Window rules on every frame. A frame that would cross the next window
+       by one tick is held, one that fits goes at the window end. B sends
+       while the A winner is blocked. A and B start at one window end under
+       full ingress within the decision-to-wire delay. Order by priority,
+       then oldest eligible time, then lowest link index. A schedule write
+       applies from the next cycle start.
+     - R3, R4
+   * - ``resets``
+     - Each reset alone and both, at the minimum length and at 1 us, in
+       mid-frame and mid-packet. A host frame left open with the FIFO empty.
+       Resets swept over 8 core cycles after an end word and over 6
+       ``io_clk`` cycles after ``tx_en`` rises. A core reset with both
+       channels closed. A buffer fill.
+     - Cut frames without FCS, then only whole frames. A packet held on the
+       bus through the reset is taken in the first cycle after it. No
+       truncated frame. The schedule is lost with the core reset. No page
+       is lost.
+     - R5, reset rules
+   * - ``wrap``
+     - Time loaded 2000 ticks before the wrap, a 128 ms BAG, a 300-tick BAG
+       streaming through the wrap, a link idle past half the range.
+     - The long BAG holds across the wrap and ends within 20 ticks of its
+       time. The stream keeps its BAG. The idle link sends at once.
+     - R1
+   * - ``same_link``
+     - New frames timed at 50 offsets against the release of a link's head,
+       bursts of three on one link, credit 1 and 2, then a buffer fill.
+     - No frame lost or repeated, sequence numbers and credit kept, no page
+       lost.
+     - R2
+   * - ``backlog``
+     - 36 links at priority 0 to 2 saturating both channels. 40 links holding
+       frames that are not eligible. A closed for 174 us with 36 A-only
+       links, then B-only and two-channel links.
+     - A priority-7 link starts within two frames. A newly eligible link in
+       the backlog starts within one frame. B keeps sending while A is
+       closed, and two-channel copies are not repeated after displacement.
+     - R10, displacement
+
+Besides ``+period_ns``, the bench reads ``+test``, ``+seed`` and ``+trace``
+(which prints host words and frames). Together the runs take about 8 seconds
+on the RTL.
+
+Readings of the Interface note
+------------------------------
+
+Where the note leaves a question open, the bench takes the reading below.
+
+* *Does ``host_ready`` fall at once on ``core_rst_n``, which is asynchronous
+  to ``io_clk``?* Yes. No rising edge with either reset low takes a word.
+* *Does the gap follow a cut frame?* Not checked after a reset.
+* *Until when does a link "hold" a frame for its credit?* Either until the
+  frame is granted on its last channel or until it has been sent. The bench
+  accepts both.
+* *What is the eligible time of a frame that arrives after its link's
+  eligible time?* Either the link's eligible time or the arrival. Ordering
+  is checked only where both give the same order.
+* *Does "before the window starts" allow an end exactly at the start?* The
+  bench leaves a tick of margin on both sides of that case. Since the
+  decision may fall anywhere in its tick, a frame may end up to a tick after
+  the window's nominal start as seen from ``cycle_start``.
+* *Which register numbers does "index bits above the table size" cover?*
+  Registers 3, 7 and 0xFFFF are ignored under either reading. Other numbers
+  with bits above bit 1 are not tested.
+* *What does ``time_load`` do to a link's idle time?* The bench lets the time
+  base pass the link's eligible time and then waits 36,000 core cycles, one
+  full sweep of the scrub, before a jump of more than half the range. The
+  link is then eligible at once.
+* *What is a minimum-length frame for the capacity figure?* A 52-byte
+  frame, which is padded to the shortest wire frame and fills eight 64-bit
+  words with its descriptor.
+
+What is not checked
+-------------------
+
+* Latencies inside the chip, such as the seven-cycle window-edge bound,
+  beyond what the decision-to-wire delay shows at the pins.
+* Changes of channels, priority or BAG while a link has frames queued.
+* Windows that run past ``cycle_length`` into the next cycle, and
+  ``cycle_start`` pulses shorter than two core cycles.
+* The age of a frame eligible for more than 2^23 ticks.
+* Frames of 1514 to 1536 bytes on a link whose maximum is set above 1513.
+* Scan and ``test_mode``, apart from ``scan_out`` staying low.
+* ``txd`` while ``tx_en`` is low.
+
+Model self-test
+---------------
+
+A second top, ``egr_model_tb``, runs the model and a receiver without the
+chip. It loops the model's wire image back through the receiver and then
+injects one fault at a time, checking that the scoreboard reports each one:
+a corrupted byte, a wrong sequence number, a short gap, a repeated frame, a
+dropped frame that appears, an unknown tag, cuts with and without a reset, a
+cut frame that ends in a valid FCS, a credit overrun, a frame never sent, a
+short BAG, a long wait, frames inside and across windows, and two frames lost
+to one ``io_rst_n``. It also checks the CRC check value, the duration formula,
+the sequence rule, the modulo time compare and the framing rules. It prints
+``SELFTEST PASS`` when each fault was reported and the clean cases raised
+nothing::
+
+   verilator --binary --timing --top-module egr_model_tb \
+     tb/egr_model.sv tb/egr_rmii_monitor.sv tb/egr_model_tb.sv
+   obj_dir/Vegr_model_tb
+
+Open items
+----------
+
+The ``windows`` run fails on the RTL and stands in the bench's pending list.
+A frame is granted at a window end when it would cross the next window start
+by one tick, one tick less than ``wire_delay`` allows. Of two links with equal
+priority and eligible time, the one whose frame arrived first goes first,
+where the lower link index should.

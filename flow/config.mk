@@ -1,0 +1,63 @@
+export PROJECT_DIR := $(realpath $(dir $(lastword $(MAKEFILE_LIST)))..)
+export FLOW_DIR = $(PROJECT_DIR)/flow
+
+export DESIGN_NAME = egr_chip
+export DESIGN_NICKNAME = egr_chip
+export PLATFORM = ihp-sg13g2
+export NUM_CORES ?= 8
+
+# SYNTHESIS
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+SYNTH_SETTINGS ?= $(FLOW_DIR)/synth.mk
+include $(SYNTH_SETTINGS)
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/egr_chip_flow.sdc
+
+# LIBRARIES
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist \
+              RM_IHPSG13_2P_512x32_c2_bm_bist \
+              RM_IHPSG13_1P_512x32_c2_bm_bist \
+              RM_IHPSG13_1P_256x32_c2_bm_bist
+STDCELL_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell
+PAD_LIB = $(PLATFORM_DIR)/lib/sg13g2_io
+
+export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
+
+# The SRAMs have no -40 C view, so the fast corner takes their -55 C one.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(STDCELL_LIB)_slow_1p08V_125C.lib \
+                        $(PAD_LIB)_slow_1p08V_3p0V_125C.lib \
+                        $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(STDCELL_LIB)_fast_1p32V_m40C.lib \
+                        $(PAD_LIB)_fast_1p32V_3p6V_m40C.lib \
+                        $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export TYP_LIB_FILES = $(STDCELL_LIB)_typ_1p20V_25C.lib \
+                       $(PAD_LIB)_typ_1p2V_3p3V_25C.lib \
+                       $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+
+# FLOORPLAN
+# Die from the west and south pad rows, core from the measured area at 52%
+export DIE_AREA = 0 0 3340 2940
+export CORE_AREA = 380.16 415.8 2960.16 2525.04
+export KEEPOUT_SIZE = 300
+
+export FOOTPRINT_TCL = $(FLOW_DIR)/pad_ring.tcl
+export DONT_BUFFER_PORTS = 1
+export MAKE_TRACKS = $(FLOW_DIR)/make_tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# PLACE
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/connect_supplies.tcl
+
+# ROUTE
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5

@@ -1,0 +1,2 @@
+# Repair buffers come without supply connections
+global_connect

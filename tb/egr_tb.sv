@@ -1,0 +1,1828 @@
+// Self-checking top-level testbench of the egress controller chip.
+`timescale 1ns/1ps
+
+module egr_tb;
+
+  import egr_model::*;
+
+  // PINS
+  logic [31:0] host_data;
+  logic host_valid;
+  logic host_sop;
+  logic host_eop;
+  logic [1:0] host_bytes;
+  wire host_ready;
+  wire [1:0] txa_txd;
+  wire txa_tx_en;
+  wire [1:0] txb_txd;
+  wire txb_tx_en;
+  logic core_clk;
+  logic io_clk;
+  logic core_rst_n;
+  logic io_rst_n;
+  logic cycle_start;
+  logic test_mode;
+  logic scan_en;
+  logic [3:0] scan_in;
+  wire [3:0] scan_out;
+
+  egr_chip dut (
+    .host_data(host_data),
+    .host_valid(host_valid),
+    .host_sop(host_sop),
+    .host_eop(host_eop),
+    .host_bytes(host_bytes),
+    .host_ready(host_ready),
+    .txa_txd(txa_txd),
+    .txa_tx_en(txa_tx_en),
+    .txb_txd(txb_txd),
+    .txb_tx_en(txb_tx_en),
+    .core_clk(core_clk),
+    .io_clk(io_clk),
+    .core_rst_n(core_rst_n),
+    .io_rst_n(io_rst_n),
+    .cycle_start(cycle_start),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // RUN SETTINGS
+  string test;
+  real core_period;
+  real io_period;
+  real tick_ns;
+  real watchdog_ns;
+  bit clocks_ready;
+  bit armed;
+  bit finished;
+  bit trace;
+  egr_scoreboard board;
+  egr_host_parser parser;
+
+  real sync_ns;
+  real launch_ns;
+
+  // CLOCKS
+  initial begin
+    core_clk = 1'b0;
+    io_clk = 1'b0;
+    wait (clocks_ready);
+    fork
+      forever begin
+        #(core_period / 2.0);
+        core_clk = ~core_clk;
+      end
+      begin
+        #(io_period / 4.0);
+        forever begin
+          #(io_period / 2.0);
+          io_clk = ~io_clk;
+        end
+      end
+    join
+  end
+
+  longint core_cycles;
+
+  initial
+    core_cycles = 0;
+
+  always @(posedge core_clk)
+    core_cycles <= core_cycles + 1;
+
+  // MONITORS
+  egr_rmii_monitor #(.CHANNEL(0)) u_monitor_a (
+    .io_clk(io_clk),
+    .tx_en(txa_tx_en),
+    .txd(txa_txd),
+    .armed(armed)
+  );
+
+  egr_rmii_monitor #(.CHANNEL(1)) u_monitor_b (
+    .io_clk(io_clk),
+    .tx_en(txb_tx_en),
+    .txd(txb_txd),
+    .armed(armed)
+  );
+
+  // HOST DRIVER
+  typedef struct {
+    host_beat_t beat;
+    int idle;
+  } host_slot_t;
+
+  host_slot_t host_queue[$];
+  host_slot_t presented;
+  bit presenting;
+  bit ready_seen;
+  bit io_reset_seen;
+  bit core_reset_seen;
+  int expectations[int unsigned];
+  int unsigned next_tag;
+  longint packets_taken;
+  real last_taken_ns;
+  longint frame_taken_cycles[$];
+
+  initial begin
+    host_data = '0;
+    host_valid = 1'b0;
+    host_sop = 1'b0;
+    host_eop = 1'b0;
+    host_bytes = 2'd0;
+    presenting = 0;
+    ready_seen = 0;
+    io_reset_seen = 0;
+    core_reset_seen = 0;
+    next_tag = 32'h0100_0001;
+    packets_taken = 0;
+    last_taken_ns = 0.0;
+  end
+
+  always @(negedge io_rst_n)
+    io_reset_seen = 1;
+
+  always @(negedge core_rst_n)
+    core_reset_seen = 1;
+
+  // The host drives on the falling edge. host_ready is registered, so the
+  // value read here is the one that the next rising edge samples.
+  always @(negedge io_clk) begin
+    if (presenting && ready_seen && !io_reset_seen) begin
+      presenting = 0;
+      if (core_reset_seen || !core_rst_n) begin
+        if (trace)
+          $display("%0.1f ns: host word %08h taken while core_rst_n is low", $realtime - io_period / 2.0,
+                   presented.beat.data);
+        parser.clear();
+      end else begin
+        host_taken(presented.beat);
+      end
+    end
+    if (trace && ready_seen != (host_ready === 1'b1))
+      $display("%0.1f ns: host_ready %0d, %0d words queued", $realtime, host_ready, host_queue.size());
+    ready_seen = host_ready === 1'b1;
+    io_reset_seen = !io_rst_n;
+    core_reset_seen = !core_rst_n;
+    if (!presenting && host_queue.size() > 0) begin
+      if (host_queue[0].idle > 0) begin
+        host_queue[0].idle--;
+      end else begin
+        presented = host_queue.pop_front();
+        presenting = 1;
+      end
+    end
+    host_valid = presenting;
+    if (presenting) begin
+      host_data = presented.beat.data;
+      host_sop = presented.beat.sop;
+      host_eop = presented.beat.eop;
+      host_bytes = presented.beat.bytes;
+    end
+  end
+
+  function automatic void host_taken(host_beat_t beat);
+    egr_host_packet packet;
+    int unsigned tag;
+    int expectation;
+    real taken;
+    taken = $realtime - io_period / 2.0;
+    last_taken_ns = taken;
+    if (trace)
+      $display("%0.1f ns: host word %08h sop %0d eop %0d bytes %0d", taken, beat.data, beat.sop, beat.eop, beat.bytes);
+    packet = parser.take(beat, taken);
+    if (packet == null)
+      return;
+    packets_taken++;
+    if (packet.is_config) begin
+      void'(board.host_packet(packet, EXPECT_AUTO));
+      return;
+    end
+    frame_taken_cycles.push_back(core_cycles);
+    tag = frame_tag(packet.frame, 0);
+    expectation = expectations.exists(tag) ? expectations[tag] : EXPECT_AUTO;
+    void'(board.host_packet(packet, expectation));
+  endfunction
+
+  function automatic bit host_idle();
+    return host_queue.size() == 0 && !presenting;
+  endfunction
+
+  task automatic wait_host_idle();
+    while (!host_idle())
+      @(negedge io_clk);
+  endtask
+
+  function automatic void push_beats(const ref host_beat_t beats[$], input int idle_first, input int idle_each);
+    host_slot_t slot;
+    foreach (beats[i]) begin
+      slot.beat = beats[i];
+      slot.idle = (i == 0) ? idle_first : idle_each;
+      host_queue.push_back(slot);
+    end
+  endfunction
+
+  // PACKETS
+  bit [63:0] staged[$];
+
+  function automatic int identifier_of(int link);
+    return 16'hA000 ^ (link * 16'd97);
+  endfunction
+
+  function automatic void stage(bit [3:0] op, int index, bit [31:0] data);
+    staged.push_back(command(op, 16'(index), data));
+  endfunction
+
+  function automatic void stage_link(int link, link_config_t word);
+    stage(OP_LINK_LOW, link, word[31:0]);
+    stage(OP_LINK_HIGH, link, word[63:32]);
+  endfunction
+
+  function automatic void stage_register(int index, bit [31:0] value);
+    stage(OP_REGISTER, index, value);
+  endfunction
+
+  function automatic void send_config(input int idle = 0);
+    host_beat_t beats[$];
+    config_packet(staged, $urandom, beats);
+    push_beats(beats, idle, 0);
+    staged.delete();
+  endfunction
+
+  function automatic link_config_t simple_link(int link, bit channel_a, bit channel_b, int link_priority, int credit,
+                                               int bag);
+    return link_word(1'b1, credit, link_priority, channel_a, channel_b, identifier_of(link), LENGTH_MAX, bag);
+  endfunction
+
+  function automatic int unsigned new_tag();
+    next_tag++;
+    return next_tag;
+  endfunction
+
+  function automatic int unsigned send_frame(int link, int length, int expectation = EXPECT_AUTO, int idle = 0,
+                                             int idle_each = 0, int identifier = -1);
+    byte unsigned frame[$];
+    host_beat_t beats[$];
+    int unsigned tag;
+    tag = new_tag();
+    make_frame(tag, (identifier < 0) ? identifier_of(link) : identifier, length, frame);
+    data_packet(link, frame, $urandom, beats);
+    push_beats(beats, idle, idle_each);
+    if (expectation != EXPECT_AUTO)
+      expectations[tag] = expectation;
+    return tag;
+  endfunction
+
+  function automatic egr_frame record_of(int unsigned tag);
+    return board.by_tag.exists(tag) ? board.by_tag[tag] : null;
+  endfunction
+
+  // RESETS
+  real core_release_ns;
+
+  // Both resets fall at 1 ns so that an asynchronous reset sees an edge whatever the start state
+  initial begin
+    core_rst_n = 1'b1;
+    io_rst_n = 1'b1;
+    #(1.0);
+    core_rst_n = 1'b0;
+    io_rst_n = 1'b0;
+  end
+
+  initial begin
+    cycle_start = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    core_release_ns = 0.0;
+  end
+
+  task automatic reset_pulse(bit core, bit io, real length_ns);
+    poll_wire();
+    if (trace)
+      $display("%0.1f ns: reset core %0d io %0d for %0.1f ns", $realtime, core, io, length_ns);
+    if (core) begin
+      board.reset_asserted(1, $realtime);
+      windows_off($realtime);
+      core_rst_n = 1'b0;
+    end
+    if (io) begin
+      board.reset_asserted(0, $realtime);
+      io_rst_n = 1'b0;
+    end
+    parser.clear();
+    #(length_ns);
+    if (core) begin
+      core_rst_n = 1'b1;
+      core_release_ns = $realtime;
+      board.reset_released(1, $realtime);
+    end
+    if (io) begin
+      io_rst_n = 1'b1;
+      board.reset_released(0, $realtime);
+    end
+  endtask
+
+  // Moves a time away from both clock edges, for asynchronous inputs
+  task automatic settle_async();
+    @(posedge core_clk);
+    #(core_period / 4.0);
+  endtask
+
+  task automatic wait_ready(real timeout_ns);
+    real limit;
+    limit = $realtime + timeout_ns;
+    while (host_ready !== 1'b1 && $realtime < limit)
+      @(negedge io_clk);
+    if (host_ready !== 1'b1)
+      board.error($sformatf("host_ready still low %0.1f ns after the reset", timeout_ns));
+  endtask
+
+  function automatic real shortest_reset();
+    return 4.0 * ((io_period > core_period) ? io_period : core_period) + 1.0;
+  endfunction
+
+  // Both resets from power-up, held for the shortest length once both clocks run
+  task automatic power_up();
+    repeat (2)
+      @(posedge io_clk);
+    #(shortest_reset());
+    core_rst_n = 1'b1;
+    io_rst_n = 1'b1;
+    core_release_ns = $realtime;
+    armed = 1;
+    wait_ready(INIT_CYCLES * core_period + 2000.0);
+  endtask
+
+  // PIN CHECKS WHILE RESET
+  int core_low_edges;
+  int io_edges;
+
+  initial begin
+    core_low_edges = 0;
+    io_edges = 0;
+  end
+
+  always @(negedge io_clk) begin
+    if (armed) begin
+      core_low_edges = core_rst_n ? 0 : core_low_edges + 1;
+      if (!io_rst_n && (txa_tx_en !== 1'b0 || txb_tx_en !== 1'b0))
+        board.error("tx_en is not low while io_rst_n is low");
+      if (core_low_edges > 3 && (txa_tx_en !== 1'b0 || txb_tx_en !== 1'b0))
+        board.error("tx_en is not low while core_rst_n is low");
+      if (core_rst_n && $realtime - core_release_ns > (INIT_CYCLES + 64) * core_period && io_edges >= 1
+          && io_edges <= 5 && host_ready !== (io_edges == 5))
+        board.error($sformatf("host_ready is %0d after rising edge %0d since io_rst_n rose, high from edge 5",
+                              host_ready, io_edges));
+      if (core_rst_n && $realtime - core_release_ns < INIT_CYCLES * core_period && host_ready !== 1'b0)
+        board.error($sformatf("host_ready rose %0.1f ns after the core reset, before initialization",
+                              $realtime - core_release_ns));
+      if (scan_out !== 4'b0000)
+        board.error("scan_out is not low outside test mode");
+    end
+  end
+
+  // No transfer is accepted while the logic behind the port is in reset
+  always @(posedge io_clk) begin
+    if (armed && (!core_rst_n || !io_rst_n) && host_ready !== 1'b0)
+      board.error($sformatf("host_ready high at a rising io_clk edge while %s is low", core_rst_n ? "io_rst_n" :
+                            "core_rst_n"));
+    io_edges = io_rst_n ? io_edges + 1 : 0;
+  end
+
+  // WINDOWS
+  real last_cycle_ns;
+
+  function automatic void new_cycle(real cs_ns, int predicted);
+    board.new_cycle(cs_ns, predicted);
+    last_cycle_ns = cs_ns;
+  endfunction
+
+  function automatic void windows_off(real now_ns);
+    board.windows_off(now_ns);
+  endfunction
+
+  task automatic cycle_pulse(int predicted = 1);
+    settle_async();
+    cycle_start = 1'b1;
+    if (trace)
+      $display("%0.1f ns: cycle_start", $realtime);
+    new_cycle($realtime, predicted);
+    repeat (3)
+      @(posedge core_clk);
+    #(core_period / 4.0);
+    cycle_start = 1'b0;
+  endtask
+
+  // WIRE
+  egr_wire_frame wire_log[2][$];
+  real last_activity_ns;
+
+  initial begin
+    last_activity_ns = 0.0;
+  end
+
+  function automatic void take_wire(egr_wire_frame w);
+    bit whole;
+    whole = board.image_whole(w);
+    if (trace)
+      $display("%0.1f ns: channel %s frame from %0.1f ns, %0d bytes, tag %0d, %s", $realtime, w.channel ? "B" : "A",
+               w.start_ns, w.data.size(), frame_tag(w.data, 8), whole ? "whole" : "cut");
+    board.check_windows(w, whole);
+    board.wire_frame(w);
+    wire_log[w.channel].push_back(w);
+    if (wire_log[w.channel].size() > 64)
+      void'(wire_log[w.channel].pop_front());
+  endfunction
+
+  function automatic void poll_wire();
+    while (u_monitor_a.received.size() > 0)
+      take_wire(u_monitor_a.received.pop_front());
+    while (u_monitor_b.received.size() > 0)
+      take_wire(u_monitor_b.received.pop_front());
+  endfunction
+
+  real rises[2][$];
+  bit was_high[2];
+
+  initial begin
+    was_high[0] = 0;
+    was_high[1] = 0;
+  end
+
+  always @(negedge io_clk) begin
+    if (txa_tx_en === 1'b1 || txb_tx_en === 1'b1)
+      last_activity_ns = $realtime;
+    if (txa_tx_en === 1'b1 && !was_high[0])
+      rises[0].push_back($realtime);
+    if (txb_tx_en === 1'b1 && !was_high[1])
+      rises[1].push_back($realtime);
+    was_high[0] = txa_tx_en === 1'b1;
+    was_high[1] = txb_tx_en === 1'b1;
+    if (rises[0].size() > 256)
+      void'(rises[0].pop_front());
+    if (rises[1].size() > 256)
+      void'(rises[1].pop_front());
+    poll_wire();
+  end
+
+  // First rise of tx_en at or after a time, negative if none yet
+  function automatic real first_rise(int channel, real since_ns);
+    foreach (rises[channel][i])
+      if (rises[channel][i] >= since_ns)
+        return rises[channel][i];
+    return -1.0;
+  endfunction
+
+  task automatic wait_ns(real ns);
+    #(ns);
+  endtask
+
+  // Waits until every frame that must go out has gone and both channels have been quiet a while
+  task automatic drain(real quiet_ns, real timeout_ns);
+    real limit;
+    limit = $realtime + timeout_ns;
+    wait_host_idle();
+    forever begin
+      repeat (25)
+        @(negedge io_clk);
+      if (board.waiting_all() == 0 && $realtime - last_activity_ns > quiet_ns && host_idle())
+        break;
+      if ($realtime > limit) begin
+        board.error($sformatf("%0d frames still waiting after %0.1f ns of drain", board.waiting_all(),
+                              timeout_ns));
+        break;
+      end
+    end
+  endtask
+
+  // Start time of a frame on a channel, negative while not seen
+  function automatic real start_of(int unsigned tag, int channel);
+    egr_frame frame;
+    frame = record_of(tag);
+    if (frame == null)
+      return -1.0;
+    if (!frame.seen[channel])
+      return -1.0;
+    return frame.start_ns[channel];
+  endfunction
+
+  task automatic wait_sent(int unsigned tag, int channel, real timeout_ns);
+    real limit;
+    limit = $realtime + timeout_ns;
+    while (start_of(tag, channel) < 0 && $realtime < limit)
+      @(negedge io_clk);
+    if (start_of(tag, channel) < 0)
+      board.error($sformatf("tag %0d not sent on channel %s within %0.1f ns", tag, channel ? "B" : "A",
+                            timeout_ns));
+  endtask
+
+  task automatic wait_taken(int unsigned tag, real timeout_ns);
+    real limit;
+    limit = $realtime + timeout_ns;
+    while (record_of(tag) == null && $realtime < limit)
+      @(negedge io_clk);
+    if (record_of(tag) == null)
+      board.error($sformatf("tag %0d not taken by the host bus within %0.1f ns", tag, timeout_ns));
+  endtask
+
+  // WATCHDOG
+  initial begin
+    watchdog_ns = 5.0e6;
+    finished = 0;
+    wait (clocks_ready);
+    while (!finished && $realtime < watchdog_ns)
+      #(1000.0);
+    if (!finished) begin
+      board.error($sformatf("watchdog: run %s still going at %0.1f ns", test, $realtime));
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  // TRAFFIC
+  int traffic_links[$];
+  int traffic_min_length;
+  int traffic_max_length;
+  int traffic_idle;
+  int traffic_room_percent;
+  bit traffic_on;
+
+  initial begin
+    traffic_on = 0;
+    traffic_min_length = LENGTH_MIN;
+    traffic_max_length = 128;
+    traffic_idle = 0;
+    traffic_room_percent = 75;
+  end
+
+  // Frames of a link that may still be queued, as far as the pins tell
+  function automatic int held_estimate(int link);
+    int count;
+    count = 0;
+    void'(board.waiting(link));
+    for (int i = board.open_from[link]; i < board.queue[link].size(); i++) begin
+      egr_frame frame;
+      frame = board.queue[link][i];
+      if (frame.epoch == board.epoch && frame.expectation != EXPECT_DROP && frame.resolved != RESOLVED_DROP &&
+          frame.first_start() < 0)
+        count++;
+    end
+    return count;
+  endfunction
+
+  function automatic int pick_link();
+    int with_room[$];
+    if ($urandom_range(99) < traffic_room_percent) begin
+      foreach (traffic_links[i])
+        if (held_estimate(traffic_links[i]) < int'(board.links[traffic_links[i]].credit))
+          with_room.push_back(traffic_links[i]);
+      if (with_room.size() > 0)
+        return with_room[$urandom_range(with_room.size() - 1)];
+    end
+    return traffic_links[$urandom_range(traffic_links.size() - 1)];
+  endfunction
+
+  function automatic int pick_length();
+    if ($urandom_range(3) == 0)
+      return $urandom_range(PAD_TO, traffic_min_length);
+    return $urandom_range(traffic_max_length, traffic_min_length);
+  endfunction
+
+  task automatic traffic_process();
+    while (traffic_on) begin
+      @(negedge io_clk);
+      if (traffic_on && host_queue.size() < 8)
+        void'(send_frame(pick_link(), pick_length(), EXPECT_AUTO, traffic_idle, traffic_idle));
+    end
+  endtask
+
+  task automatic traffic_start();
+    traffic_on = 1;
+    fork
+      traffic_process();
+    join_none
+  endtask
+
+  task automatic traffic_stop();
+    traffic_on = 0;
+    @(negedge io_clk);
+    wait_host_idle();
+  endtask
+
+  // LOAD MEASURES
+  real busy_from[2];
+  real steady_from_ns;
+
+  function automatic void measure_start();
+    steady_from_ns = $realtime;
+    for (int c = 0; c < 2; c++)
+      busy_from[c] = board.busy_ns[c];
+  endfunction
+
+  function automatic real utilization(int c);
+    return (board.busy_ns[c] - busy_from[c]) / ($realtime - steady_from_ns);
+  endfunction
+
+  function automatic void measure_report(real low, real high);
+    $display("FIGURE steady_from_ns %0.0f", steady_from_ns);
+    $display("FIGURE steady_to_ns %0.0f", $realtime);
+    for (int c = 0; c < 2; c++) begin
+      $display("run %s: channel %s busy %0.1f%% of the steady phase", test, c ? "B" : "A", 100.0 * utilization(c));
+      if (utilization(c) < low || utilization(c) > high)
+        board.error($sformatf("channel %s busy %0.1f%%, outside %0.0f%% to %0.0f%%", c ? "B" : "A",
+                              100.0 * utilization(c), 100.0 * low, 100.0 * high));
+    end
+  endfunction
+
+  // Links that hold frames, sampled through the steady phase
+  real backlog_sum;
+  int backlog_samples;
+
+  task automatic sample_backlog(real until_ns);
+    backlog_sum = 0.0;
+    backlog_samples = 0;
+    while ($realtime < until_ns) begin
+      int busy;
+      #(1000.0);
+      busy = 0;
+      foreach (traffic_links[i])
+        if (held_estimate(traffic_links[i]) > 0)
+          busy++;
+      backlog_sum += busy;
+      backlog_samples++;
+    end
+  endtask
+
+  function automatic real wire_ns(int length);
+    return real'(4 * wire_bytes(length)) * io_period;
+  endfunction
+
+  // WORKLOAD
+  // A-only, B-only and two-channel links at full load, with one two-channel link at the top priority
+  localparam int DUAL_TOP = 7;
+
+  task automatic setup_load_links(int a_only, int b_only, int dual, int first, int credit_max, int bag_max,
+                                  int priority_max);
+    int link;
+    traffic_links.delete();
+    link = first;
+    for (int i = 0; i < a_only + b_only + dual; i++) begin
+      bit a;
+      bit b;
+      a = i < a_only || i >= a_only + b_only;
+      b = i >= a_only;
+      stage_link(link, simple_link(link, a, b, $urandom_range(priority_max), $urandom_range(credit_max, 1),
+                                   $urandom_range(bag_max, 1)));
+      traffic_links.push_back(link);
+      link++;
+      if (staged.size() >= 32)
+        send_config();
+    end
+  endtask
+
+  task automatic run_workload();
+    real load_ns;
+    real finish_ns;
+    load_ns = 400000.0;
+    watchdog_ns = 4.0e6;
+    stage_link(DUAL_TOP, simple_link(DUAL_TOP, 1, 1, 7, 3, 150));
+    setup_load_links(12, 12, 13, 10, 2, 40, 6);
+    send_config();
+    traffic_links.push_back(DUAL_TOP);
+    traffic_min_length = LENGTH_MIN;
+    traffic_max_length = 160;
+    traffic_idle = 0;
+    traffic_room_percent = 80;
+    traffic_start();
+    wait_ns(30000.0);
+    measure_start();
+    finish_ns = $realtime + load_ns;
+    sample_backlog(finish_ns);
+    measure_report(0.80, 1.05);
+    $display("run %s: %0.1f links held frames on average, %0d frames taken", test,
+             backlog_sum / backlog_samples, board.frames_taken);
+    traffic_stop();
+    drain(20000.0, 1.0e6);
+    board.check_wait(DUAL_TOP, wire_ns(traffic_max_length) + 5000.0);
+    board.final_check(1);
+  endtask
+
+  // QUARTER LOAD
+  // Eight links of the 32 entries, the host at a quarter of its rate, each channel busy a quarter of the time
+  task automatic run_quarter();
+    real load_ns;
+    real finish_ns;
+    load_ns = 500000.0;
+    watchdog_ns = 3.0e6;
+    traffic_links.delete();
+    for (int i = 0; i < 8; i++) begin
+      int link;
+      link = 100 + i;
+      stage_link(link, simple_link(link, i < 3 || i >= 6, i >= 3, $urandom_range(7), 2, 2250));
+      traffic_links.push_back(link);
+    end
+    send_config();
+    traffic_min_length = 60;
+    traffic_max_length = 100;
+    traffic_idle = 3;
+    traffic_room_percent = 50;
+    traffic_start();
+    wait_ns(20000.0);
+    measure_start();
+    finish_ns = $realtime + load_ns;
+    sample_backlog(finish_ns);
+    measure_report(0.15, 0.40);
+    $display("run %s: %0.1f links held frames on average", test, backlog_sum / backlog_samples);
+    traffic_stop();
+    board.final_check(0);
+  endtask
+
+  // IDLE
+  task automatic run_idle();
+    real finish_ns;
+    watchdog_ns = 2.0e6;
+    for (int link = 0; link < 8; link++)
+      stage_link(link, simple_link(link, link % 2 == 0, link % 3 != 0, link, 2, 100));
+    stage(OP_SCHEDULE, 0, window_start_entry(100, 1, 0, 0, 0));
+    stage(OP_SCHEDULE, 1, 32'd300);
+    stage(OP_SCHEDULE, 2, window_start_entry(400, 0, 1, 1, 0));
+    stage(OP_SCHEDULE, 3, 32'd650);
+    stage(OP_SCHEDULE, 4, window_start_entry(700, 1, 1, 0, 1));
+    stage(OP_SCHEDULE, 5, 32'd900);
+    stage_register(REG_CYCLE_LENGTH, 1000);
+    stage_register(REG_CONTROL, 1);
+    send_config();
+    wait_host_idle();
+    wait_ns(5000.0);
+    measure_start();
+    finish_ns = $realtime + 300000.0;
+    while ($realtime < finish_ns) begin
+      cycle_pulse(1);
+      wait_ns(1000.0 * tick_ns - 4.0 * core_period);
+    end
+    if (board.frames_received[0] + board.frames_received[1] + board.frames_cut[0] + board.frames_cut[1] != 0
+        || last_activity_ns > steady_from_ns)
+      board.error("a frame went out with no traffic");
+    if (host_ready !== 1'b1)
+      board.error("host_ready is low with no traffic");
+    $display("FIGURE steady_from_ns %0.0f", steady_from_ns);
+    $display("FIGURE steady_to_ns %0.0f", $realtime);
+    board.final_check(1);
+  endtask
+
+  // CAPACITY
+  // Frames of 52 bytes are eight core words with the descriptor and take the shortest time on the wire
+  task automatic run_capacity();
+    int frames;
+    int skip;
+    longint first;
+    longint last;
+    watchdog_ns = 1.0e6;
+    traffic_links.delete();
+    for (int i = 0; i < 8; i++) begin
+      stage_link(120 + i, simple_link(120 + i, i < 4, i >= 4, 3, 2, 1));
+      traffic_links.push_back(120 + i);
+    end
+    send_config();
+    wait_host_idle();
+    skip = 64;
+    frames = 256;
+    frame_taken_cycles.delete();
+    for (int i = 0; i < skip + frames + 8; i++) begin
+      void'(send_frame(traffic_links[i % 8], 52));
+      while (host_queue.size() > 64)
+        @(negedge io_clk);
+    end
+    wait_host_idle();
+    if (frame_taken_cycles.size() < skip + frames + 1)
+      board.error($sformatf("only %0d frames taken", frame_taken_cycles.size()));
+    else begin
+      first = frame_taken_cycles[skip];
+      last = frame_taken_cycles[skip + frames];
+      $display("FIGURE core_cycles_per_frame %0.2f", real'(last - first) / real'(frames));
+    end
+    drain(5000.0, 200000.0);
+
+    // the sequence number of a two-channel link wraps from 255 to 1, on the fast wire
+    stage_link(130, simple_link(130, 1, 1, 7, 4, 1));
+    send_config();
+    for (int i = 0; i < 270; i++) begin
+      int unsigned tag;
+      while (board.waiting(130) >= 3)
+        @(negedge io_clk);
+      tag = send_frame(130, LENGTH_MIN, EXPECT_ADMIT);
+      wait_taken(tag, 10000.0);
+    end
+    drain(5000.0, 200000.0);
+    if (board.last_sequence[130] != 14)
+      board.error($sformatf("link 130 ends at sequence %0d after 270 frames, expected 14", board.last_sequence[130]));
+    board.final_check(1);
+  endtask
+
+  // CONFIG
+  task automatic run_config();
+    int unsigned tag;
+    int unsigned held;
+    real load_taken;
+    real estimate;
+    host_beat_t beats[$];
+    byte unsigned frame[$];
+    bit [3:0] decoys[$];
+    watchdog_ns = 2.0e6;
+
+    // an unwritten link drops after reset
+    void'(send_frame(3, 64, EXPECT_DROP));
+
+    // Each op that is not a command carries a write that would show if it were
+    // decoded from some of its bits. Link 3 would lose its length and link 4 its
+    // enable, and the schedule would close both channels.
+    stage(OP_SCHEDULE, 0, window_start_entry(0, 1, 1, 0, 1));
+    stage(OP_SCHEDULE, 1, 32'h7FFFFF);
+    stage_link(3, simple_link(3, 1, 0, 4, 4, 1));
+    stage_link(4, simple_link(4, 0, 1, 4, 4, 1));
+    decoys = '{4'd0, 4'd5, 4'd6, 4'd7, 4'd8, 4'd9, 4'd10, 4'd11, 4'd12, 4'd13, 4'd14, 4'd15};
+    foreach (decoys[i]) begin
+      stage(decoys[i], 3, 32'h0);
+      stage(decoys[i], 4, 32'h0);
+      stage(decoys[i], 0, 32'h1);
+    end
+    send_config();
+    for (int i = 0; i < 4; i++) begin
+      void'(send_frame(3, $urandom_range(200, LENGTH_MIN), EXPECT_ADMIT));
+      void'(send_frame(4, $urandom_range(200, LENGTH_MIN), EXPECT_ADMIT));
+    end
+    wait_host_idle();
+    cycle_pulse(0);
+    drain(5000.0, 200000.0);
+
+    // index bits above the table size
+    stage(OP_LINK_LOW, 16'h0200 | 5, 32'(simple_link(5, 1, 1, 2, 2, 1)));
+    stage(OP_LINK_HIGH, 16'hFE00 | 5, 32'(simple_link(5, 1, 1, 2, 2, 1) >> 32));
+    send_config();
+    void'(send_frame(5, 100, EXPECT_ADMIT));
+    void'(send_frame(5, 90, EXPECT_ADMIT));
+    drain(5000.0, 200000.0);
+
+    // two writes to one link in a packet, the second wins
+    stage(OP_LINK_HIGH, 9, 32'(simple_link(9, 1, 0, 1, 2, 1) >> 32) & 32'h7FFFFFFF);
+    stage(OP_LINK_LOW, 9, 32'(simple_link(9, 1, 0, 1, 2, 1)));
+    stage(OP_LINK_HIGH, 9, 32'(simple_link(9, 1, 0, 1, 2, 1) >> 32));
+    stage_link(10, simple_link(10, 0, 1, 1, 2, 1));
+    stage(OP_LINK_HIGH, 10, 32'(simple_link(10, 0, 1, 1, 2, 1) >> 32) & 32'h7FFFFFFF);
+    send_config();
+    void'(send_frame(9, 64, EXPECT_ADMIT));
+    void'(send_frame(10, 64, EXPECT_DROP));
+
+    // each command acts before the next packet
+    stage(OP_LINK_HIGH, 4, 32'(simple_link(4, 0, 1, 4, 4, 1) >> 32) & 32'h7FFFFFFF);
+    send_config();
+    void'(send_frame(4, 64, EXPECT_DROP));
+    stage(OP_LINK_HIGH, 4, 32'(simple_link(4, 0, 1, 4, 4, 1) >> 32));
+    send_config();
+    void'(send_frame(4, 64, EXPECT_ADMIT));
+
+    // the low half alone changes the length limit and keeps the identifier
+    stage(OP_LINK_LOW, 3, 32'(link_word(1'b1, 4, 4, 1'b1, 1'b0, identifier_of(3), 40, 1)));
+    send_config();
+    void'(send_frame(3, 41, EXPECT_DROP));
+    void'(send_frame(3, 40, EXPECT_ADMIT));
+    void'(send_frame(3, 30, EXPECT_DROP, 0, 0, identifier_of(3) ^ 16'h0100));
+    void'(send_frame(3, 30, EXPECT_ADMIT));
+    drain(5000.0, 200000.0);
+
+    // A lone low word ends the packet. The next descriptor reads as op 1 for
+    // link 8, so a receiver that kept the word would set a 17-byte limit.
+    stage_link(8, simple_link(8, 1, 0, 3, 4, 1));
+    config_packet(staged, 32'h1234_5600, beats);
+    staged.delete();
+    beats[beats.size() - 1].eop = 1'b0;
+    push_word(beats, 32'(link_word(1'b1, 4, 3, 1'b1, 1'b0, identifier_of(8), LENGTH_MIN, 1)), 1'b0, 1'b1, 2'd0);
+    push_beats(beats, 0, 0);
+    beats.delete();
+    tag = new_tag();
+    make_frame(tag, identifier_of(8), 64, frame);
+    data_packet(8, frame, 32'h1000_0000, beats);
+    push_beats(beats, 0, 0);
+    expectations[tag] = EXPECT_ADMIT;
+    beats.delete();
+
+    // configuration packets that end before word 2
+    push_word(beats, 32'(CONFIG_LINK), 1'b1, 1'b1, 2'd0);
+    push_word(beats, 32'(CONFIG_LINK), 1'b1, 1'b0, 2'd0);
+    push_word(beats, 32'h4000_0000, 1'b0, 1'b1, 2'd0);
+    push_beats(beats, 2, 0);
+    beats.delete();
+    void'(send_frame(8, 100, EXPECT_ADMIT));
+    drain(5000.0, 200000.0);
+
+    // schedule entries through index bits above 8, and an ignored register 3 inside the window
+    stage(OP_SCHEDULE, 16'h0100, window_start_entry(60, 1, 0, 0, 1));
+    stage(OP_SCHEDULE, 16'hFF01, 32'd400);
+    stage_register(REG_CYCLE_LENGTH, 32'h0010_0000);
+    stage_register(REG_CONTROL, 1);
+    send_config();
+    wait_host_idle();
+    wait_ns(3000.0);
+    cycle_pulse(0);
+    wait_ns(100.0 * tick_ns);
+    tag = send_frame(3, 40, EXPECT_ADMIT);
+    stage_register(3, 0);
+    stage_register(7, 0);
+    stage_register(16'hFFFF, 0);
+    send_config();
+    wait_sent(tag, 0, 500.0 * tick_ns);
+    if (start_of(tag, 0) >= 0 && start_of(tag, 0) < last_cycle_ns + 399.0 * tick_ns)
+      board.error($sformatf("link 3 frame started %0.1f ns after the cycle start, inside its window",
+                            start_of(tag, 0) - last_cycle_ns));
+    stage_register(REG_CONTROL, 0);
+    send_config();
+    wait_host_idle();
+    windows_off(last_taken_ns);
+
+    // a write that disables a link does not touch its frame on the wire
+    stage_link(11, simple_link(11, 1, 0, 3, 2, 1));
+    send_config();
+    tag = send_frame(11, 1000, EXPECT_ADMIT);
+    wait_taken(tag, 50000.0);
+    while (txa_tx_en !== 1'b1)
+      @(negedge io_clk);
+    wait_ns(20000.0);
+    stage(OP_LINK_HIGH, 11, 32'(simple_link(11, 1, 0, 3, 2, 1) >> 32) & 32'h7FFFFFFF);
+    send_config();
+    wait_sent(tag, 0, 200000.0);
+    drain(5000.0, 200000.0);
+
+    // time_load moves the time past a long BAG
+    stage_link(6, simple_link(6, 1, 0, 6, 3, 5000));
+    stage_register(REG_TIME_LOAD, 1000);
+    send_config();
+    wait_host_idle();
+    load_taken = last_taken_ns;
+    tag = send_frame(6, 64, EXPECT_ADMIT);
+    wait_sent(tag, 0, 50000.0);
+    held = send_frame(6, 64, EXPECT_ADMIT);
+    wait_ns(40000.0);
+    if (start_of(held, 0) >= 0)
+      board.error("link 6 sent its second frame before its BAG of 5000 ticks");
+    estimate = 1000.0 + (start_of(tag, 0) - load_taken) / tick_ns + 5000.0;
+    stage_register(REG_TIME_LOAD, int'(estimate) + 200);
+    send_config();
+    wait_sent(held, 0, 40000.0);
+    drain(5000.0, 200000.0);
+    board.final_check(1);
+  endtask
+
+  // POLICER
+  task automatic run_policer();
+    int unsigned tags[$];
+    int unsigned tag;
+    host_beat_t beats[$];
+    byte unsigned frame[$];
+    real load_taken;
+    real time_value;
+    watchdog_ns = 3.0e6;
+    stage_link(20, link_word(1'b1, 8, 5, 1'b1, 1'b0, identifier_of(20), 100, 1));
+    stage_link(21, link_word(1'b1, 8, 5, 1'b0, 1'b1, identifier_of(21), 2047, 1));
+    stage_link(22, link_word(1'b0, 8, 5, 1'b1, 1'b0, identifier_of(22), 1513, 1));
+    stage_link(23, link_word(1'b1, 8, 5, 1'b0, 1'b0, identifier_of(23), 1513, 1));
+    stage_link(24, link_word(1'b1, 0, 5, 1'b1, 1'b0, identifier_of(24), 1513, 1));
+    stage_link(25, link_word(1'b1, 3, 7, 1'b1, 1'b0, identifier_of(25), 1513, 1000000));
+    send_config();
+
+    // runts and lengths at the limits
+    void'(send_frame(20, 16, EXPECT_DROP));
+    void'(send_frame(20, 17, EXPECT_ADMIT));
+    void'(send_frame(20, 1, EXPECT_DROP));
+    void'(send_frame(20, 101, EXPECT_DROP));
+    void'(send_frame(20, 100, EXPECT_ADMIT));
+    void'(send_frame(21, 1600, EXPECT_DROP));
+    void'(send_frame(21, 1537, EXPECT_DROP));
+    void'(send_frame(21, 1513, EXPECT_ADMIT));
+
+    // identifier, enable, channels, zero credit
+    void'(send_frame(20, 64, EXPECT_DROP, 0, 0, identifier_of(20) ^ 16'h8000));
+    void'(send_frame(20, 64, EXPECT_DROP, 0, 0, identifier_of(20) ^ 16'h0001));
+    void'(send_frame(22, 64, EXPECT_DROP));
+    void'(send_frame(23, 64, EXPECT_DROP));
+    void'(send_frame(24, 64, EXPECT_DROP));
+    void'(send_frame(20, 64, EXPECT_ADMIT));
+
+    // a missing end, then a start that drops the open frame
+    tag = new_tag();
+    make_frame(tag, identifier_of(20), 80, frame);
+    data_packet(20, frame, $urandom, beats);
+    beats[beats.size() - 1].eop = 1'b0;
+    push_beats(beats, 0, 0);
+    beats.delete();
+    void'(send_frame(20, 50, EXPECT_ADMIT));
+
+    // missing end far past 24 pages, then idle before the next start
+    tag = new_tag();
+    make_frame(tag, identifier_of(21), 3000, frame);
+    data_packet(21, frame, $urandom, beats);
+    beats[beats.size() - 1].eop = 1'b0;
+    push_beats(beats, 0, 0);
+    beats.delete();
+    void'(send_frame(21, 200, EXPECT_ADMIT, 40));
+
+    // words of a packet without a start are discarded
+    tag = new_tag();
+    make_frame(tag, identifier_of(20), 60, frame);
+    data_packet(20, frame, $urandom, beats);
+    beats[0].sop = 1'b0;
+    push_beats(beats, 3, 0);
+    beats.delete();
+    void'(send_frame(20, 60, EXPECT_ADMIT, 3));
+    drain(5000.0, 400000.0);
+
+    // credit 3 behind a long BAG, with the first frame going at once
+    stage_register(REG_TIME_LOAD, 1000);
+    send_config();
+    wait_host_idle();
+    load_taken = last_taken_ns;
+    time_value = 1000.0;
+    tags.delete();
+    tags.push_back(send_frame(25, 64, EXPECT_ADMIT));
+    wait_sent(tags[0], 0, 50000.0);
+    for (int i = 0; i < 3; i++)
+      tags.push_back(send_frame(25, 64 + i, EXPECT_ADMIT));
+    void'(send_frame(25, 64, EXPECT_DROP));
+    void'(send_frame(25, 64, EXPECT_DROP));
+    wait_host_idle();
+    wait_ns(20000.0);
+    if (start_of(tags[1], 0) >= 0)
+      board.error("link 25 sent a frame before its BAG");
+
+    // each time_load past the BAG lets one frame go, which makes room for one more
+    for (int i = 1; i <= 4; i++) begin
+      time_value = time_value + (start_of(tags[i - 1], 0) - load_taken) / tick_ns + 1000000.0 + 50.0;
+      stage_register(REG_TIME_LOAD, int'(time_value) & TIME_MASK);
+      send_config();
+      wait_host_idle();
+      load_taken = last_taken_ns;
+      wait_sent(tags[i], 0, 40000.0);
+      if (i == 1) begin
+        tags.push_back(send_frame(25, 70, EXPECT_ADMIT));
+        void'(send_frame(25, 70, EXPECT_DROP));
+        wait_host_idle();
+      end
+    end
+    drain(5000.0, 200000.0);
+
+    board.final_check(1);
+    buffer_probe(21);
+  endtask
+
+  // BUFFER PROBE
+  // Fills the buffer while channel A is closed. 21 frames of 24 pages and one of 8 take all 512 pages,
+  // which shows that every frame dropped or sent before gave its pages back. A 24-page frame that finds
+  // only 8 pages free is dropped on the way. The two probes at priority 7 go first once A opens, and a
+  // frame on a B link finds no page. A core reset then discards the held frames.
+  task automatic buffer_probe(int b_link);
+    int unsigned tag;
+    window(0, 1, 32'h7FFF00, 1, 0, 0, 1);
+    stage_register(REG_CYCLE_LENGTH, 32'h7FFFFF);
+    stage_register(REG_CONTROL, 1);
+    for (int link = 30; link <= 53; link++)
+      stage_link(link, simple_link(link, 1, 0, (link == 51 || link == 52) ? 7 : 0, 1, 1));
+    send_config();
+    wait_host_idle();
+    cycle_pulse(0);
+    wait_ns(2.0 * tick_ns);
+    for (int link = 30; link <= 50; link++)
+      void'(send_frame(link, LENGTH_MAX, EXPECT_ADMIT));
+    void'(send_frame(53, LENGTH_MAX, EXPECT_DROP));
+    tag = send_frame(51, 7 * PAGE_BYTES + 1, EXPECT_ADMIT);
+    void'(send_frame(52, LENGTH_MIN, EXPECT_DROP));
+    void'(send_frame(b_link, LENGTH_MIN, EXPECT_DROP));
+    wait_host_idle();
+    wait_ns(5000.0);
+    schedule_off();
+    wait_sent(tag, 0, 60000.0);
+    wait_ns(wire_ns(7 * PAGE_BYTES + 1) + wire_ns(LENGTH_MIN) + 5000.0);
+    reset_pulse(1, 0, 200.0);
+    wait_ready(INIT_CYCLES * core_period + 4000.0);
+  endtask
+
+  // WINDOWS
+  function automatic real cycle_time(real cs_ns, int ticks);
+    return cs_ns + real'(ticks) * tick_ns;
+  endfunction
+
+  task automatic wait_until(real when_ns);
+    if (when_ns > $realtime)
+      #(when_ns - $realtime);
+  endtask
+
+  function automatic void window(int index, int start, int finish, bit close_a, bit close_b, bit shuffle, bit last);
+    stage(OP_SCHEDULE, 2 * index, window_start_entry(start, close_a, close_b, shuffle, last));
+    stage(OP_SCHEDULE, 2 * index + 1, 32'(finish));
+  endfunction
+
+  task automatic schedule_off();
+    stage_register(REG_CONTROL, 0);
+    send_config();
+    wait_host_idle();
+    windows_off(last_taken_ns);
+  endtask
+
+  task automatic schedule_on(int cycle_length);
+    stage_register(REG_CYCLE_LENGTH, cycle_length);
+    stage_register(REG_CONTROL, 1);
+    send_config();
+    wait_host_idle();
+    wait_ns(2000.0);
+  endtask
+
+  task automatic run_windows();
+    real cs;
+    real deadline;
+    int unsigned tag;
+    int unsigned first;
+    int unsigned second;
+    int unsigned z;
+    int unsigned x;
+    int unsigned y[$];
+    int unsigned order[$];
+    int length;
+    int dur;
+    watchdog_ns = 4.0e6;
+
+    // Block, shuffle and overlapping windows under traffic, the second cycle
+    // predicted, and a cycle start inside a window of the third.
+    traffic_links.delete();
+    for (int i = 0; i < 6; i++) begin
+      stage_link(60 + i, simple_link(60 + i, i < 2 || i >= 4, i >= 2, $urandom_range(6), 3, 1));
+      traffic_links.push_back(60 + i);
+    end
+    window(0, 200, 500, 1, 0, 0, 0);
+    window(1, 700, 1000, 0, 1, 1, 0);
+    window(2, 1200, 1400, 1, 1, 0, 0);
+    window(3, 1300, 1500, 1, 0, 0, 0);
+    window(4, 1700, 1800, 0, 1, 0, 1);
+    send_config();
+    schedule_on(2000);
+    traffic_min_length = LENGTH_MIN;
+    traffic_max_length = 400;
+    traffic_idle = 1;
+    traffic_room_percent = 90;
+    traffic_start();
+    cycle_pulse(3);
+    cs = last_cycle_ns;
+    wait_until(cycle_time(cs, 2 * 2000 + 1300));
+    cycle_pulse(1);
+    wait_until(cycle_time(last_cycle_ns, 900));
+    traffic_stop();
+    schedule_off();
+    drain(5000.0, 300000.0);
+
+    // A frame that would end inside the next window by less than the wire delay is held,
+    // one that ends a tick before it goes at the window end.
+    length = 60;
+    dur = duration(length);
+    stage_link(66, simple_link(66, 1, 0, 7, 4, 1));
+    window(0, 100, 300, 1, 0, 0, 0);
+    window(1, 300 + WIRE_DELAY + dur - 1, 300 + WIRE_DELAY + dur + 100, 1, 0, 0, 0);
+    window(2, 900, 1100, 1, 0, 0, 0);
+    window(3, 1100 + WIRE_DELAY + dur + 1, 1500, 1, 0, 0, 1);
+    send_config();
+    schedule_on(32'h100000);
+    cycle_pulse(0);
+    cs = last_cycle_ns;
+    wait_until(cycle_time(cs, 150));
+    first = send_frame(66, length, EXPECT_ADMIT);
+    wait_until(cycle_time(cs, 950));
+    second = send_frame(66, length, EXPECT_ADMIT);
+    wait_until(cycle_time(cs, 1200));
+    if (first_rise(0, cs) >= 0 && first_rise(0, cs) < cycle_time(cs, 300 + WIRE_DELAY + dur + 99))
+      board.error($sformatf("frame started %0.1f ticks after the cycle start, at a window end, although it would end inside the next window",
+                            (first_rise(0, cs) - cs) / tick_ns));
+    deadline = cycle_time(cs, 1101) + sync_ns + launch_ns;
+    if (first_rise(0, cycle_time(cs, 1000)) < 0 || first_rise(0, cycle_time(cs, 1000)) > deadline)
+      board.error($sformatf("frame that fits before the next window did not start at the window end (start %0.1f ticks after the cycle start)",
+                            (first_rise(0, cycle_time(cs, 1000)) - cs) / tick_ns));
+    wait_sent(first, 0, 50000.0);
+    wait_sent(second, 0, 50000.0);
+
+    // A cycle start inside a window ends it. The first window of the new cycle is
+    // shuffling, so the held frame starts at once.
+    window(0, 50, 1000, 1, 0, 1, 1);
+    send_config();
+    schedule_on(32'h100000);
+    cycle_pulse(0);
+    cs = last_cycle_ns;
+    wait_until(cycle_time(cs, 100));
+    tag = send_frame(66, length, EXPECT_ADMIT);
+    wait_until(cycle_time(cs, 300));
+    if (first_rise(0, cs) >= 0)
+      board.error("frame started inside a window");
+    cycle_pulse(0);
+    deadline = last_cycle_ns + tick_ns + sync_ns + launch_ns;
+    wait_until(deadline + io_period);
+    if (first_rise(0, last_cycle_ns) < 0 || first_rise(0, last_cycle_ns) > deadline)
+      board.error("a cycle start inside a window did not end it");
+    wait_sent(tag, 0, 50000.0);
+    schedule_off();
+    drain(5000.0, 100000.0);
+
+    // While A is blocked, B sends the two-channel winner and then a lower B-only link.
+    stage_link(67, simple_link(67, 1, 1, 7, 2, 1));
+    stage_link(68, simple_link(68, 1, 0, 6, 2, 1));
+    stage_link(69, simple_link(69, 0, 1, 1, 4, 1));
+    window(0, 20, 1500, 1, 0, 0, 1);
+    send_config();
+    schedule_on(32'h100000);
+    cycle_pulse(0);
+    cs = last_cycle_ns;
+    wait_until(cycle_time(cs, 40));
+    z = send_frame(67, 60, EXPECT_ADMIT);
+    x = send_frame(68, 60, EXPECT_ADMIT);
+    y.delete();
+    for (int i = 0; i < 4; i++)
+      y.push_back(send_frame(69, 60, EXPECT_ADMIT));
+    wait_until(cycle_time(cs, 1500));
+    if (start_of(z, 1) < 0)
+      board.error("two-channel frame blocked on A did not go on B");
+    foreach (y[i])
+      if (start_of(y[i], 1) < 0)
+        board.error($sformatf("B-only frame %0d waited behind a winner blocked on A", i));
+    if (start_of(z, 0) >= 0 || start_of(x, 0) >= 0)
+      board.error("frame started on A inside its window");
+    wait_sent(x, 0, 50000.0);
+    if (start_of(z, 0) < 0 || start_of(z, 0) > start_of(x, 0))
+      board.error("the two-channel frame at priority 7 did not go first on A after the window");
+    schedule_off();
+    drain(5000.0, 100000.0);
+
+    // Starts on both channels at one window end under full ingress, in the order of
+    // priority, then oldest eligible time. Link 72 was released before link 71.
+    for (int link = 70; link <= 73; link++)
+      stage_link(link, simple_link(link, 1, 0, (link == 70) ? 6 : (link == 73) ? 3 : 5, 2, 10));
+    stage_link(74, simple_link(74, 0, 1, 7, 2, 10));
+    stage_link(76, simple_link(76, 0, 1, 2, 2, 10));
+    stage_link(77, simple_link(77, 1, 1, 0, 8, 1));
+    window(0, 30, 600, 1, 1, 0, 1);
+    send_config();
+    tag = send_frame(72, 40, EXPECT_ADMIT);
+    wait_sent(tag, 0, 30000.0);
+    tag = send_frame(71, 40, EXPECT_ADMIT);
+    wait_sent(tag, 0, 30000.0);
+    schedule_on(32'h100000);
+    cycle_pulse(0);
+    cs = last_cycle_ns;
+    wait_until(cycle_time(cs, 50));
+    order.delete();
+    order.push_back(send_frame(70, 100, EXPECT_ADMIT));
+    order.push_back(send_frame(72, 100, EXPECT_ADMIT));
+    order.push_back(send_frame(71, 100, EXPECT_ADMIT));
+    order.push_back(send_frame(73, 100, EXPECT_ADMIT));
+    first = send_frame(74, 100, EXPECT_ADMIT);
+    second = send_frame(76, 100, EXPECT_ADMIT);
+    wait_host_idle();
+
+    // frames with a foreign identifier are written into the buffer and dropped at their end
+    wait_until(cycle_time(cs, 560));
+    for (int i = 0; i < 12; i++)
+      void'(send_frame(77, 200, EXPECT_DROP, 0, 0, 16'h5555));
+    wait_until(cycle_time(cs, 600));
+    deadline = cycle_time(cs, 600) + sync_ns + launch_ns;
+    wait_until(deadline + io_period);
+    for (int c = 0; c < 2; c++)
+      if (first_rise(c, cycle_time(cs, 590)) < 0 || first_rise(c, cycle_time(cs, 590)) > deadline)
+        board.error($sformatf("channel %s did not start by %0.1f ns after a window end", c ? "B" : "A",
+                              deadline - cycle_time(cs, 600)));
+    wait_sent(order[3], 0, 100000.0);
+    wait_sent(second, 1, 100000.0);
+    for (int i = 1; i < order.size(); i++)
+      if (start_of(order[i], 0) < start_of(order[i - 1], 0))
+        board.error($sformatf("frame %0d of the priority order on A went before frame %0d", i, i - 1));
+    if (start_of(second, 1) < start_of(first, 1))
+      board.error("priority order on B not kept");
+    schedule_off();
+    drain(5000.0, 100000.0);
+
+    // A schedule written while enabled takes effect from the next cycle start, and
+    // a cycle_length of 0 predicts no further cycle.
+    window(0, 400, 600, 1, 0, 0, 1);
+    send_config();
+    schedule_on(0);
+    cycle_pulse(0);
+    cs = last_cycle_ns;
+    wait_until(cycle_time(cs, 20));
+    window(0, 30, 600, 1, 0, 0, 1);
+    send_config();
+    wait_until(cycle_time(cs, 100));
+    tag = send_frame(66, 60, EXPECT_ADMIT);
+    wait_until(cycle_time(cs, 200));
+    if (first_rise(0, cycle_time(cs, 90)) < 0)
+      board.error("a schedule write took effect before the next cycle start");
+    wait_sent(tag, 0, 20000.0);
+    cycle_pulse(0);
+    cs = last_cycle_ns;
+    wait_until(cycle_time(cs, 100));
+    tag = send_frame(66, 60, EXPECT_ADMIT);
+    wait_sent(tag, 0, 60000.0);
+    if (start_of(tag, 0) >= 0 && start_of(tag, 0) < cycle_time(cs, 599))
+      board.error("the window written while enabled did not apply from the next cycle start");
+    wait_until(cycle_time(cs, 1200));
+    tag = send_frame(66, 60, EXPECT_ADMIT);
+    wait_taken(tag, 20000.0);
+    deadline = last_taken_ns + ADMIT_LATENCY_NS;
+    wait_sent(tag, 0, 20000.0);
+    if (start_of(tag, 0) > deadline)
+      board.error("with a cycle_length of 0 a window closed A after the cycle");
+    schedule_off();
+
+    // Links 78 on A and 79 on B start at one window end, so both are released in one
+    // tick. With 79 moved to A, their next frames become eligible in one tick, and the
+    // lower link index goes first although link 79's frame arrived first.
+    stage_link(78, simple_link(78, 1, 0, 4, 2, 200));
+    stage_link(79, simple_link(79, 0, 1, 4, 2, 200));
+    window(0, 30, 300, 1, 1, 0, 1);
+    send_config();
+    schedule_on(32'h100000);
+    cycle_pulse(0);
+    cs = last_cycle_ns;
+    wait_until(cycle_time(cs, 50));
+    first = send_frame(78, 60, EXPECT_ADMIT);
+    second = send_frame(79, 60, EXPECT_ADMIT);
+    wait_sent(first, 0, 50000.0);
+    wait_sent(second, 1, 50000.0);
+    stage_link(79, simple_link(79, 1, 0, 4, 2, 200));
+    send_config();
+    y.delete();
+    y.push_back(send_frame(79, 60, EXPECT_ADMIT));
+    y.push_back(send_frame(78, 60, EXPECT_ADMIT));
+    wait_sent(y[0], 0, 100000.0);
+    wait_sent(y[1], 0, 100000.0);
+    if (start_of(first, 0) - start_of(second, 1) > io_period || start_of(second, 1) - start_of(first, 0) > io_period)
+      $display("run %s: the two starts at one window end were %0.1f ns apart, tie not judged", test,
+               start_of(first, 0) - start_of(second, 1));
+    else if (start_of(y[0], 0) < start_of(y[1], 0))
+      board.error("with equal priority and eligible time, link 79 went before link 78");
+    schedule_off();
+    drain(5000.0, 100000.0);
+    board.final_check(1);
+  endtask
+
+  // RESETS
+  task automatic resets_configure();
+    traffic_links = '{80, 81, 82};
+    stage_link(80, simple_link(80, 1, 0, 3, 3, 1));
+    stage_link(81, simple_link(81, 0, 1, 4, 3, 1));
+    stage_link(82, simple_link(82, 1, 1, 5, 3, 1));
+  endtask
+
+  // Asserts the resets between host samples. A new packet is held on the bus from
+  // the time host_ready is low, so the first cycle after the reset carries a transfer.
+  // Under traffic its link may be full, so it must be admitted only when traffic is off.
+  task automatic reset_restart(bit core, bit io, real length_ns, bit aligned = 1);
+    real release_at;
+    if (aligned) begin
+      @(negedge io_clk);
+      #(1.0 + $urandom_range(int'(io_period / 2.0) - 3));
+    end
+    host_queue.delete();
+    presenting = 0;
+    host_valid = 1'b0;
+    release_at = $realtime + length_ns;
+    fork
+      reset_pulse(core, io, length_ns);
+      begin
+        while (host_ready !== 1'b0 && $realtime < release_at - io_period)
+          @(negedge io_clk);
+        #(1.0);
+        if (core) begin
+          resets_configure();
+          send_config();
+        end else begin
+          void'(send_frame(80 + $urandom_range(2), $urandom_range(200, 60),
+                           traffic_on ? EXPECT_AUTO : EXPECT_ADMIT));
+        end
+      end
+    join
+  endtask
+
+  function automatic int cuts_and_ends(real since_ns);
+    int count;
+    count = board.frames_cut[0] + board.frames_cut[1];
+    for (int c = 0; c < 2; c++)
+      foreach (wire_log[c][i])
+        if (wire_log[c][i].end_ns >= since_ns && board.image_whole(wire_log[c][i]))
+          count++;
+    return count;
+  endfunction
+
+  task automatic reset_in_traffic(bit core, bit io, real length_ns);
+    real limit;
+    int cuts_before;
+    real at;
+    bit on_wire;
+    limit = $realtime + 100000.0;
+    while (!(txa_tx_en === 1'b1 && presenting && !presented.beat.sop) && $realtime < limit)
+      @(negedge io_clk);
+    poll_wire();
+    cuts_before = board.frames_cut[0] + board.frames_cut[1];
+    at = $realtime;
+    on_wire = txa_tx_en === 1'b1 || txb_tx_en === 1'b1;
+    reset_restart(core, io, length_ns);
+    repeat (12)
+      @(negedge io_clk);
+    poll_wire();
+    if (on_wire && cuts_and_ends(at) == cuts_before)
+      board.error("reset in mid-frame showed no cut frame");
+    wait_ready(INIT_CYCLES * core_period + 4000.0);
+    wait_ns(20000.0);
+  endtask
+
+  task automatic run_resets();
+    real min_length;
+    int unsigned tag;
+    host_beat_t beats[$];
+    byte unsigned frame[$];
+    watchdog_ns = 4.0e6;
+    min_length = shortest_reset();
+    board.credit_checks = 0;
+    resets_configure();
+    send_config();
+    traffic_min_length = 100;
+    traffic_max_length = 300;
+    traffic_idle = 0;
+    traffic_room_percent = 100;
+    traffic_start();
+    wait_ns(20000.0);
+
+    // each reset alone and both together, in mid-frame and mid-packet
+    reset_in_traffic(0, 1, min_length);
+    reset_in_traffic(1, 0, min_length);
+    reset_in_traffic(1, 1, min_length);
+    reset_in_traffic(0, 1, 1000.0);
+    reset_in_traffic(1, 0, 1000.0);
+    traffic_stop();
+    drain(5000.0, 200000.0);
+
+    // A frame open on the host bus with the FIFO already drained must not leave as a truncated frame.
+    for (int kind = 0; kind < 2; kind++) begin
+      tag = new_tag();
+      make_frame(tag, identifier_of(80), 200, frame);
+      data_packet(80, frame, $urandom, beats);
+      while (beats.size() > 12)
+        void'(beats.pop_back());
+      push_beats(beats, 0, 0);
+      beats.delete();
+      wait_host_idle();
+      wait_ns(3000.0);
+      reset_restart(kind == 1, kind == 0, min_length);
+      wait_ready(INIT_CYCLES * core_period + 4000.0);
+      void'(send_frame(80, 64, EXPECT_ADMIT));
+      drain(5000.0, 100000.0);
+    end
+
+    // resets swept over the core cycles of a host word crossing into the core
+    for (int k = 0; k < 8; k++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        longint taken;
+        taken = packets_taken;
+        void'(send_frame(80 + kind, 40));
+        while (packets_taken == taken)
+          @(negedge io_clk);
+        @(posedge core_clk);
+        repeat (k)
+          @(posedge core_clk);
+        #(core_period / 4.0);
+        reset_restart(kind == 1, kind == 0, min_length, 0);
+        wait_ready(INIT_CYCLES * core_period + 4000.0);
+        void'(send_frame(81, 64, EXPECT_ADMIT));
+        drain(3000.0, 100000.0);
+      end
+    end
+
+    // io resets swept over the io cycles in which a frame's first words reach the wire
+    for (int k = 0; k < 6; k++) begin
+      tag = send_frame(81, 120, EXPECT_AUTO);
+      while (txb_tx_en !== 1'b1)
+        @(negedge io_clk);
+      repeat (k)
+        @(negedge io_clk);
+      reset_restart(0, 1, min_length);
+      wait_ready(2000.0);
+      drain(3000.0, 100000.0);
+    end
+
+    // a core reset clears the schedule, so frames flow at once although both channels were closed
+    window(0, 10, 32'h7FFF00, 1, 1, 0, 1);
+    send_config();
+    schedule_on(32'h7FFFFF);
+    cycle_pulse(0);
+    wait_ns(20.0 * tick_ns);
+    reset_restart(1, 0, min_length);
+    wait_ready(INIT_CYCLES * core_period + 4000.0);
+    tag = send_frame(80, 64, EXPECT_ADMIT);
+    wait_sent(tag, 0, 30000.0);
+    tag = send_frame(81, 64, EXPECT_ADMIT);
+    wait_sent(tag, 1, 30000.0);
+    drain(3000.0, 100000.0);
+    board.final_check(1);
+    buffer_probe(81);
+  endtask
+
+  // WRAP
+  // The time value that the chip holds at a given moment, from the last load
+  real load_ns;
+  real load_value;
+
+  task automatic time_load(int value);
+    stage_register(REG_TIME_LOAD, value & TIME_MASK);
+    send_config();
+    wait_host_idle();
+    load_ns = last_taken_ns;
+    load_value = real'(value);
+  endtask
+
+  function automatic real time_at(real when_ns);
+    return load_value + (when_ns - load_ns) / tick_ns;
+  endfunction
+
+  // Load value that puts a given time base value ahead by a number of ticks
+  function automatic int load_value_for(real time_value, int ticks);
+    return int'(time_value - real'(ticks)) & TIME_MASK;
+  endfunction
+
+  task automatic run_wrap();
+    int unsigned first;
+    int unsigned second;
+    int unsigned tag;
+    int unsigned stream[$];
+    real eligible;
+    real expected;
+    real sweep_ns;
+    localparam int BAG_LONG = 1840000;
+    localparam int BAG_STREAM = 300;
+    watchdog_ns = 4.0e6;
+    stage_link(70, simple_link(70, 1, 0, 7, 4, BAG_LONG));
+    stage_link(71, simple_link(71, 0, 1, 7, 3, BAG_STREAM));
+    stage_link(72, simple_link(72, 1, 0, 6, 2, 100));
+    send_config();
+
+    // a 128 ms BAG across the wrap
+    time_load(TIME_MASK + 1 - 2000);
+    first = send_frame(70, 64, EXPECT_ADMIT);
+    wait_sent(first, 0, 30000.0);
+    second = send_frame(70, 64, EXPECT_ADMIT);
+
+    // a short BAG streams on B through the wrap at its BAG
+    stream.delete();
+    for (int i = 0; i < 10; i++) begin
+      while (board.waiting(71) >= 2)
+        @(negedge io_clk);
+      stream.push_back(send_frame(71, 80, EXPECT_ADMIT));
+      wait_host_idle();
+    end
+    wait_sent(stream[9], 1, 100000.0);
+    for (int i = 1; i < stream.size(); i++) begin
+      real spacing;
+      spacing = start_of(stream[i], 1) - start_of(stream[i - 1], 1);
+      if (start_of(stream[i], 1) >= 0 && start_of(stream[i - 1], 1) >= 0 &&
+          (spacing < (BAG_STREAM - 1) * tick_ns - board.spread_ns || spacing > (BAG_STREAM + 2) * tick_ns +
+           board.spread_ns))
+        board.error($sformatf("frames %0d and %0d of a %0d-tick BAG started %0.1f ns apart, at time %0.0f", i - 1,
+                              i, BAG_STREAM, spacing, time_at(start_of(stream[i], 1))));
+    end
+    if (time_at($realtime) < TIME_MASK + 1)
+      board.error("the time base did not pass the wrap during the stream");
+    if (start_of(second, 0) >= 0)
+      board.error("a 128 ms BAG was not kept across the wrap");
+
+    // jump to just before the long BAG ends
+    eligible = time_at(start_of(first, 0)) + BAG_LONG;
+    time_load(load_value_for(eligible, 300));
+    expected = load_ns + 300.0 * tick_ns;
+    wait_sent(second, 0, 600.0 * tick_ns);
+    if (start_of(second, 0) >= 0 && (start_of(second, 0) < expected - 20.0 * tick_ns || start_of(second, 0) >
+        expected + 20.0 * tick_ns))
+      board.error($sformatf("a 128 ms BAG ended %0.1f ns away from its expected time",
+                            start_of(second, 0) - expected));
+
+    // A link idle for more than half the range is eligible at once. The scrub marks it
+    // passed during one sweep of every link, then the time base moves on by 2^23.
+    tag = send_frame(72, 64, EXPECT_ADMIT);
+    wait_sent(tag, 0, 30000.0);
+    eligible = time_at(start_of(tag, 0)) + 100.0;
+    time_load(int'(eligible) + 1000);
+    sweep_ns = 1.1 * 512.0 * 64.0 * core_period;
+    wait_ns(sweep_ns);
+    time_load(int'(eligible) + TIME_HALF + 5000);
+    tag = send_frame(72, 64, EXPECT_ADMIT);
+    wait_sent(tag, 0, 30000.0);
+    drain(5000.0, 100000.0);
+    board.final_check(1);
+  endtask
+
+  // SAME LINK
+  // New frames reach the link while its head is released, at every offset of a sweep
+  task automatic same_link_feeder(int link, int channel, int rounds);
+    for (int round = 0; round < rounds; round++) begin
+      real limit;
+      limit = $realtime + 30000.0;
+      while ((channel ? txb_tx_en : txa_tx_en) !== 1'b1 && $realtime < limit)
+        @(negedge io_clk);
+      while ((channel ? txb_tx_en : txa_tx_en) === 1'b1)
+        @(negedge io_clk);
+      repeat ((round * 5) % 64)
+        @(negedge io_clk);
+      void'(send_frame(link, $urandom_range(40, LENGTH_MIN)));
+      if (round % 4 == 3)
+        repeat (3)
+          void'(send_frame(link, LENGTH_MIN));
+    end
+  endtask
+
+  task automatic run_same_link();
+    watchdog_ns = 4.0e6;
+    stage_link(90, simple_link(90, 1, 0, 7, 1, 1));
+    stage_link(91, simple_link(91, 0, 1, 7, 2, 1));
+    stage_link(92, simple_link(92, 1, 1, 6, 1, 1));
+    send_config();
+    void'(send_frame(90, 40));
+    void'(send_frame(91, 40));
+    fork
+      same_link_feeder(90, 0, 50);
+      same_link_feeder(91, 1, 50);
+      begin
+        for (int round = 0; round < 40; round++) begin
+          wait_ns(real'($urandom_range(8000, 2000)));
+          void'(send_frame(92, $urandom_range(40, LENGTH_MIN)));
+        end
+      end
+    join
+    drain(5000.0, 300000.0);
+    board.final_check(1);
+    buffer_probe(91);
+  endtask
+
+  // BACKLOG
+  task automatic run_backlog();
+    int unsigned tag;
+    int unsigned seconds[$];
+    int unsigned y[$];
+    int unsigned on_b[$];
+    real bound;
+    real cs;
+    watchdog_ns = 4.0e6;
+
+    // A priority-7 link gets in while every entry holds an eligible lower-priority link.
+    traffic_links.delete();
+    for (int i = 0; i < 36; i++) begin
+      stage_link(200 + i, simple_link(200 + i, i < 18, i >= 18, $urandom_range(2), 1, 1));
+      traffic_links.push_back(200 + i);
+      if (staged.size() >= 32)
+        send_config();
+    end
+    stage_link(240, simple_link(240, 1, 0, 7, 1, 1));
+    stage_link(241, simple_link(241, 0, 1, 7, 1, 1));
+    stage_link(242, simple_link(242, 1, 1, 7, 1, 1));
+    send_config();
+    traffic_min_length = LENGTH_MIN;
+    traffic_max_length = 60;
+    traffic_idle = 0;
+    traffic_room_percent = 100;
+    traffic_start();
+    wait_ns(40000.0);
+    bound = ADMIT_LATENCY_NS + 2.0 * wire_ns(60) + 5000.0;
+    for (int round = 0; round < 3; round++)
+      for (int link = 240; link <= 242; link++) begin
+        tag = send_frame(link, 60, EXPECT_ADMIT);
+        wait_taken(tag, 20000.0);
+        for (int c = 0; c < 2; c++)
+          if (board.links[link][48 + c]) begin
+            wait_sent(tag, c, bound);
+          end
+        wait_ns(5000.0);
+      end
+    traffic_stop();
+    drain(5000.0, 400000.0);
+
+    // Forty links, more than the entries, each hold a second frame that is not eligible
+    // for 2 ms. A newly eligible link in the backlog still goes at once.
+    for (int i = 0; i < 40; i++) begin
+      stage_link(200 + i, simple_link(200 + i, i < 20, i >= 20, 3, 2, 30000));
+      if (staged.size() >= 32)
+        send_config();
+    end
+    stage_link(243, simple_link(243, 1, 0, 0, 1, 1));
+    stage_link(244, simple_link(244, 0, 1, 0, 1, 1));
+    send_config();
+    time_load(1000);
+    seconds.delete();
+    y.delete();
+    for (int i = 0; i < 40; i++) begin
+      y.push_back(send_frame(200 + i, LENGTH_MIN, EXPECT_ADMIT));
+      seconds.push_back(send_frame(200 + i, LENGTH_MIN, EXPECT_ADMIT));
+    end
+    foreach (y[i])
+      wait_sent(y[i], i >= 20, 400000.0);
+    wait_ns(5000.0);
+    for (int c = 0; c < 2; c++) begin
+      tag = send_frame(243 + c, LENGTH_MIN, EXPECT_ADMIT);
+      wait_sent(tag, c, ADMIT_LATENCY_NS + wire_ns(LENGTH_MIN) + 5000.0);
+    end
+    foreach (seconds[i])
+      if (start_of(seconds[i], i >= 20) >= 0)
+        board.error($sformatf("link %0d sent its second frame before its BAG", 200 + i));
+    time_load(int'(time_at($realtime)) + 40000);
+    drain(5000.0, 400000.0);
+
+    // With A closed for a long window and the entries full of A-only links, B-only links
+    // displace them and B keeps sending. Two-channel links send their B copy in the window,
+    // may be displaced while only A is pending, and send the A copy alone once A opens.
+    for (int i = 0; i < 36; i++) begin
+      stage_link(300 + i, simple_link(300 + i, 1, 0, 5, 1, 1));
+      if (staged.size() >= 32)
+        send_config();
+    end
+    for (int i = 0; i < 8; i++)
+      stage_link(340 + i, simple_link(340 + i, 0, 1, 0, 2, 1));
+    for (int i = 0; i < 4; i++)
+      stage_link(350 + i, simple_link(350 + i, 1, 1, 6, 1, 1));
+    window(0, 10, 2500, 1, 0, 0, 1);
+    send_config();
+    schedule_on(32'h100000);
+    cycle_pulse(0);
+    cs = last_cycle_ns;
+    for (int i = 0; i < 36; i++)
+      void'(send_frame(300 + i, LENGTH_MIN, EXPECT_ADMIT));
+    wait_host_idle();
+    wait_ns(5000.0);
+    on_b.delete();
+    for (int i = 0; i < 4; i++)
+      on_b.push_back(send_frame(350 + i, LENGTH_MIN, EXPECT_ADMIT));
+    for (int i = 0; i < 16; i++)
+      on_b.push_back(send_frame(340 + i % 8, LENGTH_MIN, EXPECT_ADMIT));
+    wait_until(cycle_time(cs, 2500) - tick_ns);
+    foreach (on_b[i])
+      if (start_of(on_b[i], 1) < 0)
+        board.error($sformatf("B frame %0d waited while A was closed and the entries held A-only links", i));
+    schedule_off();
+    drain(5000.0, 600000.0);
+    board.final_check(1);
+  endtask
+
+  // MAIN
+  initial begin
+    int seed;
+    armed = 0;
+    clocks_ready = 0;
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    trace = $test$plusargs("trace");
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    core_period = 8.695;
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 8.695;
+    io_period = (test == "capacity") ? 4.348 : 20.0;
+    tick_ns = TICK_CYCLES * core_period;
+    board = new(tick_ns, io_period);
+    sync_ns = board.sync_ns;
+    launch_ns = board.launch_ns;
+    parser = new();
+    last_cycle_ns = 0.0;
+    clocks_ready = 1;
+    $display("run %s: core_clk %0.3f ns, io_clk %0.3f ns", test, core_period, io_period);
+
+    power_up();
+    case (test)
+      "workload": run_workload();
+      "quarter": run_quarter();
+      "idle": run_idle();
+      "capacity": run_capacity();
+      "config": run_config();
+      "policer": run_policer();
+      "windows": run_windows();
+      "resets": run_resets();
+      "wrap": run_wrap();
+      "same_link": run_same_link();
+      "backlog": run_backlog();
+      default: board.error($sformatf("no run named %s", test));
+    endcase
+    finish_run();
+  end
+
+  task automatic finish_run();
+    poll_wire();
+    finished = 1;
+    $display("run %s: %0d packets taken, %0d frames on A, %0d on B, %0d cut, %0d core cycles", test, packets_taken,
+             board.frames_received[0], board.frames_received[1], board.frames_cut[0] + board.frames_cut[1],
+             core_cycles);
+    if (board.errors == 0)
+      $display("BENCH PASS");
+    else begin
+      $display("run %s: %0d errors", test, board.errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+endmodule
