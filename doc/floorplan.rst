@@ -50,8 +50,8 @@ The core width is held at 2580 um so that the east and west pad rows keep
 height takes up the rest of the area. Both corners of the core lie on the
 0.48 x 3.78 um site grid.
 
-As placed, the current RTL gives 55,351 standard cells (1.01 mm2) and
-52.2%. An earlier core 2162 um high gave 50.7%, so the height was cut to
+As placed, the current RTL gives 55,081 standard cells (1.01 mm2) and
+52.1%. An earlier core 2162 um high gave 50.7%, so the height was cut to
 2109 um. The outline is fixed again from the measured area when the RTL is
 frozen.
 
@@ -215,8 +215,8 @@ are stitched after global placement (``flow/scan_stitch.tcl``):
 ============ ====== ============== ==============
 chain        flops  io_clk flops   lockup latch
 ============ ====== ============== ==============
-0            2455   920            yes
-1            2456   603            yes
+0            2455   913            yes
+1            2456   610            yes
 2            2455   0              no
 3            2456   0              no
 ============ ====== ============== ==============
@@ -245,16 +245,16 @@ four chains within 1% of each other, and signal layers Metal1 to Metal5.
 between the north and east edges and a configuration that allows signals
 on TopMetal1, and passes only if both fail.
 
-From a clean build on 8 threads, ``make place`` takes about 8 minutes
-(synthesis 1, floorplan 1, placement 6), and the early sign-off run and
-the floorplan check another minute.
+From a clean build on 8 threads, ``make place`` takes about 7.5 minutes
+(synthesis 1, floorplan 1, placement 5.5), the early sign-off run 40 s and
+the floorplan check 7 s.
 
 Open points
 -----------
 
-* Setup at placement, with ideal clocks and no timing repair, is -3.79 ns
-  worst and -1465 ns total. The worst paths run from the array's grant
-  registers to the bank address registers, through fanout trees of
+* Setup at placement, with ideal clocks and no timing repair, is -5.40 ns
+  worst and -3525 ns total. The worst paths end at the bank address
+  registers and come from the array's grants, through fanout trees of
   ``sg13g2_buf_1`` that placement repair built. Hold is -0.70 ns before
   any hold repair.
 * Signal wires are not yet checked layer by layer, because nothing is

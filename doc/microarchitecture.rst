@@ -162,6 +162,11 @@ Queue manager to policer
    ``load_dual``.
    Head: ``head_valid``, ``head_ready``, ``head_link``, ``head_page``.
 
+Backlog scan
+   The backlog is a 512-bit set. The scan starts after the last link offered
+   and takes the next set bit in turn, so a link that was just rejected or
+   saved never hides the links above it.
+
 Queue manager to array, offer
    ``offer_valid``, ``offer_ready``, ``offer_link``, ``offer_head``,
    ``offer_length``, ``offer_duration[11:0]``, ``offer_eligible_time``,

@@ -1,7 +1,7 @@
 // Egress core: host receiver, queues, eligibility array and both transmit channels.
 
 module egr_core #(
-  parameter int ENTRIES = 32
+  parameter int ENTRIES = 24
 ) (
   input  logic [31:0] host_data,
   input  logic host_valid,
@@ -327,6 +327,7 @@ module egr_core #(
   logic [7:0] load_sequence;
   logic [2:0] load_priority;
   logic [1:0] load_pending;
+  logic load_dual;
   logic head_valid;
   logic head_ready;
   logic [8:0] head_link;
@@ -337,6 +338,7 @@ module egr_core #(
   logic save_valid;
   logic [8:0] save_link;
   logic [1:0] save_pending;
+  logic save_dual;
   logic save_eligible;
   logic done_valid_a;
   logic done_ready_a;
@@ -397,6 +399,7 @@ module egr_core #(
     .load_sequence(load_sequence),
     .load_priority(load_priority),
     .load_pending(load_pending),
+    .load_dual(load_dual),
     .head_valid(head_valid),
     .head_ready(head_ready),
     .head_link(head_link),
@@ -407,6 +410,7 @@ module egr_core #(
     .save_valid(save_valid),
     .save_link(save_link),
     .save_pending(save_pending),
+    .save_dual(save_dual),
     .save_eligible(save_eligible),
     .done_valid_a(done_valid_a),
     .done_ready_a(done_ready_a),
@@ -443,6 +447,7 @@ module egr_core #(
   logic offer_passed;
   logic [2:0] offer_priority;
   logic [1:0] offer_pending;
+  logic offer_dual;
   logic [7:0] offer_sequence;
   logic offer_done;
   logic offer_accepted;
@@ -489,6 +494,7 @@ module egr_core #(
     .load_sequence(load_sequence),
     .load_priority(load_priority),
     .load_pending(load_pending),
+    .load_dual(load_dual),
     .head_valid(head_valid),
     .head_ready(head_ready),
     .head_link(head_link),
@@ -503,6 +509,7 @@ module egr_core #(
     .offer_passed(offer_passed),
     .offer_priority(offer_priority),
     .offer_pending(offer_pending),
+    .offer_dual(offer_dual),
     .offer_sequence(offer_sequence),
     .offer_done(offer_done),
     .offer_accepted(offer_accepted),
@@ -587,6 +594,7 @@ module egr_core #(
     .offer_passed(offer_passed),
     .offer_priority(offer_priority),
     .offer_pending(offer_pending),
+    .offer_dual(offer_dual),
     .offer_sequence(offer_sequence),
     .offer_done(offer_done),
     .offer_accepted(offer_accepted),
@@ -596,6 +604,7 @@ module egr_core #(
     .save_valid(save_valid),
     .save_link(save_link),
     .save_pending(save_pending),
+    .save_dual(save_dual),
     .save_eligible(save_eligible),
     .channel_free_a(channel_free_a),
     .window_closed_a(window_closed_a),

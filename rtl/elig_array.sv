@@ -19,6 +19,7 @@ module elig_array #(
   input  logic offer_passed,
   input  logic [2:0] offer_priority,
   input  logic [1:0] offer_pending,        // {B, A}
+  input  logic offer_dual,                 // frame goes on both channels
   input  logic [7:0] offer_sequence,
   output logic offer_done,
   output logic offer_accepted,
@@ -29,7 +30,8 @@ module elig_array #(
   output logic [23:0] release_time,
   output logic save_valid,
   output logic [8:0] save_link,
-  output logic [1:0] save_pending,
+  output logic [1:0] save_pending,        // copies still to grant
+  output logic save_dual,
   output logic save_eligible,
 
   // CHANNEL A
@@ -67,7 +69,7 @@ module elig_array #(
   localparam int LEVELS = INDEX_WIDTH;
   localparam int PAIRS = ENTRIES * (ENTRIES - 1) / 2;
   localparam int WIRE_DELAY = 2;
-  localparam int LANES = 8;                                 // comparators shared by the entries
+  localparam int LANES = 8;                // comparators shared by the entries
   localparam int ROUNDS = (ENTRIES + LANES - 1) / LANES;
 
   function automatic int pair(input int upper, input int lower);
@@ -111,6 +113,7 @@ module elig_array #(
   logic [ENTRIES-1:0][2:0] entry_priority;
   logic [ENTRIES-1:0][1:0] entry_pending;
   logic [ENTRIES-1:0][1:0] entry_granted;
+  logic [ENTRIES-1:0] entry_dual;
   logic [ENTRIES-1:0][7:0] entry_sequence;
   logic [PAIRS-1:0] ranks_above;           // pair (i, j), i < j: entry i ranks above entry j
 
@@ -141,6 +144,7 @@ module elig_array #(
   logic offer_passed_q;
   logic [2:0] offer_priority_q;
   logic [1:0] offer_pending_q;
+  logic offer_dual_q;
   logic [7:0] offer_sequence_q;
   logic offer_eligible_q;
   logic offer_free_pending_q;
@@ -174,6 +178,7 @@ module elig_array #(
       offer_passed_q <= 1'b0;
       offer_priority_q <= '0;
       offer_pending_q <= '0;
+      offer_dual_q <= 1'b0;
       offer_sequence_q <= '0;
       offer_eligible_q <= 1'b0;
     end else if (offer_take) begin
@@ -185,6 +190,7 @@ module elig_array #(
       offer_passed_q <= offer_passed;
       offer_priority_q <= offer_priority;
       offer_pending_q <= offer_pending;
+      offer_dual_q <= offer_dual;
       offer_sequence_q <= offer_sequence;
     end else if (offer_phase == PHASE_WIDTH'(1)) begin
       offer_eligible_q <= offer_passed_q || !offer_future;
@@ -249,29 +255,30 @@ module elig_array #(
   end
 
   // VICTIM SEARCH
-  // Key {locked, valid, eligible, pending on a free channel, priority}; a free
-  // entry has key 0 and an entry with a copy already granted has all ones.
+  // Key {valid, eligible, pending on a free channel, priority}; a free entry
+  // has key 0. Pending on a free channel counts only copies still to grant,
+  // so an entry with one copy granted competes like any other.
   // The tree runs every cycle, and its result in the commit phase is the one
   // built from the keys of the snapshot phase.
-  logic [ENTRIES-1:0][6:0] victim_keys;
+  logic [ENTRIES-1:0][1:0] entry_remaining;
+  logic [ENTRIES-1:0][5:0] victim_keys;
   logic [INDEX_WIDTH-1:0] victim_index;
-  logic [6:0] victim_key;
+  logic [5:0] victim_key;
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
+      entry_remaining[i] = entry_pending[i] & ~entry_granted[i];
       if (!entry_valid[i])
         victim_keys[i] = '0;
-      else if (entry_granted[i] != 2'b00)
-        victim_keys[i] = '1;
       else
-        victim_keys[i] = {2'b01, entry_eligible[i],
-                          |(entry_pending[i] & channel_open), entry_priority[i]};
+        victim_keys[i] = {1'b1, entry_eligible[i],
+                          |(entry_remaining[i] & channel_open), entry_priority[i]};
     end
   end
 
   elig_victim_tree #(
     .ENTRIES(ENTRIES),
-    .KEY_WIDTH(7)
+    .KEY_WIDTH(6)
   ) u_victim_tree (
     .clk(clk),
     .rst_n(rst_n),
@@ -284,10 +291,10 @@ module elig_array #(
   // The victim is checked against its live state one cycle before the
   // commit, so the wide write enables start from registers. No grant is
   // decided for the victim in either cycle, so the check still holds at
-  // the commit.
+  // the commit. A victim whose last copy was granted meanwhile has left
+  // as a release, and the offer takes its free slot.
   logic check;
   logic victim_live;
-  logic victim_locked;
   logic offer_outranks;
   logic accept;
   logic [INDEX_WIDTH-1:0] commit_index;
@@ -296,8 +303,7 @@ module elig_array #(
 
   assign check = (offer_phase == PHASE_WIDTH'(CHECK_PHASE));
   assign victim_live = entry_valid[victim_index];
-  assign victim_locked = (entry_granted[victim_index] != 2'b00);
-  assign offer_outranks = {2'b01, offer_eligible_q, offer_free_pending_q, offer_priority_q} > victim_key;
+  assign offer_outranks = {1'b1, offer_eligible_q, offer_free_pending_q, offer_priority_q} > victim_key;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -305,7 +311,7 @@ module elig_array #(
       commit_index <= '0;
       commit_replaces <= 1'b0;
     end else begin
-      accept <= check && (!victim_live || (!victim_locked && offer_outranks));
+      accept <= check && (!victim_live || offer_outranks);
       if (check) begin
         commit_index <= victim_index;
         commit_replaces <= victim_live;
@@ -325,6 +331,7 @@ module elig_array #(
       save_valid <= 1'b0;
       save_link <= '0;
       save_pending <= '0;
+      save_dual <= 1'b0;
       save_eligible <= 1'b0;
     end else begin
       offer_done <= commit;
@@ -332,11 +339,20 @@ module elig_array #(
       save_valid <= accept && commit_replaces;
       if (accept && commit_replaces) begin
         save_link <= entry_link[commit_index];
-        save_pending <= entry_pending[commit_index];
+        save_pending <= entry_remaining[commit_index];
+        save_dual <= entry_dual[commit_index];
         save_eligible <= entry_eligible[commit_index];
       end
     end
   end
+
+  // A replaced entry still has a copy to grant: one whose last copy was
+  // granted is released instead.
+  /* verilator lint_off SYNCASYNCNET */
+  save_with_copy_left: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    !(accept && commit_replaces) || (entry_remaining[commit_index] != 2'b00));
+  /* verilator lint_on SYNCASYNCNET */
 
   // SELECTION AND START DECISION PER CHANNEL
   logic [1:0] decide;
@@ -419,7 +435,7 @@ module elig_array #(
         end_head <= entry_head[fetch_index];
         end_length <= entry_length[fetch_index];
         end_sequence <= entry_sequence[fetch_index];
-        end_dual <= (entry_pending[fetch_index] == 2'b11);
+        end_dual <= entry_dual[fetch_index];
       end
     end
 
@@ -472,6 +488,9 @@ module elig_array #(
     grant_once_per_channel: assert property (
       @(posedge clk) disable iff (!rst_n)
       !decide[c] || (entry_valid[decide_index[c]] && !entry_granted[decide_index[c]][c]));
+    grant_dual_of_entry: assert property (
+      @(posedge clk) disable iff (!rst_n)
+      !decide[c] || (end_dual == entry_dual[decide_index[c]]));
     /* verilator lint_on SYNCASYNCNET */
   end
 
@@ -607,6 +626,7 @@ module elig_array #(
       entry_priority <= '0;
       entry_pending <= '0;
       entry_granted <= '0;
+      entry_dual <= '0;
       entry_sequence <= '0;
     end else begin
       for (int i = 0; i < ENTRIES; i++) begin
@@ -621,6 +641,7 @@ module elig_array #(
           entry_priority[i] <= offer_priority_q;
           entry_pending[i] <= offer_pending_q;
           entry_granted[i] <= 2'b00;
+          entry_dual[i] <= offer_dual_q;
           entry_sequence[i] <= offer_sequence_q;
         end else begin
           if (finished[i])

@@ -44,6 +44,7 @@ module policer (
   output logic [7:0] load_sequence,
   output logic [2:0] load_priority,
   output logic [1:0] load_pending,
+  output logic load_dual,
 
   // new head from the queue manager
   input  logic head_valid,
@@ -58,6 +59,7 @@ module policer (
   input  logic save_valid,
   input  logic [8:0] save_link,
   input  logic [1:0] save_pending,
+  input  logic save_dual,
   input  logic save_eligible,
 
   // completions from tx_ctrl A and B
@@ -110,7 +112,7 @@ module policer (
   //   enqueue     first 8:0, last 17:9, length 28:18, identifier 44:29, cut 45
   //   completion  first 8:0, last 17:9, dual 45
   //   release     time 23:0
-  //   save        pending 1:0, eligible 45
+  //   save        pending 1:0, dual 2, eligible 45
   //   head        page 8:0
   //   config      data 31:0, high 45
   localparam int FLAG = 45;
@@ -224,6 +226,7 @@ module policer (
     .save_valid(save_valid),
     .save_link(save_link),
     .save_pending(save_pending),
+    .save_dual(save_dual),
     .save_eligible(save_eligible),
     .done_valid_a(done_valid_a),
     .done_ready_a(done_ready_a),
@@ -384,7 +387,7 @@ module policer (
         end
         KIND_SAVE: begin
           issue_op = OP_SAVE;
-          issue_payload[1:0] = event_data[1:0];
+          issue_payload[2:0] = {event_data[3], event_data[1:0]};
           issue_payload[FLAG] = event_data[2];
         end
         default: begin
@@ -501,6 +504,7 @@ module policer (
   logic passed;
   logic [1:0] saved_pending;
   logic saved_valid;
+  logic saved_dual;
 
   assign next_eligible = state0_word[23:0];
   assign sequence_number = state0_word[31:24];
@@ -511,6 +515,7 @@ module policer (
   assign passed = state1_word[25];
   assign saved_pending = state1_word[27:26];
   assign saved_valid = state1_word[28];
+  assign saved_dual = state1_word[29];
 
   logic [20:0] bag;
   logic [10:0] max_length;
@@ -608,6 +613,7 @@ module policer (
       OP_SAVE: begin
         state1_next[27:26] = s3_payload[1:0];
         state1_next[28] = 1'b1;
+        state1_next[29] = s3_payload[2];
         if (s3_payload[FLAG])
           state1_next[25] = 1'b1;
         write1_next = 1'b1;
@@ -625,6 +631,7 @@ module policer (
         answer_next = {link_enable && (channels != 2'b00), max_length};
       end
       OP_LOAD: begin
+        answer_next[5] = saved_valid ? saved_dual : (channels == 2'b11);
         answer_next[4:2] = link_priority;
         answer_next[1:0] = saved_valid ? saved_pending : channels;
       end
@@ -678,6 +685,7 @@ module policer (
   assign load_passed = s4_state1[25];
   assign load_priority = s4_answer[4:2];
   assign load_pending = s4_answer[1:0];
+  assign load_dual = s4_answer[5];
 
   assign busy = !init_done || s1_valid || s2_valid || s3_valid || s4_valid
              || event_valid || qm_valid || scrub_due;

@@ -12,6 +12,7 @@ module policer_event_fifo (
   input  logic save_valid,
   input  logic [8:0] save_link,
   input  logic [1:0] save_pending,
+  input  logic save_dual,
   input  logic save_eligible,
 
   // completions of tx_ctrl A and B
@@ -95,7 +96,7 @@ module policer_event_fifo (
       if (take_save) begin
         kind[save_slot] <= KIND_SAVE;
         link[save_slot] <= save_link;
-        data[save_slot] <= {21'd0, save_eligible, save_pending};
+        data[save_slot] <= {20'd0, save_dual, save_eligible, save_pending};
       end
       if (take_done) begin
         kind[done_slot] <= KIND_DONE;

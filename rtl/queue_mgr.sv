@@ -38,6 +38,7 @@ module queue_mgr (
   input  logic [7:0] load_sequence,
   input  logic [2:0] load_priority,
   input  logic [1:0] load_pending,
+  input  logic load_dual,
 
   // new head to the policer
   output logic head_valid,
@@ -56,6 +57,7 @@ module queue_mgr (
   output logic offer_passed,
   output logic [2:0] offer_priority,
   output logic [1:0] offer_pending,
+  output logic offer_dual,
   output logic [7:0] offer_sequence,
   input  logic offer_done,
   input  logic offer_accepted,
@@ -536,14 +538,25 @@ module queue_mgr (
   assign backlog_any = |group_any;
 
   // SCANNER
-  logic [4:0] scan_start;       // round-robin position among groups of 16 links
+  // Round robin over links: the search starts after the link offered last,
+  // so a link that keeps being rejected cannot hide the links above it in
+  // its group. When the start group holds links only below the start, the
+  // select finds none and the scan moves on to the next group.
+  logic [8:0] scan_start;       // first link to consider
+  logic [4:0] start_group;
+  logic [15:0] start_mask;      // links of the start group at or after the start
+  logic scan_masked;            // the chosen group is the start group
   logic [4:0] scan_group;
   logic [4:0] next_group;
   logic [15:0] group_bits;
+  logic select_hit;
   logic [3:0] first_bit;
+  logic [8:0] selected_link;
   logic [31:0] upper_groups;
 
-  assign upper_groups = group_any & ~((32'd1 << scan_start) - 32'd1);
+  assign start_group = scan_start[8:4];
+  assign start_mask = ~((16'd1 << scan_start[3:0]) - 16'd1);
+  assign upper_groups = group_any & ~((32'd1 << start_group) - 32'd1);
 
   always_comb begin
     next_group = '0;
@@ -555,7 +568,8 @@ module queue_mgr (
         next_group = 5'(g);
   end
 
-  assign group_bits = backlog[16*scan_group +: 16];
+  assign group_bits = backlog[16*scan_group +: 16] & (scan_masked ? start_mask : 16'hFFFF);
+  assign select_hit = (group_bits != 16'd0);
 
   always_comb begin
     first_bit = '0;
@@ -564,8 +578,12 @@ module queue_mgr (
         first_bit = 4'(b);
   end
 
-  assign clear_enable = (offer_state == OFFER_SELECT);
-  assign clear_link = {scan_group, first_bit};
+  assign selected_link = {scan_group, first_bit};
+
+  // The offered link leaves the backlog while it is loaded, so the wide clear
+  // starts from registers. Nothing sets a link's bit while it is offered.
+  assign clear_enable = (offer_state == OFFER_LOAD);
+  assign clear_link = offer_link;
 
   // LOAD AND OFFER
   assign load_valid = (offer_state == OFFER_LOAD);
@@ -576,6 +594,7 @@ module queue_mgr (
     if (!rst_n) begin
       offer_state <= OFFER_IDLE;
       scan_start <= '0;
+      scan_masked <= 1'b0;
       scan_group <= '0;
       offer_link <= '0;
       offer_head <= '0;
@@ -585,6 +604,7 @@ module queue_mgr (
       offer_passed <= 1'b0;
       offer_priority <= '0;
       offer_pending <= '0;
+      offer_dual <= 1'b0;
       offer_sequence <= '0;
     end else begin
       case (offer_state)
@@ -594,12 +614,18 @@ module queue_mgr (
         end
         OFFER_SCAN: begin
           scan_group <= next_group;
+          scan_masked <= (next_group == start_group);
           offer_state <= OFFER_SELECT;
         end
         OFFER_SELECT: begin
-          offer_link <= clear_link;
-          scan_start <= scan_group + 5'd1;
-          offer_state <= OFFER_LOAD;
+          if (select_hit) begin
+            offer_link <= selected_link;
+            scan_start <= selected_link + 9'd1;
+            offer_state <= OFFER_LOAD;
+          end else begin
+            scan_start <= {start_group + 5'd1, 4'd0};
+            offer_state <= OFFER_SCAN;
+          end
         end
         OFFER_LOAD: begin
           if (load_ready)
@@ -613,6 +639,7 @@ module queue_mgr (
             offer_sequence <= load_sequence;
             offer_priority <= load_priority;
             offer_pending <= load_pending;
+            offer_dual <= load_dual;
             offer_state <= OFFER_READ;
           end
         end
@@ -655,6 +682,13 @@ module queue_mgr (
       endcase
     end
   end
+
+  // CHECKS
+  // Lint takes disable iff for a synchronous use of the reset.
+  /* verilator lint_off SYNCASYNCNET */
+  no_set_of_offered_link: assert property (@(posedge clk) disable iff (!rst_n)
+    !(clear_enable && set_enable && set_link == clear_link));
+  /* verilator lint_on SYNCASYNCNET */
 
   assign busy = !init_done || chain_pending || pop_pending || request_valid || sample_valid
              || capture_valid || qm_valid || head_valid || backlog_hold
