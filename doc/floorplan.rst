@@ -30,25 +30,25 @@ west  28    28 x 80 + 6 x 10 = 2300          2300 + 640 = 2940 high
 North and east carry nine pads each and are spread evenly.
 
 The core area follows from synthesis of the full RTL. After scan
-replacement and placement repair the standard cells take 1.01 mm2 and the
+replacement and placement repair the standard cells take 0.91 mm2 and the
 13 SRAMs 1.78 mm2. At 52% of the core less the keep-out that needs
-2.79 / 0.52 + 0.09 = 5.46 mm2.
+2.69 / 0.52 + 0.09 = 5.26 mm2.
 
 =================== ==================================== ==================
 item                value                                reason
 =================== ==================================== ==================
 die                 3340 x 2940                          pad rows
-core                2580.00 x 2109.24 (558 rows)         5.44 mm2 at 52%
-core origin         (380.16, 415.80)                     centred, on sites
-core aspect         1.22                                 limit 1.3
-core to pad row     60 um (east, west), 95 um (north,    core ring and pad
+core                2540.16 x 2071.44 (548 rows)         5.26 mm2 at 52%
+core origin         (399.84, 434.70)                     centred, on sites
+core aspect         1.23                                 limit 1.3
+core to pad row     80 um (east, west), 114 um (north,   core ring and pad
                     south)                               straps
 =================== ==================================== ==================
 
-The core width is held at 2580 um so that the east and west pad rows keep
-60 um for the core ring (28 um) and its straps to the pads. The core
-height takes up the rest of the area. Both corners of the core lie on the
-0.48 x 3.78 um site grid.
+The core keeps about the aspect of the ring interior (2700 x 2300), which
+leaves 80 um to the east and west pad rows and 114 um to the north and
+south ones for the core ring (28 um) and its joints to the pads. Both
+corners of the core lie on the 0.48 x 3.78 um site grid.
 
 As placed, the current RTL gives 55,081 standard cells (1.01 mm2) and
 52.1%. An earlier core 2162 um high gave 50.7%, so the height was cut to
@@ -116,7 +116,7 @@ B's transmit units under their pads.
 
 The north row would not fit upright: the configuration SRAM (784 um), both
 state SRAMs (2 x 685 um), the keep-out (300 um) and their halos exceed the
-2580 um core. Turned R90, the configuration SRAM takes only 191 um of that
+2540 um core. Turned R90, the configuration SRAM takes only 191 um of that
 row, and its pins face east onto the policer. The state SRAMs end 40 um
 west of the keep-out, 80 um apart, so channel A's logic has the north edge
 west of them, under its pads.
@@ -172,17 +172,25 @@ rows and Metal5 only over the SRAMs.
 =================== ============== ================ ==============================
 element             layer          width, pitch     note
 =================== ============== ================ ==============================
-core ring           TopMetal1/2    10, 3 apart      5 um outside the core, joins
-                                                    the six VDD and six VSS pads
+core ring           TopMetal1/2    10, 3 apart      5 um outside the core
 vertical straps     TopMetal1      3.0, 75.6        one VDD/VSS pair per 75.6 um
 horizontal straps   TopMetal2      3.0, 75.6        one pair per 20 rows
 rails               Metal1         0.44             on every row
 SRAM stripes        Metal5         2.0, 20          over each upright SRAM
 =================== ============== ================ ==============================
 
+Every pad carries the core supply on rails that run through the whole pad
+ring by abutment, and the six VDD and six VSS pads feed them. The core
+ring meets those rails on the east and west edges, where each TopMetal2
+strap runs on over the pads and drops onto the rail of its net. The grid
+generator makes no joints on the north and south edges, where its straps
+would run on TopMetal1, the layer of the pads' own rails, and a VDD strap
+would cross the VSS rail first. The north and south supply pads therefore
+feed the core through the pad ring rails.
+
 A rail reaches a via stack to TopMetal1 every 75.6 um of its own net, so no
 cell is more than 37.8 um along its rail from one. The SRAM supplies
-(``VDD!``, ``VDDARRAY!``, ``VSS!``) are Metal4 pins that run across the
+(``VDD!``, ``VDDARRAY!``, ``VSS!``) are Metal4 pins that run north-south over the
 macro. The Metal5 stripes cross them and rise to the TopMetal1 straps.
 ``VDD!`` covers only the 38.8 um periphery band of a 512 x 64 SRAM, and a
 20 um pitch puts two VDD stripes across it. Two microns of each net in
@@ -234,7 +242,7 @@ placement, with ``flow/config.mk`` and the hooks in ``flow/``. It then runs
 * a macro that is not fixed, lies outside the core, is off the
   manufacturing grid or overlaps another,
 * a supply pin off its net, a grid that ``check_power_grid`` finds
-  broken, or a core supply pad that the ring does not reach.
+  broken, or a core grid that does not reach the pad ring.
 
 ``make check-floorplan`` runs ``scripts/check_floorplan.tcl``, which holds
 the placed database and the flow settings to this note: utilization of
@@ -257,6 +265,10 @@ Open points
   registers and come from the array's grants, through fanout trees of
   ``sg13g2_buf_1`` that placement repair built. Hold is -0.70 ns before
   any hold repair.
+* The north and south supply pads reach the core ring only through the
+  pad ring rails. If static IR drop needs it, they get straps of their own
+  from the pad's TopMetal2 pin to the ring, changing to TopMetal1 where
+  they cross the outer ring.
 * Signal wires are not yet checked layer by layer, because nothing is
   routed. The check holds the flow's routing layers instead.
 * Clock-tree settings, the clock roots beside the root gates and the

@@ -273,7 +273,9 @@ sticky eligible bit, priority, pending bits {B, A}, granted bits, a dual bit and
 sequence. ``grant_dual`` is the stored dual bit, so a frame reloaded after a
 replacement still has its pages freed only after both copies complete. An entry is eligible once ``time_now`` reaches its eligible time,
 or at once if ``passed`` came with the offer. A scan visits every entry once
-a tick, so an entry is seen as eligible at most one tick late. The order
+a tick and marks it due when its time falls in the coming tick, and every due
+entry becomes eligible in the first cycle of that tick, so entries whose times
+fall in one tick become eligible together and rank by link index. The order
 between two entries is fixed while both are present, so it is kept as one
 bit per pair, written when an offer is taken, and the tree reads these bits
 instead of times. For each channel a pipelined
@@ -283,7 +285,9 @@ link. The tree's result is checked again in the decision cycle, so an entry
 that changed meanwhile is not granted. The decision for a channel is
 registered in one cycle: it grants if ``channel_free`` will be high, the
 channel is open, and either the next window is shuffling, no window is known,
-or ``time_now + 2 + duration`` is not after the next window's start.
+or the grant cycle's time plus 2 plus the duration is not after the next
+window's start. Because the grant lands in the cycle after the decision, the
+decision counts a tick boundary between them.
 
 When every pending bit of an entry has been granted, the entry sends
 ``release`` and is freed. An offer takes a free entry, or replaces the

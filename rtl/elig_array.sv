@@ -110,6 +110,7 @@ module elig_array #(
   logic [ENTRIES-1:0][11:0] entry_duration;
   logic [ENTRIES-1:0][23:0] entry_time;
   logic [ENTRIES-1:0] entry_eligible;
+  logic [ENTRIES-1:0] entry_due;           // eligible from the coming tick
   logic [ENTRIES-1:0][2:0] entry_priority;
   logic [ENTRIES-1:0][1:0] entry_pending;
   logic [ENTRIES-1:0][1:0] entry_granted;
@@ -415,8 +416,7 @@ module elig_array #(
     logic [7:0] end_sequence;
     logic end_dual;
 
-    // The end is taken from the time of the decision cycle, which is the
-    // next cycle's time_now.
+    // The end register holds the end for the time of the decision cycle.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         end_valid <= 1'b0;
@@ -451,7 +451,11 @@ module elig_array #(
     assign is_victim = (check && end_index == victim_index) || (accept && end_index == commit_index);
     // channel_free is still high in the grant cycle and falls at its end.
     assign may_start = channel_free[c] && !grant_valid[c] && !window_closed[c];
-    assign runs_into_window = is_future(end_time, window_next_start[c]);
+    // The end counts from the grant cycle, as window_closed does. A tick in
+    // the decision cycle moves it on by one, so an end at the window start
+    // then runs into the window.
+    assign runs_into_window = !lies_before(end_time, window_next_start[c])
+                           && (time_tick || end_time != window_next_start[c]);
     assign fits = !window_next_valid[c] || window_next_shuffle[c] || !runs_into_window;
     assign decide[c] = end_valid && still_qualified && !is_victim && may_start && fits;
     assign decide_index[c] = end_index;
@@ -574,14 +578,22 @@ module elig_array #(
 
   // ELIGIBILITY SCAN
   // The time moves once in eight cycles, so each lane checks one entry of
-  // its group per cycle and still sees every entry once per tick. The result
-  // is applied a cycle later, except to an entry just rewritten by an offer.
-  // The bit is sticky, so the time wrap never takes eligibility back.
+  // its group per cycle and still sees every entry once per tick. A check
+  // against the coming tick marks the entry due, except an entry just
+  // rewritten by an offer. All due entries turn eligible together as that
+  // tick begins, so the order bits rank entries whose times fall in one
+  // tick. The bit is sticky, so the time wrap never takes eligibility back.
+  logic [23:0] time_ahead;                 // time of the coming tick
+  logic tick_begin;                        // first cycle of a tick
   logic [2:0] scan_group;
   logic [2:0] scan_group_q;
   logic [ROUNDS-1:0] scan_reached;
   logic [ROUNDS-1:0] scan_reached_q;
   logic accept_q;
+  logic [ENTRIES-1:0] scan_hit;
+  logic offer_due;
+
+  assign time_ahead = time_now + 24'd1;
 
   always_comb begin
     for (int g = 0; g < ROUNDS; g++) begin
@@ -595,9 +607,18 @@ module elig_array #(
           scan_valid = entry_valid[g * LANES + k];
         end
       end
-      scan_reached[g] = scan_valid && !is_future(scan_time, time_now);
+      scan_reached[g] = scan_valid && !is_future(scan_time, time_ahead);
     end
   end
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++)
+      scan_hit[i] = scan_reached_q[i / LANES] && (scan_group_q == 3'(i % LANES))
+                 && !(accept_q && commit_index == INDEX_WIDTH'(i));
+  end
+
+  // An offer is checked again as it is written, in step with the scan.
+  assign offer_due = !is_future(offer_time_q, time_ahead);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -605,11 +626,13 @@ module elig_array #(
       scan_group_q <= '0;
       scan_reached_q <= '0;
       accept_q <= 1'b0;
+      tick_begin <= 1'b0;
     end else begin
       scan_group <= scan_group + 3'd1;
       scan_group_q <= scan_group;
       scan_reached_q <= scan_reached;
       accept_q <= accept;
+      tick_begin <= time_tick;
     end
   end
 
@@ -623,6 +646,7 @@ module elig_array #(
       entry_duration <= '0;
       entry_time <= '0;
       entry_eligible <= '0;
+      entry_due <= '0;
       entry_priority <= '0;
       entry_pending <= '0;
       entry_granted <= '0;
@@ -637,7 +661,8 @@ module elig_array #(
           entry_length[i] <= offer_length_q;
           entry_duration[i] <= offer_duration_q;
           entry_time[i] <= offer_time_q;
-          entry_eligible[i] <= offer_eligible_q;
+          entry_eligible[i] <= offer_passed_q || !offer_future;
+          entry_due[i] <= offer_due;
           entry_priority[i] <= offer_priority_q;
           entry_pending[i] <= offer_pending_q;
           entry_granted[i] <= 2'b00;
@@ -647,9 +672,13 @@ module elig_array #(
           if (finished[i])
             entry_valid[i] <= 1'b0;
           entry_granted[i] <= granted_next[i];
-          if (scan_reached_q[i / LANES] && scan_group_q == 3'(i % LANES)
-              && !(accept_q && commit_index == INDEX_WIDTH'(i)))
-            entry_eligible[i] <= 1'b1;
+          if (tick_begin) begin
+            if (entry_due[i] || scan_hit[i])
+              entry_eligible[i] <= 1'b1;
+            entry_due[i] <= 1'b0;
+          end else if (scan_hit[i]) begin
+            entry_due[i] <= 1'b1;
+          end
         end
       end
     end
