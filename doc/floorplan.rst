@@ -50,10 +50,10 @@ leaves 80 um to the east and west pad rows and 114 um to the north and
 south ones for the core ring (28 um) and its joints to the pads. Both
 corners of the core lie on the 0.48 x 3.78 um site grid.
 
-As placed, the current RTL gives 55,081 standard cells (1.01 mm2) and
-52.1%. An earlier core 2162 um high gave 50.7%, so the height was cut to
-2109 um. The outline is fixed again from the measured area when the RTL is
-frozen.
+As placed, the current RTL (24 array entries) gives 49,197 standard cells
+(0.91 mm2) and 52.0%. The core of 2580 x 2109 um that an earlier synthesis
+with 32 entries had set gave 50.2% with it. The outline is fixed again
+from the measured area when the RTL is frozen.
 
 Pad ring
 --------
@@ -97,22 +97,22 @@ banks 0, 4    MX     y = 0              N     bottom row of the lower pair
 banks 1, 5    R0     y = 321.30         S     top row of the lower pair
 banks 2, 6    MX     y = 532.98         N     bottom row of the upper pair
 banks 3, 7    R0     y = 854.28         S     top row of the upper pair
-configuration R90    (0, 1323.00)       E     on end against the west edge, north-west
-state 0       R0     (788.64, 1886.22)  S     north edge, pins down onto the policer
-state 1       R0     (1554.24, 1886.22) S     north edge, pins down onto the array
-link          MX     (425.28, 1084.86)  N     above the west column, under the queue
+configuration R90    (0, 1285.20)       E     on end against the west edge, north-west
+state 0       R0     (748.80, 1848.42)  S     north edge, pins down onto the policer
+state 1       R0     (1514.40, 1848.42) S     north edge, pins down onto the array
+link          MX     (405.60, 1084.86)  N     above the west column, under the queue
                                               manager
-schedule      R0     (2163.36, 1648.08) S     flush east under the keep-out, over the
+schedule      R0     (2123.52, 1610.28) S     flush east under the keep-out, over the
                                               integration unit
 ============= ====== ================== ===== ==========================================
 
-Banks 0 to 3 form the west column at x = 425.28 and banks 4 to 7 the east
-column at x = 1369.92. The two columns straddle the core's centre line
+Banks 0 to 3 form the west column at x = 405.60 and banks 4 to 7 the east
+column at x = 1350.24. The two columns straddle the core's centre line
 with a 160 um read channel between them, through which the read data goes
 north to the array and the transmit units beside the array's own feeds.
-West of the banks, the 425 um band holds the host receiver, host FIFO and
-ingress next to the host pads. The 426 um band east of them holds channel
-B's transmit units under their pads.
+West of the banks, the 406 um band holds the host receiver, host FIFO and
+ingress next to the host pads. The 405 um band east of them holds channel
+B's transmit units beside their pads.
 
 The north row would not fit upright: the configuration SRAM (784 um), both
 state SRAMs (2 x 685 um), the keep-out (300 um) and their halos exceed the
@@ -151,8 +151,8 @@ buffers and the write fan-out.
 Keep-out
 --------
 
-A 300 x 300 um square at the north-east core corner, core (2280, 1809.24)
-to (2580, 2109.24), is kept for the process monitor and temperature
+A 300 x 300 um square at the north-east core corner, core (2240.16,
+1771.44) to (2540.16, 2071.44), is kept for the process monitor and temperature
 sensor. It carries:
 
 * a hard placement blockage,
@@ -223,10 +223,10 @@ are stitched after global placement (``flow/scan_stitch.tcl``):
 ============ ====== ============== ==============
 chain        flops  io_clk flops   lockup latch
 ============ ====== ============== ==============
-0            2455   913            yes
-1            2456   610            yes
-2            2455   0              no
-3            2456   0              no
+0            2231   954            yes
+1            2231   569            yes
+2            2231   0              no
+3            2232   0              no
 ============ ====== ============== ==============
 
 Flow and checks
@@ -260,11 +260,14 @@ the floorplan check 7 s.
 Open points
 -----------
 
-* Setup at placement, with ideal clocks and no timing repair, is -5.40 ns
-  worst and -3525 ns total. The worst paths end at the bank address
+* Setup at placement, with ideal clocks and no timing repair, is -3.72 ns
+  worst and -1775 ns total. The worst paths end at the bank address
   registers and come from the array's grants, through fanout trees of
   ``sg13g2_buf_1`` that placement repair built. Hold is -0.70 ns before
   any hold repair.
+* The flow's make rules do not see a change to ``flow/config.mk`` or the
+  hooks. After one, ``make flow-clean_floorplan flow-clean_place place``
+  rebuilds from the floorplan.
 * The north and south supply pads reach the core ring only through the
   pad ring rails. If static IR drop needs it, they get straps of their own
   from the pad's TopMetal2 pin to the ring, changing to TopMetal1 where

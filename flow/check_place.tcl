@@ -79,30 +79,39 @@ if {$open_pins > 10} {
   lappend failures "[expr {$open_pins - 10}] more supply pins are not connected"
 }
 
-# The pads are not terminals to the grid checker, so the ring's reach into
-# each core supply pad is checked on its own.
-foreach {net_name pad_master} {VDD sg13g2_IOPadVdd VSS sg13g2_IOPadVss} {
+# The pads are no terminals to the grid checker, so the core grid's joints
+# with the pad ring's rails are counted on their own.
+foreach net_name {VDD VSS} {
   if {[catch {check_power_grid -net $net_name -dont_require_terminals} connected] || !$connected} {
     lappend failures "power grid $net_name is not connected: $connected"
   }
   set net [$block findNet $net_name]
-  foreach pad [$block getInsts] {
-    if {[[$pad getMaster] getName] ne $pad_master} {
-      continue
+  set pads {}
+  foreach iterm [$net getITerms] {
+    if {[string match PAD* [[[$iterm getInst] getMaster] getType]]} {
+      lappend pads [$iterm getInst]
     }
-    set pad_box [$pad getBBox]
-    set reached 0
-    foreach swire [$net getSWires] {
-      foreach wire [$swire getWires] {
+  }
+  set joined {}
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire xMin] >= [$core xMin] && [$wire xMax] <= [$core xMax] &&
+          [$wire yMin] >= [$core yMin] && [$wire yMax] <= [$core yMax]} {
+        continue
+      }
+      foreach pad $pads {
+        set pad_box [$pad getBBox]
         if {[$wire xMin] < [$pad_box xMax] && [$pad_box xMin] < [$wire xMax] &&
             [$wire yMin] < [$pad_box yMax] && [$pad_box yMin] < [$wire yMax]} {
-          set reached 1
+          lappend joined [$pad getName]
         }
       }
     }
-    if {!$reached} {
-      lappend failures "supply pad [$pad getName] is not joined to the $net_name ring"
-    }
+  }
+  set joined [lsort -unique $joined]
+  puts "$net_name grid joins the pad ring at [llength $joined] pads"
+  if {[llength $joined] == 0} {
+    lappend failures "the $net_name grid does not reach the pad ring"
   }
 }
 

@@ -39,7 +39,7 @@ export TYP_LIB_FILES = $(STDCELL_LIB)_typ_1p20V_25C.lib \
 # FLOORPLAN
 # Die from the west and south pad rows, core from the measured area at 52%
 export DIE_AREA = 0 0 3340 2940
-export CORE_AREA = 380.16 415.8 2960.16 2525.04
+export CORE_AREA = 399.84 434.7 2940.0 2506.14
 export KEEPOUT_SIZE = 300
 
 export FOOTPRINT_TCL = $(FLOW_DIR)/pad_ring.tcl
