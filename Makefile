@@ -26,12 +26,5 @@ early: place
 	signoff run $(CONFIG) -j $(THREADS) --early $(PLACED_ODB) --out build/signoff/early
 
 # MODEL CHECKING
-MODELS := $(basename $(notdir $(wildcard model/*.m)))
-
-model: $(MODELS:%=build/model/%.log)
-
-build/model/%.log: model/%.m
-	mkdir -p build/model
-	rumur --output build/model/$*.c $<
-	gcc -O2 -mcx16 -o build/model/$* build/model/$*.c -lpthread
-	timeout 300 build/model/$* | tee $@
+model:
+	sh model/run.sh build/model
