@@ -17,7 +17,8 @@ help:
 	@echo "make signoff      full rebuild to GDS and the whole sign-off run"
 
 # CI
-ci: lock-bench place early check-floorplan
+ci: lock-bench place early check-floorplan test-check-floorplan test-place-checks
+	@echo "ci: 6 passed, 0 failed"
 
 lock-bench:
 	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/function

@@ -32,11 +32,8 @@ KLayout and rumur.
 
 ## Documents
 
-- `doc/specification.rst`: the specification, with clocking and the derived budgets
-- `doc/interface.rst`: ports, packet formats, registers, wire format and resets
-- `doc/microarchitecture.rst`: units, stores and the signals between them
-- `doc/floorplan.rst`: die, core, pads, macros, keep-out and power grid
-- `doc/verification.rst`: the bench runs and what each checks
-- `doc/design_review.rst`: faults found in the plan and their fixes
-- `doc/model_checking.rst`: the Murphi models and their results
-- `runs/`: the run table and a record of each run that decided something
+The notes in `doc/` are the Specification, the Interface (ports, packet
+formats, registers, wire format, resets), the Microarchitecture (units,
+stores and the signals between them), the Floorplan, Verification (the bench
+runs), the Design review and Model checking. `runs/` holds the run table and
+a record of each run that decided something.
