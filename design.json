@@ -75,7 +75,8 @@
       "+test=resets",
       "+test=wrap",
       "+test=same_link",
-      "+test=backlog"
+      "+test=backlog",
+      "+test=displace"
     ],
     "timescale": "1ns/1ps"
   },

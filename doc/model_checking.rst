@@ -4,8 +4,8 @@ Model checking
 Per-link ordering, sequence numbers and page ownership depend on a protocol
 between ingress, the policer's state pipeline, the queue manager, the
 eligibility array and the two transmit units. We checked it with two Murphi
-models before the policer RTL was written, using rumur at the smallest sizes
-at which requests meet on one link, one page, one entry and one FIFO.
+models, using rumur at the smallest sizes at which requests meet on one
+link, one page, one entry and one FIFO.
 
 * ``model/egr_operations.m`` has the units exchange messages. Each policer
   operation is one atomic step, and a message that a unit does not expect
@@ -27,9 +27,11 @@ Operations model
 
 The model contains ingress, the policer operations enqueue, load, release,
 save, head and completion, the queue manager with its free list, chains,
-advance, dual-completion record and backlog, an array with the replacement
+advance, ``copy_done`` record and backlog, an array with the replacement
 rule of the Interface note (Eligibility and selection), and one transmit
-unit per channel.
+unit per channel. The load answers ``saved_pending`` and ``saved_dual``
+when ``saved_valid`` is set, else the link's channel bits, as in the
+Microarchitecture note (State pipeline).
 
 ================= ===== ==========================================================
 item              size  note
@@ -41,7 +43,7 @@ channels          2     A and B, symmetric
 credit            2     two queued frames per link
 sequence numbers  0, 1  0 for the first frame, then 1 wrapping to 1
 command FIFO      2
-event FIFO        8     a bound of the abstraction, not the RTL depth
+event queue       8     a bound of the abstraction, not the RTL depth
 ================= ===== ==========================================================
 
 Abstractions:
@@ -53,14 +55,15 @@ Abstractions:
   tree latency is covered.
 * Ingress writes a whole frame in one step. Framing faults drop a frame in
   the same way as a full queue, so only the credit drop is modelled.
-* Every frame carries channel bits drawn freely (A, B or both), which
-  stands for any sequence of configuration writes.
+* Configuration writes set link 0's channel bits to none, one channel or
+  both at any moment. Link 1 sends on both channels.
 * A transmit unit reads its frame's pages when it completes, and its
   channel is free again at once. Windows and the gap are not modelled.
 
 With four pages the state count passed 21 million before the check ended,
-so the model runs with three. Pages, entries and channels are symmetric
-(scalarsets).
+and configuration writes to both links passed 10 million, so the model runs
+with three pages and writes to one link. Pages, entries and channels are
+symmetric (scalarsets).
 
 Pipeline model
 --------------
@@ -68,13 +71,16 @@ Pipeline model
 Each step is one core clock edge. An operation issued in cycle ``c`` is
 sampled by the state SRAMs at edge ``c+1``, captured at ``c+2``, computed at
 ``c+3`` and written at ``c+4``, as in the Microarchitecture note (State
-pipeline). Issue follows the priority event FIFO, head, enqueue, load, and
-an operation waits while its link was issued in the four cycles before or
-while the command FIFO lacks room. The queue manager takes one command a
-cycle and keeps an advance in its work register until the head register is
-free. The array fills, replaces or rejects, grants and releases within the
-edge, and the choices of the units around the pipeline are the rule's
-parameters.
+pipeline). Issue follows the priority event FIFO, head, enqueue, load. An
+operation that reads state waits while its link was issued in the four
+cycles before, and an operation with a command waits until the command
+FIFO has room for it and for the command of every operation in flight. A
+completion reads no state and is not held by the window. The queue manager
+takes at most one command a cycle, may lose cycles, and keeps an advance in
+its work register until the head register is free. It sets the link's
+backlog bit when the policer takes the head. The array fills, replaces or
+rejects, grants and releases within the edge, and the choices of the units
+around the pipeline are the rule's parameters.
 
 ================= ===== ==========================================================
 item              size  note
@@ -86,14 +92,14 @@ channels          1     two-channel frames are in the operations model
 credit            2
 sequence numbers  0..2  wraps to 1
 same-link window  4     cycles
-event FIFO        2
-command FIFO      3     the pipeline never holds more than two links' work
+event FIFO        4     completions enter only while at most one event is queued
+command FIFO      4
 ================= ===== ==========================================================
 
 Left out of this model: the open, configuration write, scrub and
-initialization operations (they follow the same link rule and write at
-most one word, so they add no new hazard, but their use of issue slots is
-not modelled), ``next_eligible`` other than through ``passed``, and the
+initialization operations (the first two read no state word, the scrub
+writes only ``passed`` under the same window, but their use of issue slots
+is not modelled), ``next_eligible`` other than through ``passed``, and the
 second channel.
 
 Properties
@@ -116,13 +122,14 @@ deadlock     once ingress stops, every state can move until the buffer is empty 
 FIFOs        the event and command FIFOs never overflow                              yes    yes
 ============ ======================================================================= ====== ======
 
-For deadlock, a rule stops ingress once, and a rule that restarts it is
-enabled only when every link is empty and every page free. The operations
-model then fails on any state without an enabled rule (``stuck``), and the
-pipeline model on any state whose every step leaves it unchanged
-(rumur's default). A livelock in which rules keep firing without progress
-is not detected, and there is no fairness assumption. rumur's own liveness
-check did not finish on these state spaces.
+The channels of a frame are those of its first offer. For deadlock, a rule
+stops ingress once, and a rule that restarts it is enabled only when every
+link is empty and every page free. The operations model then fails on any
+state without an enabled rule (``stuck``), and the pipeline model on any
+state whose every step leaves it unchanged (rumur's default). A livelock in
+which rules keep firing without progress is not detected, and there is no
+fairness assumption. rumur's own liveness check did not finish on these
+state spaces.
 
 Results
 -------
@@ -133,26 +140,38 @@ Both models were compiled by rumur 2025.02.02 with two threads and gcc -O2
 =========== ========== =========== ======= =======
 model       states     rules fired time    result
 =========== ========== =========== ======= =======
-operations  4,160,064  15,089,268  121 s   pass
-pipeline    1,464,694  13,556,400  62 s    pass
+operations  4,675,714  39,834,250  200 s   pass
+pipeline    2,827,514  24,969,705  129 s   pass
 =========== ========== =========== ======= =======
 
-Cover statements show that the collisions happen: a two-channel frame
-returns to the backlog with one copy left in 907,150 states, an operation
-waits out its link's window in 673,634, the event FIFO is full in 94,196,
-the command FIFO holds back the pipeline in 150,176, and an advance waits
-for the head register in 312.
+Cover statements show that the collisions happen. A two-channel frame
+returns to the backlog with one copy left in 1,355,248 states, an operation
+waits out its link's window in 1,038,734, three events are queued in 1,584,
+the command FIFO holds back the pipeline in 41,920, and an advance waits for
+the head register in 204. Four queued events were never reached.
 
-We also ran the pipeline model with other windows. With three cycles it
-passes (212,418 states), so the four-cycle window has one cycle of margin.
-With two cycles a read is sampled at the edge that writes the same link
-after 35 states.
+We also ran the pipeline model with other settings, single-threaded:
+
+=================================== ========== ===================================
+setting                             states     result
+=================================== ========== ===================================
+same-link window of 3 cycles        344,328    pass
+same-link window of 2 cycles        35         a read meets a write of its link
+event FIFO of 2 places              29,608     overflow
+completions not held back           4,113,904  pass
+=================================== ========== ===================================
+
+The four-cycle window therefore has one cycle of margin. The hold on
+completions was never needed at this size, so its value rests on the
+larger sizes of the chip.
 
 Findings
 --------
 
-Three faults were found in the plan as written. Each fix is now part of the
-specification (see Decisions), and each has a directed test.
+Three faults were found in the plan as first written. The first and third
+are fixed in the Microarchitecture note as it now stands, and the model
+passes with those fixes. The second needs the contract change listed in
+Model checking findings. Each has a directed test.
 
 **Copies lost through a save.** The array took ``grant_dual`` from the
 pending bits of the offer. A two-channel frame was granted on B, and its
@@ -165,10 +184,10 @@ frame starting in the same page would have been freed on its first
 completion. The first version of the model, with four pages, found this
 after 2,119,029 states (57 s).
 
-* Fix: a frame's channels are fixed when it is admitted. The enqueue passes
-  the link's channel bits with ``set_length``, the queue manager keeps them
-  in the frame's first link word, ``grant_dual`` is set when both are set,
-  and a load offers ``saved_pending`` when ``saved_valid``, else these bits.
+* Fix: the entry keeps a dual bit from the offer, the save returns it as
+  ``saved_dual`` with the copies still to grant, the load answers it, and
+  ``grant_dual`` is that bit. The first completion sets ``copy_done`` in
+  the frame's first page and the second frees the frame.
 * Test (backlog run): fill every entry, keep A busy with a long frame and
   let a priority 0 link send on A and B, so that its frame is granted on B.
   Then make a priority 7 link eligible in the backlog, which replaces it.
@@ -177,46 +196,43 @@ after 2,119,029 states (57 s).
   completion, and that the next two-channel frame written to the same first
   page goes out whole on both channels.
 
-**Frame stranded by a configuration write.** A frame was queued on a link,
+**Frame stranded by a configuration write.** A frame was queued on link 0,
 then a configuration write cleared both channel bits. The load answered
 with no pending channel, the array took an entry that could never be
-granted or released, and the link's frames and pages were held for good
-(six steps).
+granted or released, and the link's frames and pages were held for good.
+The model as it now stands found this after 389 states.
 
-* Fix: the same as above. A frame keeps the channels of its admission, and
-  a link with neither bit set drops at enqueue.
+* Fix: the array rejects an offer with no channel pending, and the link
+  goes back to the backlog. Its frames stay queued with their pages and
+  credit until a channel bit is set again, and then go out on the
+  channels of that moment.
 * Test (config run): queue two frames on an A and B link, clear both
-  channel bits, then move the link to B alone. Check that both frames go out
-  on A and B, that frames sent after the clear are dropped, and that frames
-  sent after the move go on B only.
+  channel bits and wait several BAGs. Check that nothing is sent, that
+  frames sent to the link meanwhile are dropped, and that the other links
+  are served. Then set B alone and check that both queued frames go out on
+  B in order.
 
-**Event FIFO overflow.** Release and save have no ready, and the event FIFO
-depth was not stated. With two places, a release and a completion of one
-link waited while an earlier completion on that link held its window, and
-the release of the other entry found both places taken (23,647 states).
-Any depth can fill this way while the pipeline is held by the window or by
-the command FIFO.
+**Event FIFO overflow.** Release and save have no ready, and the plan gave
+neither the event FIFO depth nor a rule for completions. With two places, a
+release and a completion of one link waited while an enqueue on that link
+held its window, and the release of the other entry found both places
+taken (29,608 states).
 
-* Fix: an entry whose copies are all granted keeps its place until its
-  release enters the event FIFO, and a replacement is made only when its
-  save can enter. Within a cycle releases enter first, then a save, then a
-  completion, each only into a free place. Because a release waits only for
-  a place and enters ahead of any completion, a frame's release still
-  reaches the policer before its completion (the pipeline model gives the
-  same 1,464,694 states with and without a rule that holds completions
-  while a release waits).
-* Test (same_link run): with the event FIFO filled by completions, grant
-  the last copies of two entries in one cycle while ingress enqueues on one
-  of their links. Check that no event is lost, that each released link
-  sends its next frame in order, and that the free page count returns to
-  512 after the traffic.
+* Fix: the event FIFO has four places, and a completion enters only while
+  at most one event is queued (Microarchitecture, Interfaces, tx_ctrl to
+  policer). At the model's size no more than three events are ever queued.
+* Test (same_link run): with completions on both channels, grant the last
+  copies of two entries in one cycle and replace a third while ingress
+  enqueues on one of their links. Check that no event is lost, that each
+  released link sends its next frame in order, and that the free page count
+  returns to 512 after the traffic.
 
 The pipeline model found no stale read and no read meeting a write with the
 four-cycle window. The same_link run still checks the window at its edge:
 an enqueue, a release and a head on one link arriving in consecutive
-cycles, with assertions in the policer that no operation issues within four
-cycles of one on its link and that the read and write addresses of the
-state SRAMs never match in a cycle.
+cycles, against the policer's assertions that no operation issues within
+four cycles of one on its link and that no state read is sampled at the
+edge that writes its link.
 
 Decisions
 ---------
@@ -224,22 +240,23 @@ Decisions
 These rules were fixed while writing the models and belong to the
 specification.
 
-* A frame is sent on the channels that its link had when the frame was
-  admitted. Later configuration writes do not change them.
-* ``grant_dual`` is set when both of the frame's channel bits are set,
-  whatever copies are still pending. The queue manager frees a two-channel
-  frame on its second completion and clears its record of the first page
-  then.
+* A frame is sent on the channels that its link has when the frame is
+  first offered. A frame returned by save keeps its remaining copies and
+  its dual flag, whatever is written to the link afterwards.
+* An offer with no channel pending is rejected.
+* ``grant_dual`` is the entry's dual bit, never a function of the copies
+  still pending. The queue manager frees a two-channel frame on its second
+  completion and clears ``copy_done`` with the free.
 * A link with queued frames is in exactly one of these places: the
   backlog, the queue manager's load or offer, an array entry, the event
   FIFO (release or save), the advance path (command FIFO, work register or
   head register) or a pending ``backlog_set``.
-* The array sends release once the last pending copy has been granted, as
-  soon as the event FIFO has a free place. Releases, a save and completions
-  enter in that order within a cycle, each only into a free place.
-* The policer issues an operation only while the command FIFO has a free
-  place for each operation in its three stages and one more for the
-  operation that it issues.
+* Within a cycle a release enters the event FIFO first, then a save, then
+  a completion. A release is sent in the cycle after the last grant, so a
+  frame's release always reaches the policer before its completion.
+* An operation with a command issues only while the command FIFO has room
+  for it and for the command of every operation in flight. Head and load
+  have no command and need no room.
 * The queue manager carries out commands one at a time in arrival order.
   An advance waits for the head register, and only one head is in flight.
 * A link's sequence number is read and advanced only by release, so both
@@ -256,8 +273,8 @@ What the models leave out
   than a full queue.
 * The open, configuration write, scrub and initialization operations in
   the pipeline, and the second channel there.
-* Sizes: more links, entries and pages than above. Wider sizes did not
-  finish within five minutes.
+* Configuration writes to more than one link, and sizes beyond the tables
+  above. Wider sizes did not finish within five minutes.
 * Livelock and fairness.
 
 Running
@@ -273,5 +290,6 @@ and runs them with these commands::
    gcc -O2 -mcx16 -o build/model/egr_pipeline build/model/egr_pipeline.c -lpthread
    build/model/egr_pipeline
 
-The two take about three and a half minutes together. The rumur package
-comes from Debian (``apt-get install rumur``). The target is not part of CI.
+Each model takes less than four minutes, and the two about six minutes
+together. The rumur package comes from Debian (``apt-get install rumur``).
+The target is not part of CI.

@@ -11,10 +11,9 @@ synchronization stay in the companion chip, which sends a cycle-start
 pulse.
 
 What is seen at the pins (ports, packet formats, registers, wire format,
-resets and the outcome wherever requests meet) is given in the Interface
-note. The units, stores and signals between them are given in the
-Microarchitecture note. This note gives the design around them and derives
-the sizes and margins.
+resets and the outcome wherever requests meet) is specified in the
+Interface note, and the units, stores and signals between them in the
+Microarchitecture note. Neither is repeated here.
 
 Data flow
 ---------
@@ -34,8 +33,9 @@ Frames flow from the west edge to the north and east edges.
   manager chains admitted frames per link in the link SRAM and keeps the
   backlog of links waiting for an array entry.
 * The eligibility array holds the head frame of up to ``ENTRIES`` links
-  (32 planned, 24 to 40 allowed after trial synthesis) and picks a winner
-  per channel every cycle, by priority and then oldest eligible time.
+  (24, set by trial synthesis within the allowed 24 to 40) and picks a
+  winner per channel every cycle, by priority and then oldest eligible
+  time.
 * ``tt_integration`` reads the window schedule and gives each channel its
   next window. The start decision for a channel is one registered 24-bit
   compare of the winner's end time against that window's start.

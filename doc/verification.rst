@@ -134,7 +134,8 @@ Runs
        second cycle, ``cycle_start`` inside a window, a schedule written
        while enabled, ``cycle_length`` of 0, directed cases.
      - Window rules on every frame. A frame that would cross the next window
-       by one tick is held, one that fits goes at the window end. B sends
+       by one tick is held, one that fits goes at the window end. A frame
+       near the end of a cycle waits for the next cycle's first window. B sends
        while the A winner is blocked. A and B start at one window end under
        full ingress within the decision-to-wire delay. Order by priority,
        then oldest eligible time, then lowest link index. A schedule write
@@ -142,7 +143,8 @@ Runs
      - R3, R4
    * - ``resets``
      - Each reset alone and both, at the minimum length and at 1 us, in
-       mid-frame and mid-packet. A host frame left open with the FIFO empty.
+       mid-frame and mid-packet. A host frame left open with the FIFO empty,
+       on an A-only and a two-channel link.
        Resets swept over 8 core cycles after an end word and over 6
        ``io_clk`` cycles after ``tx_en`` rises. A core reset with both
        channels closed. A buffer fill.
@@ -171,10 +173,70 @@ Runs
        the backlog starts within one frame. B keeps sending while A is
        closed, and two-channel copies are not repeated after displacement.
      - R10, displacement
+   * - ``displace``
+     - 60 two-channel links at one priority, one minimum-length frame each,
+       B closed for 500 us. The same links at priorities 0 to 5 with A
+       closed for 400 us, and a priority-7 two-channel frame 240 us into
+       the window. Then a buffer fill.
+     - Every copy once on each channel. The open channel idles less than
+       20 us at a time while frames wait for it. The priority-7 frame
+       starts on B within 29.9 us of its end word. No page is lost.
+     - R10, displacement of partly granted entries
 
 Besides ``+period_ns``, the bench reads ``+test``, ``+seed`` and ``+trace``
-(which prints host words and frames). Together the runs take about 8 seconds
+(which prints host words and frames). Together the runs take about 11 seconds
 on the RTL.
+
+Directed cases
+--------------
+
+* ``windows``: a frame released at a window end whose end, counting the
+  2-tick decision-to-wire delay and its gap, would cross the next blocking
+  window's start by one tick is held until that window ends.
+* ``windows``: with ``cycle_length`` at 1000 ticks, a frame released near the
+  end of a cycle that would run 20 ticks into the next cycle's first window
+  is held until that window ends, although the next ``cycle_start`` never
+  arrives.
+* ``resets``: after an ``io_rst_n`` alone while ingress holds the first 40
+  bytes of a frame and the host FIFO is empty, no frame on either channel is
+  cut or carries that frame's tag, and the next whole frame goes out with
+  its bytes and sequence number.
+
+Displacement bounds
+-------------------
+
+The ``displace`` run holds more links than entries (32 in the Interface
+note, 24 in the RTL) while one channel is closed, so every entry soon holds a
+link whose copy on the open channel was already granted. The open channel
+keeps sending only if waiting links replace such entries. The pins do not
+show the backlog, so the bounds come from its design. The backlog scan offers
+one link about every 200 ns (a load through the state pipeline and the
+array's answer), and takes the links in turn after the last one offered, so
+a link that waits for the free channel is offered within one pass over the
+backlog. The run has at most 61 links waiting. At 330 ns an offer, which
+leaves room for pipeline slots taken by events, enqueues and the scrub, one
+pass takes 20 us.
+
+The idle bound is that pass, 20 us, counted on the open channel from the end
+of a frame's gap to the next ``tx_en`` rise while a frame of the round has
+been taken and has not started there. It is three minimum-length frames, far
+below the 280 us that channel A idled when a partly granted entry could not
+be replaced, and above the longest idle time measured on the RTL. The
+priority-7 bound adds to one pass the 3 us admission allowance, the
+minimum-length frame already on the wire with its gap (6.72 us) and the
+decision-to-wire delay with receiver sampling (0.2 us), 29.9 us in all.
+
+============================== ====================== ======================= =========
+figure                         RTL before the change  RTL                     bound
+============================== ====================== ======================= =========
+longest idle on A, B closed    279.6 us               0.7 to 1.3 us           20 us
+longest idle on B, A closed    179.7 us               1.7 to 6.6 us           20 us
+priority-7 frame to B start    167.2 to 181.0 us      9.5 to 10.4 us          29.9 us
+============================== ====================== ======================= =========
+
+Both columns give the range over seeds 1 to 3. On the RTL before the change
+32 frames, one for each entry, go on the open channel, which then idles until
+the window ends, so the run fails all three bounds.
 
 Readings of the Interface note
 ------------------------------
@@ -184,6 +246,11 @@ Where the note leaves a question open, the bench takes the reading below.
 * *Does ``host_ready`` fall at once on ``core_rst_n``, which is asynchronous
   to ``io_clk``?* Yes. No rising edge with either reset low takes a word.
 * *Does the gap follow a cut frame?* Not checked after a reset.
+* *Is a whole frame whose last dibit leaves just before a core reset one of
+  the old frames that the reset discards?* No. The receiver closes a frame
+  one sample after its last dibit, so a core reset asserted in that sample
+  finds the frame already sent. Its bytes up to the sequence number are
+  checked; the sequence number is not, since the reset clears it.
 * *Until when does a link "hold" a frame for its credit?* Either until the
   frame is granted on its last channel or until it has been sent. The bench
   accepts both.
@@ -240,8 +307,9 @@ nothing::
 Open items
 ----------
 
-The ``windows`` run fails on the RTL and stands in the bench's pending list.
-A frame is granted at a window end when it would cross the next window start
-by one tick, one tick less than ``wire_delay`` allows. Of two links with equal
-priority and eligible time, the one whose frame arrived first goes first,
-where the lower link index should.
+No run is pending. The ``windows`` run passes on the RTL since the start
+decision counts the tick between decision and grant and equal eligible times
+become eligible together. The RTL before that change still fails it: a frame
+is granted at a window end when it would cross the next window start by one
+tick, and of two links with equal priority and eligible time the one whose
+frame arrived first goes first.

@@ -37,7 +37,6 @@ type
     first: page_t;
     tail: page_t;
     pages: pages_t;
-    channels: mask_t;
     append: boolean;
     backlog: boolean;
     dual: boolean;
@@ -46,7 +45,8 @@ type
   owner_t: enum { OWN_FREE, OWN_FILL, OWN_FRAME };
 
 var
-  -- TIME
+  -- CONFIGURATION AND TIME
+  channels: array[link_t] of mask_t;
   due: array[link_t] of boolean;
 
   -- STATE SRAMS
@@ -59,13 +59,13 @@ var
     passed: boolean;
     saved_valid: boolean;
     saved_pending: mask_t;
+    saved_dual: boolean;
   end;
 
   -- LINK SRAM AND FREE LIST
   next_page: array[page_t] of page_t;
   next_frame: array[page_t] of page_t;
   length: array[page_t] of pages_t;
-  frame_channels: array[page_t] of mask_t;
   free_page: array[page_t] of boolean;
   dual_seen: array[page_t] of boolean;
   backlog: array[link_t] of boolean;
@@ -77,7 +77,6 @@ var
     first: page_t;
     last: page_t;
     pages: pages_t;
-    channels: mask_t;
   end;
 
   -- OFFER AND HEAD
@@ -88,6 +87,7 @@ var
     eligible: boolean;
     sequence: sequence_t;
     pending: mask_t;
+    dual: boolean;
   end;
   head_message: array[link_t] of record
     valid: boolean;
@@ -134,7 +134,7 @@ var
   expected_sequence: array[link_t] of sequence_t;
   quiet: boolean;
 
--- HELPERS
+-- FUNCTIONS
 function next_sequence(s: sequence_t): sequence_t;
 begin
   if s = SEQUENCE_TOP then
@@ -241,6 +241,9 @@ end;
 startstate "reset"
 begin
   for l: link_t do
+    for c: channel_t do
+      channels[l][c] := true;
+    endfor;
     due[l] := true;
     link_state[l].sequence := 0;
     undefine link_state[l].head;
@@ -250,6 +253,7 @@ begin
     link_state[l].passed := false;
     link_state[l].saved_valid := false;
     undefine link_state[l].saved_pending;
+    undefine link_state[l].saved_dual;
     backlog[l] := false;
     undefine head_message[l];
     head_message[l].valid := false;
@@ -262,7 +266,6 @@ begin
     undefine next_page[p];
     undefine next_frame[p];
     undefine length[p];
-    undefine frame_channels[p];
     free_page[p] := true;
     dual_seen[p] := false;
     owner[p] := OWN_FREE;
@@ -297,10 +300,8 @@ begin
 end;
 
 -- INGRESS
--- Ingress writes the previous page's next as it takes a page. The channel
--- bits are the link's configuration at the enqueue, so any sequence of
--- configuration writes is covered.
-ruleset l: link_t; first: page_t; second: page_t; pages: 1..FRAME_PAGES; c: channel_t; dual: boolean do
+-- Ingress writes the previous page's next as it takes a page.
+ruleset l: link_t; first: page_t; second: page_t; pages: 1..FRAME_PAGES do
   rule "ingress writes a frame"
     !quiet & !enqueue.valid & free_page[first]
     & ((pages = 1 & first = second) | (pages = 2 & first != second & free_page[second]))
@@ -318,13 +319,23 @@ ruleset l: link_t; first: page_t; second: page_t; pages: 1..FRAME_PAGES; c: chan
     enqueue.first := first;
     enqueue.last := second;
     enqueue.pages := pages;
+  end;
+endruleset;
+
+-- CONFIGURATION AND TIME
+-- Writes to link 0 may clear both channel bits while it has frames queued.
+-- Once ingress stops, writes only set bits, so that every frame can leave.
+ruleset c: channel_t; mode: 0..2 do
+  rule "configuration write to link 0"
+    mode != 0 | !quiet
+  ==>
+  begin
     for d: channel_t do
-      enqueue.channels[d] := dual | d = c;
+      channels[0][d] := mode = 2 | (mode = 1 & d = c);
     endfor;
   end;
 endruleset;
 
--- TIME
 ruleset l: link_t do
   rule "time reaches next eligible"
     !due[l]
@@ -360,7 +371,7 @@ begin
   assert p = enqueue.last "chain does not end at the last page";
 
   -- framing faults drop like a full queue
-  if link_state[l].count = CREDIT then
+  if link_state[l].count = CREDIT | !(exists c: channel_t do channels[l][c] endexists) then
     frame_admitted[enqueue.first] := false;
     cmd.kind := CMD_FREE;
     cmd.first := enqueue.first;
@@ -368,7 +379,6 @@ begin
     cmd.dual := false;
   else
     frame_admitted[enqueue.first] := true;
-    frame_copies[enqueue.first] := enqueue.channels;
     for c: channel_t do
       frame_granted[enqueue.first][c] := false;
       frame_done[enqueue.first][c] := false;
@@ -380,7 +390,6 @@ begin
     cmd.link := l;
     cmd.first := enqueue.first;
     cmd.pages := enqueue.pages;
-    cmd.channels := enqueue.channels;
     cmd.append := link_state[l].count != 0;
     if cmd.append then
       cmd.tail := link_state[l].tail;
@@ -417,8 +426,10 @@ ruleset l: link_t do
       offer.sequence := s.sequence;
       if s.saved_valid then
         offer.pending := s.saved_pending;
+        offer.dual := s.saved_dual;
       else
-        offer.pending := frame_channels[s.head];
+        offer.pending := channels[l];
+        offer.dual := forall c: channel_t do channels[l][c] endforall;
       endif;
     endalias;
   end;
@@ -445,6 +456,7 @@ begin
       s.passed := false;
       s.saved_valid := false;
       undefine s.saved_pending;
+      undefine s.saved_dual;
       s.count := s.count - 1;
 
       for i: 0..CREDIT-2 do
@@ -469,6 +481,7 @@ begin
     case EV_SAVE:
       assert s.active & s.count > 0 "save of an empty link";
       s.saved_pending := ev.pending;
+      s.saved_dual := ev.dual;
       s.saved_valid := true;
       if ev.eligible then
         s.passed := true;
@@ -489,18 +502,15 @@ end;
 
 ruleset l: link_t do
   rule "policer head"
-    head_message[l].valid & command_count < COMMAND_DEPTH
+    head_message[l].valid
   ==>
-  var cmd: command_t;
   begin
     assert link_state[l].active & link_state[l].count > 0 "head for an empty link";
     link_state[l].head := head_message[l].page;
     undefine head_message[l];
     head_message[l].valid := false;
-    undefine cmd;
-    cmd.kind := CMD_BACKLOG;
-    cmd.link := l;
-    push_command(cmd);
+    assert !backlog[l] "link set twice in the backlog";
+    backlog[l] := true;
   end;
 endruleset;
 
@@ -519,7 +529,6 @@ begin
   switch cmd.kind
   case CMD_ADMIT:
     length[cmd.first] := cmd.pages;
-    frame_channels[cmd.first] := cmd.channels;
     if cmd.append then
       assert owner[cmd.tail] = OWN_FRAME & owner_first[cmd.tail] = cmd.tail "append to a page that is no frame start";
       next_frame[cmd.tail] := cmd.first;
@@ -565,7 +574,6 @@ begin
           undefine next_page[q];
           undefine next_frame[q];
           undefine length[q];
-          undefine frame_channels[q];
         endif;
       endfor;
       frame_admitted[cmd.first] := false;
@@ -590,10 +598,19 @@ begin
   for c: channel_t do
     entry[e].granted[c] := false;
   endfor;
-  entry[e].dual := forall c: channel_t do frame_channels[offer.head][c] endforall;
+  entry[e].dual := offer.dual;
+
+  if exists c: channel_t do isundefined(frame_copies[offer.head][c]) endexists then
+    frame_copies[offer.head] := offer.pending;
+  endif;
 
   undefine offer;
   offer.valid := false;
+end;
+
+function offer_pending(): boolean;
+begin
+  return exists c: channel_t do offer.pending[c] endexists;
 end;
 
 function offer_eligible(): boolean;
@@ -603,14 +620,14 @@ end;
 
 ruleset e: entry_t do
   rule "array takes an offer into a free entry"
-    offer.valid & !entry[e].valid
+    offer.valid & offer_pending() & !entry[e].valid
   ==>
   begin
     fill_entry(e);
   end;
 
   rule "array replaces its lowest entry"
-    offer.valid
+    offer.valid & offer_pending()
     & (forall f: entry_t do entry[f].valid endforall)
     & ranks_above(offer_eligible(), offer.pending, offer.link, entry_eligible(e), remaining(e), entry[e].link)
     & (forall f: entry_t do
@@ -624,17 +641,21 @@ ruleset e: entry_t do
     ev.kind := EV_SAVE;
     ev.link := entry[e].link;
     ev.pending := remaining(e);
+    ev.dual := entry[e].dual;
     ev.eligible := entry_eligible(e);
     push_event(ev);
     fill_entry(e);
   end;
 endruleset;
 
+-- An offer with no channel pending is rejected, so a link whose channel
+-- bits were both cleared keeps its frames until a bit is set again.
 rule "array rejects an offer"
   offer.valid
-  & (forall f: entry_t do
-       entry[f].valid & !ranks_above(offer_eligible(), offer.pending, offer.link, entry_eligible(f), remaining(f), entry[f].link)
-     endforall)
+  & (!offer_pending()
+     | (forall f: entry_t do
+          entry[f].valid & !ranks_above(offer_eligible(), offer.pending, offer.link, entry_eligible(f), remaining(f), entry[f].link)
+        endforall))
 ==>
 begin
   backlog[offer.link] := true;
@@ -819,9 +840,8 @@ invariant "sequence agrees"
 
 cover "a two-channel frame returns to the backlog with one copy left"
   exists l: link_t do
-    link_state[l].saved_valid
+    link_state[l].saved_valid & link_state[l].saved_dual
     & (exists c: channel_t do !link_state[l].saved_pending[c] endexists)
-    & (forall c: channel_t do frame_channels[link_state[l].head][c] endforall)
   endexists;
 
 cover "a link has two frames queued while its head is granted"

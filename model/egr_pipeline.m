@@ -100,7 +100,7 @@ var
   expected_sequence: array[link_t] of sequence_t;
   quiet: boolean;
 
--- HELPERS
+-- FUNCTIONS
 function next_sequence(s: sequence_t): sequence_t;
 begin
   if s = SEQUENCE_TOP then

@@ -607,6 +607,15 @@ package egr_model;
       return 0;
     endfunction
 
+    // The receiver closes a frame one sample after its last dibit, so a core reset
+    // in between comes after a frame that was already whole on the wire.
+    function bit sent_before_core_reset(egr_wire_frame w);
+      foreach (resets[i])
+        if (resets[i].core && resets[i].assert_ns >= w.end_ns - io_ns && resets[i].assert_ns <= w.end_ns)
+          return 1;
+      return 0;
+    endfunction
+
     // WIRE SIDE
     // Checks the preamble and FCS of a received byte image
     function bit image_whole(egr_wire_frame w);
@@ -673,7 +682,10 @@ package egr_model;
         return;
       end
       if (frame.epoch != epoch) begin
-        error($sformatf("%s (link %0d tag %0d) was queued before the last core reset", where, frame.link, tag));
+        if (sent_before_core_reset(w))
+          compare_prefix(frame, w, where);
+        else
+          error($sformatf("%s (link %0d tag %0d) was queued before the last core reset", where, frame.link, tag));
         return;
       end
       if (!frame.channels[w.channel]) begin
@@ -690,7 +702,7 @@ package egr_model;
       sequence_byte = 8 + ((frame.data.size() > PAD_TO) ? frame.data.size() : PAD_TO);
       for (int i = 0; i < w.data.size() && i < sequence_byte; i++)
         if (w.data[i] != image[i]) begin
-          error($sformatf("%s: cut frame differs from tag %0d at byte %0d", where, frame.tag, i));
+          error($sformatf("%s differs from tag %0d at byte %0d", where, frame.tag, i));
           return;
         end
     endfunction

@@ -1206,6 +1206,27 @@ module egr_tb;
     wait_sent(first, 0, 50000.0);
     wait_sent(second, 0, 50000.0);
 
+    // With cycle_length set, a frame released near the end of a cycle would end 20 ticks
+    // into the next cycle's first window, whose cycle_start never arrives. It waits for that
+    // window's end.
+    window(0, 30, 100, 1, 0, 0, 0);
+    window(1, 300, 1000 + 30 + 20 - WIRE_DELAY - dur, 1, 0, 0, 1);
+    send_config();
+    schedule_on(1000);
+    cycle_pulse(1);
+    cs = last_cycle_ns;
+    wait_until(cycle_time(cs, 400));
+    tag = send_frame(66, length, EXPECT_ADMIT);
+    deadline = cycle_time(cs, 1101) + sync_ns + launch_ns;
+    wait_until(deadline + io_period);
+    if (first_rise(0, cycle_time(cs, 900)) >= 0 && first_rise(0, cycle_time(cs, 900)) < cycle_time(cs, 1099))
+      board.error($sformatf("frame started %0.1f ticks after the cycle start, into the next cycle's first window",
+                            (first_rise(0, cycle_time(cs, 900)) - cs) / tick_ns));
+    else if (first_rise(0, cycle_time(cs, 900)) < 0 || first_rise(0, cycle_time(cs, 900)) > deadline)
+      board.error("frame held at the end of a cycle did not start at the end of the next cycle's first window");
+    wait_sent(tag, 0, 50000.0);
+    schedule_off();
+
     // A cycle start inside a window ends it. The first window of the new cycle is
     // shuffling, so the held frame starts at once.
     window(0, 50, 1000, 1, 0, 1, 1);
@@ -1464,20 +1485,36 @@ module egr_tb;
     drain(5000.0, 200000.0);
 
     // A frame open on the host bus with the FIFO already drained must not leave as a truncated frame.
-    for (int kind = 0; kind < 2; kind++) begin
-      tag = new_tag();
-      make_frame(tag, identifier_of(80), 200, frame);
-      data_packet(80, frame, $urandom, beats);
+    // The io reset is repeated on a two-channel link, and the next whole frame must follow.
+    for (int kind = 0; kind < 3; kind++) begin
+      int link;
+      int unsigned open_tag;
+      real at;
+      link = (kind == 2) ? 82 : 80;
+      open_tag = new_tag();
+      make_frame(open_tag, identifier_of(link), 200, frame);
+      data_packet(link, frame, $urandom, beats);
       while (beats.size() > 12)
         void'(beats.pop_back());
       push_beats(beats, 0, 0);
       beats.delete();
       wait_host_idle();
       wait_ns(3000.0);
-      reset_restart(kind == 1, kind == 0, min_length);
+      at = $realtime;
+      reset_restart(kind == 1, kind != 1, min_length);
       wait_ready(INIT_CYCLES * core_period + 4000.0);
-      void'(send_frame(80, 64, EXPECT_ADMIT));
+      tag = send_frame(link, 64, EXPECT_ADMIT);
+      wait_taken(tag, 30000.0);
+      for (int c = 0; c < 2; c++)
+        if (board.links[link][48 + c])
+          wait_sent(tag, c, 30000.0);
       drain(5000.0, 100000.0);
+      for (int c = 0; c < 2; c++)
+        foreach (wire_log[c][i])
+          if (wire_log[c][i].start_ns > at && (!board.image_whole(wire_log[c][i]) ||
+                                                frame_tag(wire_log[c][i].data, 8) == open_tag))
+            board.error($sformatf("channel %s sent part of a host frame open at a reset, from %0.1f ns", c ? "B" :
+                                  "A", wire_log[c][i].start_ns));
     end
 
     // resets swept over the core cycles of a host word crossing into the core
@@ -1769,6 +1806,134 @@ module egr_tb;
     board.final_check(1);
   endtask
 
+  // DISPLACE
+  localparam int DISPLACE_FIRST = 400;
+  localparam int DISPLACE_LINKS = 60;
+  localparam int DISPLACE_TOP = 470;
+
+  // Longest idle time of a channel after a frame's gap while a frame of the set
+  // had been taken and had not started there yet
+  function automatic real longest_idle(const ref int unsigned tags[$], input int channel, output real total_ns);
+    real starts[$];
+    real ends[$];
+    real longest;
+    longest = 0.0;
+    total_ns = 0.0;
+    foreach (tags[i])
+      if (start_of(tags[i], channel) >= 0) begin
+        starts.push_back(record_of(tags[i]).start_ns[channel]);
+        ends.push_back(record_of(tags[i]).end_ns[channel]);
+      end
+    starts.sort();
+    ends.sort();
+    for (int i = 1; i < starts.size(); i++) begin
+      real free_ns;
+      real waiting_ns;
+      real idle;
+      free_ns = ends[i - 1] + GAP_CYCLES * io_period;
+      waiting_ns = starts[i];
+      foreach (tags[k]) begin
+        egr_frame frame;
+        frame = record_of(tags[k]);
+        if (frame != null && (!frame.seen[channel] || frame.start_ns[channel] >= free_ns) &&
+            frame.taken_ns < waiting_ns)
+          waiting_ns = frame.taken_ns;
+      end
+      idle = starts[i] - ((waiting_ns > free_ns) ? waiting_ns : free_ns);
+      if (idle > 0.0)
+        total_ns += idle;
+      if (idle > longest)
+        longest = idle;
+    end
+    return longest;
+  endfunction
+
+  // Two-channel links at minimum length, one frame each, while a window closes one channel
+  task automatic displace_start(int closed, bit mixed, int window_ticks, output real cs, output real window_end,
+                                ref int unsigned tags[$]);
+    for (int i = 0; i < DISPLACE_LINKS; i++) begin
+      stage_link(DISPLACE_FIRST + i, simple_link(DISPLACE_FIRST + i, 1, 1, mixed ? $urandom_range(5) : 3, 1, 1));
+      if (staged.size() >= 32)
+        send_config();
+    end
+    window(0, 10, 10 + window_ticks, closed == 0, closed == 1, 0, 1);
+    send_config();
+    schedule_on(32'h100000);
+    cycle_pulse(0);
+    cs = last_cycle_ns;
+    window_end = cycle_time(cs, 10 + window_ticks);
+    wait_until(cycle_time(cs, 20));
+    tags.delete();
+    for (int i = 0; i < DISPLACE_LINKS; i++)
+      tags.push_back(send_frame(DISPLACE_FIRST + i, LENGTH_MIN, EXPECT_ADMIT));
+  endtask
+
+  // Every copy goes out, then the open channel's idle time is judged
+  task automatic displace_finish(int closed, real cs, real window_end, real bound_ns, ref int unsigned tags[$]);
+    int open;
+    int in_window;
+    real longest;
+    real total;
+    open = 1 - closed;
+    wait_until(window_end);
+    foreach (tags[i])
+      for (int c = 0; c < 2; c++)
+        wait_sent(tags[i], c, 600000.0);
+    in_window = 0;
+    foreach (tags[i])
+      if (start_of(tags[i], open) >= 0 && start_of(tags[i], open) < window_end)
+        in_window++;
+    longest = longest_idle(tags, open, total);
+    $display("run %s: %s closed, %0d of %0d frames on %s in the window, idle %0.1f ns in all, longest %0.1f ns against %0.1f ns",
+             test, closed ? "B" : "A", in_window, tags.size(), open ? "B" : "A", total, longest, bound_ns);
+    if (longest > bound_ns)
+      board.error($sformatf("channel %s idled %0.1f ns while frames waited for it, bound %0.1f ns", open ? "B" : "A",
+                            longest, bound_ns));
+    schedule_off();
+    drain(5000.0, 200000.0);
+  endtask
+
+  // The backlog offers one link every few hundred nanoseconds, so one pass over
+  // 61 waiting links at 330 ns each bounds the time to find one for a free channel.
+  task automatic run_displace();
+    int unsigned tags[$];
+    int unsigned top;
+    real cs;
+    real window_end;
+    real sweep_ns;
+    real top_bound;
+    real top_wait;
+    watchdog_ns = 3.0e6;
+    sweep_ns = 20000.0;
+
+    // Equal priority, B closed for 500 us: A keeps sending although every entry
+    // soon holds a link whose A copy was already granted.
+    displace_start(1, 0, 7188, cs, window_end, tags);
+    displace_finish(1, cs, window_end, sweep_ns, tags);
+
+    // Mixed priorities, A closed. Once more links than entries have sent on B,
+    // every entry holds an eligible lower-priority link, and a priority-7 link
+    // still gets in: admission, one pass of the backlog, the frame on the wire.
+    stage_link(DISPLACE_TOP, simple_link(DISPLACE_TOP, 1, 1, 7, 1, 1));
+    displace_start(0, 1, 5750, cs, window_end, tags);
+    wait_until(cycle_time(cs, 10) + 240000.0);
+    top = send_frame(DISPLACE_TOP, LENGTH_MIN, EXPECT_ADMIT);
+    tags.push_back(top);
+    top_bound = ADMIT_LATENCY_NS + sweep_ns + wire_ns(LENGTH_MIN) + launch_ns;
+    displace_finish(0, cs, window_end, sweep_ns, tags);
+    if (record_of(top) != null && start_of(top, 1) >= 0) begin
+      top_wait = start_of(top, 1) - record_of(top).taken_ns;
+      $display("run %s: priority-7 frame started on B %0.1f ns after its end word, bound %0.1f ns", test, top_wait,
+               top_bound);
+      if (top_wait > top_bound)
+        board.error($sformatf("priority-7 frame waited %0.1f ns for B, bound %0.1f ns", top_wait, top_bound));
+    end
+    board.final_check(1);
+    stage_link(DISPLACE_TOP, simple_link(DISPLACE_TOP, 0, 1, 0, 1, 1));
+    send_config();
+    buffer_probe(DISPLACE_TOP);
+  endtask
+
   // MAIN
   initial begin
     int seed;
@@ -1805,6 +1970,7 @@ module egr_tb;
       "wrap": run_wrap();
       "same_link": run_same_link();
       "backlog": run_backlog();
+      "displace": run_displace();
       default: board.error($sformatf("no run named %s", test));
     endcase
     finish_run();
