@@ -50,7 +50,8 @@ the plan against the Interface note.
      - high
      - Reads win and same-row reads merge, each bank has a posted-write
        register, and the start decision is registered at the edge. The
-       first word lands at cycle 5, a second frame's at 6.
+       first word lands at cycle 6, a second frame's at 7, with the read
+       request registered in tx_ctrl for timing.
      - assertion in tx_ctrl, windows run with starts on A and B at one edge
        under full ingress
    * - R5

@@ -209,7 +209,7 @@ is seen within one tick). A
 link's first frame after reset, or after the link has been idle for longer
 than its BAG, is eligible at once.
 
-Up to ``ENTRIES`` (32) links compete at once, each with its head frame. For
+Up to ``ENTRIES`` (24) links compete at once, each with its head frame. For
 every free channel, one eligible head frame that is pending on that channel is
 granted, chosen by the highest priority, then the oldest eligible time, then
 the lowest link index. A frame that has been eligible for longer than

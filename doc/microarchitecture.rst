@@ -189,9 +189,10 @@ Array to tx_ctrl, grant (one set per channel)
    always taken.
 
 tx_ctrl to array
-   ``channel_free``: tx_ctrl idle with no completion pending, its transmit
-   FIFO empty as seen from the core side, its io side out of reset, and its
-   rmii_tx idle after the gap as seen through a synchronizer. It stays high in
+   ``channel_free``, registered: in the cycle before, tx_ctrl was idle with
+   no completion pending and no grant arriving, its transmit FIFO empty as
+   seen from the core side, its io side out of reset, and its rmii_tx idle
+   after the gap as seen through a synchronizer. It stays high in
    the grant cycle and falls on the next edge.
 
 tx_ctrl to frame buffer (one set per channel)
@@ -219,6 +220,10 @@ Time base
    ``time_now`` (ticks) and ``time_tick`` (high in the last cycle before
    ``time_now`` advances, one cycle in eight) to every core
    unit that reads time, and ``cycle_begin`` (one cycle) to tt_integration.
+   Registered copies spare the long wires an adder: ``time_next``
+   (``time_now`` + 1) for the array and tt_integration, ``time_link``
+   (``time_now[11:3]``) for the scrub and ``time_end`` for the array's end
+   times.
 
 State pipeline
 --------------
@@ -255,7 +260,7 @@ release      sequence advanced (0 then 1 to 255, wrapping to 1), next_eligible =
 head         head set; the queue manager sets the link's backlog bit when the head is taken
 completion   ``free`` with the dual flag, so the queue manager frees after both copies
 scrub        link ``time_now[11:3]``, so one link every 64 cycles: passed set once next_eligible
-             is not in the future
+             is not in the future at the scrub's issue
 ============ ====================================================================================
 
 Initialization clears every configuration word and sets passed in every
@@ -304,15 +309,16 @@ Window edge path
 core cycle  step
 =========== =========================================================
 0           start decision registered at the window edge
-1           read request registered at bank 0
-2           SRAM samples the address
-3           word captured at the bank
-4           read mux registered
-5           word written into the transmit FIFO
+1           read request registered in tx_ctrl
+2           read request registered at bank 0
+3           SRAM samples the address
+4           word captured at the bank
+5           read mux registered
+6           word written into the transmit FIFO
 =========== =========================================================
 
 A second frame that starts on the other channel at the same edge finds bank 0
-taken unless it reads the same row, and lands at cycle 6. An assertion in
+taken unless it reads the same row, and lands at cycle 7. An assertion in
 tx_ctrl holds the bound of seven cycles from the decision to the transmit
 FIFO write.
 

@@ -185,12 +185,14 @@ Window edge path
 From a window edge to the first word in a transmit FIFO the limit is seven
 core cycles. The edge time is known ahead, so the start decision is
 computed in the cycle before the edge and registered at it. The first word
-then lands in cycle 5 (Microarchitecture, Window edge path). Every frame
-starts in bank 0, so a second frame starting on the other channel at the
-same edge reads a cycle later and lands in cycle 6. The two copies of one
-frame read the same row and merge into one access. Reads win over ingress writes, which wait one cycle in the
-bank's posted-write register. The margin is one cycle against the limit,
-and an assertion in ``tx_ctrl`` holds it.
+then lands in cycle 6 (Microarchitecture, Window edge path), because the
+read request is registered in ``tx_ctrl`` before it crosses to the bank.
+Every frame starts in bank 0, so a second frame starting on the other
+channel at the same edge reads a cycle later and lands in cycle 7. The two
+copies of one frame read the same row and merge into one access. Reads win
+over ingress writes, which wait one cycle in the bank's posted-write
+register. The clash case meets the limit with no margin, and an assertion
+in ``tx_ctrl`` holds it.
 
 Buffer, credit and pages
 ------------------------

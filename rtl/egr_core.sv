@@ -273,6 +273,9 @@ module egr_core #(
 
   // TIME BASE AND WINDOWS
   logic [23:0] time_now;
+  logic [23:0] time_next;
+  logic [8:0] time_link;
+  logic [23:0] time_end;
   logic time_tick;
   logic cycle_begin;
   logic window_closed_a;
@@ -291,6 +294,9 @@ module egr_core #(
     .time_load(time_load),
     .time_load_value(time_load_value),
     .time_now(time_now),
+    .time_next(time_next),
+    .time_link(time_link),
+    .time_end(time_end),
     .time_tick(time_tick),
     .cycle_begin(cycle_begin)
   );
@@ -303,7 +309,7 @@ module egr_core #(
     .sched_wr_data(sched_wr_data),
     .schedule_enable(schedule_enable),
     .cycle_length(cycle_length),
-    .time_now(time_now),
+    .time_next(time_next),
     .time_tick(time_tick),
     .cycle_begin(cycle_begin),
     .window_closed_a(window_closed_a),
@@ -370,6 +376,7 @@ module egr_core #(
     .busy(policer_busy),
     .init_done(init_done),
     .time_now(time_now),
+    .time_link(time_link),
     .open_valid(open_valid),
     .open_ready(open_ready),
     .open_link(open_link),
@@ -629,6 +636,8 @@ module egr_core #(
     .grant_sequence_b(grant_sequence_b),
     .grant_dual_b(grant_dual_b),
     .time_now(time_now),
+    .time_next(time_next),
+    .time_end(time_end),
     .time_tick(time_tick)
   );
 

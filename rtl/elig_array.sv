@@ -62,6 +62,8 @@ module elig_array #(
 
   // TIME BASE
   input  logic [23:0] time_now,
+  input  logic [23:0] time_next,           // time_now + 1
+  input  logic [23:0] time_end,            // time_now, for the end times only
   input  logic time_tick
 );
 
@@ -84,9 +86,10 @@ module elig_array #(
     return count;
   endfunction
 
-  // Offer phases: 1 clamps the time, the next ROUNDS compare the offer with
-  // LANES entries each, and the victim tree runs alongside so that its
-  // result is ready in the check phase. The commit phase follows it.
+  // Offer phases: 1 clamps the time, the next ROUNDS pick LANES entries
+  // each and compare them with the offer one cycle later, and the victim
+  // tree runs alongside so that its result is ready in the check phase. The
+  // commit phase follows it.
   localparam int CHECK_PHASE = (ROUNDS > victim_stages() ? ROUNDS : victim_stages()) + 2;
   localparam int COMMIT_PHASE = CHECK_PHASE + 1;
   localparam int SNAPSHOT_PHASE = CHECK_PHASE - victim_stages();
@@ -203,42 +206,54 @@ module elig_array #(
   end
 
   // ORDER AGAINST EVERY ENTRY
-  // Each round compares the offer with LANES entries, entry round * LANES
-  // + lane in each lane.
+  // Each round loads LANES entries into the lane registers, entry round *
+  // LANES + lane in each lane, and compares them with the offer in the
+  // next cycle. Only the commit writes entries, so the lanes stay current.
   logic [ROUNDS-1:0] round_select;
+  logic [ROUNDS-1:0] round_compare;
+  logic [LANES-1:0][2:0] lane_priority;
+  logic [LANES-1:0][23:0] lane_time;
+  logic [LANES-1:0][8:0] lane_link;
   logic [LANES-1:0] lane_above;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       round_select <= '0;
+      round_compare <= '0;
     end else begin
       for (int r = 0; r < ROUNDS; r++)
         round_select[r] <= (offer_phase == PHASE_WIDTH'(r + 1));
+      round_compare <= round_select;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_priority <= '0;
+      lane_time <= '0;
+      lane_link <= '0;
+    end else begin
+      for (int k = 0; k < LANES; k++) begin
+        for (int r = 0; r < ROUNDS; r++) begin
+          if (r * LANES + k < ENTRIES && round_select[r]) begin
+            lane_priority[k] <= entry_priority[r * LANES + k];
+            lane_time[k] <= entry_time[r * LANES + k];
+            lane_link[k] <= entry_link[r * LANES + k];
+          end
+        end
+      end
     end
   end
 
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
-      logic [2:0] lane_priority;
-      logic [23:0] lane_time;
-      logic [8:0] lane_link;
       logic older;
       logic tie;
-      lane_priority = '0;
-      lane_time = '0;
-      lane_link = '0;
-      for (int r = 0; r < ROUNDS; r++) begin
-        if (r * LANES + k < ENTRIES && round_select[r]) begin
-          lane_priority = entry_priority[r * LANES + k];
-          lane_time = entry_time[r * LANES + k];
-          lane_link = entry_link[r * LANES + k];
-        end
-      end
-      older = !lies_before(lane_time, offer_time_q) && (lane_time[22:0] != offer_time_q[22:0]);
-      tie = (lane_time[22:0] == offer_time_q[22:0]);
-      lane_above[k] = (offer_priority_q > lane_priority)
-                   || ((offer_priority_q == lane_priority)
-                       && (older || (tie && offer_link_q < lane_link)));
+      older = !lies_before(lane_time[k], offer_time_q) && (lane_time[k][22:0] != offer_time_q[22:0]);
+      tie = (lane_time[k][22:0] == offer_time_q[22:0]);
+      lane_above[k] = (offer_priority_q > lane_priority[k])
+                   || ((offer_priority_q == lane_priority[k])
+                       && (older || (tie && offer_link_q < lane_link[k])));
     end
   end
 
@@ -248,7 +263,7 @@ module elig_array #(
       offer_free_pending_q <= 1'b0;
     end else begin
       for (int i = 0; i < ENTRIES; i++)
-        if (round_select[i / LANES])
+        if (round_compare[i / LANES])
           offer_above[i] <= lane_above[i % LANES];
       if (offer_phase == PHASE_WIDTH'(SNAPSHOT_PHASE))
         offer_free_pending_q <= |(offer_pending_q & channel_open);
@@ -306,13 +321,19 @@ module elig_array #(
   assign victim_live = entry_valid[victim_index];
   assign offer_outranks = {1'b1, offer_eligible_q, offer_free_pending_q, offer_priority_q} > victim_key;
 
+  // The slot to write is also kept one-hot, so the wide entry writes start
+  // from flops.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       accept <= 1'b0;
       commit_index <= '0;
       commit_replaces <= 1'b0;
+      commit_slot <= '0;
     end else begin
       accept <= check && (!victim_live || offer_outranks);
+      for (int i = 0; i < ENTRIES; i++)
+        commit_slot[i] <= check && (!victim_live || offer_outranks)
+                       && (victim_index == INDEX_WIDTH'(i));
       if (check) begin
         commit_index <= victim_index;
         commit_replaces <= victim_live;
@@ -320,9 +341,25 @@ module elig_array #(
     end
   end
 
+  // The replaced entry's fields are picked with the one-hot slot.
+  logic [8:0] replaced_link;
+  logic [1:0] replaced_remaining;
+  logic replaced_dual;
+  logic replaced_eligible;
+
   always_comb begin
-    for (int i = 0; i < ENTRIES; i++)
-      commit_slot[i] = accept && (commit_index == INDEX_WIDTH'(i));
+    replaced_link = '0;
+    replaced_remaining = '0;
+    replaced_dual = 1'b0;
+    replaced_eligible = 1'b0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (commit_slot[i]) begin
+        replaced_link = replaced_link | entry_link[i];
+        replaced_remaining = replaced_remaining | entry_remaining[i];
+        replaced_dual = replaced_dual | entry_dual[i];
+        replaced_eligible = replaced_eligible | entry_eligible[i];
+      end
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -339,10 +376,10 @@ module elig_array #(
       offer_accepted <= accept;
       save_valid <= accept && commit_replaces;
       if (accept && commit_replaces) begin
-        save_link <= entry_link[commit_index];
-        save_pending <= entry_remaining[commit_index];
-        save_dual <= entry_dual[commit_index];
-        save_eligible <= entry_eligible[commit_index];
+        save_link <= replaced_link;
+        save_pending <= replaced_remaining;
+        save_dual <= replaced_dual;
+        save_eligible <= replaced_eligible;
       end
     end
   end
@@ -430,7 +467,7 @@ module elig_array #(
       end else begin
         end_valid <= fetch_valid && !(accept && fetch_index == commit_index);
         end_index <= fetch_index;
-        end_time <= time_now + {11'd0, fetch_span} + {23'd0, time_tick};
+        end_time <= time_end + {11'd0, fetch_span} + {23'd0, time_tick};
         end_link <= entry_link[fetch_index];
         end_head <= entry_head[fetch_index];
         end_length <= entry_length[fetch_index];
@@ -537,9 +574,13 @@ module elig_array #(
   logic [8:0] spare_link;
   logic [23:0] spare_time;
 
+  // A granted entry is finished when its other channel needs no grant, so
+  // the late decide gates a term read from the entry registers.
   assign same_entry = decide[0] && decide[1] && (decide_index[0] == decide_index[1]);
-  assign released[0] = decide[0] && finished[decide_index[0]];
-  assign released[1] = decide[1] && finished[decide_index[1]] && !same_entry;
+  assign released[0] = decide[0] && (!entry_pending[decide_index[0]][1]
+                                     || entry_granted[decide_index[0]][1] || same_entry);
+  assign released[1] = decide[1] && (!entry_pending[decide_index[1]][0]
+                                     || entry_granted[decide_index[1]][0]) && !same_entry;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -574,6 +615,10 @@ module elig_array #(
   /* verilator lint_off SYNCASYNCNET */
   spare_release_alone: assert property (
     @(posedge clk) disable iff (!rst_n) !spare_valid || (grant_finished == 2'b00));
+  released_when_finished: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    released == {decide[1] && finished[decide_index[1]] && !same_entry,
+                 decide[0] && finished[decide_index[0]]});
   /* verilator lint_on SYNCASYNCNET */
 
   // ELIGIBILITY SCAN
@@ -593,7 +638,7 @@ module elig_array #(
   logic [ENTRIES-1:0] scan_hit;
   logic offer_due;
 
-  assign time_ahead = time_now + 24'd1;
+  assign time_ahead = time_next;
 
   always_comb begin
     for (int g = 0; g < ROUNDS; g++) begin

@@ -7,6 +7,7 @@ module policer (
   output logic busy,
   output logic init_done,
   input  logic [23:0] time_now,
+  input  logic [8:0] time_link,          // time_now[11:3]
 
   // open from ingress
   input  logic open_valid,
@@ -114,6 +115,7 @@ module policer (
   //   release     time 23:0
   //   save        pending 1:0, dual 2, eligible 45
   //   head        page 8:0
+  //   scrub       time 23:0
   //   config      data 31:0, high 45
   localparam int FLAG = 45;
 
@@ -121,6 +123,7 @@ module policer (
   logic s1_valid;
   op_t s1_op;
   logic [8:0] s1_link;
+  logic [8:0] s1_address;                // s1_link for the SRAMs only
   logic [45:0] s1_payload;
   logic s1_has_link;
   logic s1_command;
@@ -139,6 +142,8 @@ module policer (
 
   logic s3_valid;
   op_t s3_op;
+  logic [9:0] s3_is;                     // s3_op one-hot
+  logic s3_frame_ok;                     // not cut, not too short
   logic [8:0] s3_link;
   logic [45:0] s3_payload;
   logic s3_has_link;
@@ -166,7 +171,7 @@ module policer (
     .clk(clk),
     .enable(s1_config_enable),
     .write(s1_config_write),
-    .address(s1_link),
+    .address(s1_address),
     .write_data({s1_payload[31:0], s1_payload[31:0]}),
     .write_mask({{32{s1_mask_high}}, {32{s1_mask_low}}}),
     .read_data(config_read)
@@ -175,7 +180,7 @@ module policer (
   sram_2p_512x32 u_state0_ram (
     .clk(clk),
     .read_enable(s1_state_read),
-    .read_address(s1_link),
+    .read_address(s1_address),
     .read_data(state0_read),
     .write_enable(s4_write0),
     .write_address(s4_link),
@@ -186,7 +191,7 @@ module policer (
   sram_2p_512x32 u_state1_ram (
     .clk(clk),
     .read_enable(s1_state_read),
-    .read_address(s1_link),
+    .read_address(s1_address),
     .read_data(state1_read),
     .write_enable(s4_write1),
     .write_address(s4_link),
@@ -212,6 +217,7 @@ module policer (
   logic [8:0] event_link;
   logic [23:0] event_data;
   logic event_pop;
+  logic [1:0][8:0] event_next_link;
   logic accept;
 
   assign accept = group_enable && init_done;
@@ -242,7 +248,8 @@ module policer (
     .event_kind(event_kind),
     .event_link(event_link),
     .event_data(event_data),
-    .event_pop(event_pop)
+    .event_pop(event_pop),
+    .next_link(event_next_link)
   );
 
   // COMMAND QUEUE
@@ -283,7 +290,7 @@ module policer (
 
   // The link to visit follows the time base, so the scrub paces itself while the
   // group's clock is stopped.
-  assign scrub_link = time_now[11:3];
+  assign scrub_link = time_link;
   assign scrub_due = init_done && (scrubbed_link != scrub_link);
 
   // HAZARDS
@@ -304,8 +311,39 @@ module policer (
   logic room;
   logic [2:0] commands_in_flight;
 
-  assign busy_event = in_flight(event_link, s1_valid, s1_has_link, s1_link, s2_valid, s2_has_link, s2_link,
-                                s3_valid, s3_has_link, s3_link, s4_valid, s4_has_link, s4_link);
+  // The oldest event is compared with stages 2 to 4 a cycle ahead, for both
+  // links that it can have then, and only stage 1 is compared live.
+  // The pop picks between the two results only at the end.
+  logic [1:0] event_busy_later;
+  logic [1:0][8:0] event_link_q;
+  logic [1:0] event_busy_now;
+  logic event_popped_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      event_busy_later <= '0;
+      event_link_q <= '0;
+      event_popped_q <= 1'b0;
+    end else begin
+      for (int n = 0; n < 2; n++)
+        event_busy_later[n] <= in_flight(event_next_link[n], s1_valid, s1_has_link, s1_link,
+                                         s2_valid, s2_has_link, s2_link, s3_valid, s3_has_link, s3_link,
+                                         1'b0, 1'b0, 9'd0);
+      event_link_q <= event_next_link;
+      event_popped_q <= event_pop;
+    end
+  end
+
+  always_comb begin
+    for (int n = 0; n < 2; n++)
+      event_busy_now[n] = event_busy_later[n] || (s1_valid && s1_has_link && s1_link == event_link_q[n]);
+  end
+
+  assign busy_event = event_popped_q ? event_busy_now[1] : event_busy_now[0];
+
+  event_busy_ahead: assert property (@(posedge clk) disable iff (!rst_n)
+    busy_event == in_flight(event_link, s1_valid, s1_has_link, s1_link, s2_valid, s2_has_link, s2_link,
+                            s3_valid, s3_has_link, s3_link, s4_valid, s4_has_link, s4_link));
   assign busy_head = in_flight(head_link, s1_valid, s1_has_link, s1_link, s2_valid, s2_has_link, s2_link,
                                s3_valid, s3_has_link, s3_link, s4_valid, s4_has_link, s4_link);
   assign busy_enqueue = in_flight(enq_link, s1_valid, s1_has_link, s1_link, s2_valid, s2_has_link, s2_link,
@@ -419,6 +457,7 @@ module policer (
     end else if (pick_scrub) begin
       issue_op = OP_SCRUB;
       issue_link = scrub_link;
+      issue_payload[23:0] = time_now;
     end else begin
       issue_valid = 1'b0;
     end
@@ -434,6 +473,7 @@ module policer (
       s1_valid <= 1'b0;
       s1_op <= OP_INIT;
       s1_link <= '0;
+      s1_address <= '0;
       s1_payload <= '0;
       s1_has_link <= 1'b0;
       s1_command <= 1'b0;
@@ -447,6 +487,10 @@ module policer (
       s1_valid <= issue_valid;
       s1_op <= issue_op;
       s1_link <= issue_link;
+      // Loaded only with an operation, so it stays a register of its own
+      // and the hazard compares do not share its load.
+      if (issue_valid)
+        s1_address <= issue_link;
       s1_payload <= issue_payload;
       s1_has_link <= issue_has_link;
       s1_command <= issue_valid && (issue_op == OP_RELEASE || issue_op == OP_SAVE
@@ -474,6 +518,8 @@ module policer (
       s2_command <= 1'b0;
       s3_valid <= 1'b0;
       s3_op <= OP_INIT;
+      s3_is <= 10'd1;
+      s3_frame_ok <= 1'b0;
       s3_link <= '0;
       s3_payload <= '0;
       s3_has_link <= 1'b0;
@@ -487,6 +533,8 @@ module policer (
       s2_command <= s1_command;
       s3_valid <= s2_valid;
       s3_op <= s2_op;
+      s3_is <= 10'd1 << s2_op;
+      s3_frame_ok <= !s2_payload[FLAG] && s2_payload[28:18] >= SHORTEST_FRAME;
       s3_link <= s2_link;
       s3_payload <= s2_payload;
       s3_has_link <= s2_has_link;
@@ -546,14 +594,14 @@ module policer (
   assign frame_length = s3_payload[28:18];
   assign frame_identifier = s3_payload[44:29];
 
-  assign admit = !s3_payload[FLAG]
-              && frame_length >= SHORTEST_FRAME
+  assign admit = s3_frame_ok
               && frame_length <= max_length
               && frame_identifier == identifier
               && link_enable && (channels != 2'b00)
               && count < credit;
 
-  assign ahead = next_eligible - time_now;
+  // The scrub compares with the time at its issue, carried in the payload.
+  assign ahead = next_eligible - s3_payload[23:0];
   assign in_future = (ahead != 24'd0) && !ahead[23];
 
   logic [31:0] state0_next;
@@ -572,81 +620,83 @@ module policer (
     // set_length, append, free, advance, backlog_set, dual, link, first, tail, length
     command_next = {6'b000000, s3_link, frame_first, frame_last, frame_length};
 
-    case (s3_op)
-      OP_INIT: begin
-        state0_next = '0;
-        state1_next = '0;
+    // Exactly one bit of s3_is is set, so these branches never overlap.
+    // Enqueue comes last, nearest the registers, because admit is late.
+    if (s3_is[OP_INIT]) begin
+      state0_next = '0;
+      state1_next = '0;
+      state1_next[25] = 1'b1;
+      write0_next = 1'b1;
+      write1_next = 1'b1;
+    end
+    if (s3_is[OP_RELEASE]) begin
+      state0_next[23:0] = s3_payload[23:0] + {3'd0, bag};
+      state0_next[31:24] = (sequence_number == 8'd255) ? 8'd1 : sequence_number + 8'd1;
+      state1_next[25] = 1'b0;
+      state1_next[28] = 1'b0;
+      state1_next[23:18] = count - 6'd1;
+      if (count == 6'd1)
+        state1_next[24] = 1'b0;
+      else
+        command_next[40] = 1'b1;
+      command_next[28:20] = head;
+      write0_next = 1'b1;
+      write1_next = 1'b1;
+    end
+    if (s3_is[OP_SAVE]) begin
+      state1_next[27:26] = s3_payload[1:0];
+      state1_next[28] = 1'b1;
+      state1_next[29] = s3_payload[2];
+      if (s3_payload[FLAG])
         state1_next[25] = 1'b1;
-        write0_next = 1'b1;
+      write1_next = 1'b1;
+      command_next[39] = 1'b1;
+    end
+    if (s3_is[OP_DONE]) begin
+      command_next[41] = 1'b1;
+      command_next[38] = s3_payload[FLAG];
+    end
+    if (s3_is[OP_HEAD]) begin
+      state1_next[8:0] = s3_payload[8:0];
+      write1_next = 1'b1;
+    end
+    if (s3_is[OP_OPEN]) begin
+      answer_next = {link_enable && (channels != 2'b00), max_length};
+    end
+    if (s3_is[OP_LOAD]) begin
+      answer_next[5] = saved_valid ? saved_dual : (channels == 2'b11);
+      answer_next[4:2] = link_priority;
+      answer_next[1:0] = saved_valid ? saved_pending : channels;
+    end
+    if (s3_is[OP_SCRUB]) begin
+      if (!passed && !in_future) begin
+        state1_next[25] = 1'b1;
         write1_next = 1'b1;
       end
-      OP_ENQUEUE: begin
-        if (admit) begin
-          state1_next[23:18] = count + 6'd1;
-          state1_next[17:9] = frame_first;
-          if (count == 6'd0)
-            state1_next[8:0] = frame_first;
-          state1_next[24] = 1'b1;
-          write1_next = 1'b1;
-          command_next[43] = 1'b1;
-          command_next[42] = (count != 6'd0);
-          command_next[39] = !active;
-          command_next[19:11] = tail;
-        end else begin
-          command_next[41] = 1'b1;
-        end
-      end
-      OP_RELEASE: begin
-        state0_next[23:0] = s3_payload[23:0] + {3'd0, bag};
-        state0_next[31:24] = (sequence_number == 8'd255) ? 8'd1 : sequence_number + 8'd1;
-        state1_next[25] = 1'b0;
-        state1_next[28] = 1'b0;
-        state1_next[23:18] = count - 6'd1;
-        if (count == 6'd1)
-          state1_next[24] = 1'b0;
-        else
-          command_next[40] = 1'b1;
-        command_next[28:20] = head;
-        write0_next = 1'b1;
-        write1_next = 1'b1;
-      end
-      OP_SAVE: begin
-        state1_next[27:26] = s3_payload[1:0];
-        state1_next[28] = 1'b1;
-        state1_next[29] = s3_payload[2];
-        if (s3_payload[FLAG])
-          state1_next[25] = 1'b1;
-        write1_next = 1'b1;
-        command_next[39] = 1'b1;
-      end
-      OP_DONE: begin
+    end
+    if (s3_is[OP_ENQUEUE]) begin
+      // A dropped frame writes no state, so only the write enable and the
+      // command wait for admit.
+      state1_next[23:18] = count + 6'd1;
+      state1_next[17:9] = frame_first;
+      if (count == 6'd0)
+        state1_next[8:0] = frame_first;
+      state1_next[24] = 1'b1;
+      write1_next = admit;
+      if (admit) begin
+        command_next[43] = 1'b1;
+        command_next[42] = (count != 6'd0);
+        command_next[39] = !active;
+        command_next[19:11] = tail;
+      end else begin
         command_next[41] = 1'b1;
-        command_next[38] = s3_payload[FLAG];
       end
-      OP_HEAD: begin
-        state1_next[8:0] = s3_payload[8:0];
-        write1_next = 1'b1;
-      end
-      OP_OPEN: begin
-        answer_next = {link_enable && (channels != 2'b00), max_length};
-      end
-      OP_LOAD: begin
-        answer_next[5] = saved_valid ? saved_dual : (channels == 2'b11);
-        answer_next[4:2] = link_priority;
-        answer_next[1:0] = saved_valid ? saved_pending : channels;
-      end
-      OP_SCRUB: begin
-        if (!passed && !in_future) begin
-          state1_next[25] = 1'b1;
-          write1_next = 1'b1;
-        end
-      end
-      default: begin
-      end
-    endcase
+    end
   end
 
-  assign command_push = s3_valid && s3_command && (command_next[43:38] != 6'd0);
+  // Every command operation pushes except a release that empties the link,
+  // so the push does not wait for admit.
+  assign command_push = s3_valid && s3_command && !(s3_is[OP_RELEASE] && count == 6'd1);
   assign command_data = command_next;
 
   // STAGE 4: STATE WRITE AND ANSWERS
@@ -699,6 +749,8 @@ module policer (
     !(issue_valid && issue_has_link
       && in_flight(issue_link, s1_valid, s1_has_link, s1_link, s2_valid, s2_has_link, s2_link,
                    s3_valid, s3_has_link, s3_link, s4_valid, s4_has_link, s4_link)));
+  push_has_command: assert property (@(posedge clk) disable iff (!rst_n)
+    command_push == (s3_valid && s3_command && (command_next[43:38] != 6'd0)));
   release_of_queued_link: assert property (@(posedge clk) disable iff (!rst_n)
     !(s3_valid && s3_op == OP_RELEASE) || count != 6'd0);
 

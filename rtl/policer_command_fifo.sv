@@ -43,8 +43,36 @@ module policer_command_fifo (
     end
   end
 
+  // OLDEST COMMAND REGISTERS
+  // The slot at the read pointer and the one after it are kept in registers
+  // as they stand after this cycle's push, so the queue manager's decode
+  // starts from flops, and the registered pop picks one of them.
+  logic [1:0][43:0] head_data;
+  logic [1:0][43:0] head_data_q;
+  logic popped_q;
+
+  always_comb begin
+    for (int n = 0; n < 2; n++) begin
+      logic [1:0] slot;
+      slot = read_pointer + 2'(n);
+      head_data[n] = store[slot];
+      if (push && write_pointer == slot)
+        head_data[n] = push_data;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_data_q <= '0;
+      popped_q <= 1'b0;
+    end else begin
+      head_data_q <= head_data;
+      popped_q <= pop;
+    end
+  end
+
   assign out_valid = (count != 3'd0);
-  assign out_data = store[read_pointer];
+  assign out_data = popped_q ? head_data_q[1] : head_data_q[0];
 
   no_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(push && !pop && count == 3'd4));
 

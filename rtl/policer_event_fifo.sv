@@ -32,7 +32,8 @@ module policer_event_fifo (
   output logic [1:0] event_kind,
   output logic [8:0] event_link,
   output logic [23:0] event_data,
-  input  logic event_pop
+  input  logic event_pop,
+  output logic [1:0][8:0] next_link      // next cycle's oldest link, without and with a pop
 );
 
   localparam logic [1:0] KIND_RELEASE = 2'd0;
@@ -124,10 +125,64 @@ module policer_event_fifo (
     end
   end
 
+  // OLDEST EVENT REGISTERS
+  // The slot at the read pointer and the one after it are kept in registers
+  // as they stand after this cycle's writes, so that the issue logic starts
+  // from flops, and the registered pop picks one of them.
+  logic [1:0][1:0] head_kind;
+  logic [1:0][8:0] head_link;
+  logic [1:0][23:0] head_data;
+  logic [1:0][1:0] head_kind_q;
+  logic [1:0][8:0] head_link_q;
+  logic [1:0][23:0] head_data_q;
+  logic popped_q;
+
+  always_comb begin
+    for (int n = 0; n < 2; n++) begin
+      logic [1:0] slot;
+      slot = read_pointer + 2'(n);
+      head_kind[n] = kind[slot];
+      head_link[n] = link[slot];
+      head_data[n] = data[slot];
+      if (take_release && write_pointer == slot) begin
+        head_kind[n] = KIND_RELEASE;
+        head_link[n] = release_link;
+        head_data[n] = release_time;
+      end
+      if (take_save && save_slot == slot) begin
+        head_kind[n] = KIND_SAVE;
+        head_link[n] = save_link;
+        head_data[n] = {20'd0, save_dual, save_eligible, save_pending};
+      end
+      if (take_done && done_slot == slot) begin
+        head_kind[n] = KIND_DONE;
+        head_link[n] = done_first;
+        head_data[n] = {14'd0, done_dual, done_last};
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_kind_q <= {KIND_RELEASE, KIND_RELEASE};
+      head_link_q <= '0;
+      head_data_q <= '0;
+      popped_q <= 1'b0;
+    end else begin
+      head_kind_q <= head_kind;
+      head_link_q <= head_link;
+      head_data_q <= head_data;
+      popped_q <= event_pop;
+    end
+  end
+
+  assign next_link = head_link;
+
+  assign event_kind = popped_q ? head_kind_q[1] : head_kind_q[0];
+  assign event_link = popped_q ? head_link_q[1] : head_link_q[0];
+  assign event_data = popped_q ? head_data_q[1] : head_data_q[0];
+
   assign event_valid = (count != 3'd0);
-  assign event_kind = kind[read_pointer];
-  assign event_link = link[read_pointer];
-  assign event_data = data[read_pointer];
 
   // CHECKS
   no_overflow: assert property (@(posedge clk) disable iff (!rst_n)

@@ -500,6 +500,8 @@ module queue_mgr (
   logic backlog_any;
   logic set_enable;
   logic [8:0] set_link;
+  logic set_q;
+  logic [8:0] set_link_q;
   logic clear_enable;
   logic [8:0] clear_link;
   logic return_link;
@@ -518,12 +520,26 @@ module queue_mgr (
       set_link = offer_link;
   end
 
+  // The set is registered before it is decoded into the 512 bits, so it
+  // lands one cycle late. The link is then in no other place, so nothing
+  // can offer it meanwhile.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      set_q <= 1'b0;
+      set_link_q <= '0;
+    end else begin
+      set_q <= set_enable;
+      if (set_enable)
+        set_link_q <= set_link;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       backlog <= '0;
     end else begin
       for (int i = 0; i < 512; i++) begin
-        if (set_enable && set_link == 9'(i))
+        if (set_q && set_link_q == 9'(i))
           backlog[i] <= 1'b1;
         else if (clear_enable && clear_link == 9'(i))
           backlog[i] <= 1'b0;
@@ -687,11 +703,11 @@ module queue_mgr (
   // Lint takes disable iff for a synchronous use of the reset.
   /* verilator lint_off SYNCASYNCNET */
   no_set_of_offered_link: assert property (@(posedge clk) disable iff (!rst_n)
-    !(clear_enable && set_enable && set_link == clear_link));
+    !(clear_enable && set_q && set_link_q == clear_link));
   /* verilator lint_on SYNCASYNCNET */
 
   assign busy = !init_done || chain_pending || pop_pending || request_valid || sample_valid
-             || capture_valid || qm_valid || head_valid || backlog_hold
+             || capture_valid || qm_valid || head_valid || backlog_hold || set_q
              || (offer_state != OFFER_IDLE) || backlog_any || alloc_ready;
 
 endmodule

@@ -7,6 +7,9 @@ module timebase (
   input  logic time_load,
   input  logic [23:0] time_load_value,
   output logic [23:0] time_now,
+  output logic [23:0] time_next,     // time_now + 1, registered
+  output logic [8:0] time_link,      // time_now[11:3], a copy for the scrub
+  output logic [23:0] time_end,      // time_now, a copy for the array's end times
   output logic time_tick,            // high in the last cycle before time_now advances
   output logic cycle_begin
 );
@@ -19,17 +22,42 @@ module timebase (
       prescale <= '0;
       time_tick <= 1'b0;
       time_now <= '0;
+      time_next <= 24'd1;
     end else if (time_load) begin
       prescale <= '0;
       time_tick <= 1'b0;
       time_now <= time_load_value;
+      time_next <= time_load_value + 24'd1;
     end else begin
       prescale <= prescale + 3'd1;
       time_tick <= (prescale == 3'd6);
-      if (time_tick)
-        time_now <= time_now + 24'd1;
+      if (time_tick) begin
+        time_now <= time_next;
+        time_next <= time_next + 24'd1;
+      end
     end
   end
+
+  // COPIES
+  // Registers of their own, so the scrub and the array's end times do not
+  // load time_now. They take time_now's next value every cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      time_link <= '0;
+      time_end <= '0;
+    end else if (time_load) begin
+      time_link <= time_load_value[11:3];
+      time_end <= time_load_value;
+    end else begin
+      time_link <= time_tick ? time_next[11:3] : time_now[11:3];
+      time_end <= time_tick ? time_next : time_now;
+    end
+  end
+
+  time_link_follows: assert property (@(posedge clk) disable iff (!rst_n)
+    time_link == time_now[11:3]);
+  time_end_follows: assert property (@(posedge clk) disable iff (!rst_n)
+    time_end == time_now);
 
   // CYCLE START EDGE
   logic cycle_start_sync;

@@ -12,7 +12,7 @@ module tt_integration (
   input  logic [23:0] cycle_length,
 
   // TIME BASE
-  input  logic [23:0] time_now,
+  input  logic [23:0] time_next,         // time_now + 1
   input  logic time_tick,
   input  logic cycle_begin,
 
@@ -171,7 +171,7 @@ module tt_integration (
       .cycle_advance(cycle_advance),
       .cycle_length(cycle_length),
       .relative_time(relative_time),
-      .time_now(time_now),
+      .time_next(time_next),
       .time_tick(time_tick),
       .request_valid(request_valid[c]),
       .request_address(request_address[c]),

@@ -11,7 +11,7 @@ module tt_window_track #(
   input  logic cycle_advance,
   input  logic [23:0] cycle_length,
   input  logic [23:0] relative_time,     // ticks from the cycle start to the next tick
-  input  logic [23:0] time_now,
+  input  logic [23:0] time_next,         // time_now + 1
   input  logic time_tick,
   output logic request_valid,
   output logic [7:0] request_address,
@@ -236,7 +236,7 @@ module tt_window_track #(
     if (!rst_n) begin
       window_next_start <= '0;
     end else begin
-      window_next_start <= time_now + 24'd1 + start_offset - relative_time
+      window_next_start <= time_next + start_offset - relative_time
                          + (ahead ? cycle_length : 24'd0);
     end
   end

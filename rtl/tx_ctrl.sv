@@ -74,6 +74,7 @@ module tx_ctrl (
   logic [7:0] grant_words;
   logic [4:0] grant_pages;
   logic fetch;
+  logic request;
   logic take;
   logic last_of_page;
   logic advance;
@@ -93,22 +94,44 @@ module tx_ctrl (
   assign fetch = active_q && !stopped && room_q && page_known_q && words_left_q != 8'd0
               && (!last_of_page || walk_sent);
 
-  // Word 0 of the head page goes out in the grant cycle itself, so that the
-  // buffer registers it at the bank on the next edge.
-  assign rd_valid = grant_valid || fetch;
-  assign rd_page = grant_valid ? grant_head : page_q;
-  assign rd_word = grant_valid ? 3'd0 : word_q;
-  assign take = rd_valid && rd_ready;
+  // Word 0 of the head page is requested in the grant cycle itself. A
+  // request is taken into the request register when it is empty or being
+  // taken by the buffer, and the buffer sees only that register.
+  logic request_valid_q;
+  logic [8:0] request_page_q;
+  logic [2:0] request_word_q;
+
+  assign request = grant_valid || fetch;
+  assign take = request && (!request_valid_q || rd_ready);
   assign last_of_page = word_q == 3'd7;
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_valid_q <= 1'b0;
+      request_page_q <= '0;
+      request_word_q <= '0;
+    end else if (take) begin
+      request_valid_q <= 1'b1;
+      request_page_q <= grant_valid ? grant_head : page_q;
+      request_word_q <= grant_valid ? 3'd0 : word_q;
+    end else if (rd_ready) begin
+      request_valid_q <= 1'b0;
+    end
+  end
+
+  assign rd_valid = request_valid_q;
+  assign rd_page = request_page_q;
+  assign rd_word = request_word_q;
 
   // The FIFO is never asked to hold more than its depth: a read is sent
   // only while the words in flight and those queued leave room, counted one
-  // cycle late so that the level does not reach the request path.
+  // cycle late so that the level does not reach the request path. A word
+  // counts as in flight from the request register on.
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       room_q <= 1'b0;
     end else begin
-      room_q <= 4'(fifo_level) + 4'(in_flight_q) + 4'(rd_valid) < 4'd4;
+      room_q <= 4'(fifo_level) + 4'(in_flight_q) + 4'(request) < 4'd4;
     end
   end
 
@@ -245,14 +268,28 @@ module tx_ctrl (
     .q(rmii_idle_sync)
   );
 
-  assign channel_free = !active_q && !done_valid_q && fifo_level == 3'd0 && !fifo_flush
-                     && rmii_idle_sync;
+  // Registered, so the array sees a flop. The grant itself makes the
+  // channel busy, so channel_free stays high in the grant cycle and falls
+  // on the next edge.
+  logic channel_free_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      channel_free_q <= 1'b0;
+    end else begin
+      channel_free_q <= !active_q && !done_valid_q && fifo_level == 3'd0 && !fifo_flush
+                     && rmii_idle_sync && !grant_valid;
+    end
+  end
+
+  assign channel_free = channel_free_q;
 
   assign busy = active_q || done_valid_q;
 
   // WINDOW EDGE BOUND
   // From the decision to the FIFO write takes at most seven cycles, unless
-  // an io reset cuts the frame.
+  // an io reset cuts the frame: six, and seven when the other channel holds
+  // bank 0 at another row.
   logic fifo_write;
 
   assign fifo_write = fifo_valid && fifo_ready;
