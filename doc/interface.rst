@@ -136,7 +136,9 @@ bits    field       meaning
 ======= =========== ==========================================================
 
 A tick is eight core cycles (69.565 ns). A BAG of 128 ms is 1,840,000 ticks.
-A link with neither channel bit set accepts nothing. Changing a link's word
+A link with neither channel bit set accepts nothing. Its queued frames stay
+queued, with their pages and credit, until a channel bit is set again, and
+then go out on the channels of that moment. Changing a link's word
 while it has frames queued affects the decisions that follow, and never a
 frame already granted.
 

@@ -300,7 +300,9 @@ lowest-ranked entry when the offer ranks above it by the keys eligible,
 pending on a free channel, priority (equal keys: lowest entry index). A
 partly granted entry can be replaced too. The replaced entry leaves as
 ``save`` with the copies still to grant and its dual bit, and every tree
-result that it had won is discarded. Otherwise the offer is rejected.
+result that it had won is discarded. An offer with no copy pending is rejected, so a link whose channel bits
+were both cleared waits in the backlog with its frames, pages and credit.
+Otherwise the offer is rejected.
 
 Window edge path
 ----------------

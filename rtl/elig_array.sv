@@ -316,10 +316,16 @@ module elig_array #(
   logic [INDEX_WIDTH-1:0] commit_index;
   logic commit_replaces;
   logic [ENTRIES-1:0] commit_slot;
+  logic offer_has_copy;
+  logic take;
 
   assign check = (offer_phase == PHASE_WIDTH'(CHECK_PHASE));
   assign victim_live = entry_valid[victim_index];
   assign offer_outranks = {1'b1, offer_eligible_q, offer_free_pending_q, offer_priority_q} > victim_key;
+  // An offer with no copy pending would hold an entry that is never granted
+  // nor released, so it is rejected and the link waits in the backlog.
+  assign offer_has_copy = (offer_pending_q != 2'b00);
+  assign take = check && offer_has_copy && (!victim_live || offer_outranks);
 
   // The slot to write is also kept one-hot, so the wide entry writes start
   // from flops.
@@ -330,10 +336,9 @@ module elig_array #(
       commit_replaces <= 1'b0;
       commit_slot <= '0;
     end else begin
-      accept <= check && (!victim_live || offer_outranks);
+      accept <= take;
       for (int i = 0; i < ENTRIES; i++)
-        commit_slot[i] <= check && (!victim_live || offer_outranks)
-                       && (victim_index == INDEX_WIDTH'(i));
+        commit_slot[i] <= take && (victim_index == INDEX_WIDTH'(i));
       if (check) begin
         commit_index <= victim_index;
         commit_replaces <= victim_live;
@@ -390,6 +395,19 @@ module elig_array #(
   save_with_copy_left: assert property (
     @(posedge clk) disable iff (!rst_n)
     !(accept && commit_replaces) || (entry_remaining[commit_index] != 2'b00));
+  /* verilator lint_on SYNCASYNCNET */
+
+  // No entry without a copy to grant
+  logic [ENTRIES-1:0] entry_spent;
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++)
+      entry_spent[i] = entry_valid[i] && (entry_remaining[i] == 2'b00);
+  end
+
+  /* verilator lint_off SYNCASYNCNET */
+  entry_has_copy_left: assert property (
+    @(posedge clk) disable iff (!rst_n) entry_spent == '0);
   /* verilator lint_on SYNCASYNCNET */
 
   // SELECTION AND START DECISION PER CHANNEL
