@@ -1,0 +1,26 @@
+Runs
+====
+
+Every run below is on the full chip at ENTRIES 24 unless the commit says
+otherwise. Setup is the slow corner's, hold the fast corner's, both read
+after placement with placement parasitics and ideal clocks, before any
+timing repair. Nothing has been routed yet, so overflow and DRC have no
+figures.
+
+========================= ======== =========== ======== ========== ============ ========== ===== ======================
+run                       commit   stage       WNS (ns) TNS (ns)   hold WNS     overflow   DRC   standard cells
+========================= ======== =========== ======== ========== ============ ========== ===== ======================
+synthesis, ENTRIES 32     d782643  synthesis   --       --         --           --         --    42,765 logic, 0.771 mm2
+synthesis, ENTRIES 40     d782643  synthesis   --       --         --           --         --    49,650 logic, 0.874 mm2
+synthesis, ENTRIES 24     d782643  synthesis   --       --         --           --         --    37,968 logic, 0.691 mm2
+first placement           13bde94  placement   -3.72    -1775      -0.70        not routed --    49,197 cells, 0.907 mm2
+timing round 7            dd5fd08  placement   -0.54    -12.1      not judged   not routed --    not recorded
+CI run                    f8ea3c5  placement   -0.542   -12.1      -0.703       not routed --    51,132 cells, 0.955 mm2
+========================= ======== =========== ======== ========== ============ ========== ===== ======================
+
+The CI run synthesized 39,632 logic cells (0.728 mm2, 9,492 flip-flops,
+buffers and ties aside) and placed them at 52.9% of the core less the
+keep-out (2540.2 x 2071.4 um). Its four scan chains hold 2,373 flip-flops
+each.
+
+Records: Entry count trial, Placement timing.

@@ -13,7 +13,34 @@ SRAMs behind 79 pads.
 
 ## Status
 
-FIGURES_TABLE
+The figures come from commit f8ea3c5 (the CI run of runs/runs.rst) unless a
+row names another. The design is not signed off: the flow stops after global
+placement, and clock tree, routing, GDS and the full `signoff` run are still
+to come.
+
+| target | limit | measured | state |
+|---|---|---|---|
+| core clock, slow corner, placed | 8.695 ns, WNS within 0.43 ns | WNS -0.542 ns, TNS -12.1 ns (ideal clocks, no repair) | open |
+| synthesized cells | about 31,000 (ceiling 62,000) | 39,632 logic cells at ENTRIES 24 | nearest value in range |
+| SRAMs, pads | 13, 79 | 13, 79 | met |
+| core aspect, utilization | at most 1.3, 52% | 1.23, 52.9% placed | met |
+| north-east keep-out | 300 um square, no cells or Metal1-4 | held by the floorplan check | met |
+| throughput | at most 8 core cycles per frame | 8.0 (capacity run) | met |
+| window edge to transmit FIFO | at most 7 core cycles | 6, and 7 with a bank 0 clash (RTL assertion) | met |
+| bench on RTL | every run passes | 12 of 12 runs | met |
+| mutants | 85% of 30, 70% of 20 | 76.7% (23 of 30), control set passes | open |
+| clock tree, routing, GDS, DRC, LVS | clean | not run | open |
+| setup and hold in both modes | no negative slack | not run | open |
+| static IR drop | 1.6% at full load | not run | open |
+| idle and quarter power | 15% and 40% of full load | not run | open |
+
+Closed: the specification, interface and microarchitecture notes, the
+design review table, both Murphi models (`make model`), the reference model
+and the twelve-run bench, the full RTL at ENTRIES 24, constraints for both
+modes, and the flow through global placement with scan stitching and its
+checks. Open: placed timing (two endpoints past 5% of the period), the
+mutant score, and everything after placement. `signoff/pending` lists each
+miss with its figure.
 
 ## Building
 
