@@ -64,3 +64,23 @@ through the admit decision into the command FIFO's head register
 -0.43 ns, so two endpoints still miss it. Placement moves WNS by about
 0.1 ns from run to run at the same RTL, which run 7 against run 6 shows.
 Hold was not judged here, because it is repaired after the clock tree.
+
+Attempts that failed
+--------------------
+
+Two further rounds aimed at the last group, and both were dropped:
+
+* Pushing the policer's command from stage 4 instead of stage 3 removed
+  the admit path (best slack from the state word +0.29 ns), but synthesis
+  merged the command's link field with the stage's link register, and
+  that flop, placed at the FIFO, lengthened the issue path: WNS -1.617 ns,
+  TNS -47.5 ns, worst ``command_data[30] -> s1_config_enable``.
+* Removing the command FIFO's same-cycle forwarding also removed the admit
+  path, but placement moved the queue manager away from the policer: WNS
+  -1.703 ns, TNS -25.0 ns, worst ``load_link[0] -> s1_config_enable``. The
+  backlog run hung with it as well, so it was not kept.
+
+Both show that the issue select (``s1_*``) is the next limit once the
+admit path is cut, and that the policer and the queue manager need to stay
+together. The next attempt should cut the issue chain first and fence the
+two units side by side.
