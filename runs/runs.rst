@@ -16,11 +16,21 @@ synthesis, ENTRIES 24     d782643  synthesis   --       --         --           
 first placement           13bde94  placement   -3.72    -1775      -0.70        not routed --    49,197 cells, 0.907 mm2
 timing round 7            dd5fd08  placement   -0.54    -12.1      not judged   not routed --    not recorded
 CI run                    f8ea3c5  placement   -0.542   -12.1      -0.703       not routed --    51,132 cells, 0.955 mm2
+CI run                    3d69548  placement   -1.576   -19.0      -0.703       not routed --    51,274 cells, 0.956 mm2
 ========================= ======== =========== ======== ========== ============ ========== ===== ======================
 
 The CI run synthesized 39,632 logic cells (0.728 mm2, 9,492 flip-flops,
 buffers and ties aside) and placed them at 52.9% of the core less the
 keep-out (2540.2 x 2071.4 um). Its four scan chains hold 2,373 flip-flops
 each.
+
+The CI run of commit 3d69548 differs from f8ea3c5 only by the array's
+rejection of offers with no copy pending, yet its worst setup path moved to
+ingress's word index fanning out to the enables of all eight banks
+(-1.576 ns, seven endpoints past -1.2 ns) and the policer's issue select
+(-1.231 ns). Both groups were within 0.25 ns before, so they depend on
+where placement puts ingress against the bank stack. They are the next
+timing work, with a register in front of the bank decode and a fence that
+keeps the policer and queue manager together.
 
 Records: Entry count trial, Placement timing.

@@ -13,15 +13,15 @@ SRAMs behind 79 pads.
 
 ## Status
 
-The figures come from commit f8ea3c5 (the CI run of runs/runs.rst) unless a
+The figures come from commit 3d69548 (its CI run in runs/runs.rst) unless a
 row names another. The design is not signed off: the flow stops after global
 placement, and clock tree, routing, GDS and the full `signoff` run are still
 to come.
 
 | target | limit | measured | state |
 |---|---|---|---|
-| core clock, slow corner, placed | 8.695 ns, WNS within 0.43 ns | WNS -0.542 ns, TNS -12.1 ns (ideal clocks, no repair) | open |
-| synthesized cells | about 31,000 (ceiling 62,000) | 39,632 logic cells at ENTRIES 24 | nearest value in range |
+| core clock, slow corner, placed | 8.695 ns, WNS within 0.43 ns | WNS -1.576 ns, TNS -19.0 ns (ideal clocks, no repair); -0.542 ns at f8ea3c5 | open |
+| synthesized cells | about 31,000 (ceiling 62,000) | 39,754 logic cells at ENTRIES 24 | nearest value in range |
 | SRAMs, pads | 13, 79 | 13, 79 | met |
 | core aspect, utilization | at most 1.3, 52% | 1.23, 52.9% placed | met |
 | north-east keep-out | 300 um square, no cells or Metal1-4 | held by the floorplan check | met |
@@ -38,7 +38,8 @@ Closed: the specification, interface and microarchitecture notes, the
 design review table, both Murphi models (`make model`), the reference model
 and the twelve-run bench, the full RTL at ENTRIES 24, constraints for both
 modes, and the flow through global placement with scan stitching and its
-checks. Open: placed timing (two endpoints past 5% of the period), the
+checks. Open: placed timing (the bank write enables and the policer's issue select
+miss 5% of the period), the
 mutant score, and everything after placement. `signoff/pending` lists each
 miss with its figure.
 
