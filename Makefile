@@ -46,5 +46,6 @@ signoff:
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
+# A release run passes SIGNOFF_ARGS=--record to renew runs/signoff.csv
 signoff-run:
-	signoff run $(CONFIG) -j $(THREADS) --out build/signoff/egr_chip
+	signoff run $(CONFIG) -j $(THREADS) --out build/signoff/egr_chip $(SIGNOFF_ARGS)

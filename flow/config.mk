@@ -38,8 +38,8 @@ export TYP_LIB_FILES = $(STDCELL_LIB)_typ_1p20V_25C.lib \
 
 # FLOORPLAN
 # Die from the west and south pad rows, core from the measured area at 52%
-export DIE_AREA = 0 0 3340 2940
-export CORE_AREA = 399.84 434.7 2940.0 2506.14
+export DIE_AREA = 0 0 3420 3090
+export CORE_AREA = 399.84 434.7 3020.16 2653.56
 export KEEPOUT_SIZE = 300
 
 export FOOTPRINT_TCL = $(FLOW_DIR)/pad_ring.tcl
@@ -63,9 +63,9 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/connect_supplies.tcl
 
 # ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_layers.tcl
-# About a hundred gcells at the west column's corner of the read channel stay
-# one track over after every rerouting round. The detailed router is left to
-# resolve them, and its violation count is judged instead.
+# A few dozen gcells where the bank stack's upper pin channels open into the
+# read channel stay one track over after every rerouting round. The detailed
+# router is left to resolve them, and its violation count is judged instead.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5

@@ -6,3 +6,13 @@ set_global_routing_layer_adjustment Metal2 0.45
 set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
+
+# The tree builder gives its upper clock nets double spacing. Where the
+# router cannot fit one, it drops that net's rule and starts its rerouting
+# rounds again, one net at a time (GRT-0273), and never finishes. The clock
+# nets are routed at normal spacing instead.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}

@@ -55,9 +55,9 @@ proc place_at {inst x y orient pin_side {snap round}} {
 # Two columns of four beside the central read channel. Each pair of rows
 # faces its pins into one shared channel, and the pairs stand back to back.
 lassign [macro_size [find_macro {u_frame_buffer[./]g_bank\[0\][./]}]] bank_width bank_height
-set pin_channel 130.0
+set pin_channel 150.0
 set back_gap 20.0
-set read_channel 160.0
+set read_channel 200.0
 set column_x(0) [expr {($core_llx + $core_urx - $read_channel) / 2.0 - $bank_width}]
 set column_x(1) [expr {($core_llx + $core_urx + $read_channel) / 2.0}]
 set row_y(0) $core_lly

@@ -22,10 +22,14 @@ proc um {value} {
 }
 
 # OUTLINE AND UTILIZATION
-# Cells and macros over the core less the keep-out must come to 52% +- 3
+# Cells and macros over the core less the keep-out must come to 52% once
+# routed. The core is sized for the routed area, and the tree, hold repair
+# and antenna diodes add about four points after placement, so a placed
+# design may lie up to 7 points below the target and 3 above it.
 set keepout_size 300.0
 set utilization_target 52.0
-set utilization_margin 3.0
+set utilization_below 7.0
+set utilization_above 3.0
 
 if {$::env(KEEPOUT_SIZE) != $keepout_size} {
   fail "flow keep-out is $::env(KEEPOUT_SIZE) um, the floorplan's is $keepout_size um"
@@ -56,8 +60,10 @@ set utilization [expr {100.0 * ($cell_area + $macro_area) / $free_area}]
 puts [format "Core %.1f x %.1f um, aspect %.2f" $core_width $core_height $aspect]
 puts [format "Cells %d (%.0f um2), macros %.0f um2, utilization %.1f%%" \
   $cells $cell_area $macro_area $utilization]
-if {abs($utilization - $utilization_target) > $utilization_margin} {
-  fail [format "utilization %.1f%% is outside %.0f%% +- %.0f" $utilization $utilization_target $utilization_margin]
+if {$utilization < $utilization_target - $utilization_below ||
+    $utilization > $utilization_target + $utilization_above} {
+  fail [format "utilization %.1f%% is outside %.0f%% -%.0f/+%.0f" $utilization \
+    $utilization_target $utilization_below $utilization_above]
 }
 
 # KEEP-OUT
@@ -229,7 +235,7 @@ foreach entry $pad_boxes {
 
 # MACROS
 # Each macro keeps its planned orientation and faces its pins to its logic.
-# Buffer banks face their pins into a shared channel of 130 um.
+# Buffer banks face their pins into a shared channel of 150 um.
 set macro_plans {
   {u_frame_buffer[./]g_bank} {R0 MX} {N S}
   {u_policer[./]u_config_ram} {R90} {E}
@@ -237,7 +243,7 @@ set macro_plans {
   {u_queue_mgr[./]u_link_ram} {MX} {N}
   {u_tt_integration[./]u_schedule_ram} {R0} {S}
 }
-set bank_channel 130.0
+set bank_channel 150.0
 set channel_tolerance 5.0
 
 proc pin_side {inst} {
