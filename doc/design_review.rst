@@ -68,8 +68,11 @@ the plan against the Interface note.
        bank pair needs 216 flops and their hold buffers.
      - high
      - 130 um pin channels with 10 um halos on pin faces, a bank stack about
-       1,045 um tall.
-     - first placement run (channel density, global-route overflow)
+       1,045 um tall. Global routing of the frozen RTL then overflowed where
+       the channels open into the read channel, so the channels are now
+       150 um and the read channel 200 um (stack 1,083 um).
+     - first placement run (channel density), release route (global-route
+       overflow)
    * - R7
      - A quarter of the host rate still exceeds what the two channels
        drain, so the quarter workload runs near 67% of full-load power

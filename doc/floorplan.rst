@@ -20,40 +20,44 @@ filler, because some supply pads break the kit's rules where they abut
 another pad. West and south each hold two supply pairs, which costs six
 fillers (60 um) per edge.
 
-===== ===== ================================ ==========
-edge  pads  row length                       die
-===== ===== ================================ ==========
-south 33    33 x 80 + 6 x 10 = 2700          2700 + 640 = 3340 wide
-west  28    28 x 80 + 6 x 10 = 2300          2300 + 640 = 2940 high
-===== ===== ================================ ==========
+The pad rows need at least 2700 x 2300 um inside the corners, which gives
+a die of 3340 x 2940 um. The die is larger than that, because the core
+sets it once routed (below).
 
-North and east carry nine pads each and are spread evenly.
+===== ===== ================================ ==================
+edge  pads  row length needed                row length given
+===== ===== ================================ ==================
+south 33    33 x 80 + 6 x 10 = 2700          3420 - 640 = 2780
+west  28    28 x 80 + 6 x 10 = 2300          3090 - 640 = 2450
+===== ===== ================================ ==================
 
-The core area follows from synthesis of the full RTL. After scan
-replacement and placement repair the standard cells take 0.91 mm2 and the
-13 SRAMs 1.78 mm2. At 52% of the core less the keep-out that needs
-2.69 / 0.52 + 0.09 = 5.26 mm2.
+West and south are packed and centred in their rows. North and east carry
+nine pads each and are spread evenly.
+
+The core area follows from the frozen RTL. Routed, the standard cells of
+the trial full pass took 1.178 mm2 with their clock, hold and antenna
+cells, and the 13 SRAMs take 1.781 mm2. At 52% of the core less the
+keep-out that needs 2.959 / 0.52 + 0.09 = 5.78 mm2. At the aspect of the
+first outline (1.23) such a core would be 2663 um wide, more than the
+2700 um row less two 28 um core rings and their joints, so the aspect
+drops to 1.18 and the die grows around it.
 
 =================== ==================================== ==================
 item                value                                reason
 =================== ==================================== ==================
-die                 3340 x 2940                          pad rows
-core                2540.16 x 2071.44 (548 rows)         5.26 mm2 at 52%
-core origin         (399.84, 434.70)                     centred, on sites
-core aspect         1.23                                 limit 1.3
-core to pad row     80 um (east, west), 114 um (north,   core ring and pad
+die                 3420 x 3090                          core and ring
+core                2620.32 x 2218.86 (587 rows)         5.81 mm2, 52% routed
+core origin         (399.84, 434.70)                     on sites
+core aspect         1.18                                 limit 1.3
+core to pad row     80 um (east, west), 115 um (north,   core ring and pad
                     south)                               straps
 =================== ==================================== ==================
 
-The core keeps about the aspect of the ring interior (2700 x 2300), which
-leaves 80 um to the east and west pad rows and 114 um to the north and
-south ones for the core ring (28 um) and its joints to the pads. Both
-corners of the core lie on the 0.48 x 3.78 um site grid.
-
-As placed, the current RTL (24 array entries) gives 49,197 standard cells
-(0.91 mm2) and 52.0%. The core of 2580 x 2109 um that an earlier synthesis
-with 32 entries had set gave 50.2% with it. The outline is fixed again
-from the measured area when the RTL is frozen.
+The core ring takes 28 um of the gap to each pad row, and the rest holds
+its joints to the pads. Both corners of the core lie on the 0.48 x 3.78 um
+site grid. As placed, the frozen RTL takes 0.970 mm2 of standard cells,
+48.1% of the core less the keep-out, and the tree, hold repair and antenna
+diodes bring it to about 52% once routed.
 
 Pad ring
 --------
@@ -78,8 +82,8 @@ east  south to north   VDD, VSS, txb_txd[0:1], txb_tx_en, IOVDD, IOVSS, VDD, VSS
 
 That is 59 signal pads and 20 supply pads. The six VDD and six VSS pads
 are paired: two pairs on north and east, one pair on west and south.
-The pads on north and east stand (2700 - 9 x 80) / 10 = 198 um and
-(2300 - 9 x 80) / 10 = 158 um apart. Bond pads sit on every pad, and
+The pads on north and east stand (2780 - 9 x 80) / 10 = 206 um and
+(2450 - 9 x 80) / 10 = 173 um apart. Bond pads sit on every pad, and
 ``place_io_fill`` closes the gaps.
 
 Macros
@@ -94,29 +98,29 @@ little for wire.
 macro         orient core position      pins  reason
 ============= ====== ================== ===== ==========================================
 banks 0, 4    MX     y = 0              N     bottom row of the lower pair
-banks 1, 5    R0     y = 321.30         S     top row of the lower pair
-banks 2, 6    MX     y = 532.98         N     bottom row of the upper pair
-banks 3, 7    R0     y = 854.28         S     top row of the upper pair
-configuration R90    (0, 1285.20)       E     on end against the west edge, north-west
-state 0       R0     (748.80, 1848.42)  S     north edge, pins down onto the policer
-state 1       R0     (1514.40, 1848.42) S     north edge, pins down onto the array
-link          MX     (405.60, 1084.86)  N     above the west column, under the queue
+banks 1, 5    R0     y = 340.20         S     top row of the lower pair
+banks 2, 6    MX     y = 551.88         N     bottom row of the upper pair
+banks 3, 7    R0     y = 892.08         S     top row of the upper pair
+configuration R90    (0, 1432.62)       E     on end against the west edge, north-west
+state 0       R0     (828.96, 1995.84)  S     north edge, pins down onto the policer
+state 1       R0     (1594.56, 1995.84) S     north edge, pins down onto the array
+link          MX     (425.76, 1122.66)  N     above the west column, under the queue
                                               manager
-schedule      R0     (2123.52, 1610.28) S     flush east under the keep-out, over the
+schedule      R0     (2203.68, 1757.70) S     flush east under the keep-out, over the
                                               integration unit
 ============= ====== ================== ===== ==========================================
 
-Banks 0 to 3 form the west column at x = 405.60 and banks 4 to 7 the east
-column at x = 1350.24. The two columns straddle the core's centre line
-with a 160 um read channel between them, through which the read data goes
+Banks 0 to 3 form the west column at x = 425.76 and banks 4 to 7 the east
+column at x = 1410.24. The two columns straddle the core's centre line
+with a 200 um read channel between them, through which the read data goes
 north to the array and the transmit units beside the array's own feeds.
-West of the banks, the 406 um band holds the host receiver, host FIFO and
-ingress next to the host pads. The 405 um band east of them holds channel
+West of the banks, the 426 um band holds the host receiver, host FIFO and
+ingress next to the host pads. The 426 um band east of them holds channel
 B's transmit units beside their pads.
 
 The north row would not fit upright: the configuration SRAM (784 um), both
 state SRAMs (2 x 685 um), the keep-out (300 um) and their halos exceed the
-2540 um core. Turned R90, the configuration SRAM takes only 191 um of that
+2620 um core. Turned R90, the configuration SRAM takes only 191 um of that
 row, and its pins face east onto the policer. The state SRAMs end 40 um
 west of the keep-out, 80 um apart, so channel A's logic has the north edge
 west of them, under its pads.
@@ -134,25 +138,34 @@ Each pair of bank rows faces its pins into one shared channel.
 ============================ ========== =======================================
 figure                       value      derivation
 ============================ ========== =======================================
-pin channel                  129.96     130 um snapped to 3.78 um rows
+pin channel                  148.86     150 um snapped to 3.78 um rows
 halo on pin faces            10         each side of the channel
-rows in a channel            29         (130 - 2 x 10) / 3.78
-scan flop sites per channel  1350       29 x 784.48 / 16.8
+rows in a channel            34         (148.86 - 2 x 10) / 3.78
+scan flop sites per channel  1587       34 x 784.48 / 16.8
 flops needed per channel     about 216  128 capture, 88 input
 back-to-back gap             20.34      20 um snapped to rows
-bank stack                   1045.62    4 x 191.34 + 2 x 129.96 + 20.34
+bank stack                   1083.42    4 x 191.34 + 2 x 148.86 + 20.34
 halo on other faces          40         all macros
 ============================ ========== =======================================
 
 The halos are hard placement blockages, clipped at the core edge. The
-channel flops use about a sixth of the channel, which leaves room for hold
+channel flops use about a seventh of the channel, which leaves room for hold
 buffers and the write fan-out.
+
+The channels were first 130 um and the read channel 160 um. With those,
+global routing of the frozen RTL stayed over capacity, one track at a time,
+on a column of gcells where each upper pin channel opens into the read
+channel: every wire from the channel's flops to the read muxes and the
+transmit units, and the write fan-out to the far column, crosses there.
+The wider channels, with the clock nets routed at normal spacing instead
+of the tree builder's double spacing, brought the same netlist to no
+overflow after 13 rerouting rounds.
 
 Keep-out
 --------
 
-A 300 x 300 um square at the north-east core corner, core (2240.16,
-1771.44) to (2540.16, 2071.44), is kept for the process monitor and temperature
+A 300 x 300 um square at the north-east core corner, core (2320.32,
+1918.86) to (2620.32, 2218.86), is kept for the process monitor and temperature
 sensor. It carries:
 
 * a hard placement blockage,
@@ -245,8 +258,9 @@ placement, with ``flow/config.mk`` and the hooks in ``flow/``. It then runs
   broken, or a core grid that does not reach the pad ring.
 
 ``make check-floorplan`` runs ``scripts/check_floorplan.tcl``, which holds
-the placed database and the flow settings to this note: utilization of
-52% +- 3 over the core less the keep-out, the keep-out contents, the pad
+the placed database and the flow settings to this note: utilization
+within 45% to 55% over the core less the keep-out (52% is the routed
+target, and placement lies about four points below it), the keep-out contents, the pad
 edges and supply fillers, macro orientations, pin sides and bank channels,
 four chains within 1% of each other, and signal layers Metal1 to Metal5.
 ``make test-check-floorplan`` feeds it a database with two pads swapped

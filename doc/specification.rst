@@ -296,8 +296,8 @@ At exactly 52% the placed area needs 5.289 mm2 less the keep-out, so a
 core of 2568 x 2095 um at the same aspect (1.23). The routed trial of the
 flow took the cells to 1.178 mm2 with its hold and clock buffers, and 52%
 of that needs 5.78 mm2 of core. At aspect 1.23 that is 2663 x 2171 um,
-wider than the pad ring's interior of 2640 um, so the outline would move
-to about 2612 x 2213 um (aspect 1.18) within the same die of 3340 x 2940 um.
-The flow keeps the 2540.2 x 2071.4 um core until the outline is set from a
-routed run of the frozen RTL, because most of that growth is hold repair
-that a better balanced clock tree should remove.
+too wide for the pad rows of the first die, so the outline is set at
+2620.3 x 2218.9 um (aspect 1.18, 5.724 mm2 less the keep-out) and the die
+grows to 3420 x 3090 um around it (Floorplan, "Die and core"). On that
+outline the frozen RTL places at 48.1%, and the routed figure is given with
+the release run in the run table.

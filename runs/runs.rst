@@ -24,6 +24,11 @@ full pass (trial)         0fd2e1b  global rt   -0.317   -1.9       -0.085       
 full pass (trial)         0fd2e1b  sign-off    -3.561   -217.9     -0.510       0          0     59,228 cells, 1.178 mm2
 release placement         852e6b0  placement   -0.466   -1.70      -0.70        not routed --    51,440 cells, 0.969 mm2
 release route (stopped)   acc2fdc  global rt   --       --         --           99         --    852e6b0 RTL
+outline only (stopped)    75178cd+ global rt   --       --         --           27         --    852e6b0 RTL
+wide channels (stopped)   75178cd+ global rt   --       --         --           53         --    852e6b0 RTL
+density 0.50              3639d65+ global rt   -0.318   -3.0       -0.018       0          --    852e6b0 RTL
+release run               3639d65  placement   -2.36    -34.4      not judged   not routed --    51,559 cells, 0.970 mm2
+release run               3639d65  global rt   -0.224   -1.9       -0.162       0          --    59,508 cells
 ========================= ======== =========== ======== ========== ============ ========== ===== ======================
 
 The full pass ran the flow of 0fd2e1b on the RTL of ff6e3e4 (the runs
@@ -47,4 +52,8 @@ where placement puts ingress against the bank stack. They are the next
 timing work, with a register in front of the bank decode and a fence that
 keeps the policer and queue manager together.
 
-Records: Entry count trial, Placement timing, Clock tree, First full pass.
+A "+" after a commit marks a run of that commit's flow with the changes
+that its record lists laid over it.
+
+Records: Entry count trial, Placement timing, Clock tree, First full pass,
+Release route.
