@@ -34,3 +34,38 @@ foreach row [$block getRows] {
     odb::dbRow_create $block $name $row_site [$box xMin] [$box yMin] $orient HORIZONTAL $west_sites $spacing
   }
 }
+
+# ROWS UNDER HALOS
+# A row left between a macro's halo and the keep-out can hold no cell, yet
+# it gets rails, and the grid reaches them with no strap (PSM-0069 at the
+# final report). Rows with less than one free site are removed.
+set halos {}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    lappend halos [$blockage getBBox]
+  }
+}
+
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set covered {}
+  foreach halo $halos {
+    if {[$halo yMin] <= [$box yMin] && [$halo yMax] >= [$box yMax] &&
+        [$halo xMax] > [$box xMin] && [$halo xMin] < [$box xMax]} {
+      lappend covered [list [expr {max([$halo xMin], [$box xMin])}] [expr {min([$halo xMax], [$box xMax])}]]
+    }
+  }
+  set free [expr {[$box xMax] - [$box xMin]}]
+  set reach [$box xMin]
+  foreach span [lsort -integer -index 0 $covered] {
+    lassign $span from to
+    if {$to > $reach} {
+      set free [expr {$free - ($to - max($from, $reach))}]
+      set reach $to
+    }
+  }
+  if {$free < [$row getSpacing]} {
+    puts "Row [$row getName] lies under halos, removed"
+    odb::dbRow_destroy $row
+  }
+}
