@@ -2,7 +2,8 @@
 # extract_parasitics rewrites the routed wires and drops the router's patches,
 # so it runs in a session of its own on a copy of the database. Sign-off times
 # the slow corner with 12% more wire capacitance and the fast corner with 12%
-# less, and the copy writes one SPEF for each of them.
+# less, and the copy writes one SPEF for each of them. adjust_rc scales the
+# extracted values, not the last adjusted ones.
 proc eco_read_parasitics {round} {
   set stem $::env(OBJECTS_DIR)/5_2_eco_$round
   write_db $stem.odb
@@ -28,7 +29,7 @@ proc eco_read_parasitics {round} {
     $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules]
   puts $script "adjust_rc -cc_factor 1.12 -gndc_factor 1.12"
   puts $script [list write_spef $stem.slow.spef]
-  puts $script "adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]"
+  puts $script "adjust_rc -cc_factor 0.88 -gndc_factor 0.88"
   puts $script [list write_spef $stem.fast.spef]
   close $script
 
@@ -43,7 +44,8 @@ proc eco_read_parasitics {round} {
 proc eco_net_pins {net} {
   lmap iterm [$net getITerms] {
     set inst [$iterm getInst]
-    list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]
+    list [$inst getName] [[$inst getMaster] getName] [[$iterm getMTerm] getName] \
+      [$inst getLocation] [$inst getOrient]
   }
 }
 
@@ -51,7 +53,12 @@ set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
 set max_fanout 8
 set hold_margin 0.05
-set rounds 2
+# One round with its antenna passes takes about an hour here, so a second
+# round is left to the caller.
+set rounds 1
+if {[info exists ::env(ECO_REPAIR_ROUNDS)]} {
+  set rounds $::env(ECO_REPAIR_ROUNDS)
+}
 set route_args [list \
   -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/maze_eco.log \
@@ -93,7 +100,9 @@ for {set round 1} {1} {incr round} {
   # repair split after the tree drive up to 59 sinks against the kit's limit
   # of 8. Each such leaf gets one more level, a buffer of its own master for
   # every 8 sinks taken in order of x, placed at their centroid. Antenna diodes
-  # stay on the leaf. insert_buffer crashes without -buffer_name and -net_name.
+  # stay on the leaf. insert_buffer crashes without -buffer_name and -net_name,
+  # and the two must differ, or the SPEF reader takes a net's nodes for pins of
+  # the buffer of the same name.
   set start [clock seconds]
   set clock_buffers 0
   foreach net [$block getNets] {
@@ -126,7 +135,7 @@ for {set round 1} {1} {incr round} {
       set location [list [expr {double($x) / [llength $group] / $units}] \
                          [expr {double($y) / [llength $group] / $units}]]
       insert_buffer -buffer_cell $buffer_master -load_pins $load_pins -location $location \
-        -buffer_name clock_fanout -net_name clock_fanout
+        -buffer_name clock_fanout -net_name clock_fanout_net
       [$iterm getNet] setSigType CLOCK
       incr clock_buffers
     }
@@ -134,6 +143,9 @@ for {set round 1} {1} {incr round} {
   puts "ECO round $round: $clock_buffers clock buffers in [expr {[clock seconds] - $start}] s"
 
   # REPAIR
+  # repair_design sees the extracted nets and has no wire on the nets that it
+  # makes (EST-0027). Given the routed source instead, it stops on the global
+  # routes of untouched nets (RSZ-0074), so the next round checks its work.
   set start [clock seconds]
   repair_design -slew_margin 10 -cap_margin 10 -verbose
   puts "ECO round $round: repair_design took [expr {[clock seconds] - $start}] s"

@@ -56,4 +56,4 @@ A "+" after a commit marks a run of that commit's flow with the changes
 that its record lists laid over it.
 
 Records: Entry count trial, Placement timing, Clock tree, First full pass,
-Release route.
+Release route, Post-route repair.
