@@ -29,6 +29,7 @@ wide channels (stopped)   75178cd+ global rt   --       --         --           
 density 0.50              3639d65+ global rt   -0.318   -3.0       -0.018       0          --    852e6b0 RTL
 release run               3639d65  placement   -2.36    -34.4      not judged   not routed --    51,559 cells, 0.970 mm2
 release run               3639d65  global rt   -0.224   -1.9       -0.162       0          --    59,508 cells
+release run               bdb75ca  sign-off    -7.215   -33.2      -0.234       0          11    59,555 cells, 1.188 mm2
 ========================= ======== =========== ======== ========== ============ ========== ===== ======================
 
 The full pass ran the flow of 0fd2e1b on the RTL of ff6e3e4 (the runs
@@ -56,4 +57,4 @@ A "+" after a commit marks a run of that commit's flow with the changes
 that its record lists laid over it.
 
 Records: Entry count trial, Placement timing, Clock tree, First full pass,
-Release route, Post-route repair.
+Release route, Release run, Post-route repair.
