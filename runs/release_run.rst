@@ -47,3 +47,19 @@ took setup endpoints from 195 to 67 and slew misses from 595 to 422, but the
 worst setup path is longer (-7.215 against -3.561 ns): a read-mux net of
 617 um from an ``sg13g2_a22oi_1`` reads 5.95 ns of slew once extracted. That
 is the post-route repair stage's work (Post-route repair).
+
+The project's scripts on the same database:
+
+================= ======= ==================================================
+script            verdict figure
+================= ======= ==================================================
+scan shift        pass    4 chains of 2,419 to 2,420 flops
+four-state        pass    no control output unknown after reset
+power ratios      fail    idle 8.3%, quarter 85.1% (limit 40%), SRAM idle 1.6%
+utilization       pass    51.9% of the core less the keep-out
+================= ======= ==================================================
+
+The power-ratio failure stopped the step before utilization, which was then
+run by hand with ``make utilization`` on the release database. Standard-cell
+power was 36.01 mW at full load, 30.65 mW at quarter load and 2.97 mW at
+idle. The bad-input tests of every script failed as they must.

@@ -14,68 +14,89 @@ SRAMs behind 79 pads.
 ## Status
 
 The design is not signed off. The RTL is frozen (Specification, RTL freeze)
-at commit 852e6b0, and the flow runs from synthesis to a GDS with seal ring
-and fill. The full pass below ran the flow of commit 0fd2e1b on the RTL of
-ff6e3e4, the last RTL before the freeze; the frozen RTL has been placed
-(figures from the release placement of 852e6b0) but its global route did
-not converge. Sign-off figures are the `signoff` command's own, from its
-run on that trial database (runs/First full pass); `signoff/pending` lists
-each miss.
+at commit 852e6b0. The release run below is `make signoff` from a clean
+checkout of commit bdb75ca, on the core and die that 52% utilization gives
+once routed (Floorplan, Die and core): synthesis to the filled GDS with seal
+ring, the whole `signoff` run in both modes at every corner, and the
+project's own scripts (scan shift, four-state and power ratios ran in that
+run; utilization was run by hand on its database after the power-ratio
+script had failed and stopped the step). Its figures are in the table, the command's own in
+`runs/signoff.csv` and runs/Release run, and `signoff/pending` lists each
+miss.
 
-| target | limit | measured | run | state |
-|---|---|---|---|---|
-| core clock, placed | WNS within 0.43 ns (5%) | -0.466 ns, TNS -1.70 ns | release placement, 852e6b0 | open (5.4%) |
-| setup, signed off | no negative slack | -3.561 ns, 195 endpoints, func slow | full pass, 0fd2e1b | open |
-| hold, signed off | no negative slack | -0.510 ns fast, scan paths | full pass, 0fd2e1b | open |
-| slew, capacitance, fanout | Liberty and SDC limits | 595 pins over slew at slow | full pass, 0fd2e1b | open |
-| clock slew and port skew | 150 ps typical, port registers near the mean | 1298 ps; io port registers 2.66 ns early | full pass, 0fd2e1b | open |
-| detailed route | no violation | 0 violations, 0 antenna after repair | full pass, 0fd2e1b | met |
-| DRC, LVS | kit decks clean | LVS 27 of 27; density deck 13 markers, 9 with the current fill | full pass, 0fd2e1b | open |
-| static IR drop | 1.6% at full load | passes | full pass, 0fd2e1b | met |
-| idle power | 15% of full load | 7.9% (2.87 of 36.13 mW) | full pass, 0fd2e1b | met |
-| quarter-load power | 40% of full load | 85.1% (30.75 of 36.13 mW) | full pass, 0fd2e1b | open |
-| SRAM idle dynamic power | 10% of full load | 2.3% | full pass, 0fd2e1b | met |
-| scan shift, four-state | every chain, no unknown output | 4 x 2,373 flops shift; no unknown | full pass, 0fd2e1b | met |
-| synthesized cells | about 31,000 (ceiling 62,000) | 39,941 logic cells at ENTRIES 24 | release placement, 852e6b0 | nearest value in range |
-| SRAMs, pads | 13, 79 | 13, 79 | | met |
-| core aspect, utilization | at most 1.3, 52% | 1.23; 53.2% placed, 57.2% routed | release placement; full pass | open (outline in RTL freeze) |
-| north-east keep-out | 300 um square, no cells or Metal1-4 | held by the floorplan check and the fill | | met |
-| throughput | at most 8 core cycles per frame | 8.0 (capacity run) | bench | met |
-| bench on RTL | every run passes | 12 of 12 runs, about 14 s | bench | met |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | 2ea752d with the frozen RTL | met |
-| line and branch coverage | 90% | 99.2% of lines, 98.4% of branches | 2ea752d with the frozen RTL | met |
+| target | limit | measured | state |
+|---|---|---|---|
+| core clock, placed | WNS within 0.43 ns (5%) | -2.36 ns, TNS -34.4 ns (-0.224 ns after repair at global route) | open |
+| setup, signed off | no negative slack | -7.215 ns func slow, 67 endpoints (read mux nets); -0.142 ns typical; shift +0.457 ns | open |
+| hold, signed off | no negative slack | -0.234 ns slow, -0.216 ns fast, scan inputs of the read word registers | open |
+| recovery | no negative slack | -1.220 ns from the core reset synchronizer | open |
+| slew, capacitance, fanout | Liberty and SDC limits | 422 pins over slew at slow (worst 5.95 ns), 155 over capacitance, 11 over fanout | open |
+| clock slew and port skew | 150 ps typical, port registers within 0.6 ns of the mean | 609 ps; io port registers 1.98 ns early at slow | open |
+| global and detailed route | no overflow, no violation | 0 overflow after 13 rounds, 0 violations, antennas repaired | met |
+| DRC, LVS | kit decks clean | LVS 27 of 27; DRC clean except 11 density windows (Metal1 to Metal3 fill over the logic) | open |
+| static IR drop | 1.6% at full load | 0.45% (5.4 mV) | met |
+| full-load power | | 39.52 mW at the workload, 17.52 mW of it in the clock tree | measured |
+| idle power | 15% of full load | 8.3% (2.97 of 36.01 mW of standard cells) | met |
+| quarter-load power | 40% of full load | 85.1% (30.65 of 36.01 mW) | open |
+| SRAM idle dynamic power | 10% of full load | 1.6% | met |
+| scan shift, four-state | every chain, no unknown output | 4 chains of 2,419 to 2,420 flops shift; no unknown | met |
+| synthesized cells | about 31,000 (ceiling 62,000) | 39,940 logic cells, 9,677 registers at ENTRIES 24 | nearest value in range |
+| SRAMs, pads | 13, 79 | 13, 79 | met |
+| core aspect, utilization | at most 1.3, 52% | 1.18; 51.9% routed, 48.1% placed | met |
+| north-east keep-out | 300 um square, no cells or Metal1-4 | held by the floorplan check and the fill | met |
+| throughput | at most 8 core cycles per frame | 8.0 (capacity run) | met |
+| bench on RTL and netlists | every run passes | 16 of 16 items; gate-level 24 of 24 | met |
+| mutants | 26 of 30, 14 of 20 in control | 86.7% of all, 90% in control | met |
+| line and branch coverage | 90% | 99.2% of lines, 98.4% of branches | met |
 
-On that database `signoff` passes lock, design, bench, coverage, size,
-structure, equiv, rtl, crossings, gatesim (24 of 24), placement, macros,
-grid, antenna, parasitics, corners, sdc, constrained, exceptions, power,
-ir, lvs (27 of 27) and goals. It fails slack, electrical, clocks, routing
-(the bond pads, below), the density rules of drc (all other DRC rules,
-extra ones included, are clean) and record (no runs/signoff.csv yet), and
-leaves mutants open with that commit's older bench. The verdict is SIGNOFF
-FAIL; runs/First full pass has the command's lines.
+All figures in the table come from the release run of bdb75ca (59,555
+cells, 1.188 mm2 of standard cells, die 3420 x 3090 um, core 2620.3 x
+2218.9 um, flow 67 minutes, sign-off 104 minutes at 6 threads). `signoff`
+passes lock, design, bench, coverage, mutants, size, structure, equiv,
+rtl, crossings, gatesim, placement, macros, grid, antenna, parasitics,
+corners, sdc, constrained, exceptions, power, ir, lvs and goals. It fails
+slack, electrical, clocks, routing (the bond pads, below) and the density
+rules of drc, all of them on the pending list. Its last line was SIGNOFF
+FAIL with record as the only failed check, because the pending list still
+held a row for the missing `runs/signoff.csv` that this run wrote. That row
+is removed, and the run was not repeated.
 
 Closed: the specification and the other notes, both Murphi models, the
 reference model and bench, the full RTL, constraints for both modes, the
-flow from synthesis through clock tree, routing, fill and seal ring, the
-hand-off views, and the project's own sign-off scripts (scan shift,
-four-state, power ratios, utilization), each shown failing on a bad input.
+flow from synthesis through clock tree, routing, fill and seal ring on the
+52% outline, the hand-off views, and the project's own sign-off scripts
+(scan shift, four-state, power ratios, utilization), each shown failing on a
+bad input.
 
-Open, in order: the clock tree (each gate level adds its own subtree with
-no balance, which drives the port skew, the clock slew at leaf gates and
-most of the 2,135 hold cells; runs/Clock tree), the reset and data nets that
-repair left over their slew and capacitance limits after routing, global
-routing of the frozen RTL at the read channel's west corner, quarter-load
-power (the clock tree above the leaf gates runs whenever a group has any
-work), and the core outline for 52%. The window edge bound is an RTL
-assertion, which the sign-off bench build leaves out; it was checked in a
-separate build with assertions on (all twelve runs, none fired), and not in
-CI.
+Open, in order:
+
+* Electrical limits and setup after routing. Nets of the read muxes leave
+  the router much longer than their placement (a 617 um net from an
+  `sg13g2_a22oi_1` reads 5.95 ns of slew), and nothing repairs after
+  detailed routing. The post-route repair stage (runs/Post-route repair)
+  took one trial database from 595 slew misses to 234 and setup from
+  -3.561 to -2.394 ns, but is not yet in the flow.
+* The clock tree. The ungated branch gets no tree of its own and some
+  registers with indexed names miss it, so port registers sit up to
+  1.98 ns from the mean and leaf clock pins see up to 609 ps of slew. A
+  balancing step after the tree met the clock bars at the tree stage in a
+  trial, but its global route stalled on hold between the two clocks.
+* Recovery from the core reset synchronizer and hold on scan paths.
+* Quarter-load power (the clock tree above the leaf gates runs whenever a
+  group has any work) and the density rules of the fill over the logic.
+* Placed WNS on the new outline (-2.36 ns, the host FIFO read mux through
+  placement's `sg13g2_buf_1` fanout trees), repaired to -0.224 ns at global
+  route.
+* The window edge bound is an RTL assertion, which the sign-off bench build
+  leaves out. It was checked in a separate build with assertions on (all
+  twelve runs, none fired), and not in CI.
 
 One item is a fault of the command rather than of the design: `routing`
 counts the signal ports as nets above Metal5, because each port's only shape
 there is the kit's bond pad on TopMetal2. It stands in `signoff/pending`
 with a reason that starts with 'tool:', and the floorplan check, which holds
-the router to Metal5, stands in for it.
+the router to Metal5, stands in for it. It was tried again with signoff
+1.6d on the release run and still fails the same way.
 
 ## Building
 
@@ -89,7 +110,7 @@ KLayout and rumur.
 | `make ci` | the test command: lock, design, bench, coverage and mutants under `signoff`, the flow through global placement with its checks, `signoff --early` on the placed database, and the floorplan check |
 | `make model` | the two Murphi models of the state pipeline (outside CI) |
 | `make place` | synthesis, floorplan, power grid, scan and global placement |
-| `make signoff` | the whole flow to the filled GDS, the `signoff` run in both modes at every corner, and the project's scan shift, four-state, power ratio and utilization scripts with their bad-input tests (hours, outside CI) |
+| `make signoff` | the whole flow to the filled GDS, the `signoff` run in both modes at every corner, and the project's scan shift, four-state, power ratio and utilization scripts with their bad-input tests (about 2.5 hours at 8 threads, outside CI); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make handoff` | GDS, LEF abstract, Liberty at the slow and fast corners, netlist, SPEF and both SDC files in `build/handoff` |
 
 `build/` holds every result and can be a link to a cache folder.
