@@ -21,8 +21,16 @@ CHECKS_SUBMAKE = $(MAKE) --no-print-directory -f $(CHECKS_MK)
 .PHONY: signoff-scripts test-signoff-scripts scan-shift four-state power-ratios utilization \
         test-scan-shift test-four-state test-power-ratios test-utilization
 
-signoff-scripts: scan-shift four-state power-ratios utilization
-	@echo "Sign-off scripts: scan-shift, four-state, power-ratios and utilization passed"
+# Every script runs even when one before it fails.
+SIGNOFF_SCRIPTS = scan-shift four-state power-ratios utilization
+
+signoff-scripts:
+	@failed=""; \
+	for script in $(SIGNOFF_SCRIPTS); do \
+	  $(CHECKS_SUBMAKE) $$script || failed="$$failed $$script"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "Sign-off scripts: failed:$$failed"; exit 1; fi; \
+	echo "Sign-off scripts: scan-shift, four-state, power-ratios and utilization passed"
 
 test-signoff-scripts: test-scan-shift test-four-state test-power-ratios test-utilization
 	@echo "Sign-off script tests: every bad input failed as it must"
