@@ -90,11 +90,17 @@ foreach clock_port {core_clk io_clk} {
     if {[[$inst getMaster] getType] eq "BLOCK"} {
       continue
     }
-    lappend loads "[$inst getName]/[[$sink getMTerm] getName]"
+    # One name per get_pins call, because a Tcl list escapes the backslashes
+    # of bus bits a second time and those registers were silently left out.
+    lappend loads [get_pins "[$inst getName]/[[$sink getMTerm] getName]"]
   }
 
-  insert_buffer -net [$root_net getName] -buffer_cell sg13g2_buf_8 -location [list $x $y] \
-    -load_pins [get_pins $loads] -buffer_name clock_${clock_port}_ungated_
+  set head [insert_buffer -net [$root_net getName] -buffer_cell sg13g2_buf_8 -location [list $x $y] \
+    -load_pins $loads -buffer_name clock_${clock_port}_ungated_]
+  # The tree builder skips any net that a buffer of timing repair already
+  # drives (CTS-0105), which left the whole ungated branch to max-length
+  # buffers. Marked as a netlist cell, the head buffer gets its tree.
+  [sta::sta_to_db_inst $head] setSourceType NETLIST
   puts "Ungated branch of $clock_port: [llength $loads] loads"
 }
 

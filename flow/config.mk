@@ -75,6 +75,11 @@ export MAX_ROUTING_LAYER = Metal5
 # The kit's fanout limit of 8 holds on clock nets too, at the leaves and at
 # every level above them.
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_roots.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
+# Timing repair after the tree runs at the end of clock_tree.tcl, once the
+# tree is balanced and the SDC has been read again.
+export SKIP_CTS_REPAIR_TIMING = 1
+export CLOCK_TREE_SDC = $(PROJECT_DIR)/constraints/egr_chip_flow.sdc
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 100

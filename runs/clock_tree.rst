@@ -88,3 +88,50 @@ Open
   ``io_clk`` sit far from the clock's mean arrival.
 * Hold repair on scan paths (``SCD`` pins) between branches is most of the
   delay cells.
+
+Root buffer fixes and balance after the tree
+--------------------------------------------
+
+The release run of bdb75ca showed two faults in ``flow/clock_roots.tcl``.
+It passed one Tcl list of pin names to ``get_pins``, which escaped the
+backslashes of bus bits a second time, so 243 registers with indexed names
+stayed on the bare root (STA-0363 in the tree log). And the tree builder
+took the ungated head buffer for a repair buffer and gave its branch no tree
+(CTS-0105), so that branch was buffered for wire length only. The script
+now calls ``get_pins`` once per pin and marks the head buffer as a netlist
+cell. Both messages are gone from the tree log.
+
+``flow/clock_tree.tcl`` runs after the tree (``POST_CTS_TCL``). It repairs
+leaf slew first, then raises early subtrees with delay chains ahead of the
+highest tree pin whose registers are all early. Both clocks go to one
+target, because the flow checks hold between them on the same edge: with
+io_clk balanced to its own mean it ended 0.36 ns after core_clk, and hold
+repair at global route stayed at -0.42 ns for 300 rounds. Two last passes
+lift the port registers to their clock's mean. The SDC is then read again,
+and timing is repaired on the built tree (``SKIP_CTS_REPAIR_TIMING``).
+
+Figures from copies of the release placement at 3 threads, arrivals read
+one corner at a time with placement or global-route parasitics:
+
+============================================= ================= =================
+figure                                        release bdb75ca   balanced tree
+============================================= ================= =================
+setup WNS after repair at the tree            -2.255 ns         -0.010 ns
+hold buffers at the tree                      2,986             1,923
+setup / hold after global route repair        -0.224 / -0.162   +0.004 / -0.012
+mean arrival core / io at slow                3.282 / 2.774 ns  4.348 / 4.320 ns
+worst io port register from the mean, slow    -2.290 ns         -0.107 ns
+same at typical / fast                        -1.731 / -1.394   -0.180 / -0.208
+clock pins over 150 ps at typical, tree       305 (996 ps)      0 (138 ps)
+same after global route                       425 (965 ps)      136 (976 ps)
+worst io port register, global route, slow    -2.196 ns         -0.282 ns
+============================================= ================= =================
+
+The 136 slow clock pins after global route sit on about 236 leaf nets whose
+buffer ends up 300 to 600 um from its registers, mostly around the SRAM
+banks, where the global routes detour (the worst carries 0.35 pF of wire).
+Treating every sink beyond 200 um as slow did not converge: it added 860
+buffers a round, and legalization moved cells up to 229 um. The io port
+registers of ``rmii_tx_b`` sit 0.32 ns from the mean at global route, within
+2% of the 20 ns period but over 300 ps. Neither figure has been read by
+sign-off on a routed layout yet.
