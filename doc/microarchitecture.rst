@@ -20,7 +20,7 @@ u_cfg_ctrl       core     ingress                registers control, time_load, c
 u_policer        core     ingress                state pipeline, scrub, configuration and state SRAMs
 u_queue_mgr      core     queue                  link SRAM, free list, backlog, frame walks
 u_frame_buffer   core     buffer                 eight banks, arbiters, capture and read muxes
-u_elig_array     core     array                  ENTRIES entries, selection trees, start decisions
+u_elig_array     core     array, scan always on  ENTRIES entries, selection trees, start decisions
 u_timebase       core     always on              24-bit tick counter, cycle_start synchronizer
 u_tt_integration core     always on              schedule SRAM, window tracking per channel
 u_tx_ctrl_a/b    core     txa / txb              frame reader for one channel
@@ -49,6 +49,16 @@ two rules:
 
 The scrub raises the ingress group's ``busy`` once every 64 cycles. Leaf gates
 for enabled registers are added by synthesis.
+
+The array's ``busy`` covers work in flight only: an offer, a qualified entry
+or a winner in either selection pipeline, a grant until its release has left,
+and an entry that turns eligible as the current tick begins. An entry that
+only waits for its eligible time needs nothing but the eligibility scan, so
+the scan registers and the eligible and due bits run on the ungated core
+clock. The commit pulses that write those bits come from the gated side, and
+the offer phases keep that side clocked until they have fallen. In the same
+way, a frame that waits for its next host word leaves ``busy`` of ingress low,
+because the word in the host FIFO wakes the group.
 
 Stores
 ------

@@ -85,12 +85,13 @@ host                io_clk   ``host_rx`` behind its input register, host FIFO
 ingress             core     ``ingress``, ``cfg_ctrl``, ``policer``
 queue               core     ``queue_mgr``
 buffer              core     ``frame_buffer``
-array               core     ``elig_array``
+array               core     ``elig_array`` except its eligibility scan
 txa, txb            core     ``tx_ctrl_a``, ``tx_ctrl_b``
 rmii_a, rmii_b      io_clk   ``rmii_tx_a``, ``rmii_tx_b``, transmit FIFO read
                              sides
 always on           both     ``timebase``, ``tt_integration``, ``clock_ctrl``,
-                             host input register, FIFO pointers, synchronizers
+                             eligibility scan, host input register, FIFO
+                             pointers, synchronizers
 =================== ======== ===================================================
 
 A gate at the root sees the clock about one tree insertion delay before
@@ -301,3 +302,20 @@ too wide for the pad rows of the first die, so the outline is set at
 grows to 3420 x 3090 um around it (Floorplan, "Die and core"). On that
 outline the frozen RTL places at 48.1%, and the routed figure is given with
 the release run in the run table.
+
+Changes after the freeze
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+============================== ==============================================
+change                         reason
+============================== ==============================================
+array ``busy`` counts work in  The power-ratio script of the release run of
+flight only; the eligibility   bdb75ca read standard-cell power at quarter
+scan and the eligible and due  load as 85.1% of full load (limit 40%),
+bits run on the ungated core   because every core root gate stayed open:
+clock; ingress ``busy`` drops  ``array_busy`` was high whenever an entry was
+its state term; the buffer     valid, and ingress was busy through every
+group also wakes on a host     frame that arrived at a quarter of the host
+word and on either transmit    rate (Microarchitecture, "Clock gating")
+reader
+============================== ==============================================

@@ -590,6 +590,7 @@ module egr_core #(
     .ENTRIES(ENTRIES)
   ) u_elig_array (
     .clk(array_clk),
+    .scan_clk(core_clk),
     .rst_n(core_reset_n),
     .group_enable(group_enable_array),
     .busy(array_busy),
@@ -808,15 +809,17 @@ module egr_core #(
 
   // GROUP WAKE TERMS
   // The array's grants, events and offer answers are single-cycle and have
-  // no ready, so every group that takes them stays clocked while the array
-  // holds an entry. Ingress asks for a page only once wr_ready is high, so
-  // the buffer also runs while ingress is busy.
+  // no ready, so every group that takes them is clocked while the array has
+  // work in flight. Ingress asks for a page only once wr_ready is high, so
+  // the buffer also runs while a host word waits or ingress is busy, and it
+  // runs through every frame read so that a read never waits for its gate.
   assign ingress_wake = ingress_busy || cfg_busy || policer_busy || host_fifo_rd_valid
-                     || load_valid || head_valid || done_valid_a || done_valid_b || array_busy;
+                     || host_fifo_rd_flush || load_valid || head_valid || done_valid_a || done_valid_b
+                     || array_busy;
   assign queue_wake = queue_busy || qm_valid || alloc_ready || walk_valid_a || walk_valid_b
                    || array_busy;
   assign buffer_wake = buffer_busy || buffer_wr_valid || rd_valid_a || rd_valid_b || array_busy
-                    || ingress_busy;
+                    || ingress_busy || host_fifo_rd_valid || txa_busy || txb_busy;
   assign array_wake = array_busy || offer_valid;
   assign txa_wake = txa_busy || array_busy;
   assign txb_wake = txb_busy || array_busy;

@@ -4,6 +4,7 @@ module elig_array #(
   parameter int ENTRIES = 32
 ) (
   input  logic clk,
+  input  logic scan_clk,                   // free-running core clock
   input  logic rst_n,
   input  logic group_enable,
   output logic busy,
@@ -414,6 +415,7 @@ module elig_array #(
   // SELECTION AND START DECISION PER CHANNEL
   logic [1:0] decide;
   logic [1:0][INDEX_WIDTH-1:0] decide_index;
+  logic [1:0] channel_busy;                // a qualified entry or a winner in flight
   logic [1:0] grant_valid;
   logic [1:0][8:0] grant_link;
   logic [1:0][8:0] grant_head;
@@ -425,6 +427,7 @@ module elig_array #(
     logic [ENTRIES-1:0] qualified;
     logic tree_valid;
     logic [INDEX_WIDTH-1:0] tree_index;
+    logic tree_busy;
 
     always_comb begin
       for (int i = 0; i < ENTRIES; i++)
@@ -442,7 +445,8 @@ module elig_array #(
       .kill_valid(accept),
       .kill_index(commit_index),
       .winner_valid(tree_valid),
-      .winner_index(tree_index)
+      .winner_index(tree_index),
+      .busy(tree_busy)
     );
 
     // FETCH DURATION
@@ -521,6 +525,7 @@ module elig_array #(
     assign fits = !window_next_valid[c] || window_next_shuffle[c] || !runs_into_window;
     assign decide[c] = end_valid && still_qualified && !is_victim && may_start && fits;
     assign decide_index[c] = end_index;
+    assign channel_busy[c] = (qualified != '0) || tree_busy || fetch_valid || end_valid;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -690,7 +695,9 @@ module elig_array #(
   // An offer is checked again as it is written, in step with the scan.
   assign offer_due = !is_future(offer_time_q, time_ahead);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The scan and the eligibility flags run on the free clock, so an entry turns
+  // eligible while the rest of the array is stopped.
+  always_ff @(posedge scan_clk or negedge rst_n) begin
     if (!rst_n) begin
       scan_group <= '0;
       scan_group_q <= '0;
@@ -715,8 +722,6 @@ module elig_array #(
       entry_length <= '0;
       entry_duration <= '0;
       entry_time <= '0;
-      entry_eligible <= '0;
-      entry_due <= '0;
       entry_priority <= '0;
       entry_pending <= '0;
       entry_granted <= '0;
@@ -731,8 +736,6 @@ module elig_array #(
           entry_length[i] <= offer_length_q;
           entry_duration[i] <= offer_duration_q;
           entry_time[i] <= offer_time_q;
-          entry_eligible[i] <= offer_passed_q || !offer_future;
-          entry_due[i] <= offer_due;
           entry_priority[i] <= offer_priority_q;
           entry_pending[i] <= offer_pending_q;
           entry_granted[i] <= 2'b00;
@@ -742,13 +745,30 @@ module elig_array #(
           if (finished[i])
             entry_valid[i] <= 1'b0;
           entry_granted[i] <= granted_next[i];
-          if (tick_begin) begin
-            if (entry_due[i] || scan_hit[i])
-              entry_eligible[i] <= 1'b1;
-            entry_due[i] <= 1'b0;
-          end else if (scan_hit[i]) begin
-            entry_due[i] <= 1'b1;
-          end
+        end
+      end
+    end
+  end
+
+  // ELIGIBILITY UPDATE
+  // commit_slot and accept are pulses of the gated clock. The wake term keeps
+  // that clock running through the commit phase, so neither is left high
+  // when the clock stops.
+  always_ff @(posedge scan_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_eligible <= '0;
+      entry_due <= '0;
+    end else begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        if (commit_slot[i]) begin
+          entry_eligible[i] <= offer_passed_q || !offer_future;
+          entry_due[i] <= offer_due;
+        end else if (tick_begin) begin
+          if (entry_due[i] || scan_hit[i])
+            entry_eligible[i] <= 1'b1;
+          entry_due[i] <= 1'b0;
+        end else if (scan_hit[i]) begin
+          entry_due[i] <= 1'b1;
         end
       end
     end
@@ -773,8 +793,18 @@ module elig_array #(
     end
   end
 
-  // A grant starts a release in the next cycle, so it counts as work too.
-  assign busy = (entry_valid != '0) || (offer_phase != '0) || spare_valid
-             || (grant_valid != 2'b00);
+  // WAKE
+  // Work in flight for the next cycle: an offer, a qualified entry or a winner
+  // in the selection pipelines, a grant and its release, or an entry that
+  // turns eligible as this tick begins. An entry that only waits for its time
+  // needs the scan alone. Every pulse to another group has its cause in this
+  // term one cycle earlier, so that group is clocked when the pulse arrives.
+  logic tick_wake;
+
+  assign tick_wake = tick_begin && (((entry_due | scan_hit) & ~entry_eligible) != '0);
+
+  assign busy = (offer_phase != '0) || (channel_busy != 2'b00) || tick_wake
+             || (grant_valid != 2'b00) || (grant_finished != 2'b00) || spare_valid
+             || offer_done;
 
 endmodule

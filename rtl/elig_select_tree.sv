@@ -10,12 +10,15 @@ module elig_select_tree #(
   input  logic kill_valid,
   input  logic [$clog2(ENTRIES)-1:0] kill_index,
   output logic winner_valid,
-  output logic [$clog2(ENTRIES)-1:0] winner_index
+  output logic [$clog2(ENTRIES)-1:0] winner_index,
+  output logic busy                        // a valid bit in any stage register
 );
 
   localparam int INDEX_WIDTH = $clog2(ENTRIES);
   localparam int LEVELS = INDEX_WIDTH;
   localparam int LEAVES = 1 << LEVELS;
+
+  logic [LEVELS:0] stage_valid;
 
   function automatic int pair(input int upper, input int lower);
     return upper * ENTRIES - (upper * (upper + 1)) / 2 + (lower - upper - 1);
@@ -43,6 +46,7 @@ module elig_select_tree #(
         assign index[n] = INDEX_WIDTH'(n);
       end
       assign poisoned = '0;
+      assign stage_valid[l] = 1'b0;
     end else begin : merge
       localparam int HALF = 1 << (l - 1);
       localparam bit REGISTERED = (l >= 3) || (l == LEVELS);
@@ -102,15 +106,18 @@ module elig_select_tree #(
                           || (kill_valid && merged_valid[n] && merged_index[n] == kill_index);
           end
         end
+        assign stage_valid[l] = (valid != '0);
       end else begin : pass
         assign valid = merged_valid;
         assign poisoned = merged_poisoned;
         assign index = merged_index;
+        assign stage_valid[l] = 1'b0;
       end
     end
   end
 
   assign winner_valid = level[LEVELS].valid[0] && !level[LEVELS].poisoned[0];
   assign winner_index = level[LEVELS].index[0];
+  assign busy = (stage_valid != '0);
 
 endmodule

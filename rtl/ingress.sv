@@ -199,7 +199,10 @@ module ingress (
   assign wr_data = entry_data;
   assign cmd_data = entry_data;
 
-  assign busy = entry_valid || (state != IDLE) || open_valid || open_waiting || enq_valid || closing;
+  // A frame that waits for its next host word needs no clock: the word wakes
+  // the group, and the registered enable gives one more edge after the last
+  // word, which over_limit needs.
+  assign busy = entry_valid || open_valid || open_waiting || enq_valid || closing;
 
   // INPUT REGISTER
   always_ff @(posedge clk or negedge rst_n) begin
