@@ -36,6 +36,10 @@ export TYP_LIB_FILES = $(STDCELL_LIB)_typ_1p20V_25C.lib \
                        $(PAD_LIB)_typ_1p2V_3p3V_25C.lib \
                        $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
 
+# PARASITICS
+# Wire RC fitted to sign-off's extraction, for every stage that estimates it
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/wire_rc.tcl
+
 # FLOORPLAN
 # Die from the west and south pad rows, core from the measured area at 52%
 export DIE_AREA = 0 0 3420 3090
@@ -64,6 +68,7 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/connect_supplies.tcl
 
 # ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_repair.tcl
 # A few dozen gcells where the bank stack's upper pin channels open into the
 # read channel stay one track over after every rerouting round. The detailed
 # router is left to resolve them, and its violation count is judged instead.
