@@ -61,6 +61,25 @@ FAIL with record as the only failed check, because the pending list still
 held a row for the missing `runs/signoff.csv` that this run wrote. That row
 is removed, and the run was not repeated.
 
+Since bdb75ca the flow and the RTL have changed, with trial figures that
+sign-off has not yet read on a routed layout (commits b1e63ef to a5c6229):
+
+* Placement repair builds its fanout trees of `sg13g2_buf_4`: placed WNS
+  at the slow corner +0.366 ns on the release placement, against -2.36 ns
+  (runs/Placement repair buffers).
+* The clock tree gets its root buffer fixes and a balance step to one
+  target for both clocks: io port registers 0.11 ns from the mean at the
+  tree, no clock pin over 150 ps there, setup -0.010 ns after repair at the
+  tree (runs/Clock tree).
+* The flow's wire RC is fitted to sign-off's extraction, and slew and load
+  are repaired again on the final global-route guides: on the release run's
+  guides 614 design-rule pins fell to 40 and setup from -4.369 to
+  -1.650 ns (runs/Wire parasitics and repair on the final guides).
+* The root clock gates close when a group has no work in flight (reason:
+  the quarter-load power ratio; Specification, "Changes after the freeze").
+  Bench 16 of 16; estimated quarter-load ratio about 30%, not yet measured
+  (runs/Quarter-load power).
+
 Closed: the specification and the other notes, both Murphi models, the
 reference model and bench, the full RTL, constraints for both modes, the
 flow from synthesis through clock tree, routing, fill and seal ring on the
