@@ -4,7 +4,7 @@
 # the slow corner with 12% more wire capacitance and the fast corner with 12%
 # less, and the copy writes one SPEF for each of them. adjust_rc scales the
 # extracted values, not the last adjusted ones.
-proc eco_read_parasitics {round} {
+proc eco_extract {round} {
   set stem $::env(OBJECTS_DIR)/5_2_eco_$round
   write_db $stem.odb
 
@@ -35,9 +35,26 @@ proc eco_read_parasitics {round} {
 
   exec [info nameofexecutable] -no_splash -threads $::env(NUM_CORES) -exit $stem.tcl \
     > $::env(LOG_DIR)/5_2_eco_extract_$round.log 2>@1
+  file delete $stem.odb
+  return $stem
+}
+
+# ANNOTATION
+# Placement estimates go in first and the extracted values over them. A net
+# that repair changes later is then estimated again from its Steiner tree,
+# where it would otherwise be timed with no wire at all (EST-0027).
+proc eco_annotate {stem} {
+  estimate_parasitics -placement
   read_spef -corner slow $stem.slow.spef
   read_spef -corner fast $stem.fast.spef
-  file delete $stem.odb
+}
+
+proc eco_estimate_net {net} {
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm eq ""} return
+  set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  if {$pin eq ""} return
+  est::estimate_parasitic_net [lindex [get_nets -of_objects $pin] 0]
 }
 
 # PIN SIGNATURES
@@ -49,12 +66,23 @@ proc eco_net_pins {net} {
   }
 }
 
+# GUIDE LENGTH
+# Each guide counts its long side less its short side, which leaves out the
+# via stacks.
+proc eco_guide_length {net} {
+  set length 0
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    incr length [expr {abs([$box dx] - [$box dy])}]
+  }
+  return $length
+}
+
 set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
 set_dont_use $::env(DONT_USE_CELLS)
 set max_fanout 8
-set hold_margin 0.05
-# One round with its antenna passes takes about an hour here, so a second
-# round is left to the caller.
+set hold_margin 0.03
 set rounds 1
 if {[info exists ::env(ECO_REPAIR_ROUNDS)]} {
   set rounds $::env(ECO_REPAIR_ROUNDS)
@@ -67,7 +95,8 @@ set route_args [list \
 
 for {set round 1} {1} {incr round} {
   set start [clock seconds]
-  eco_read_parasitics $round
+  set stem [eco_extract $round]
+  eco_annotate $stem
   puts "ECO round $round: parasitics read in [expr {[clock seconds] - $start}] s"
 
   # MISSES
@@ -92,8 +121,44 @@ for {set round 1} {1} {incr round} {
     dict set pins [$net getName] [eco_net_pins $net]
   }
 
-  source $::env(FASTROUTE_TCL)
-  global_route -start_incremental
+  # DETOURS
+  # The global router took some nets through the bank channels at up to three
+  # times their bounding box, and the detailed router kept to those guides.
+  # Such nets lose their wires ahead of the incremental global route, so that
+  # their tracks are free, and are routed again from scratch.
+  set start [clock seconds]
+  set detoured [dict create]
+  set detour_length 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL RESET}} continue
+    if {[$net getWire] eq "NULL"} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {$found} {
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend xs [$box xCenter]
+      lappend ys [$box yCenter]
+    }
+    if {[llength $xs] < 2} continue
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set box_length [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+    set guide_length [eco_guide_length $net]
+    if {$guide_length > 100 * $units && $guide_length > 2 * $box_length} {
+      dict set detoured [$net getName] 1
+      incr detour_length $guide_length
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "ECO round $round: [dict size $detoured] detoured nets with\
+    [expr {$detour_length / $units}] um of guides in [expr {[clock seconds] - $start}] s"
 
   # CLOCK FANOUT
   # repair_design leaves clock nets alone, and a few tree leaves that wire
@@ -101,8 +166,8 @@ for {set round 1} {1} {incr round} {
   # of 8. Each such leaf gets one more level, a buffer of its own master for
   # every 8 sinks taken in order of x, placed at their centroid. Antenna diodes
   # stay on the leaf. insert_buffer crashes without -buffer_name and -net_name,
-  # and the two must differ, or the SPEF reader takes a net's nodes for pins of
-  # the buffer of the same name.
+  # and the two names must differ, since the SPEF reader takes the nodes of a
+  # net that bears an instance's name for pins of that instance.
   set start [clock seconds]
   set clock_buffers 0
   foreach net [$block getNets] {
@@ -131,23 +196,49 @@ for {set round 1} {1} {incr round} {
         incr y $sink_y
         lappend load_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
       }
-      set units [$block getDbUnitsPerMicron]
       set location [list [expr {double($x) / [llength $group] / $units}] \
                          [expr {double($y) / [llength $group] / $units}]]
       insert_buffer -buffer_cell $buffer_master -load_pins $load_pins -location $location \
-        -buffer_name clock_fanout -net_name clock_fanout_net
+        -buffer_name clock_fanout -net_name clock_leaf
       [$iterm getNet] setSigType CLOCK
       incr clock_buffers
     }
   }
   puts "ECO round $round: $clock_buffers clock buffers in [expr {[clock seconds] - $start}] s"
 
-  # REPAIR
-  # repair_design sees the extracted nets and has no wire on the nets that it
-  # makes (EST-0027). Given the routed source instead, it stops on the global
-  # routes of untouched nets (RSZ-0074), so the next round checks its work.
+  # Repair refuses to start while the estimator holds nets that changed since
+  # its last full pass (EST-0104), so the SPEF is read again over fresh
+  # estimates. Nets that were split or lost their wires keep an estimate.
   set start [clock seconds]
-  repair_design -slew_margin 10 -cap_margin 10 -verbose
+  eco_annotate $stem
+  set estimated 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {[dict exists $pins $name] && [dict get $pins $name] eq [eco_net_pins $net]
+        && [$net getWire] ne "NULL"} continue
+    eco_estimate_net $net
+    incr estimated
+  }
+  puts "ECO round $round: parasitics read again, $estimated nets estimated in [expr {[clock seconds] - $start}] s"
+
+  # FAILING PATHS
+  # Every net on a failing setup path is routed again after repair, also where
+  # repair left its pins alone, so that it is not kept on an old detour.
+  set path_nets [dict create]
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 \
+                      -endpoint_path_count 1 -slack_max 0] {
+    foreach pin [[$path_end path] pins] {
+      set net [sta::sta_to_db_net [lindex [get_nets -of_objects $pin] 0]]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
+        dict set path_nets [$net getName] 1
+      }
+    }
+  }
+
+  # REPAIR
+  set start [clock seconds]
+  repair_design -slew_margin 20 -cap_margin 20 -verbose
   puts "ECO round $round: repair_design took [expr {[clock seconds] - $start}] s"
 
   set start [clock seconds]
@@ -184,31 +275,82 @@ for {set round 1} {1} {incr round} {
   check_placement -verbose
   puts "ECO round $round: $added cells added, $resized resized, legalized in [expr {[clock seconds] - $start}] s"
 
-  # REROUTE
-  set start [clock seconds]
-  set rerouted 0
+  # NET NAMES
+  # Any other net that repair named like an instance is renamed for the same
+  # reason.
   foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+      $net rename [$net getName]_net
+    }
+  }
+
+  # REROUTE
+  # The incremental global router reroutes a net only where its pins left the
+  # global cells that they had when the router started. One standard cell of
+  # each net to be routed again therefore stands 50 um to the east while the
+  # router starts and is put back after. The router starts only here, because
+  # setup repair removes buffers, and a router started on a routed database
+  # has no global routes to merge them with (GRT-0703).
+  set start [clock seconds]
+  set reroute 0
+  set changed 0
+  set moved [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
     set name [$net getName]
-    if {[dict exists $pins $name] && [dict get $pins $name] eq [eco_net_pins $net]} continue
+    if {![dict exists $pins $name] || [dict get $pins $name] ne [eco_net_pins $net]} {
+      incr changed
+    } elseif {![dict exists $path_nets $name] && ![dict exists $detoured $name]} {
+      continue
+    }
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    incr rerouted
+    incr reroute
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isCore] && [$inst getPlacementStatus] eq "PLACED"} {
+        if {![dict exists $moved $inst]} {
+          dict set moved $inst [$inst getLocation]
+          lassign [$inst getLocation] x y
+          $inst setLocation [expr {$x + 50 * $units}] $y
+        }
+        break
+      }
+    }
   }
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$round.rpt
-  puts "ECO round $round: $rerouted nets to reroute, global route took [expr {[clock seconds] - $start}] s"
+  source $::env(FASTROUTE_TCL)
+  global_route -start_incremental
+  dict for {inst location} $moved {
+    $inst setLocation {*}$location
+  }
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$round.rpt
+  set detour_length 0
+  foreach name [dict keys $detoured] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      incr detour_length [eco_guide_length $net]
+    }
+  }
+  puts "ECO round $round: $reroute nets rerouted, $changed of them changed,\
+    detoured nets now [expr {$detour_length / $units}] um of guides,\
+    global route took [expr {[clock seconds] - $start}] s"
 
   set start [clock seconds]
   detailed_route {*}$route_args
   puts "ECO round $round: detailed route took [expr {[clock seconds] - $start}] s"
 
   # ANTENNAS
+  # Each repair costs a full pass of the detailed router, so a further repair
+  # runs only where the last left violations. Two plain rounds left three
+  # nets at ratios up to 279, so each repair now aims 20% under the limit.
   set start [clock seconds]
-  set antenna_round 0
-  while {[check_antennas] && $antenna_round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-    repair_antennas
+  set antenna_rounds 0
+  while {$antenna_rounds < 3 && [check_antennas]} {
+    repair_antennas -ratio_margin 20
     detailed_route {*}$route_args
-    incr antenna_round
+    incr antenna_rounds
   }
-  puts "ECO round $round: $antenna_round antenna rounds in [expr {[clock seconds] - $start}] s"
+  puts "ECO round $round: $antenna_rounds antenna rounds in [expr {[clock seconds] - $start}] s"
 }

@@ -5,8 +5,7 @@ The flow repairs slew, capacitance and timing only at global route, on
 estimated parasitics. Sign-off extracts the routed wires and finds far more
 (First full pass). ``flow/eco_repair.tcl`` is a repair stage on the routed
 database, written to run as the route stage's ``POST_DETAIL_ROUTE_TCL``
-hook. It is not yet in the flow's settings, so the release run does not
-include it.
+hook. It is not yet in the flow's settings, so no release run includes it.
 
 Each round:
 
@@ -59,3 +58,54 @@ What failed or was not run:
   (EST-0027) and some are undersized (718 fF against 300 fF).
 * A second round, ``clocks``, DRC and ``placement`` were not run on the
   result.
+
+Second version
+--------------
+
+The second version names the nets of new clock buffers apart
+(``clock_leaf*``), reroutes detoured nets, and times new buffers with wire:
+
+* A net counts as detoured when its guides are longer than 100 um and more
+  than twice its bounding box. Detoured nets lose their wires before repair,
+  and changed nets and every net of a failing setup path lose theirs after
+  it. The incremental router only reroutes a net whose pins moved, so one
+  cell of each such net is moved 50 um while the router starts and is then
+  put back.
+* Placement estimates are read first and the extracted values over them, so
+  nets that repair changes keep a Steiner estimate (EST-0027 before).
+* Slew and capacitance margins are 20%, hold 0.03 ns. Antenna repair runs
+  again only where violations remain.
+
+One round ran as the hook on a copy of the release run's routed database
+of bdb75ca, at 4 threads, and sign-off read the result (``--only
+parasitics,slack,electrical,routing,antenna``) against its full run on the
+unrepaired layout:
+
+============================= ============================ ============================
+item                          release bdb75ca              after the round
+============================= ============================ ============================
+parasitics                    pass                         pass (46 ``clock_leaf`` nets)
+setup, func slow              -7.215 ns, 67 endpoints      -2.104 ns, 131 endpoints
+setup, func typical           -0.142 ns                    +2.628 ns
+hold, slow / typical / fast   -0.234 / -0.230 / -0.216     -0.095 / -0.086 / -0.082
+recovery, func slow           -1.220 ns                    -0.946 ns
+slew pins, slow / typ / fast  422 / 37 / 3                 80 / 10 / 4
+capacitance pins              155 / 104 / 54               53 / 30 / 9
+fanout pins                   11 (worst 96)                1 (12)
+antenna                       pass                         fail, 3 nets (ratios 279, 274, 246)
+routing                       0 opens, shorts, rules       0 opens, shorts, rules
+============================= ============================ ============================
+
+The round added 1,912 cells (1,254 hold buffers, 342 antenna diodes, 148
+wire and 86 fanout buffers, 46 clock buffers) and took 67.5 minutes: 34
+minutes of detailed routing and 30 of two antenna rounds, each of which
+repeats about five minutes of pin access. 161 nets were found detoured
+(300 mm of guides for 117 mm of bounding box), and after rerouting their
+guides total 217 mm. The read-mux net behind ``rd_data_a[41]`` fell from
+1,872 to 633 um, but the net that feeds it was rerouted into a detour of
+its own (1,713 um for a 460 um box) and now carries the worst setup path.
+The three antenna nets are left because that trial capped the repair at two
+rounds; the stage now allows a third and asks each repair for 20% margin,
+which has not been run.
+
+Not run on that result: clocks, placement, DRC, LVS and a second round.
