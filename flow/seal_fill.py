@@ -46,6 +46,17 @@ TRANS_SPACING = 5.0
 METAL_TILES = [(3.0, 3.0, 4.2, 4.2), (1.2, 1.2, 1.9, 1.9), (1.0, 1.0, 1.44, 1.44)]
 TOP_METAL_TILES = [(5.0, 10.0, 8.2, 13.2)]
 
+# Metal1 to Metal3 keep out only the drawn shapes, so that fill also goes
+# into the cell rows. Each pass sizes that keep-out by what its pitch margin
+# leaves of METAL_SPACING, so that no tile comes closer to the metal than
+# that. The 1.2 um pass is left out, since it fits once in the 3.34 um
+# between two rails where the 1.0 um pass fits twice. The 1.0 um pass runs
+# three times because fill_region takes one grid origin per polygon, so in a
+# polygon that spans many routing channels most of them miss that grid in
+# the first round.
+DRAWN_METALS = {"Metal1", "Metal2", "Metal3"}
+DRAWN_METAL_TILES = [(3.0, 3.0, 4.2, 4.2)] + [(1.0, 1.0, 1.44, 1.44)] * 3
+
 # Each Activ tile carries a GatPoly strip across it, ending 0.3 past its
 # edges (GFil.j asks 0.18), with 0.9 between strips of adjacent tiles (GFil.c
 # asks 0.8).
@@ -175,6 +186,35 @@ def layer_obstacles(numbers, whole_cell=False):
     return region
 
 
+# SRAMs, pads and bond pads keep their outline as the Metal1 to Metal3
+# keep-out too. Sign-off checks them as black boxes, so fill inside them
+# would go unchecked.
+BLOCK_HEIGHT = 10.0
+blocks = {instance.cell_index for instance in top.each_inst()
+          if instance.cell.bbox().height() > um(BLOCK_HEIGHT)}
+
+
+def drawn_obstacles(number):
+    """Every shape on that layer as placed, with blocks as their outline."""
+    indexes = layer_indexes(number)
+    region = db.Region()
+    for instance in top.each_inst():
+        if instance.cell_index not in blocks:
+            continue
+        box = db.Box()
+        for index in indexes:
+            box += instance.cell.bbox(index)
+        if not box.empty():
+            for trans in instance.cell_inst.each_trans():
+                region.insert(box.transformed(trans))
+    for index in indexes:
+        shapes = top.begin_shapes_rec(index)
+        shapes.unselect_cells(list(blocks))
+        region.insert(shapes)
+    region.merge()
+    return region
+
+
 def place_tiles(area, shapes, x_pitch, y_pitch):
     """Tiles of the given shapes, centred in their pitch, wherever a pitch
     box fits inside area. Returns the tiles per layer and the area left."""
@@ -221,12 +261,25 @@ metal_keepout = layer_obstacles([TRANS]).sized(um(TRANS_SPACING)) + layer_obstac
 for name, number in METALS.items():
     top_metal = name.startswith("TopMetal")
     spacing = TOP_METAL_SPACING if top_metal else METAL_SPACING
-    keepout_region = layer_obstacles([number]).sized(um(spacing)) + metal_keepout
+    area = fill_area - metal_keepout
     if number in (8, 10, 30, 50):
-        keepout_region.insert(keepout_box)
-    area = fill_area - keepout_region
+        area -= db.Region(keepout_box)
+    if name in DRAWN_METALS:
+        obstacles = drawn_obstacles(number)
+        tile_patterns = DRAWN_METAL_TILES
+    else:
+        obstacles = layer_obstacles([number])
+        tile_patterns = TOP_METAL_TILES if top_metal else METAL_TILES
+    log(f"{name}: {obstacles.count()} obstacle polygons")
     count = 0
-    for width, height, x_pitch, y_pitch in (TOP_METAL_TILES if top_metal else METAL_TILES):
+    cleared = None
+    for width, height, x_pitch, y_pitch in tile_patterns:
+        clearance = spacing
+        if name in DRAWN_METALS:
+            clearance = max(spacing - min(x_pitch - width, y_pitch - height) / 2, 0)
+        if clearance != cleared:
+            area -= obstacles.sized(um(clearance))
+            cleared = clearance
         tile_box = db.Box(0, 0, um(width), um(height))
         tiles, area = place_tiles(area, [((number, FILLER), tile_box)], x_pitch, y_pitch)
         top.shapes(layout.layer(number, FILLER)).insert(tiles[(number, FILLER)])
