@@ -30,6 +30,7 @@ density 0.50              3639d65+ global rt   -0.318   -3.0       -0.018       
 release run               3639d65  placement   -2.36    -34.4      not judged   not routed --    51,559 cells, 0.970 mm2
 release run               3639d65  global rt   -0.224   -1.9       -0.162       0          --    59,508 cells
 release run               bdb75ca  sign-off    -7.215   -33.2      -0.234       0          11    59,555 cells, 1.188 mm2
+CI run                    da2df31  placement   -0.239   -1.1       -0.698       not routed --    51,596 cells, 1.039 mm2
 ========================= ======== =========== ======== ========== ============ ========== ===== ======================
 
 The full pass ran the flow of 0fd2e1b on the RTL of ff6e3e4 (the runs
@@ -56,5 +57,12 @@ keeps the policer and queue manager together.
 A "+" after a commit marks a run of that commit's flow with the changes
 that its record lists laid over it.
 
+From commit a5c6229 on, placement and global route read the wire RC fitted
+to sign-off's extraction, which is about 0.5 ns more pessimistic at
+placement than the platform's (Wire parasitics and repair on the final
+guides).
+
 Records: Entry count trial, Placement timing, Clock tree, First full pass,
-Release route, Release run, Post-route repair.
+Release route, Release run, Post-route repair, Placement repair buffers,
+Wire parasitics and repair on the final guides, Quarter-load power, Metal
+fill over the logic.

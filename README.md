@@ -26,7 +26,7 @@ miss.
 
 | target | limit | measured | state |
 |---|---|---|---|
-| core clock, placed | WNS within 0.43 ns (5%) | -2.36 ns, TNS -34.4 ns (-0.224 ns after repair at global route) | open |
+| core clock, placed | WNS within 0.43 ns (5%) | -0.239 ns, TNS -1.1 ns (CI run of da2df31, fitted wire RC) | met |
 | setup, signed off | no negative slack | -7.215 ns func slow, 67 endpoints (read mux nets); -0.142 ns typical; shift +0.457 ns | open |
 | hold, signed off | no negative slack | -0.234 ns slow, -0.216 ns fast, scan inputs of the read word registers | open |
 | recovery | no negative slack | -1.220 ns from the core reset synchronizer | open |
@@ -103,9 +103,6 @@ Open, in order:
 * Recovery from the core reset synchronizer and hold on scan paths.
 * Quarter-load power (the clock tree above the leaf gates runs whenever a
   group has any work) and the density rules of the fill over the logic.
-* Placed WNS on the new outline (-2.36 ns, the host FIFO read mux through
-  placement's `sg13g2_buf_1` fanout trees), repaired to -0.224 ns at global
-  route.
 * The window edge bound is an RTL assertion, which the sign-off bench build
   leaves out. It was checked in a separate build with assertions on (all
   twelve runs, none fired), and not in CI.
