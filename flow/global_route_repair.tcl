@@ -14,39 +14,46 @@ proc grt_design_violators {label} {
     if {[string match "*VIOLATED*" $line]} { incr violators }
   }
   close $stream
-  puts "Final guides, $label repair: $violators slew, capacitance and fanout violators"
+  puts "Final guides, $label: $violators slew, capacitance and fanout violators"
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
+  return $violators
 }
-
-estimate_parasitics -global_routing
-grt_design_violators before
 
 # Clock nets keep their tree. The diodes that antenna repair adds count as
 # loads here, and buffering a leaf for them would skew its registers.
 set clock_nets {}
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] eq "CLOCK" && ![$net isDoNotTouch]} {
-    $net setDoNotTouch 1
     lappend clock_nets $net
   }
 }
 
-repair_design_helper
-foreach net $clock_nets {
-  $net setDoNotTouch 0
-}
-
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_final_repair.rpt
-
-if {[env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_GRT]} {
-  repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
-  check_placement -verbose
-  check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_final.log
-}
-
+# The incremental route of one round's buffers detours other nets again, so
+# rounds repeat while they still lower the count. In one release run a single
+# round and a second antenna repair left new detours and took setup from
+# -1.665 to -4.378 ns, and one more round brought it to -0.278 ns. Antenna
+# repair is left to the detailed route step.
 estimate_parasitics -global_routing
-grt_design_violators after
+set violators [grt_design_violators round0]
+for {set round 1} {$round <= 3} {incr round} {
+  foreach net $clock_nets {
+    $net setDoNotTouch 1
+  }
+  repair_design_helper
+  foreach net $clock_nets {
+    $net setDoNotTouch 0
+  }
+
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_final_repair_$round.rpt
+
+  estimate_parasitics -global_routing
+  set last $violators
+  set violators [grt_design_violators round$round]
+  if {$violators >= $last} {
+    break
+  }
+}
 write_guides $::env(RESULTS_DIR)/route.guide

@@ -70,3 +70,19 @@ and clock nets), in 157 s. Setup there stood at -1.739 ns, on the core reset
 tree into the recovery check of a root gate's enable flop: that placement
 still has the reset fanout trees of ``sg13g2_buf_1`` that Placement repair
 buffers removes.
+
+Repeated rounds
+---------------
+
+In the release run of a5c6229 the hook's one round of repair followed by a
+second antenna repair left new detours: setup on the final guides went from
+-1.665 ns before the hook to -4.378 ns after it (a transmit FIFO to RMII
+crossing through an ``sg13g2_nor2b_2`` driving 0.59 pF, and the read muxes
+again). On a copy of that global route database, one more round of
+repair_design and incremental routing, without antenna repair, took it to
+-0.278 ns and the violators from 82 to 28 in 70 s; further rounds changed
+nothing. The hook now repeats its round while the count still falls (at
+most three) and leaves antenna repair to the detailed route step. On the
+release run of bdb75ca's guides it ran two rounds (620, 36, 36 violators;
+setup -4.370 to -1.257 ns on that placement's reset tree) in 52 s. The
+release run of a5c6229 itself ran with the single round.
