@@ -47,8 +47,13 @@ two rules:
 * its ``busy`` output is high while it holds work, a pending output or a
   timer that must advance.
 
-The scrub raises the ingress group's ``busy`` once every 64 cycles. Leaf gates
-for enabled registers are added by synthesis.
+The scrub raises the ingress group's ``busy`` once every 64 cycles. Its due
+flag raises ``busy`` in the cycle before the issue, and the operation holds
+it until its state write four cycles after the issue. The enable register
+follows one cycle later, so the scrub opens the ingress gate for six cycles
+in every 64. With no traffic the scrub is the only work of a gated core
+group, and every other core root gate stays closed. Leaf gates for enabled
+registers are added by synthesis.
 
 The array's ``busy`` covers work in flight only: an offer, a qualified entry
 or a winner in either selection pipeline, a grant until its release has left,

@@ -287,6 +287,62 @@ Both columns give the range over seeds 1 to 3. On the RTL before the change
 32 frames, one for each entry, go on the open channel, which then idles until
 the window ends, so the run fails all three bounds.
 
+Clock-gating bench
+------------------
+
+The idle power figure rests on the core root gates staying shut, but their
+enables show at no pin, so ``egr_tb`` cannot see a gate that opens for no
+work. A second top, ``egr_gating_tb``, instantiates ``egr_tb`` unchanged with
+``+test=idle`` and binds a probe to every ``sg13g2_slgcp_1``. The probe
+samples the cell's ``GATE`` pin, which is the group's enable register
+(``u_core.u_clock_ctrl.group_enable_*``), on each rising edge of its clock.
+It finds its group from the instance name (``u_gate_ingress`` and so on), so
+the bench runs on the RTL and on the flat netlists that the mutant check
+builds. Because it looks inside the chip it runs on the RTL only. Sign-off
+takes it as an extra bench, whose catches count for the mutant and coverage
+checks but not for the bench check or at a release.
+
+The window opens at the first core edge of the idle run's steady phase, 5 us
+after the configuration packet has been taken, and lasts 32,768 core cycles,
+one full pass of the scrub (Specification, "Time base and BAG"). At every
+edge the probe counts the cycles with the enable high among the last 64. An
+unknown enable counts as high. The first count over the group's bound is a
+scoreboard error, so the run ends with ``BENCH FAIL``. The run also fails
+when a group's gate is not found or its window has not closed by the end of
+the idle run.
+
+The bounds come from the Clock gating sections of the Specification and the
+Microarchitecture note. Each enable register loads its group's ``busy``
+OR'd with every ``valid`` into the group. With no traffic no group receives
+a ``valid``, and the only work left is the scrub in the ingress group.
+
+========= ============== ============ ======================================================
+group     bound in any   bound over   reason
+          64 cycles      the window
+========= ============== ============ ======================================================
+ingress   6              3,072        the scrub, once every 64 cycles: ``busy`` from the
+                                      cycle before its issue to its state write four
+                                      cycles after it, and the enable one cycle later
+queue     0              0            no command, page request or frame walk
+buffer    0              0            no host word, page write or frame read
+array     0              0            no offer, entry or grant
+txa, txb  0              0            no grant
+========= ============== ============ ======================================================
+
+On the RTL the run measures exactly the bounds: ingress open 3,072 of
+32,768 cycles and at most 6 in any 64, every other group 0. Two mutants of
+the wake logic, which ``egr_tb`` cannot catch, fail it in the mutant runs:
+
+======================================== ===================================== ===================
+mutant                                   enables over the window               first error
+======================================== ===================================== ===================
+``array_busy`` held high in              array 32,768 (64 in 64)               array, 1 in 64
+``array_wake``
+``tick_wake`` condition held high        ingress 6,656 (13 in 64), queue,      ingress, 7 in 64,
+                                         buffer, array, txa, txb 4,096         and every other
+                                         each (8 in 64)                        group, 1 in 64
+======================================== ===================================== ===================
+
 Readings of the Interface note
 ------------------------------
 
@@ -342,16 +398,16 @@ What is not checked
 Mutants and coverage
 --------------------
 
-The last ``signoff run --only mutants`` caught 26 of the 30 mutants drawn
-over all modules and 18 of the 20 drawn in control logic. Coverage over the
-twelve runs is 99.2% of lines and 98.4% of branches, with no exclusion. The
-survivors change nothing that the pins show in a way the Interface note
-defines:
+The last ``signoff run --only mutants`` caught 27 of the 30 mutants drawn
+over all modules and 18 of the 20 drawn in control logic. ``egr_tb`` alone
+catches 26 and 17 of them, and the gating bench adds the two wake mutants of
+its table. Coverage over the twelve runs of ``egr_tb`` is 99.2% of lines and
+98.4% of branches, with no exclusion. The survivors change nothing that the
+pins show in a way the Interface note defines:
 
 =============================== ==============================================================
 survivor                        effect
 =============================== ==============================================================
-``array_wake`` held high        the array's clock runs while it is idle (power only)
 core reset bypass held off      in test mode the core leaves reset two cycles later, a
                                 latency that the pins do not define
 ``time_end_carried`` bit 3      an end time 2^16 ticks late in the one cycle after a
@@ -361,7 +417,14 @@ event queue slot 1 write        a completion taken while an event waits in slot 
                                 and no run brings that about
 ``l4 == link`` held low         an enqueue issued while its link's write is in stage 4 reads
                                 one edge after that write, so the term is redundant
-empty-link release pushes       the queue manager receives a command with no operation
+``count == 6'd1`` held low in   a release that empties its link also pushes a command with
+the release's command push      no operation bit, which the queue manager takes in one cycle.
+                                Only a command slot and a cycle of the queue group's clock
+                                change, during traffic, and the pins do not define that
+                                latency. The netlist that the mutant runs build is flat and
+                                keeps no name at the command interface for the gating bench
+                                to watch, and no bound on queue clock cycles per frame is
+                                specified.
 =============================== ==============================================================
 
 Model self-test

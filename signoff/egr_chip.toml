@@ -26,6 +26,16 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+# BENCHES
+# The root gate enables show at no pin, so this bench reads them at the
+# gating cells during the idle run. It looks inside the chip, so it stays
+# out of the main bench and out of the netlist runs.
+[[extra_bench]]
+top = "egr_gating_tb"
+files = ["tb/egr_model.sv", "tb/egr_rmii_monitor.sv", "tb/egr_tb.sv", "tb/egr_gating_tb.sv"]
+plusargs = ["+test=idle"]
+timescale = "1ns/1ps"
+
 # PAD VIEWS
 [[corner]]
 name = "slow_1p08V_125C"
