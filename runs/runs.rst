@@ -31,6 +31,11 @@ release run               3639d65  placement   -2.36    -34.4      not judged   
 release run               3639d65  global rt   -0.224   -1.9       -0.162       0          --    59,508 cells
 release run               bdb75ca  sign-off    -7.215   -33.2      -0.234       0          11    59,555 cells, 1.188 mm2
 CI run                    da2df31  placement   -0.239   -1.1       -0.698       not routed --    51,596 cells, 1.039 mm2
+release run 2             da2df31  global rt   -4.378   --         --           0          --    final guides, fitted RC
+release run 2             da2df31  sign-off    -3.599   -20.8      -0.085       0          0     59,434 cells, 1.265 mm2
+flow of e30342d           e30342d  global rt   -0.278   --         --           0          --    final guides, fitted RC
+flow of e30342d           e30342d  sign-off    -0.416   -0.99      -0.035       0          --    timing checks only
+post-route repair         e30342d+ sign-off    -0.197   -0.26      -0.028       0          --    release 2 layout, timing only
 ========================= ======== =========== ======== ========== ============ ========== ===== ======================
 
 The full pass ran the flow of 0fd2e1b on the RTL of ff6e3e4 (the runs
@@ -65,4 +70,4 @@ guides).
 Records: Entry count trial, Placement timing, Clock tree, First full pass,
 Release route, Release run, Post-route repair, Placement repair buffers,
 Wire parasitics and repair on the final guides, Quarter-load power, Metal
-fill over the logic.
+fill over the logic, Second release run.
