@@ -73,6 +73,8 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_repair.tcl
 # read channel stay one track over after every rerouting round. The detailed
 # router is left to resolve them, and its violation count is judged instead.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# Repair on the extracted routed layout, with the detoured nets routed again
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/eco_repair.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 

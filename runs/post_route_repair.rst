@@ -109,3 +109,18 @@ rounds; the stage now allows a third and asks each repair for 20% margin,
 which has not been run.
 
 Not run on that result: clocks, placement, DRC, LVS and a second round.
+
+On the second release layout
+----------------------------
+
+The committed stage (antenna repair with 20% margin, up to three rounds)
+ran once as the route step's hook on a copy of the routed database of the
+second release run (da2df31), at 3 threads, in 65 minutes. It added 225
+cells in its repair, rerouted 964 nets and needed two antenna rounds (56
+then 5 violations). Sign-off's timing checks on the result, against the
+release's own: setup at slow -3.599 to -0.197 ns (21 to 2 endpoints), hold
+at slow -0.355 ns to met, at fast -0.085 to -0.028 ns, slew pins at slow 46
+to 0, capacitance pins 43 to 10, clock pins over 150 ps 139 to 115, antenna
+pass (Second release run). The stage is now the route step's
+``POST_DETAIL_ROUTE_TCL`` hook. DRC, LVS and the rest of sign-off were not
+run on that result.
