@@ -80,3 +80,9 @@ density = true
 [[goal]]
 figure = "bench_core_cycles_per_frame"
 max = 8.0
+
+# OUTLINE
+# Die that 52% utilization gives at RTL freeze: 3420 x 3090 um
+[[goal]]
+figure = "die_area_um2"
+max = 10567800
