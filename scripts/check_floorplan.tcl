@@ -233,6 +233,102 @@ foreach entry $pad_boxes {
   }
 }
 
+# PAD TABLE
+# The table is read from the floorplan note itself, and every pad's name,
+# edge and place in its row must match it. A bus range such as
+# host_bytes[1:0] lists its bits in the order written.
+set table_file $::env(PROJECT_DIR)/doc/floorplan.rst
+set lines {}
+if {![catch {open $table_file} file]} {
+  set lines [split [read $file] \n]
+  close $file
+}
+set header [lsearch -regexp $lines {^edge\s+order\s+pads\s*$}]
+set table_edges {}
+if {$header > 0} {
+  set columns [lmap span [regexp -all -indices -inline {=+} [lindex $lines [expr {$header - 1}]]] {lindex $span 0}]
+  lassign $columns edge_column order_column pads_column
+  for {set index [expr {$header + 2}]} {$index < [llength $lines]} {incr index} {
+    set line [lindex $lines $index]
+    if {[regexp {^=[= ]*$} $line]} {
+      break
+    }
+    set edge [string trim [string range $line $edge_column [expr {$order_column - 1}]]]
+    set order [string trim [string range $line $order_column [expr {$pads_column - 1}]]]
+    if {$edge ne ""} {
+      lappend table_edges $edge
+      set table_order($edge) $order
+      set table_text($edge) ""
+    }
+    append table_text([lindex $table_edges end]) " [string range $line $pads_column end]"
+  }
+}
+if {[llength $table_edges] == 0} {
+  fail "no pad table in $table_file"
+}
+
+foreach edge $table_edges {
+  set expected {}
+  foreach item [split $table_text($edge) ,] {
+    set item [string trim $item]
+    if {[regexp {^(\w+)\[(\d+):(\d+)\]$} $item -> base first last]} {
+      set step [expr {$last >= $first ? 1 : -1}]
+      for {set bit $first} {$bit != $last + $step} {incr bit $step} {
+        lappend expected ${base}_$bit
+      }
+    } elseif {$item ne ""} {
+      lappend expected [string tolower $item]
+    }
+  }
+  if {![regexp {^(north|south|east|west) to (north|south|east|west)$} $table_order($edge) -> start]} {
+    fail "the pad table gives the $edge edge no order"
+    continue
+  }
+
+  set placed {}
+  foreach pad_entry $pad_boxes {
+    lassign $pad_entry inst pad_edge
+    if {$pad_edge ne $edge} {
+      continue
+    }
+    set box [$inst getBBox]
+    set centre_x [expr {[$box xMin] + [$box xMax]}]
+    set centre_y [expr {[$box yMin] + [$box yMax]}]
+    set along [dict get [list west $centre_x east [expr {-$centre_x}] south $centre_y north [expr {-$centre_y}]] $start]
+    regexp {^u_pad_(.+)$} [$inst getName] -> name
+    if {[[$inst getMaster] getType] eq "PAD_POWER"} {
+      regexp {^(io)?(vdd|vss)} $name name
+    }
+    lappend placed [list $along $name]
+  }
+  set placed [lmap pad [lsort -integer -index 0 $placed] {lindex $pad 1}]
+
+  if {[llength $placed] != [llength $expected]} {
+    fail "the $edge edge holds [llength $placed] pads, the pad table lists [llength $expected]"
+  }
+  set position 0
+  set differences {}
+  foreach name $placed table_name $expected {
+    incr position
+    if {$name ne $table_name} {
+      lappend differences "$position ($name, table $table_name)"
+    }
+  }
+  if {[llength $differences] > 0} {
+    set shown [join [lrange $differences 0 3] {, }]
+    if {[llength $differences] > 4} {
+      append shown " and [expr {[llength $differences] - 4}] more"
+    }
+    fail "the $edge edge, $table_order($edge), differs from the pad table at position $shown"
+  }
+}
+foreach pad_entry $pad_boxes {
+  lassign $pad_entry inst pad_edge
+  if {$pad_edge ni $table_edges} {
+    fail "pad [$inst getName] sits on the $pad_edge edge, which the pad table does not list"
+  }
+}
+
 # MACROS
 # Each macro keeps its planned orientation and faces its pins to its logic.
 # Buffer banks face their pins into a shared channel of 150 um.

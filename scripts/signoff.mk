@@ -13,16 +13,19 @@ CHECKS_WORK ?= $(CHECKS_PROJECT)/build/checks
 POWER_WORK ?= $(CHECKS_PROJECT)/build/power
 POWER_RUNS = workload quarter idle
 UTILIZATION_LOG ?= utilization
+TOP_LAYER_LOG ?= top_layer
+PINOUT_LOG ?= pinout
+HANDOFF_DIR ?= $(CHECKS_PROJECT)/build/handoff
 CHECKS_THREADS ?= $(if $(THREADS),$(THREADS),8)
 
 CHECKS = $(CHECKS_PROJECT)/scripts
 CHECKS_SUBMAKE = $(MAKE) --no-print-directory -f $(CHECKS_MK)
 
-.PHONY: signoff-scripts test-signoff-scripts scan-shift four-state power-ratios utilization \
-        test-scan-shift test-four-state test-power-ratios test-utilization
+.PHONY: signoff-scripts test-signoff-scripts scan-shift four-state power-ratios power-tables utilization \
+        test-scan-shift test-four-state test-power-ratios test-power-tables test-utilization top-layer test-top-layer pinout
 
 # Every script runs even when one before it fails.
-SIGNOFF_SCRIPTS = scan-shift four-state power-ratios utilization
+SIGNOFF_SCRIPTS = scan-shift four-state power-ratios power-tables utilization top-layer
 
 signoff-scripts:
 	@failed=""; \
@@ -30,9 +33,9 @@ signoff-scripts:
 	  $(CHECKS_SUBMAKE) $$script || failed="$$failed $$script"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "Sign-off scripts: failed:$$failed"; exit 1; fi; \
-	echo "Sign-off scripts: scan-shift, four-state, power-ratios and utilization passed"
+	echo "Sign-off scripts: $(SIGNOFF_SCRIPTS) passed"
 
-test-signoff-scripts: test-scan-shift test-four-state test-power-ratios test-utilization
+test-signoff-scripts: test-scan-shift test-four-state test-power-ratios test-power-tables test-utilization test-top-layer
 	@echo "Sign-off script tests: every bad input failed as it must"
 
 # SCAN SHIFT
@@ -71,6 +74,15 @@ power-run-%:
 	  'from_ns = "steady_from_ns"' 'to_ns = "steady_to_ns"' > $(POWER_WORK)/$*.toml
 	cd $(CHECKS_PROJECT) && signoff run $(POWER_WORK)/$*.toml -j $(CHECKS_THREADS) --only power --out $(POWER_WORK)/$*
 
+# POWER TABLES
+# Activity, and power by unit group and kind, read from the three runs that
+# power-ratios leaves behind. It starts no power check, so it must follow
+# power-ratios.
+power-tables:
+	rm -f $(POWER_WORK)/power_tables.rst
+	set -o pipefail; python3 $(CHECKS)/power_tables.py $(POWER_WORK) $(POWER_WORK)/power_tables.rst \
+	  | tee $(POWER_WORK)/tables.txt
+
 # UTILIZATION
 # The floorplan check measures it, but counts every core cell. Fill and decap
 # cells are removed from a copy of the final database first, and only the
@@ -90,6 +102,33 @@ utilization:
 	@sed -n 's/^Cells \([0-9]*\) (\([0-9.]*\) um2), macros \([0-9.]*\) um2, utilization \([0-9.]*\)%$$/Cells \1 (\2 um2) and macros (\3 um2) over the core less the keep-out: \4%, target 52% at RTL freeze/p' \
 	  $(FLOW_LOGS)/$(UTILIZATION_LOG)_floorplan.log | grep . || \
 	  { echo "UTILIZATION FAIL: no area line in $(FLOW_LOGS)/$(UTILIZATION_LOG)_floorplan.log"; exit 1; }
+
+# TOP LAYER
+# Stands in for the routing check of sign-off, which counts the bond pads on
+# TopMetal2 as signal wires above Metal5. The log must end in exactly one
+# verdict, so a crash or an unread database fails.
+top-layer:
+	rm -f $(FLOW_LOGS)/$(TOP_LAYER_LOG).log
+	-CHECK_ODB=$(FINAL_ODB) $(call ORFS_RUN,$(CHECKS)/check_top_layer.tcl,$(TOP_LAYER_LOG)) > /dev/null
+	@grep -h -e '^Port pins' -e '^FAIL: ' -e '^TOP LAYER ' $(FLOW_LOGS)/$(TOP_LAYER_LOG).log || true
+	@test "$$(grep -c '^TOP LAYER ' $(FLOW_LOGS)/$(TOP_LAYER_LOG).log 2> /dev/null)" = 1 || \
+	  { echo "TOP LAYER FAIL: no verdict in $(FLOW_LOGS)/$(TOP_LAYER_LOG).log"; exit 1; }
+	@grep -q '^TOP LAYER PASS' $(FLOW_LOGS)/$(TOP_LAYER_LOG).log
+
+# PINOUT
+# Pads in the pad table's order, with the die, seal ring and keep-out, for
+# chip integration. Note that make handoff empties its folder first.
+pinout:
+	mkdir -p $(HANDOFF_DIR)
+	rm -f $(HANDOFF_DIR)/egr_chip_pinout.csv $(HANDOFF_DIR)/egr_chip_outline.csv $(HANDOFF_DIR)/egr_chip_pinout.rst
+	-CHECK_ODB=$(FINAL_ODB) PINOUT_CSV=$(HANDOFF_DIR)/egr_chip_pinout.csv \
+	  OUTLINE_CSV=$(HANDOFF_DIR)/egr_chip_outline.csv PINOUT_RST=$(HANDOFF_DIR)/egr_chip_pinout.rst \
+	  $(call ORFS_RUN,$(CHECKS)/pinout.tcl,$(PINOUT_LOG)) > /dev/null
+	@grep -h -e '^Pinout' -e 'FAIL' $(FLOW_LOGS)/$(PINOUT_LOG).log || true
+	@test -s $(HANDOFF_DIR)/egr_chip_pinout.csv && test -s $(HANDOFF_DIR)/egr_chip_outline.csv && \
+	  test -s $(HANDOFF_DIR)/egr_chip_pinout.rst || \
+	  { echo "PINOUT FAIL: no pinout from $(FINAL_ODB), see $(FLOW_LOGS)/$(PINOUT_LOG).log"; exit 1; }
+	ls -l $(HANDOFF_DIR)/egr_chip_pinout.csv $(HANDOFF_DIR)/egr_chip_outline.csv $(HANDOFF_DIR)/egr_chip_pinout.rst
 
 # BAD INPUTS
 # Each script must fail on its case in tests/cases with the expected message.
@@ -121,6 +160,16 @@ test-power-ratios:
 	  $(CHECKS_WORK)/tests/power_idle_over.log
 	@echo "Power ratio test: the idle figure over its limit failed as it must"
 
+test-power-tables:
+	mkdir -p $(CHECKS_WORK)/tests
+	rm -f $(CHECKS_WORK)/tests/power_activity_cut.rst
+	! python3 $(CHECKS)/power_tables.py $(CHECKS_PROJECT)/tests/cases/power_activity_cut \
+	  $(CHECKS_WORK)/tests/power_activity_cut.rst > $(CHECKS_WORK)/tests/power_activity_cut.log
+	cat $(CHECKS_WORK)/tests/power_activity_cut.log
+	grep -q '^POWER TABLES FAIL: .*activity.tcl is cut short' $(CHECKS_WORK)/tests/power_activity_cut.log
+	test ! -e $(CHECKS_WORK)/tests/power_activity_cut.rst
+	@echo "Power table test: the activity file cut short failed as it must"
+
 test-utilization:
 	mkdir -p $(CHECKS_WORK)/tests
 	! $(CHECKS_SUBMAKE) utilization FINAL_ODB=$(CHECKS_PROJECT)/tests/cases/not_a_database.odb \
@@ -129,3 +178,16 @@ test-utilization:
 	cat $(CHECKS_WORK)/tests/not_a_database.log
 	grep -q '^UTILIZATION FAIL: .*not_a_database.odb could not be read' $(CHECKS_WORK)/tests/not_a_database.log
 	@echo "Utilization test: the unreadable database failed as it must"
+
+test-top-layer:
+	mkdir -p $(CHECKS_WORK)/tests
+	rm -f $(CHECKS_WORK)/tests/top_layer_wire.odb
+	CHECK_ODB=$(FINAL_ODB) BAD_ODB=$(CHECKS_WORK)/tests/top_layer_wire.odb \
+	  $(call ORFS_RUN,$(CHECKS_PROJECT)/tests/cases/top_layer_wire.tcl,test_top_layer_wire) > /dev/null
+	test -f $(CHECKS_WORK)/tests/top_layer_wire.odb
+	! $(CHECKS_SUBMAKE) top-layer FINAL_ODB=$(CHECKS_WORK)/tests/top_layer_wire.odb TOP_LAYER_LOG=test_top_layer
+	net=$$(sed -n 's/^Wire above Metal5 added to net //p' $(FLOW_LOGS)/test_top_layer_wire.log); \
+	  test -n "$$net" && grep -q "^FAIL: $$net has TopVia1, TopMetal1 above Metal5 at" $(FLOW_LOGS)/test_top_layer.log
+	grep -q '^TOP LAYER FAIL: 1 of [0-9]* signal and clock nets have a wire or via above Metal5$$' \
+	  $(FLOW_LOGS)/test_top_layer.log
+	@echo "Top layer test: the TopMetal1 wire failed as it must"
