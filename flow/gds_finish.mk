@@ -11,7 +11,7 @@ HANDOFF_DIR ?= $(FLOW_PROJECT)/build/handoff
 # Reads one setting of flow/config.mk through the flow's own make
 FLOW_SETTING = $(shell $(ORFS) print-$(1) | sed 's/^$(1): //')
 
-.PHONY: seal-fill handoff test-seal-fill
+.PHONY: seal-fill handoff handoff-views test-seal-fill
 
 seal-fill: $(FILLED_GDS)
 
@@ -41,25 +41,32 @@ $(FILLED_GDS): $(FINAL_GDS) $(SEAL_GDS) $(FLOW_PROJECT)/flow/seal_fill.py
 	mv $@.partial $@
 
 # HAND-OFF VIEWS
-# Each corner has a session of its own, since with both loaded the fast
-# timing model takes the slow clock-to-output. The slow session also writes
-# the abstract.
-handoff: $(FILLED_GDS) $(FINAL_ODB) $(FLOW_RESULTS)/6_final.v
+# Each corner has a session of its own, since with several loaded the fast
+# timing model takes the slow clock-to-output.
+# Sign-off extracts once with the kit's pattern rules and scales capacitance
+# by 1.12 at slow and 0.88 at fast, resistance unchanged, so the views do the
+# same. The kit's max and min magic rules read 2.9 times that capacitance on
+# this layout, and a slow view made with them put host_ready 4 ns later than
+# sign-off does.
+HANDOFF_VIEW = HANDOFF_ODB=$(FINAL_ODB) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$(1) \
+  HANDOFF_RCX=$(KIT_RCX)/IHP_rcx_patterns.rules HANDOFF_CAP_SCALE=$(2) \
+  HANDOFF_SDC=$(FLOW_PROJECT)/constraints/egr_chip_func.sdc \
+  $(call ORFS_RUN,$(FLOW_PROJECT)/flow/handoff.tcl,handoff_$(1))
+
+handoff: $(FILLED_GDS) handoff-views
+	cp $(FILLED_GDS) $(HANDOFF_DIR)/egr_chip.gds
+	$(MAKE) --no-print-directory pinout
+	ls -l $(HANDOFF_DIR)
+
+# Everything but the GDS, from the final database alone
+handoff-views: $(FINAL_ODB)
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
-	cp $(FILLED_GDS) $(HANDOFF_DIR)/egr_chip.gds
-	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF_DIR)/egr_chip.v
 	cp $(FLOW_PROJECT)/constraints/egr_chip_func.sdc $(FLOW_PROJECT)/constraints/egr_chip_shift.sdc \
 	  $(HANDOFF_DIR)/
-	HANDOFF_ODB=$(FINAL_ODB) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=slow HANDOFF_SPEF_NAME=slow_max \
-	  HANDOFF_RCX=$(KIT_RCX)/ihp-sg13g2.max.magic.rules HANDOFF_ABSTRACT=1 \
-	  HANDOFF_SDC=$(FLOW_PROJECT)/constraints/egr_chip_func.sdc \
-	  $(call ORFS_RUN,$(FLOW_PROJECT)/flow/handoff.tcl,handoff_slow)
-	HANDOFF_ODB=$(FINAL_ODB) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=fast HANDOFF_SPEF_NAME=fast_min \
-	  HANDOFF_RCX=$(KIT_RCX)/ihp-sg13g2.min.magic.rules HANDOFF_ABSTRACT=0 \
-	  HANDOFF_SDC=$(FLOW_PROJECT)/constraints/egr_chip_func.sdc \
-	  $(call ORFS_RUN,$(FLOW_PROJECT)/flow/handoff.tcl,handoff_fast)
-	ls -l $(HANDOFF_DIR)
+	$(call HANDOFF_VIEW,slow,1.12)
+	$(call HANDOFF_VIEW,typ,1.0)
+	$(call HANDOFF_VIEW,fast,0.88)
 
 # The fill step must refuse a layout whose bond pad reaches the seal ring
 test-seal-fill: $(FINAL_GDS) $(SEAL_GDS)
