@@ -226,6 +226,41 @@ copies and returns to the backlog.
 When a window end frees a channel, the first word of the frame granted there
 reaches the channel's transmit FIFO at most seven core cycles after the end.
 
+Window edge at the pins
+-----------------------
+
+The seven-cycle bound shows at the pins only together with the paths on
+either side of it. A window edge is taken here as it is seen from outside:
+the rising edge of ``cycle_start`` plus the window's end in ticks. A frame
+waits at the edge when it was admitted, its link's BAG has passed, the
+channel has sent its previous frame and gap, and every frame that waits for
+the channel ends before the next window (Time and windows). After every such
+edge, ``tx_en`` of the channel rises at a rising edge of ``io_clk`` no later
+than the sum below.
+
+================================================= ============================================
+step                                              at most
+================================================= ============================================
+``cycle_start`` rise to the chip's window edge    3 core cycles
+window edge to the first word in the FIFO         7 core cycles
+FIFO write to the first ``io_clk`` edge after it  1 ``io_clk`` cycle
+pointer synchronizer and its third stage          3 ``io_clk`` cycles
+serializer clock enable                           1 ``io_clk`` cycle
+serializer leaves its idle state                  1 ``io_clk`` cycle
+``tx_en`` output register                         1 ``io_clk`` cycle
+total                                             10 core and 6 ``io_clk`` cycles, 206.95 ns
+================================================= ============================================
+
+The chip sees the synchronized ``cycle_start`` edge in the third core cycle
+after the rise at the latest. It counts the cycle from the start of the tick
+in which it sees the edge, which can lie up to seven cycles earlier, so its
+window edges fall between five core cycles before and three after the host's.
+The serializer's clock is gated while the channel idles, and its enable
+register wakes one cycle after the FIFO shows a word. The figures assume
+that the FIFO's first synchronizer stage takes the new pointer at the first
+edge. In silicon it can resolve one cycle later, and the pads add their
+clock-to-output delay.
+
 On the wire
 -----------
 
@@ -272,8 +307,8 @@ Where requests meet
 =============================================== ===============================================================
 case                                            outcome
 =============================================== ===============================================================
-A and B read the same buffer bank              same row: one access serves both; else A first, B next cycle
-read and ingress write to one bank             read first, write held in the bank's posted-write register
+A and B read the same buffer bank               same row: one access serves both; else A first, B next cycle
+read and ingress write to one bank              read first, write held in the bank's posted-write register
 state read and state write to one link          the read waits until the write is done (no forwarding)
 two operations on one link in the pipeline      issued in arrival order, second waits for the first's write
 grant, completion and backlog load in a cycle   grant and completion first, then enqueue, load, scrub

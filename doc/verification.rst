@@ -13,10 +13,12 @@ Bench
 -----
 
 ``core_clk`` runs at the period given by ``+period_ns`` and ``io_clk`` at 20 ns,
-except in the capacity run. Both resets fall 1 ns after time zero and are held
-for the shortest length that the Interface note allows (four cycles of the
-slower clock once both clocks run), so every run starts with a minimum-length
-reset from whatever state the simulator chose. No output is judged before that
+except in the capacity run. The simulator rounds each half period to 1 ps,
+so 8.695 ns runs as 8.696 ns, and the bench takes a tick as eight rounded
+periods, as the time base counts them. Both resets fall 1 ns after time zero
+and are held for the shortest length that the Interface note allows (four
+cycles of the slower clock once both clocks run), so every run starts with a
+minimum-length reset from whatever state the simulator chose. No output is judged before that
 reset ends and the core has finished its initialization.
 
 The host driver presents words on the falling edge of ``io_clk`` and reads
@@ -141,8 +143,9 @@ Runs
        while the A winner is blocked. A and B start at one window end under
        full ingress within the decision-to-wire delay. Order by priority,
        then oldest eligible time, then lowest link index. A schedule write
-       applies from the next cycle start.
-     - R3, R4
+       applies from the next cycle start. The window edge bound at every
+       window end with a frame waiting (below).
+     - R3, R4, window edge path
    * - ``resets``
      - Each reset alone and both, at the minimum length and at 1 us, in
        mid-frame and mid-packet. A host frame left open with the FIFO empty,
@@ -159,13 +162,18 @@ Runs
      - R5, reset rules
    * - ``wrap``
      - Time loaded 2000 ticks before the wrap, a 128 ms BAG, a 300-tick BAG
-       streaming through the wrap, a link idle past half the range.
+       streaming through the wrap, a link idle past half the range. Then 24
+       time loads, each just before a frame of a stream is decided.
      - The long BAG holds across the wrap and ends within 20 ticks of its
-       time. The stream keeps its BAG. The idle link sends at once.
-     - R1
+       time. The stream keeps its BAG. The idle link sends at once. Every
+       frame of the loaded stream starts within the decision-to-wire delay
+       and a tick of the previous gap.
+     - R1, time loads
    * - ``same_link``
      - New frames timed at 50 offsets against the release of a link's head,
-       bursts of three on one link, credit 1 and 2, then a buffer fill.
+       bursts of three on one link, credit 1 and 2. Then 40 rounds of window
+       ends one tick apart on A and B, with runts streaming to the B link.
+       Then a buffer fill.
      - No frame lost or repeated, sequence numbers and credit kept, no page
        lost.
      - R2
@@ -190,9 +198,10 @@ Runs
        is the one replaced, in every place. No page is lost.
      - R10, displacement of partly granted entries
 
-Besides ``+period_ns``, the bench reads ``+test``, ``+seed`` and ``+trace``
-(which prints host words and frames). Together the runs take about 14 seconds
-on the RTL.
+Besides ``+period_ns``, the bench reads ``+test``, ``+seed``, ``+trace``
+(which prints host words and frames) and ``+edge_bound_ns``, which replaces
+the window edge bound and serves only to show that check failing. Together
+the runs take about 10 seconds on the RTL.
 
 Directed cases
 --------------
@@ -218,6 +227,21 @@ Directed cases
   right behind them must be admitted. A one-page frame after it finds no
   page. The host runs at 4.348 ns here, so the next frame needs its first
   page a few cycles after the previous end word.
+* ``same_link``: link 93 leaves a window on A one tick before a B link
+  leaves its window on B. The completion of its three-word frame then
+  reaches the event queue in the cycle in which the B link's release
+  arrives, and that release waits behind enqueues of runts to its own link.
+  After each round, a two-channel frame (three events) and a B frame (two
+  events) bring the number of events since reset to one more than a
+  multiple of four, so the next release takes slot 2 of the queue. The B
+  link is 96 or 104 at random, which differ in bit 3. Every frame must go
+  out in order with its sequence number.
+* ``wrap``: a stream of shortest frames keeps A busy, and each time load
+  lands two core cycles before the next frame is decided at the end of the
+  previous gap. The load leaves the time 51 ticks short of a multiple of
+  2^13, so the end time of that decision needs the carry into the upper
+  bits, whose bit 3 (2^16 ticks) is 0. The next window starts 20,000 ticks
+  into the cycle, so every frame fits before it.
 * ``displace``: 23 B-only links at priority 2 to 7 wait for a closed B and
   a priority-0 A-only link waits for a closed A, which fills the entries.
   A priority-1 A-only link ranks above the priority-0 link alone, so it
@@ -286,6 +310,59 @@ priority-7 frame to B start    167.2 to 181.0 us      9.5 to 10.4 us          29
 Both columns give the range over seeds 1 to 3. On the RTL before the change
 32 frames, one for each entry, go on the open channel, which then idles until
 the window ends, so the run fails all three bounds.
+
+Window edge bound
+-----------------
+
+The ``windows`` run holds the first ``tx_en`` after each window end to the
+bound of the Interface note ("Window edge at the pins"), 206.95 ns. The
+receiver samples on the falling edge, half an ``io_clk`` cycle after
+``tx_en`` is launched, so the bench allows 216.9 ns (10.85 ``io_clk``
+cycles) from the window end that it computes from its own ``cycle_start``
+and schedule to the first sample with ``tx_en`` high.
+
+At the end of the run the scoreboard goes through each channel's windows,
+joining those that overlap, and judges a window end when the pins show that
+a frame waits there:
+
+* The window was not cut short by a cycle start or by the schedule being
+  turned off.
+* No frame on the channel ends, gap included, later than a tick before the
+  edge.
+* Some link's head frame is pending on the channel and was surely admitted
+  and eligible two ticks before the edge. Its end word was taken at least
+  3 us before, and its BAG had passed since the previous frame of the link
+  started.
+* No other head frame can turn eligible between two ticks before the edge
+  and the end of the bound. Such a frame enters the array late and can move
+  the decision by a few cycles.
+* No more links hold frames than there are entries.
+* The longest frame that waits, with the 2-tick wire delay and two ticks of
+  margin, ends before the next blocking window and before the first cycle
+  that the bench did not predict.
+
+An edge that meets all of these and shows no ``tx_en`` within the bound is an
+error, and so is a run in which no edge was judged. The run prints one line
+with the worst value. On the RTL (``signoff run --only bench``) it reads::
+
+   run windows: window edge to tx_en: worst 9.33 io cycles (186.5 ns) over 18 edges, bound 10.85 io cycles (217.0 ns)
+
+The worst edge is on A, in a cycle whose ``cycle_start`` the chip saw 1.75
+core cycles after the bench's edge. The run also judges two window ends at
+which A and B start together, so that B's first word waits a cycle for bank 0.
+
+The check was shown failing once, on the bench that ``signoff run
+signoff/egr_chip.toml --only bench`` builds, with the bound tightened to
+180 ns. From the project's root::
+
+   build/signoff/egr_chip/bench/obj/bench +verilator+seed+1 +test=windows +period_ns=8.695 +edge_bound_ns=180
+
+The run ends::
+
+   ERROR 1250265.0 ns: channel A: window end at 820178.5 ns with a frame waiting, tx_en rose 186.5 ns later, bound 180.0 ns
+   run windows: window edge to tx_en: worst 9.33 io cycles (186.5 ns) over 18 edges, bound 9.00 io cycles (180.0 ns)
+   run windows: 1 errors
+   BENCH FAIL
 
 Clock-gating bench
 ------------------
@@ -385,8 +462,13 @@ Where the note leaves a question open, the bench takes the reading below.
 What is not checked
 -------------------
 
-* Latencies inside the chip, such as the seven-cycle window-edge bound,
-  beyond what the decision-to-wire delay shows at the pins.
+* The seven-cycle window-edge bound by itself. The pins show it only inside
+  the sum of the Interface note, which adds the ``cycle_start`` synchronizer
+  and the FIFO crossing, so a first word one core cycle late passes unless
+  those paths take their longest as well. Window ends at which a frame may
+  be turning eligible are not judged.
+* Other latencies inside the chip, beyond what the decision-to-wire delay
+  shows at the pins.
 * Changes of channels, priority or BAG while a link has frames queued.
 * Windows that run past ``cycle_length`` into the next cycle, and
   ``cycle_start`` pulses shorter than two core cycles.
@@ -398,10 +480,12 @@ What is not checked
 Mutants and coverage
 --------------------
 
-The last ``signoff run --only mutants`` caught 27 of the 30 mutants drawn
+The last ``signoff run --only mutants`` caught 28 of the 30 mutants drawn
 over all modules and 18 of the 20 drawn in control logic. ``egr_tb`` alone
-catches 26 and 17 of them, and the gating bench adds the two wake mutants of
-its table. Coverage over the twelve runs of ``egr_tb`` is 99.2% of lines and
+catches 27 and 17 of them, and the gating bench adds the two wake mutants of
+its table. The ``same_link`` rounds above catch the event queue write, which
+Yosys numbers from the top of the slot array, so its bit 12 is bit 3 of
+slot 2. Coverage over the twelve runs of ``egr_tb`` is 99.2% of lines and
 98.4% of branches, with no exclusion. The survivors change nothing that the
 pins show in a way the Interface note defines:
 
@@ -411,10 +495,12 @@ survivor                        effect
 core reset bypass held off      in test mode the core leaves reset two cycles later, a
                                 latency that the pins do not define
 ``time_end_carried`` bit 3      an end time 2^16 ticks late in the one cycle after a
-                                ``time_load``, which can delay a decision by that cycle
-event queue slot 1 write        a completion taken while an event waits in slot 1 changes
-                                bit 3 of its link or page, which needs both in one cycle,
-                                and no run brings that about
+                                ``time_load``. The ``wrap`` loads reach it before 24
+                                decisions, and each decision moves one core cycle within
+                                its tick. The next frame then starts on the same or the
+                                next ``io_clk`` edge, 343 or 344 ``io_clk`` cycles after
+                                the previous start, which the RTL also shows without the
+                                mutant, and the Interface note bounds neither.
 ``l4 == link`` held low         an enqueue issued while its link's write is in stage 4 reads
                                 one edge after that write, so the term is redundant
 ``count == 6'd1`` held low in   a release that empties its link also pushes a command with

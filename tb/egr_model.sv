@@ -402,7 +402,9 @@ package egr_model;
     real from_ns;
     real to_ns;
     real known_ns;
+    real horizon_ns;   // start of the first cycle that the bench did not predict
     bit shuffle;
+    bit cut;           // ended early by a cycle start, a schedule write or a reset
   endclass
 
   class egr_reset_event;
@@ -823,7 +825,7 @@ package egr_model;
 
     // WINDOWS
     // Adds the windows of the schedule for one cycle that starts at cs_ns
-    function void add_cycle(real cs_ns, real known_ns);
+    function void add_cycle(real cs_ns, real known_ns, real horizon_ns);
       egr_closed window;
       bit [31:0] first;
       bit [31:0] second;
@@ -837,7 +839,9 @@ package egr_model;
             window.from_ns = cs_ns + real'(first[23:0]) * tick_ns;
             window.to_ns = cs_ns + real'(second[23:0]) * tick_ns;
             window.known_ns = known_ns;
+            window.horizon_ns = horizon_ns;
             window.shuffle = first[26];
+            window.cut = 0;
             closed.push_back(window);
           end
         if (first[31])
@@ -847,11 +851,13 @@ package egr_model;
 
     // A cycle start ends the windows in progress and replaces the predicted ones
     function void new_cycle(real cs_ns, int predicted);
+      real horizon;
       windows_off(cs_ns);
+      horizon = (cycle_length != 0) ? cs_ns + real'(predicted + 1) * real'(cycle_length) * tick_ns : 1.0e30;
       if (control[0]) begin
-        add_cycle(cs_ns, cs_ns);
+        add_cycle(cs_ns, cs_ns, horizon);
         for (int k = 1; k <= predicted && cycle_length != 0; k++)
-          add_cycle(cs_ns + real'(k) * real'(cycle_length) * tick_ns, cs_ns);
+          add_cycle(cs_ns + real'(k) * real'(cycle_length) * tick_ns, cs_ns, horizon);
       end
     endfunction
 
@@ -859,8 +865,10 @@ package egr_model;
       for (int i = closed.size() - 1; i >= 0; i--) begin
         if (closed[i].from_ns >= now_ns)
           closed.delete(i);
-        else if (closed[i].to_ns > now_ns)
+        else if (closed[i].to_ns > now_ns) begin
           closed[i].to_ns = now_ns;
+          closed[i].cut = 1;
+        end
       end
     endfunction
 
@@ -881,6 +889,137 @@ package egr_model;
           error($sformatf("channel %s frame from %0.1f ns ends with its gap at %0.1f ns, after a window starts at %0.1f ns",
                           name, w.start_ns, gap_end, closed[i].from_ns));
       end
+    endfunction
+
+    // WINDOW EDGES
+    // A window end at which a frame surely waits for the channel, with the channel idle and every
+    // waiting frame fitting before the next window, must show tx_en within bound_ns. Edges where
+    // some frame may just be turning eligible are left out, because the pins cannot order the two.
+    function void check_window_edges(real bound_ns, real until_ns, int entries, output real worst_ns,
+                                     output int judged);
+      worst_ns = 0.0;
+      judged = 0;
+      for (int c = 0; c < 2; c++) begin
+        egr_closed windows[$];
+        windows = closed.find(w) with (w.channel == c && w.to_ns > w.from_ns);
+        windows.sort(w) with (w.from_ns);
+        for (int i = 0; i < windows.size(); i++) begin
+          egr_closed last;
+          egr_closed next;
+          real edge_ns;
+          real latency;
+          last = windows[i];
+          while (i + 1 < windows.size() && windows[i + 1].from_ns <= last.to_ns) begin
+            i++;
+            if (windows[i].to_ns > last.to_ns)
+              last = windows[i];
+          end
+          next = (i + 1 < windows.size()) ? windows[i + 1] : null;
+          edge_ns = last.to_ns;
+          if (last.cut || edge_ns + bound_ns > until_ns || !edge_waits(c, edge_ns, bound_ns, next, last.horizon_ns,
+                                                                      entries))
+            continue;
+          latency = first_start_after(c, edge_ns - tick_ns) - edge_ns;
+          judged++;
+          if (latency < -tick_ns)
+            error($sformatf("channel %s: window end at %0.1f ns with a frame waiting, tx_en never rose", c ? "B" : "A",
+                            edge_ns));
+          else if (latency > bound_ns)
+            error($sformatf("channel %s: window end at %0.1f ns with a frame waiting, tx_en rose %0.1f ns later, bound %0.1f ns",
+                            c ? "B" : "A", edge_ns, latency, bound_ns));
+          if (latency > worst_ns)
+            worst_ns = latency;
+        end
+      end
+    endfunction
+
+    function real first_start_after(int c, real since_ns);
+      real first;
+      first = -1.0e30;
+      foreach (by_tag[tag])
+        if (by_tag[tag].seen[c] && by_tag[tag].start_ns[c] >= since_ns &&
+            (first < 0 || by_tag[tag].start_ns[c] < first))
+          first = by_tag[tag].start_ns[c];
+      return first;
+    endfunction
+
+    // True when a frame surely waits for channel c at the edge and nothing else can decide its start
+    function bit edge_waits(int c, real edge_ns, real bound_ns, egr_closed next, real horizon_ns, int entries);
+      real margin;
+      int ready;
+      int holding;
+      int longest;
+      real room_to;
+      margin = 2.0 * tick_ns;
+
+      // channel idle, gap included
+      foreach (by_tag[tag])
+        if (by_tag[tag].seen[c] && by_tag[tag].start_ns[c] < edge_ns &&
+            by_tag[tag].end_ns[c] + (GAP_CYCLES + 2) * io_ns + tick_ns > edge_ns)
+          return 0;
+      if (reset_between(edge_ns - 4.0 * ADMIT_LATENCY_NS, edge_ns + bound_ns) ||
+          loaded_between(edge_ns - 4.0 * ADMIT_LATENCY_NS, edge_ns + bound_ns))
+        return 0;
+
+      // head frame of every link
+      ready = 0;
+      holding = 0;
+      longest = 0;
+      foreach (used[l]) begin
+        egr_frame head;
+        egr_frame previous;
+        real sure;
+        real earliest;
+        head = null;
+        previous = null;
+        foreach (queue[l][i]) begin
+          egr_frame frame;
+          frame = queue[l][i];
+          if (frame.epoch != epoch || !(frame.expectation == EXPECT_ADMIT || frame.resolved == RESOLVED_ADMIT))
+            continue;
+          if (frame.last_start() >= 0 && frame.last_start() < edge_ns) begin
+            previous = frame;
+            continue;
+          end
+          head = frame;
+          break;
+        end
+        if (head == null)
+          continue;
+        if (head.taken_ns > edge_ns + bound_ns)
+          continue;
+        holding++;
+        if (!head.channels[c] || (head.seen[c] && head.start_ns[c] < edge_ns))
+          continue;
+        sure = head.taken_ns + ADMIT_LATENCY_NS;
+        earliest = head.taken_ns;
+        if (previous != null) begin
+          real release_ns;
+          release_ns = previous.last_start();
+          if (release_ns + ADMIT_LATENCY_NS > sure)
+            sure = release_ns + ADMIT_LATENCY_NS;
+          if (release_ns - LAUNCH_MIN_TICKS * tick_ns + (head.bag + 1) * tick_ns > sure)
+            sure = release_ns - LAUNCH_MIN_TICKS * tick_ns + (head.bag + 1) * tick_ns;
+          if (release_ns - launch_ns + (head.bag - 1) * tick_ns > earliest)
+            earliest = release_ns - launch_ns + (head.bag - 1) * tick_ns;
+        end
+        if (sure <= edge_ns - margin) begin
+          ready++;
+          if (duration(head.data.size()) > longest)
+            longest = duration(head.data.size());
+        end else if (earliest < edge_ns + bound_ns) begin
+          return 0;
+        end
+      end
+      if (ready == 0 || holding > entries)
+        return 0;
+
+      // every waiting frame ends before the next window, with a tick of margin for the decision
+      room_to = horizon_ns;
+      if (next != null)
+        if (!next.shuffle && next.from_ns < room_to)
+          room_to = next.from_ns;
+      return edge_ns + real'(longest + WIRE_DELAY + 2) * tick_ns <= room_to;
     endfunction
 
     // Wait of a link on each of its channels from the time its head frame became eligible

@@ -1472,6 +1472,7 @@ module egr_tb;
     schedule_off();
     drain(5000.0, 100000.0);
     board.final_check(1);
+    window_edge_report();
   endtask
 
   // RESETS
@@ -1696,6 +1697,54 @@ module egr_tb;
     return int'(time_value - real'(ticks)) & TIME_MASK;
   endfunction
 
+  // LOADS BESIDE A DECISION
+  // A stream of shortest frames keeps channel A busy, and a time load lands just before each frame
+  // is decided at the end of the previous gap. Each load leaves the time 51 ticks short of a
+  // multiple of 2^13, so the end time of that decision takes the upper bits with their carry, whose
+  // bit 3 (2^16 ticks) is 0. The next window starts 20,000 ticks into the cycle, so every frame fits.
+  task automatic load_sweep();
+    localparam int LINK = 73;
+    localparam int TRIALS = 24;
+    localparam int FRAME_IO_CYCLES = 4 * (wire_bytes(LENGTH_MIN) - 12);
+    // The packet starts this many io cycles before the gap ends, which puts the load two core
+    // cycles ahead of the grant.
+    localparam int LOAD_LEAD = 9;
+    int unsigned stream[$];
+    int block;
+    real start;
+    stage_link(LINK, simple_link(LINK, 1, 0, 7, 3, 1));
+    window(0, 20000, 20100, 1, 0, 0, 1);
+    send_config();
+    schedule_on(0);
+    cycle_pulse(0);
+    block = 0;
+    stream.push_back(send_frame(LINK, LENGTH_MIN, EXPECT_ADMIT));
+    stream.push_back(send_frame(LINK, LENGTH_MIN, EXPECT_ADMIT));
+    for (int k = 0; k < TRIALS; k++) begin
+      wait_sent(stream[k], 0, 50000.0);
+      start = start_of(stream[k], 0);
+      stream.push_back(send_frame(LINK, LENGTH_MIN, EXPECT_ADMIT));
+      wait_host_idle();
+      wait_until(start + real'(FRAME_IO_CYCLES + GAP_CYCLES - LOAD_LEAD) * io_period);
+      block++;
+      while (((block + 1) & 15) >= 8)
+        block++;
+      time_load(block * 8192 + 8141);
+    end
+    wait_sent(stream[stream.size() - 1], 0, 50000.0);
+    for (int k = 1; k < stream.size(); k++) begin
+      real idle;
+      if (start_of(stream[k], 0) < 0 || start_of(stream[k - 1], 0) < 0)
+        continue;
+      idle = start_of(stream[k], 0) - record_of(stream[k - 1]).end_ns[0] - GAP_CYCLES * io_period;
+      if (idle > launch_ns + tick_ns)
+        board.error($sformatf("frame %0d of the stream started %0.1f ns after the gap, bound %0.1f ns", k, idle,
+                              launch_ns + tick_ns));
+    end
+    schedule_off();
+    drain(5000.0, 100000.0);
+  endtask
+
   task automatic run_wrap();
     int unsigned first;
     int unsigned second;
@@ -1763,6 +1812,7 @@ module egr_tb;
     tag = send_frame(72, 64, EXPECT_ADMIT);
     wait_sent(tag, 0, 30000.0);
     drain(5000.0, 100000.0);
+    load_sweep();
     board.final_check(1);
   endtask
 
@@ -1785,6 +1835,99 @@ module egr_tb;
     end
   endtask
 
+  // COMPLETION BESIDE A WAITING RELEASE
+  // Events that the event queue has taken since the last core reset: one release for every frame
+  // granted on all its channels and one completion for every copy sent. No run here displaces an
+  // entry, so there is no save.
+  function automatic int events_taken();
+    int count;
+    count = 0;
+    foreach (board.used[l])
+      foreach (board.queue[l][i]) begin
+        egr_frame frame;
+        int copies;
+        frame = board.queue[l][i];
+        copies = 0;
+        for (int c = 0; c < 2; c++)
+          if (frame.seen[c])
+            copies++;
+        if (frame.epoch == board.epoch && copies > 0)
+          count += 1 + copies;
+      end
+    return count;
+  endfunction
+
+  task automatic wait_all_sent(const ref int unsigned tags[$]);
+    foreach (tags[i]) begin
+      egr_frame frame;
+      frame = record_of(tags[i]);
+      if (frame == null)
+        board.error($sformatf("tag %0d not taken by the host bus", tags[i]));
+      else
+        for (int c = 0; c < 2; c++)
+          if (frame.channels[c])
+            wait_sent(tags[i], c, 100000.0);
+    end
+  endtask
+
+  // Link 93 leaves a window on A one tick before a B link leaves its window on B, so the
+  // completion of its three-word frame reaches the event queue in the cycle of the B release. That
+  // release waits behind enqueues of runts to its own link, whose phase moves from round to round.
+  // After each edge, frames on link 95 (both channels, three events) and on the other B link (two
+  // events) bring the count of events to one more than a multiple of four, so that the next B
+  // release takes slot 2. The B links 96 and 104 differ in bit 3, and each round picks one.
+  task automatic completion_beside_release();
+    localparam int ROUNDS = 40;
+    localparam int SPACING = 400;
+    localparam int OPEN_A = 70;
+    int unsigned tags[$];
+    real cs;
+    real edge_b;
+    stage_link(93, simple_link(93, 1, 0, 7, 2, 1));
+    stage_link(95, simple_link(95, 1, 1, 0, 2, 1));
+    stage_link(96, simple_link(96, 0, 1, 6, 2, 1));
+    stage_link(104, simple_link(104, 0, 1, 6, 2, 1));
+    for (int k = 0; k < ROUNDS; k++) begin
+      window(2 * k, SPACING * k + 10, SPACING * k + OPEN_A, 1, 0, 0, 0);
+      window(2 * k + 1, SPACING * k + 10, SPACING * k + OPEN_A + 1, 0, 1, 0, k == ROUNDS - 1);
+      if (staged.size() >= 32)
+        send_config();
+    end
+    send_config();
+    schedule_on(32'h100000);
+    cycle_pulse(0);
+    cs = last_cycle_ns;
+    for (int k = 0; k < ROUNDS; k++) begin
+      int link;
+      int other;
+      int residue;
+      int missing;
+      link = $urandom_range(1) ? 96 : 104;
+      other = (link == 96) ? 104 : 96;
+      wait_all_sent(tags);
+      residue = events_taken() % 4;
+      wait_until(cycle_time(cs, SPACING * k + 12));
+      tags.push_back(send_frame(93, LENGTH_MIN, EXPECT_ADMIT));
+      tags.push_back(send_frame(link, LENGTH_MIN, EXPECT_ADMIT));
+      edge_b = cycle_time(cs, SPACING * k + OPEN_A + 1);
+      wait_until(edge_b - 1000.0 + real'(k % 3) * io_period);
+      while ($realtime < edge_b + 500.0) begin
+        if (host_queue.size() < 4)
+          void'(send_frame(link, 4, EXPECT_DROP));
+        @(negedge io_clk);
+      end
+      missing = (5 - residue) % 4;
+      if (missing == 1 || missing == 3)
+        tags.push_back(send_frame(95, LENGTH_MIN, EXPECT_ADMIT));
+      if (missing == 1 || missing == 2)
+        tags.push_back(send_frame(other, LENGTH_MIN, EXPECT_ADMIT));
+    end
+    wait_host_idle();
+    wait_all_sent(tags);
+    schedule_off();
+    drain(5000.0, 100000.0);
+  endtask
+
   task automatic run_same_link();
     watchdog_ns = 4.0e6;
     stage_link(90, simple_link(90, 1, 0, 7, 1, 1));
@@ -1804,6 +1947,7 @@ module egr_tb;
       end
     join
     drain(5000.0, 300000.0);
+    completion_beside_release();
     board.final_check(1);
     buffer_probe(91);
   endtask
@@ -2320,6 +2464,19 @@ module egr_tb;
     end
   endtask
 
+  // WINDOW EDGE BOUND
+  real edge_bound_ns;
+
+  function automatic void window_edge_report();
+    real worst;
+    int judged;
+    board.check_window_edges(edge_bound_ns, $realtime, ENTRIES_BUILT, worst, judged);
+    $display("run %s: window edge to tx_en: worst %0.2f io cycles (%0.1f ns) over %0d edges, bound %0.2f io cycles (%0.1f ns)",
+             test, worst / io_period, worst, judged, edge_bound_ns / io_period, edge_bound_ns);
+    if (judged == 0)
+      board.error("no window end with a waiting frame was judged");
+  endfunction
+
   // The backlog offers one link every few hundred nanoseconds, so one pass over
   // 61 waiting links at 330 ns each bounds the time to find one for a free channel.
   task automatic run_displace();
@@ -2379,7 +2536,17 @@ module egr_tb;
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 8.695;
     io_period = (test == "capacity") ? 4.348 : 20.0;
-    tick_ns = TICK_CYCLES * core_period;
+
+    // Each half period is rounded to the 1 ps precision (8.695 ns runs as 8.696 ns), and the time
+    // base counts the clock as it runs, so ticks are taken from the rounded period.
+    tick_ns = TICK_CYCLES * 2.0 * real'($rtoi(core_period * 500.0 + 0.5)) / 1000.0;
+
+    // Interface, "Window edge at the pins": ten core and six io_clk cycles, and half an io_clk
+    // cycle more to the sample on the falling edge
+    edge_bound_ns = 10.0 * tick_ns / TICK_CYCLES + 6.5 * io_period;
+    if ($value$plusargs("edge_bound_ns=%f", edge_bound_ns))
+      $display("run %s: window edge bound set to %0.1f ns", test, edge_bound_ns);
+
     board = new(tick_ns, io_period);
     sync_ns = board.sync_ns;
     launch_ns = board.launch_ns;
