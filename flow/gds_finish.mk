@@ -7,11 +7,13 @@ FILLED_GDS ?= $(FLOW_RESULTS)/6_final_filled.gds
 SEAL_GDS ?= $(WORK_HOME)/objects/ihp-sg13g2/egr_chip/base/sealring.gds
 SEAL_FILL_LOG ?= 6_seal_fill
 HANDOFF_DIR ?= $(FLOW_PROJECT)/build/handoff
+PICTURE_ODB ?= $(FINAL_ODB)
+PICTURE_PNG ?= $(WORK_HOME)/egr_chip_units.png
 
 # Reads one setting of flow/config.mk through the flow's own make
 FLOW_SETTING = $(shell $(ORFS) print-$(1) | sed 's/^$(1): //')
 
-.PHONY: seal-fill handoff handoff-views test-seal-fill
+.PHONY: seal-fill handoff handoff-views layout-picture test-seal-fill
 
 seal-fill: $(FILLED_GDS)
 
@@ -67,6 +69,17 @@ handoff-views: $(FINAL_ODB)
 	$(call HANDOFF_VIEW,slow,1.12)
 	$(call HANDOFF_VIEW,typ,1.0)
 	$(call HANDOFF_VIEW,fast,0.88)
+
+# LAYOUT PICTURE
+# PICTURE_ODB can name the database of an earlier stage
+layout-picture:
+	mkdir -p $(WORK_HOME) $(dir $(PICTURE_PNG))
+	rm -f $(WORK_HOME)/egr_chip_units.txt
+	PICTURE_ODB=$(PICTURE_ODB) PICTURE_BOXES=$(WORK_HOME)/egr_chip_units.txt \
+	  $(call ORFS_RUN,$(FLOW_PROJECT)/flow/unit_boxes.py,unit_boxes) > /dev/null
+	klayout -zz -r $(FLOW_PROJECT)/flow/unit_picture.py \
+	  -rd boxes=$(WORK_HOME)/egr_chip_units.txt -rd image=$(PICTURE_PNG)
+	ls -l $(PICTURE_PNG)
 
 # The fill step must refuse a layout whose bond pad reaches the seal ring
 test-seal-fill: $(FINAL_GDS) $(SEAL_GDS)
