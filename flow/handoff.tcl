@@ -13,10 +13,38 @@ adjust_rc -cc_factor $::env(HANDOFF_CAP_SCALE) -gndc_factor $::env(HANDOFF_CAP_S
 write_spef $folder/egr_chip_$corner.spef
 read_spef $folder/egr_chip_$corner.spef
 
-# TIMING MODEL
+# CONSTRAINTS
 read_sdc $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
+
+# PIN TIMING
+# Output arrivals are ns after the io_clk edge at its pin. The integration
+# notes take their board timing from this report.
+proc pin_path {args} {
+  set ends [find_timing_paths {*}$args -group_path_count 1]
+  if {[llength $ends] == 0} {
+    error "no path for $args"
+  }
+  set end [lindex $ends 0]
+  set last [lindex [get_property $end points] end]
+  return [format "%.3f %.3f %s %s" [get_property $end slack] [get_property $last arrival] \
+    [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+}
+
+set host_inputs [get_ports {host_data[*] host_valid host_sop host_eop host_bytes[*]}]
+set rmii_outputs [get_ports {txa_txd[*] txa_tx_en txb_txd[*] txb_tx_en}]
+set report [open $folder/egr_chip_${corner}_pins.txt w]
+puts $report "figure slack arrival startpoint endpoint"
+puts $report "host_inputs_setup [pin_path -path_delay max -from $host_inputs]"
+puts $report "host_inputs_hold [pin_path -path_delay min -from $host_inputs]"
+puts $report "host_ready_latest [pin_path -path_delay max -to [get_ports host_ready]]"
+puts $report "host_ready_earliest [pin_path -path_delay min -to [get_ports host_ready]]"
+puts $report "rmii_latest [pin_path -path_delay max -to $rmii_outputs]"
+puts $report "rmii_earliest [pin_path -path_delay min -to $rmii_outputs]"
+close $report
+
+# TIMING MODEL
 # The model leaves out the SDC's 5% derates whether they are set or not. Its
 # clock-to-output arcs match sign-off once the top derates them, but its
 # setup and hold arcs carry no variation of the paths inside.
