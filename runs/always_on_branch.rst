@@ -1,0 +1,115 @@
+Always-on clock branch
+======================
+
+At idle every root gate is closed, yet the second release run drew 8.74 mW
+of standard-cell power, 20.7% of full load (Workload power). Of that, 6.0 mW
+was the tree of the two always-on branches: 4.92 mW on ``core_clk`` and
+1.09 mW on ``io_clk``. The branches clock few registers. On the placed and
+tree-built database of the release flow (run of 01db181, 4_cts) they hold:
+
+=================== ========= ==================== =================== =====================
+branch              sinks     x span (um)          y span (um)         buffers and inverters
+=================== ========= ==================== =================== =====================
+``core_clk``        281       921 to 2627          438 to 2223         139 buf_16, 35 buf_8, 26 inverters
+``io_clk``          113       558 to 1753          438 to 1867         56 buf_16, 21 buf_8, 15 smaller
+=================== ========= ==================== =================== =====================
+
+The ``core_clk`` sinks are the integration unit (86), the eligibility array's
+window registers (59), the time base (52), 21 leaf clock gates, the
+synchronizers of the host and transmit FIFOs (49) and a few enable and reset
+registers. They lie between the clock root at the south edge (y 438 um) and
+the north of the core, so the tree builder spans the core with an H-tree of
+``buf_16`` stages, and the balance step adds its delay chains on top.
+
+Hand-built branch
+-----------------
+
+The trial flow replaces the tree builder on these two branches. Sinks are
+split by location into groups of at most eight within 120 um, each group
+gets one buffer sized for its load (``buf_4``, ``buf_8`` or ``buf_16``), and
+the groups are grouped again up to one head buffer beside the root gates.
+The balance step then delays the branch as a whole. It also takes the
+synchronizer first stages out of hold repair in the flow (a crossing in
+func, never captured in shift), and gives every clock pin more than 300 um
+from its tree buffer a buffer of its own.
+
+Estimated at the tree stage (typical corner, clock activity only, placement
+parasitics), the always-on trees drew:
+
+================================================ =========== ====================================
+tree                                             power (mW)  note
+================================================ =========== ====================================
+tree builder (release flow)                      5.99        core 149 buf_16 and 51 buf_8
+hand-built groups                                3.05
+hand-built groups behind one root buffer         2.45        gated trees 1 ns later, not kept
+clock pins of the always-on sinks alone          1.42        part of every row above
+================================================ =========== ====================================
+
+These figures come from experiment runs whose logs went with the machine
+that ran them. Only the figures noted at the time remain.
+
+Trial runs
+----------
+
+Trial A ran the hand-built branch (commit 21ec978 of the trial branch)
+through global route, and was stopped in detailed route when its machine was
+replaced. Trial C is ``make signoff`` on commit 52dc924, which adds the far
+rule to the branch's inner nets, beside the release run of 01db181 on the
+same machine and thread count.
+
+=============================== =================== =================== ===================
+figure                          release flow        trial A             trial C
+=============================== =================== =================== ===================
+tree: slew buffers              --                  345 + 118 + 12      375 + 134 + 23
+tree: mean latency core, io     3.99, 4.09 ns       4.80, 4.74 ns       5.23, 5.16 ns
+hold buffers at the tree stage  1,206               2,017               2,259
+hold repair at global route     2,200 s, stuck      2,362 s             1,545 s
+global route, final guides      -0.278 / -0.217 ns  -2.306 / -1.422 ns  -1.643 / -1.971 ns
+post-route round, first read   -0.42 / -0.41 ns    --                  -1.37 / -1.51 ns
+=============================== =================== =================== ===================
+
+Slack is setup / hold as the flow reads it, at the end of its repair on the
+final guides and at the start of the post-route repair round. Trial C was
+stopped in that round's detailed route, which still had 1,347 violations
+after ten iterations and 16 minutes, so that the release run could finish
+alone. Its idle power was therefore not measured on a routed database, and
+no sign-off check ran on it.
+
+Global route
+------------
+
+We read trial C's global-route database in an OpenSTA session with its
+estimated parasitics at both corners. The worst setup and hold paths are
+both at the slow corner. The worst setup path is a configuration register
+behind the ingress root gate and a leaf gate into the integration unit's
+window registers on the always-on branch::
+
+  4.313 ^ u_core.u_cfg_ctrl.cycle_length[1]$_DFFE_PN0P_/CLK
+  ...
+  3.721 ^ u_core.u_tt_integration.channel[1].u_track.window_next_start[23]$_DFF_PN0_/CLK
+         (12.416 in the next cycle)
+  -0.510   slack (VIOLATED)
+
+The launch clock passes the root gate, eight tree buffers, a leaf gate and
+two balance chains (4.31 ns). The capture clock on the always-on branch
+still carries balance chains as well, 3.72 ns in all. The worst hold paths
+show the same spread the other way, up to 3.1 ns on ``io_clk``::
+
+  2.959 ^ u_core.u_tx_fifo_b.rd_bin_q[1]$_DFFE_PN0P_/CLK     (always-on)
+  6.077 ^ u_core.u_rmii_tx_b.sequence_q[4]$_DFFE_PN0P_/CLK   (gated, balanced)
+  -1.657   slack (VIOLATED)
+
+The hand-built groups halve the branch's tree power at the tree stage, but
+the balance step still puts its chains on the always-on branch, and the
+branch's latency moves by up to a nanosecond between the tree stage and
+global route. Both trials came out of global route with hold misses of
+1.4 to 2.0 ns that the release flow does not have, so the release keeps the
+tree builder's always-on branch and its idle power.
+
+The next attempt follows from the sink table. The always-on sinks sit in
+three clusters (the integration unit and the array's window registers in the
+north-east, the time base, and the FIFO synchronizers in the middle), while
+the root is at the south edge. Placing them in one region beside the root
+gates would shorten the branch to a few buffers. The balance step must then
+leave that branch alone and take its latency as the target of the gated
+ones.
