@@ -9,12 +9,11 @@ port in the Interface note. Coordinates are in micrometres from the die's
 south-west corner, and a bond pad is given by its centre. Every bond pad is
 70 x 70 um on TopMetal2, 70 um inside the die edge.
 
-Unless stated otherwise, the measured figures come from the repaired release
-layout: the routed database of the release run of da2df31 after one round
-of the post-route repair stage (run record Second release run), with the
-timing of sign-off on it (parasitics from sign-off's extraction, the
-committed SDC of each mode, 5% on-chip variation). A full release of the
-current flow will replace them.
+Unless stated otherwise, the measured figures come from release 1.0: the
+final database and filled GDS of the release run of commit 01db181 (run
+record Release 1.0), with the timing of sign-off on it (parasitics from
+sign-off's extraction, the committed SDC of each mode, 5% on-chip
+variation).
 
 Clocks
 ------
@@ -87,28 +86,33 @@ The outputs are ``sg13g2_IOPadOut16mA`` cells. Their Liberty limit of
 reach 15 pF, and sign-off holds them to that range. A heavier board load
 would fall outside any characterized figure.
 
-We measured the pins on the repaired release layout in func mode:
+The pin figures of release 1.0 in func mode are:
 
 =================================== ========= ========= ========= ================
 figure                              slow      typical   fast      limit
 =================================== ========= ========= ========= ================
-host inputs, setup slack            6.828     8.153     8.850     at least 0
-host inputs, hold slack             0.114     0.622     0.913     at least 0
-``host_ready``, latest output       10.628    6.746     4.728     11.4 (12 less
+host inputs, setup slack            6.990     8.238     8.905     at least 0
+host inputs, hold slack             0.125     0.647     0.929     at least 0
+``host_ready``, latest output       10.697    6.799     4.769     11.4 (12 less
                                                                   0.6 uncertainty)
-``host_ready``, earliest output     9.354     5.751     3.937     0.05
-RMII outputs, latest output         10.436    6.472     4.432     11.4
-RMII outputs, earliest output       8.425     5.060     3.401     0.05
+``host_ready``, earliest output     9.416     5.798     3.974     0.05
+RMII outputs, latest output         10.557    6.548     4.483     11.4
+RMII outputs, earliest output       8.471     5.091     3.426     0.05
 =================================== ========= ========= ========= ================
 
 All figures are in ns after the ``io_clk`` edge at the pin, with 10 pF on
-each output. The worst host input for setup is ``host_valid`` and for hold
-``host_data[13]`` at slow. The latest RMII output is ``txa_tx_en`` and the
-earliest ``txb_txd[1]``. The figures were read in an OpenSTA session on that
-database with sign-off's SPEF and the func SDC, and equal sign-off's own
-report wherever it lists the same path. Hold at the host inputs is tightest
-at slow, where the clock tree's insertion delay is longest (4.5 ns on
-average, against 2.1 ns at fast).
+each output. The worst host input for setup is ``host_valid`` at every
+corner, and for hold ``host_data[3]`` at slow and typical and
+``host_data[30]`` at fast. The latest RMII output is ``txa_tx_en`` and the
+earliest ``txb_txd[1]``. The figures come from the pin report of
+``make handoff`` (``egr_chip_slow_pins.txt`` and the same for typical and
+fast). It times the final database in a session of its own at each corner,
+with its own extraction under sign-off's rules and scaling and the func
+SDC. Its limits agree with the table: each latest output plus its slack is
+11.4 ns, and each earliest output less its slack is 0.05 ns. Hold at the
+host inputs is tightest at slow, where the clock tree's insertion delay is
+longest (4.5 ns on average at the host input register, against 2.1 ns at
+fast, without the derates).
 
 Test mode and scan
 ------------------
@@ -133,7 +137,8 @@ ANDs the last flop with ``test_mode`` at ``scan_out[k]``. The flops are
 ordered by location: the core is read in 16 horizontal strips, alternately
 west to east and east to west, and that sequence is cut into four, so
 chain 0 covers the south of the core and chain 3 the north. We traced the
-chains in the netlist of the repaired release layout:
+chains in the final netlist of release 1.0, the one that the scan shift
+simulation reads:
 
 ====== ========= ============ ======== ============== ============
 chain  flops     ``io_clk``   lockup   ``core_clk``   last flop
@@ -149,8 +154,8 @@ A load takes 2,420 shift cycles, 96.8 us at 25 MHz. The lockup latch
 (``sg13g2_dllrq_1``, reset tied high) is transparent while the ``io_clk``
 of the last I/O flop is low. It holds that flop's bit through the high
 phase, so a ``core_clk`` edge that arrives later than the ``io_clk`` edge
-still takes the old bit. The release run's scan shift simulation passed on
-all four chains.
+still takes the old bit. The scan shift simulation passes on all four
+chains of release 1.0.
 
 During the whole test program the tester must hold:
 
@@ -167,14 +172,14 @@ During the whole test program the tester must hold:
 
 The scan ports keep the host bus figures against the ``core_clk`` edge at
 the pin: ``scan_in`` is valid at most 9 ns after the edge and held 2 ns,
-and ``scan_out`` must be valid 8 ns before the next edge. Shift mode on the
-repaired release layout has +1.599 ns of setup slack at slow and -0.064 ns
-of hold slack at fast (an open item, below).
+and ``scan_out`` must be valid 8 ns before the next edge. Shift mode on
+release 1.0 has +1.656 ns of setup slack at slow and -0.027 ns of hold
+slack at fast (an open item, below).
 
 Capture has no mode of its own. The shift SDC times every path on one edge
 of the two clocks, functional inputs of the flops included, so it also
 covers a capture with both clocks from one source. Its hold misses (below)
-are such paths, from transmit FIFO B into the byte register of
+are such paths, from transmit FIFO B into the word registers of
 ``rmii_tx_b``.
 
 Supplies
@@ -202,12 +207,13 @@ core supply around the die. The core ring joins them on the east and west
 edges, and the north and south supply pads feed the core through the rails
 (Floorplan, Power grid).
 
-The last measured static IR drop is 0.48% (5.7 mV) on the worst rail, at
-the full-load power of the workload run (45.63 mW at the typical corner),
-with the supply fed at the pads only. It comes from the release run of
-da2df31 (run record Second release run). The limit is 2% at 1.25 times
-that power, so 1.6% at full load. A newer release run will replace the
-figure.
+The static IR drop of release 1.0 is 0.48% (5.75 mV) on the worst rail,
+``VDD``, and 0.40% (4.85 mV) on ``VSS``. Sign-off computes it from the
+activity of the whole workload run (45.56 mW at the typical corner), with
+the supply fed at the pads only. The steady phase of that run, which is
+full load, draws 51.65 mW. The limit is 2% at 1.25 times full-load power,
+and sign-off holds its figure to 1.6%. A static drop scales with the
+current, so at 1.25 times the steady phase it is about 0.7%.
 
 Keep-out for the process monitor and temperature sensor
 ---------------------------------------------------------
@@ -222,9 +228,9 @@ process monitor and the temperature sensor. It spans (2720.16, 2353.56) to
 * no Metal1, Metal2, Metal3 or Metal4, which routing obstructions keep out
   of it.
 
-Metal5 is open to signals over the square, but on the repaired release
-layout no signal wire of any layer enters it. Only the core grid passes
-over it, with no via below TopMetal1:
+Metal5 is open to signals over the square, but on release 1.0 no signal or
+clock wire or via of any layer enters it. Only the core grid passes over
+it, with no via below TopMetal1:
 
 ========== =========== ====== ================================================
 layer      direction   net    centre lines (3.0 um wide, 75.6 um pitch)
@@ -236,12 +242,16 @@ TopMetal2  east-west   VSS    y = 2413.90, 2489.50, 2565.10, 2640.70
 ========== =========== ====== ================================================
 
 A further VDD strap on TopMetal1 at x = 2719.24 overlaps the square's west
-edge by 0.58 um. The two layers meet in 32 vias over the square, four of
-them on that edge strap. The fill step is written to leave Activ, GatPoly
-and Metal1 to Metal4 out of the square and to fill Metal5, TopMetal1 and
-TopMetal2 there, so the fill must be made again once the analog blocks are
-placed. We did not measure the fill, because the repaired release layout
-has no GDS.
+edge by 0.58 um. The TopMetal2 straps do not all reach the east edge: the
+four VDD straps end at x = 2947.54, and the VSS straps at y = 2413.90 and
+2565.10 end at x = 2985.34. The two layers meet in 32 vias over the
+square, four of them on that edge strap.
+
+The fill step leaves Activ, GatPoly and Metal1 to Metal4 out of the square
+and fills Metal5, TopMetal1 and TopMetal2 there, so the fill must be made
+again once the analog blocks are placed. In the filled GDS of release 1.0
+the square holds no shape on Activ, GatPoly or Metal1 to Metal4, and fill
+covers 51% of it on Metal5, 27% on TopMetal1 and 24% on TopMetal2.
 
 On the north and east the square faces the core ring, 5 um outside the
 core on TopMetal1 and TopMetal2, and then the pad ring. On the west it faces
@@ -250,10 +260,11 @@ the south the halo of the schedule SRAM, whose top is at y = 2311.18. The
 halos keep out cells but not wires, so signals can leave the square on
 Metal2 to Metal5 across its west and south edges. The nearest rows lie in
 the 69 um band between the two halos (y = 2351.18 to 2420.54), which meets
-the square's west edge at its south end, and the nearest cell on the
-repaired release layout sat 30.7 um from the square. The nearest pads are
-the north and east supply pairs (VDD at (2568, 2985) and (3315, 2304), VSS at
-(2854, 2985) and (3315, 2557)). No signal pad is kept for the analog blocks.
+the square's west edge at its south end. Filler cells run up to that edge,
+and the nearest logic cell on release 1.0, a tie cell of state SRAM 1,
+sits 30.7 um from the square. The nearest pads are the north and east
+supply pairs (VDD at (2568, 2985) and (3315, 2304), VSS at (2854, 2985)
+and (3315, 2557)). No signal pad is kept for the analog blocks.
 
 SRAM test ports
 ---------------
@@ -344,41 +355,54 @@ and ``cycle_start`` come from the SDC's 8 ns bounds on those asynchronous
 inputs, and the scan ports have no arcs, because func holds them by case
 analysis.
 
-We made every view but the GDS with ``make handoff-views`` on the repaired
-release layout, at 2 threads in 2 minutes. That layout has no GDS of its own,
-so the GDS copy was not run. On those views:
+The views of release 1.0 come from ``make handoff`` in the release run, the
+GDS included. The pin reports come from ``make handoff-views`` of the later
+commit 0e243dc on the same database, which adds the pin timing section to
+the hand-off script. Its other views equal those of the release run, the
+SPEF apart from its date. We checked them:
 
 * Each Liberty file loads in OpenSTA, and a wrapper around the model, timed
-  with the func SDC and propagated clocks, gave the slack of sign-off at
-  ``host_ready`` and ``txa_txd[0]`` within 6 ps at every corner. At
-  ``host_valid`` and ``host_data[0]`` it was better by the derates above.
-* The three SPEF files total 1,037, 926 and 815 pF of wire capacitance, the
+  with the func SDC and propagated clocks, gave the slack of the flat
+  netlist below at ``host_ready`` and ``txa_txd[0]`` within 7 ps at every
+  corner. At ``host_valid`` and ``host_data[0]`` it was better by 0.19 to
+  0.57 ns, as the derates above explain.
+* The three SPEF files total 1,041, 930 and 818 pF of wire capacitance, the
   same as sign-off's, and the typical one is identical to sign-off's apart
   from its date.
-* The netlist with the SPEF, the kit's Liberty and the func SDC, timed flat
-  in OpenSTA, read without a warning and gave setup -0.197 ns and hold
-  +0.042 ns at slow and setup +5.217 ns and hold -0.028 ns at fast, equal
-  to sign-off.
+* The netlist with the SPEF, the kit's Liberty as sign-off reads it and the
+  func SDC, timed flat in OpenSTA, read without a warning and gave setup
+  -0.423 ns (6 endpoints) and hold +0.006 ns at slow, and setup +5.155 ns
+  and hold +0.014 ns at fast, equal to sign-off.
 
 Open at release
 ---------------
 
-The design is not signed off. The views carry these open items, each with
-its figure on the repaired release layout unless stated:
+The design is not signed off. The views carry these open items of
+release 1.0:
 
-* Setup is -0.197 ns in func at slow on 2 endpoints (-3.599 ns on the
-  release run itself, before the repair round).
-* Hold is -0.028 ns in func at fast, on a scan input inside transmit FIFO
-  B. In shift it is -0.064 ns at fast and -0.036 ns at typical, from
-  transmit FIFO B into the byte register of ``rmii_tx_b``.
-* 10 pins are over their capacitance limit at slow (worst 339 fF against
-  300 fF) and 1 at typical. Slew and fanout are met.
-* Clock-pin slew is 445 ps at typical, with 115 pins over the 150 ps limit
-  around the SRAM banks.
-* Standard-cell power at idle is 20.7% of full load against 15% (release run
-  of da2df31). Quarter load and SRAM idle power are met.
-* Sign-off's routing check counts the bond pads on TopMetal2 as signal
-  wires above Metal5. It is a fault of the command, and the floorplan check
-  holds the router to Metal5 instead.
-* The window edge bound is checked by an assertion that the sign-off bench
-  build leaves out, so it was checked in a separate build only.
+* Setup is -0.423 ns in func at slow, on 6 of 20,495 endpoints and
+  -1.031 ns in all. The worst path runs from ``u_tx_ctrl_b.rd_page[8]`` into
+  the address register of frame buffer bank 5, where an ``sg13g2_nand3_1``
+  drives 137 fF of a rerouted net at 1.85 ns slew. Typical and fast are
+  met.
+* Hold is met in func at every corner. In shift it is -0.027 ns at fast on
+  2 endpoints, from transmit FIFO B into the word registers of
+  ``rmii_tx_b``. Recovery is met.
+* 5 pins are over their slew limit at slow (worst 2.78 ns against
+  2.507 ns). 11 pins are over their capacitance limit at slow, 3 at typical
+  and 1 at fast (worst 431 fF against 300 fF, on the address register of
+  frame buffer bank 4). Fanout is met.
+* Clock-pin slew is 475.5 ps at typical, with 130 of 9,681 pins over the
+  150 ps limit, on leaf nets around the SRAM banks. The port registers are
+  met at every corner.
+* 2 nets are over the antenna ratio, one on Metal2 (344 against 200) and
+  one on Metal3 (768 against 200). The post-route repair round stops its
+  antenna repair after three rounds, and these two remained.
+* Standard-cell power at idle is 20.7% of full load against 15% (8.75 of
+  42.27 mW). Quarter load (38.0% against 40%) and SRAM idle power (1.6%
+  against 10%) are met.
+* Sign-off's routing check counts the bond pads on TopMetal2 of the 59
+  signal ports as wires above Metal5. It is a fault of the command. The
+  stand-in, ``make top-layer``, walks every signal and clock wire and via
+  of the final database, and on release 1.0 it finds none above Metal5 in
+  59,512 nets.

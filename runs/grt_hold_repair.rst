@@ -50,8 +50,9 @@ the launching bank register's::
   -0.191   slack (VIOLATED)
 
 The leaf gate hangs on a long wire from a loaded tree buffer, so the skew
-comes from the clock, and every hold buffer on the short scan path is spent
-against it. The far-pin rule was meant to shorten such wires, but it added
+comes from the clock. The path already holds one ``dlygate4sd3`` from the
+repair, and the repair's later iterations added buffers elsewhere while this
+endpoint stayed at its figure. The far-pin rule was meant to shorten such wires, but it added
 381 clock buffers, and the final guides read -12.8 ns setup before their
 repair, so that trial was stopped at global route.
 

@@ -36,6 +36,14 @@ release run 2             da2df31  sign-off    -3.599   -20.8      -0.085       
 flow of e30342d           e30342d  global rt   -0.278   --         --           0          --    final guides, fitted RC
 flow of e30342d           e30342d  sign-off    -0.416   -0.99      -0.035       0          --    timing checks only
 post-route repair         e30342d+ sign-off    -0.197   -0.26      -0.028       0          --    release 2 layout, timing only
+release run (stopped)     74af8ad  global rt   -0.278   --         -0.217       0          --    machine replaced in detailed route
+always-on A (stopped)     21ec978  global rt   -2.306   --         -1.422       0          --    hand-built always-on tree
+always-on C               52dc924  global rt   -1.643   --         -1.971       0          --    hand-built tree, far rule
+always-on C               52dc924  post-route  -1.37    --         -1.51        0          --    repair round 1, first read
+first stages (3 thr.)     48ef3d5  global rt   -0.449   --         -0.326       0          --    hold repair 2,668 s
+far pins (stopped)        84471fb  global rt   -5.732   --         -0.855       0          --    final guides, round 1
+release 1.0               01db181  global rt   -0.278   --         -0.217       0          --    hold repair 2,709 s
+release 1.0               01db181  sign-off    -0.423   -1.03      -0.027       0          0     59,964 cells, 1.271 mm2
 ========================= ======== =========== ======== ========== ============ ========== ===== ======================
 
 The full pass ran the flow of 0fd2e1b on the RTL of ff6e3e4 (the runs
@@ -67,7 +75,14 @@ to sign-off's extraction, which is about 0.5 ns more pessimistic at
 placement than the platform's (Wire parasitics and repair on the final
 guides).
 
+The always-on, first-stage and far-pin runs are trials on branch commits
+whose flow differs from the release flow only as their records say. The
+release 1.0 hold figure is shift mode's at fast, since func hold is met at
+every corner.
+
 Records: Entry count trial, Placement timing, Clock tree, First full pass,
 Release route, Release run, Post-route repair, Placement repair buffers,
 Wire parasitics and repair on the final guides, Quarter-load power, Metal
-fill over the logic, Second release run.
+fill over the logic, Second release run, Workload power on the repaired
+release layout, Always-on clock branch, Hold repair at global route, Release
+1.0 and its generated power tables (Workload power).
