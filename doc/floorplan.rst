@@ -242,6 +242,59 @@ chain        flops  io_clk flops   lockup latch
 3            2232   0              no
 ============ ====== ============== ==============
 
+Clock tree
+----------
+
+Each clock pad drives, within a few rows of where its clock enters the
+core, the root gates of its groups (six on ``core_clk``, three on
+``io_clk``) and one head buffer for its always-on branch. The root gates
+and their enable registers are moved there before the tree is built
+(``flow/clock_roots.tcl``), so a gate sees the clock ahead of its whole
+branch and its enable path is a few tens of microns long.
+
+Synthesis adds a leaf gate (``sg13g2_slgcp_1``) for every group of at least
+eight registers that share an enable, with its test enable on ``scan_en``.
+The host receiver's word registers keep their enable as a mux, because
+they are the input registers of the host bus. In the netlist of 74af8ad
+there are 162 leaf gates, and 7,150 of the 9,681 flops and latches sit
+behind one.
+
+============= ======= ============ ========================== ==============
+clock         root    leaf gates   flops behind a leaf gate   flops with no
+              gates                                           gate at all
+============= ======= ============ ========================== ==============
+``core_clk``  6       136          5,745                      2,410
+``io_clk``    3       26           1,405                      121
+============= ======= ============ ========================== ==============
+
+The always-on branch carries what must run at idle: the time base, the
+integration unit with the schedule SRAM, the eligibility scan, the FIFO
+pointers and synchronizers, the gate enables and the host input register.
+That is 260 flops, 21 leaf gates and the schedule SRAM on ``core_clk``,
+and 96 flops and 17 leaf gates on ``io_clk``. They lie wherever their
+units are, so the branch spans most of the core. The tree builder gave it
+an H-tree of ``sg13g2_buf_16`` stages every 100 um, 226 buffers on
+``core_clk`` alone, and at idle those buffers drew more than half of the
+standard-cell power. We build this branch ourselves instead. Its sinks are
+split at the median of the longer side until a group holds at most eight
+within 120 um, each group gets a buffer at its centre sized for its load
+(``buf_4``, ``buf_8`` or ``buf_16``), and the groups are grouped again in
+the same way up to the head buffer. The tree builder leaves those nets alone
+(CTS-0105) and builds the trees below the root gates and the leaf gates.
+
+After the tree (``flow/clock_tree.tcl``):
+
+* Clock pins over 150 ps at the slow corner get a buffer beside their
+  group. On the always-on branch only register, gate and SRAM pins count,
+  since its inner nets are long by design and a buffer there costs idle
+  power.
+* Delay chains lift early branches so that both clocks reach one target,
+  because shift times the two clocks as one pair. A pin above an SRAM is
+  never delayed, so the SRAMs keep the early clock that their read path
+  needs.
+* The port registers are lifted to the mean of their own clock, which is
+  where their port budgets count from.
+
 Flow and checks
 ---------------
 

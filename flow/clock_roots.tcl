@@ -65,12 +65,55 @@ foreach {clock_port direction} {core_clk -1 io_clk 1} {
 }
 
 # UNGATED BRANCH
-# The tree builder balances each gated branch on its own, and in the first
-# tree registers on the bare root arrived 1.1 to 1.6 ns ahead of those behind
-# a root gate. A buffer next to the root gates now takes every other register
-# and leaf gate of the root, so they get a tree of their own that starts where
-# the gated trees start. The SRAMs stay on the bare root, since their early
-# clock gives the read path its margin.
+# The registers and leaf gates that run at idle sit on one buffer next to the
+# root gates, and their tree is built here rather than by the tree builder. Its
+# H-tree of buf_16 stages spanned the core for a few hundred sinks and drew
+# most of the idle power. Sinks are split by location into groups of at most
+# eight, each driven by a buffer sized for its load, and the groups are grouped
+# again up to the head buffer. The balance step later delays the branch as a
+# whole. An SRAM on this branch joins it too, and stays early, because the
+# balance step never delays a pin above an SRAM.
+set ::ungated_cap_per_um 0.0002   ;# pF, clock wire on Metal3 to Metal5
+set ::ungated_pin_cap 0.004       ;# pF, flop or gate clock pin
+
+proc location {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc span {items} {
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+               [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+# Halves at the median of the longer side until a group has at most eight
+# members within max_span (dbu, half perimeter)
+proc split_groups {items max_span} {
+  lassign [span $items] width height
+  if {[llength $items] <= 8 && $width + $height <= $max_span} {
+    return [list $items]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $max_span] \
+                 [split_groups [lrange $sorted $half end] $max_span]]
+}
+
+proc group_cell {items} {
+  lassign [span $items] width height
+  set load [expr {[llength $items] * $::ungated_pin_cap \
+                  + ($width + $height) / 1000.0 * $::ungated_cap_per_um * 1.5}]
+  if {$load < 0.035} {
+    return sg13g2_buf_4
+  } elseif {$load < 0.1} {
+    return sg13g2_buf_8
+  }
+  return sg13g2_buf_16
+}
+
 foreach clock_port {core_clk io_clk} {
   set pad [$block findInst u_pad_$clock_port]
   set root_net [[$pad findITerm p2c] getNet]
@@ -87,21 +130,44 @@ foreach clock_port {core_clk io_clk} {
     if {[string match "u_core.u_clock_ctrl.u_gate_*" [$inst getName]]} {
       continue
     }
-    if {[[$inst getMaster] getType] eq "BLOCK"} {
-      continue
-    }
-    # One name per get_pins call, because a Tcl list escapes the backslashes
-    # of bus bits a second time and those registers were silently left out.
-    lappend loads [get_pins "[$inst getName]/[[$sink getMTerm] getName]"]
+    lappend loads $sink
   }
 
-  set head [insert_buffer -net [$root_net getName] -buffer_cell sg13g2_buf_8 -location [list $x $y] \
-    -load_pins $loads -buffer_name clock_${clock_port}_ungated_]
-  # The tree builder skips any net that a buffer of timing repair already
-  # drives (CTS-0105), which left the whole ungated branch to max-length
-  # buffers. Marked as a netlist cell, the head buffer gets its tree.
+  # One name per get_pins call, because a Tcl list escapes the backslashes
+  # of bus bits a second time and those registers were silently left out.
+  set head [insert_buffer -net [$root_net getName] -buffer_cell sg13g2_buf_16 -location [list $x $y] \
+    -load_pins [lmap sink $loads {get_pins "[[$sink getInst] getName]/[[$sink getMTerm] getName]"}] \
+    -buffer_name clock_${clock_port}_ungated_]
+  # As a netlist cell the head buffer leaves the root net to the tree builder,
+  # which otherwise skips a net that a repair buffer loads (CTS-0105).
   [sta::sta_to_db_inst $head] setSourceType NETLIST
-  puts "Ungated branch of $clock_port: [llength $loads] loads"
+  set head_net [[[sta::sta_to_db_inst $head] findITerm X] getNet]
+
+  set level 0
+  set max_span 120000
+  while {[llength $loads] > 8} {
+    incr level
+    set items [lmap sink $loads {concat [list $sink] [location $sink]}]
+    set next {}
+    foreach group [split_groups $items $max_span] {
+      set members [lmap item $group {lindex $item 0}]
+      set xs [lmap item $group {lindex $item 1}]
+      set ys [lmap item $group {lindex $item 2}]
+      set gx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / 1000.0}]
+      set gy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / 1000.0}]
+      set buffer [insert_buffer -net [$head_net getName] -buffer_cell [group_cell $group] \
+        -location [list $gx $gy] \
+        -load_pins [lmap sink $members {get_pins "[[$sink getInst] getName]/[[$sink getMTerm] getName]"}] \
+        -buffer_name clock_${clock_port}_ungated_l${level}_ -net_name clock_${clock_port}_ungated_l${level}_net_]
+      lappend next [[sta::sta_to_db_inst $buffer] findITerm A]
+    }
+    puts "Ungated branch of $clock_port, level $level: [llength $loads] loads in [llength $next] groups"
+    set loads $next
+    set max_span 100000000
+  }
 }
+
+# The tree builder skips the nets that these buffers drive (CTS-0105),
+# and still finds the leaf gates below them.
 
 detailed_placement

@@ -235,6 +235,14 @@ for {set round 1} {$round <= 3} {incr round} {
       continue
     }
     set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    # The ungated branch's inner nets are long by design, and a buffer on them
+    # draws idle power, so there only register, gate and SRAM pins count.
+    if {[string match "clock_*_ungated_*" [[$driver getInst] getName]]} {
+      set loads [lmap iterm $loads {
+        set inst [$iterm getInst]
+        expr {[clock_input $inst] eq "NULL" || [string match "*gcp*" [[$inst getMaster] getName]] ? $iterm : [continue]}
+      }]
+    }
     set slow [lmap iterm $loads {
       expr {[get_property [get_pins [pin_name $iterm]] slew_max] > $::slew_limit ? $iterm : [continue]}
     }]
