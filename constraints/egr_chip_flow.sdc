@@ -70,8 +70,8 @@ set_max_delay 8.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clo
 set_min_delay 0.0 -from [get_clocks io_clk] -to [get_clocks core_clk]
 set_min_delay 0.0 -from [get_clocks core_clk] -to [get_clocks io_clk]
 # The first stage of every synchronizer samples a signal of the other clock
-# or a port. Its D input is never timed for hold at sign-off, since the func
-# SDC leaves hold between the clocks out and in shift the scan mux selects
-# SCD. Here global route spent 45 minutes on one such hold that its buffers
-# never moved, so these pins are left out of hold repair.
+# or a port, and is never captured for hold: in func the clocks are
+# unrelated, and in shift the scan mux selects SCD. Global route spent 45
+# minutes on one such hold that its buffers never moved, so these pins are
+# left out of hold repair here and out of hold in the shift SDC.
 set_false_path -hold -to [get_pins {*meta_q*/D}]

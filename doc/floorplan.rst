@@ -236,11 +236,14 @@ are stitched after global placement (``flow/scan_stitch.tcl``):
 ============ ====== ============== ==============
 chain        flops  io_clk flops   lockup latch
 ============ ====== ============== ==============
-0            2231   954            yes
-1            2231   569            yes
-2            2231   0              no
-3            2232   0              no
+0            2,419  728            yes
+1            2,420  502            yes
+2            2,419  293            yes
+3            2,420  0              no
 ============ ====== ============== ==============
+
+The counts are traced in the netlist of the second release run (da2df31),
+whose 9,678 flops are all in a chain.
 
 Clock tree
 ----------
@@ -257,15 +260,16 @@ eight registers that share an enable, with its test enable on ``scan_en``.
 The host receiver's word registers keep their enable as a mux, because
 they are the input registers of the host bus. In the netlist of 74af8ad
 there are 162 leaf gates, and 7,150 of the 9,681 flops and latches sit
-behind one.
+behind one (counts of flops and latches).
 
-============= ======= ============ ========================== ==============
-clock         root    leaf gates   flops behind a leaf gate   flops with no
-              gates                                           gate at all
-============= ======= ============ ========================== ==============
-``core_clk``  6       136          5,745                      2,410
-``io_clk``    3       26           1,405                      121
-============= ======= ============ ========================== ==============
+============= ======= ============ ============== ============ ============
+clock         root    leaf gates   behind a leaf  behind a     on the
+              gates                gate           root gate    always-on
+                                                  alone        branch alone
+============= ======= ============ ============== ============ ============
+``core_clk``  6       136          5,745          2,150        260
+``io_clk``    3       26           1,405          25           96
+============= ======= ============ ============== ============ ============
 
 The always-on branch carries what must run at idle: the time base, the
 integration unit with the schedule SRAM, the eligibility scan, the FIFO
