@@ -137,6 +137,66 @@ the plan against the Interface note.
      - resets run (io reset alone in each cycle of a transfer), and the
        structure of the FIFO wrapper
 
+Clock structure after the freeze
+--------------------------------
+
+The always-on branch built by location, the far-pin buffers and the
+synchronizer hold exception changed the clock structure after the freeze,
+so the changed plan was reviewed the same way, against the requirements
+alone. The cases worked through and found sound were shift through root and
+leaf gates and across the lockup latch, the enable reset values, setup of
+the root and leaf gate enables at 8.695 ns with 3% uncertainty and 5% OCV,
+hold at the gates, the always-on branch's fanout and group size, the SRAM
+kept early, and the far-pin buffers. These cases failed or looked as if
+they could:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - An ``io_rst_n`` of 80 ns while ingress waits between host words with
+       its gate closed: nothing in the plan as read wakes ingress, so it
+       misses the reset level and joins the next frame to the open one. A
+       ``core_rst_n`` alone while the host is idle leaves ``host_ready``
+       high through the reset.
+     - high
+     - None needed. The ingress wake term carries ``host_fifo_rd_flush``,
+       the synchronized io reset level, so the gate opens for the whole
+       level. ``host_ready`` comes from a register on the ungated io clock
+       whose asynchronous reset includes ``core_rst_n``. The review read
+       the plan, which did not state either.
+     - resets run (each reset alone in mid-frame and in each cycle of a
+       transfer)
+   * - C2
+     - The kit's scan flop checks D whatever SCE holds, so shift still
+       times hold from one clock into a synchronizer's first stage, and
+       the flow's exception leaves it unrepaired.
+     - medium
+     - The shift SDC leaves the same pins out of hold, because D is never
+       captured with ``scan_en`` high.
+     - sign-off hold in shift at every corner
+   * - C3
+     - The scan table gave 8,925 chain flops against 9,681 flops and
+       latches in the netlist.
+     - medium
+     - The table was from an older netlist. It now gives the counts traced
+       in the netlist of the second release run, 9,678 flops in four chains
+       of 2,419 to 2,420.
+     - scan shift script on every release
+   * - C4
+     - The clock-tree table's column of flops with no gate (2,410 on
+       ``core_clk``) contradicted the 260 always-on flops.
+     - low
+     - The column counted flops behind a root gate alone. The table now
+       splits them from the always-on branch.
+     - Floorplan, Clock tree
+
 Model checking found three more faults in the plan: a copy lost when a
 two-channel frame was saved, a frame stranded by a configuration write that
 cleared both channel bits, and an event FIFO without a stated depth or room
