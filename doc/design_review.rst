@@ -137,6 +137,13 @@ the plan against the Interface note.
      - resets run (io reset alone in each cycle of a transfer), and the
        structure of the FIFO wrapper
 
+Model checking found three more faults in the plan: a copy lost when a
+two-channel frame was saved, a frame stranded by a configuration write that
+cleared both channel bits, and an event FIFO without a stated depth or room
+for a release. The first and third are fixed in the Microarchitecture note,
+and the fix of the second is a change of contract. All three are listed
+with their tests in Model checking, Findings.
+
 Clock structure after the freeze
 --------------------------------
 
@@ -196,10 +203,3 @@ they could:
      - The column counted flops behind a root gate alone. The table now
        splits them from the always-on branch.
      - Floorplan, Clock tree
-
-Model checking found three more faults in the plan: a copy lost when a
-two-channel frame was saved, a frame stranded by a configuration write that
-cleared both channel bits, and an event FIFO without a stated depth or room
-for a release. The first and third are fixed in the Microarchitecture note,
-and the fix of the second is a change of contract. All three are listed
-with their tests in Model checking, Findings.
