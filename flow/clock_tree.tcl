@@ -237,27 +237,28 @@ for {set round 1} {$round <= 3} {incr round} {
     }
     set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
     # The ungated branch's inner nets are long by design, and a buffer on them
-    # draws idle power, so there only register, gate and SRAM pins count.
-    if {[string match "clock_*_ungated_*" [[$driver getInst] getName]]} {
-      set loads [lmap iterm $loads {
-        set inst [$iterm getInst]
-        expr {[clock_input $inst] eq "NULL" || [string match "*gcp*" [[$inst getMaster] getName]] ? $iterm : [continue]}
-      }]
-    }
+    # draws idle power, so there the slew of register, gate and SRAM pins
+    # alone counts. Its buffers still count as far loads below.
+    set ungated [string match "clock_*_ungated_*" [[$driver getInst] getName]]
     set slow [lmap iterm $loads {
-      expr {[get_property [get_pins [pin_name $iterm]] slew_max] > $::slew_limit ? $iterm : [continue]}
+      set inst [$iterm getInst]
+      set end_pin [expr {[clock_input $inst] eq "NULL" || [string match "*gcp*" [[$inst getMaster] getName]]}]
+      expr {(!$ungated || $end_pin) && [get_property [get_pins [pin_name $iterm]] slew_max] > $::slew_limit ? $iterm : [continue]}
     }]
     set driver_master [[$driver getInst] getMaster]
 
     # A register or gate far from the tree buffer that drives it reads well
     # here, yet its routed wire detours through the bank channels: on the
     # second release layout every clock pin over 150 ps at typical hung 400 to
-    # 790 um from its buffer. Such pins are treated as slow.
+    # 790 um from its buffer. Such pins are treated as slow, and so is any far
+    # load of the ungated branch, since the latency of its long nets moved by
+    # most of a nanosecond between here and global route.
     if {[string match "sg13g2_buf*" [$driver_master getName]]} {
       lassign [centre $driver] driver_x driver_y
       foreach iterm $loads {
         set master [[$iterm getInst] getMaster]
-        if {[lsearch -exact $slow $iterm] >= 0 || !([$master isSequential] || [string match "*gcp*" [$master getName]])} {
+        set end_pin [expr {[$master isSequential] || [string match "*gcp*" [$master getName]]}]
+        if {[lsearch -exact $slow $iterm] >= 0 || !($end_pin || $ungated)} {
           continue
         }
         lassign [centre $iterm] x y
