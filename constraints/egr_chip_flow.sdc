@@ -69,3 +69,9 @@ set_max_delay 8.0 -ignore_clock_latency -from [get_clocks io_clk] -to [get_clock
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks io_clk]
 set_min_delay 0.0 -from [get_clocks io_clk] -to [get_clocks core_clk]
 set_min_delay 0.0 -from [get_clocks core_clk] -to [get_clocks io_clk]
+# The first stage of every synchronizer samples a signal of the other clock
+# or a port, and is never captured for hold: in func the clocks are
+# unrelated, and in shift the scan mux selects SCD. Global route spent 45
+# minutes on one such hold that its buffers never moved, so these pins are
+# left out of hold repair here and out of hold in the shift SDC.
+set_false_path -hold -to [get_pins {*meta_q*/D}]

@@ -62,3 +62,10 @@ set_input_delay -clock io_clk 0.0 [get_ports io_rst_n]
 # the test program must change either reset only while the clocks are stopped.
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports {core_rst_n io_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n io_rst_n}]
+
+# SYNCHRONIZER FIRST STAGES
+# With scan_en high every flop's mux selects SCD, so D is never captured in
+# shift. A synchronizer's first stage takes a signal of the other clock on D,
+# and the flow leaves that pin out of hold repair, so its hold is left out
+# here too. The kit's scan flop checks D whatever SCE holds.
+set_false_path -hold -to [get_pins {*meta_q*/D}]
