@@ -10,6 +10,7 @@ set ::balance_step 0.12   ;# ns, least delay worth a chain
 set ::balance_band 0.25   ;# ns, loads of one chain differ by less
 set ::balance_offset 0.2  ;# ns, mean arrival above the target
 set ::slew_limit 0.15     ;# ns at the slow corner, under 140 ps at typical
+set ::far_limit 300000    ;# dbu, clock pin to its tree buffer
 
 proc pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
@@ -238,11 +239,29 @@ for {set round 1} {$round <= 3} {incr round} {
     set slow [lmap iterm $loads {
       expr {[get_property [get_pins [pin_name $iterm]] slew_max] > $::slew_limit ? $iterm : [continue]}
     }]
+    set driver_master [[$driver getInst] getMaster]
+
+    # A register or gate far from the tree buffer that drives it reads well
+    # here, yet its routed wire detours through the bank channels: on the
+    # second release layout every clock pin over 150 ps at typical hung 400 to
+    # 790 um from its buffer. Such pins are treated as slow.
+    if {[string match "sg13g2_buf*" [$driver_master getName]]} {
+      lassign [centre $driver] driver_x driver_y
+      foreach iterm $loads {
+        set master [[$iterm getInst] getMaster]
+        if {[lsearch -exact $slow $iterm] >= 0 || !([$master isSequential] || [string match "*gcp*" [$master getName]])} {
+          continue
+        }
+        lassign [centre $iterm] x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > $::far_limit} {
+          lappend slow $iterm
+        }
+      }
+    }
     if {[llength $slow] == 0} {
       continue
     }
 
-    set driver_master [[$driver getInst] getMaster]
     if {![string match "CORE*" [$driver_master getType]] || [string match "*gcp*" [$driver_master getName]]} {
       set groups [list [list $loads [centre $driver] sg13g2_buf_16]]
     } else {
