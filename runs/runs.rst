@@ -85,4 +85,5 @@ Release route, Release run, Post-route repair, Placement repair buffers,
 Wire parasitics and repair on the final guides, Quarter-load power, Metal
 fill over the logic, Second release run, Workload power on the repaired
 release layout, Always-on clock branch, Hold repair at global route, Release
-1.0 and its generated power tables (Workload power).
+1.0 with its generated power tables (Workload power) and pinout (Pinout of
+release 1.0).
