@@ -45,8 +45,11 @@ hand-built groups behind one root buffer         2.45        gated trees 1 ns la
 clock pins of the always-on sinks alone          1.42        part of every row above
 ================================================ =========== ====================================
 
-These figures come from experiment runs whose logs went with the machine
-that ran them. Only the figures noted at the time remain.
+These figures come from experiment runs on the trial branch before its
+first commit (9b0b03b), on the placed database of the release flow of
+74af8ad. Their logs went with the machine that ran them, only the figures
+noted at the time remain, and the exact working tree of each was not
+recorded, so they are estimates that no committed file reproduces.
 
 Trial runs
 ----------

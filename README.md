@@ -62,7 +62,7 @@ ahead of the hand-off.
 
 All figures in the table come from release 1.0 (59,964 standard cells
 without fill, 1.271 mm2 of standard cells, 5.32 m of wire, die 3420 x 3090
-um, core 2620.3 x 2218.9 um; flow 197 minutes, sign-off 87 minutes and the
+um, core 2620.3 x 2218.9 um; flow 195 minutes, sign-off 87 minutes and the
 project's scripts 15 minutes at 6 threads), except the placed figure.
 `signoff` passes lock, design, size, structure, crossings, placement,
 equiv, grid, parasitics, corners, bench, exceptions, constrained, sdc,
