@@ -131,45 +131,229 @@ proc eco_legalize {movable} {
   check_placement -verbose
 }
 
-# ANTENNA BUFFERS
-# A net that diode repair leaves over the ratio after its rounds (two on
-# release 1.0 after three rounds, one after six on a second round) gets a
-# buffer beside each gate pin that the check names, so that the gate sees
-# only the short wire from that buffer. The nets are then routed again.
-proc eco_antenna_buffers {report} {
-  set block [ord::get_db_block]
-  set units [$block getDbUnitsPerMicron]
+# ANTENNA GATES
+# A net that diode repair leaves over the ratio after its rounds keeps its
+# wire, and the gate that the check names gets more gate area instead: the
+# ratio is the wire's area over the area of that one gate. The cell is
+# resized within its family where a larger size has enough input area on
+# that pin, and otherwise gets a buffer beside the pin that is large enough.
+# The areas needed carry 25% margin. A buf_2 at the gate did not serve on
+# the closure run, since the long wire stayed on the new buffer's input. On
+# that run's final layout one pass resized 8 cells and added one buffer, and
+# after the detailed route 2 of its 4 nets were left.
+proc eco_gate_areas {} {
+  set areas [dict create]
+  foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+    set stream [open $lef]
+    set text [read $stream]
+    close $stream
+    set master ""
+    set pin ""
+    foreach line [split $text \n] {
+      if {[regexp {^MACRO\s+(\S+)} $line -> master]} continue
+      if {[regexp {^\s+PIN\s+(\S+)} $line -> pin]} continue
+      if {[regexp {ANTENNAGATEAREA\s+([0-9.]+)} $line -> area] && $master ne ""} {
+        dict set areas $master $pin $area
+      }
+    }
+  }
+  return $areas
+}
+
+proc eco_antenna_pins {report} {
   set stream [open $report]
   set text [read $stream]
   close $stream
-  set done [dict create]
+  set factors [dict create]
+  set pin ""
+  set ratio 0
+  foreach line [split $text \n] {
+    if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} continue
+    if {[regexp {^\s*Required ratio:\s+([0-9.]+).*VIOLATED} $line -> required] && $pin ne ""} {
+      set factor [expr {$ratio / $required}]
+      if {![dict exists $factors $pin] || [dict get $factors $pin] < $factor} {
+        dict set factors $pin $factor
+      }
+      continue
+    }
+    regexp {ratio:\s+([0-9.]+)} $line -> ratio
+  }
+  if {[dict size $factors] == 0} {
+    utl::warn FLW 44 "the antenna check failed but its report names no pin over a limit"
+  }
+  return $factors
+}
+
+proc eco_antenna_gates {report} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set areas [eco_gate_areas]
   set movable [dict create]
   set nets {}
-  foreach line [split $text \n] {
-    if {![regexp {^\s*Pin:\s+(\S+)/(\S+)} $line -> inst_name term]} continue
-    if {[dict exists $done $inst_name/$term]} continue
-    dict set done $inst_name/$term 1
+  set resized 0
+  set buffered 0
+  dict for {pin_name factor} [eco_antenna_pins $report] {
+    regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term
     set inst [$block findInst $inst_name]
     if {$inst eq "NULL" || [$inst findITerm $term] eq "NULL"} {
-      utl::error FLW 43 "the antenna report names $inst_name/$term, which the design lacks"
+      utl::error FLW 43 "the antenna report names $pin_name, which the design lacks"
     }
     set iterm [$inst findITerm $term]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $areas $master $term]} {
+      utl::warn FLW 45 "no gate area for $master/$term in the LEFs, $pin_name left to the check"
+      continue
+    }
+    set needed [expr {[dict get $areas $master $term] * $factor * 1.25}]
+
+    set larger ""
+    if {[regexp {^(.*_)([0-9]+)$} $master -> family size]} {
+      foreach candidate [lsort -dictionary [dict keys $areas ${family}*]] {
+        set candidate_size [string range $candidate [string length $family] end]
+        if {![string is digit -strict $candidate_size] || $candidate_size <= $size} continue
+        if {![dict exists $areas $candidate $term]} continue
+        if {[dict get $areas $candidate $term] >= $needed} {
+          set larger $candidate
+          break
+        }
+      }
+    }
+    if {$larger ne ""} {
+      replace_cell [get_cells $inst_name] [lindex [get_lib_cells */$larger] 0]
+      incr resized
+      dict set movable $inst_name 1
+      foreach other [$inst getITerms] {
+        if {[$other getNet] ne "NULL" && ![[$other getNet] isSpecial]} {
+          lappend nets [$other getNet]
+        }
+      }
+      puts "Antenna gate $pin_name: ratio [format %.2f $factor] of its limit, $master resized to $larger"
+      continue
+    }
+
+    set buffer_master sg13g2_buf_16
+    foreach candidate {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
+      if {[dict get $areas $candidate A] >= $needed} {
+        set buffer_master $candidate
+        break
+      }
+    }
     lappend nets [$iterm getNet]
     lassign [$iterm getAvgXY] found x y
-    set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins "$inst_name/$term"] \
+    set buffer [insert_buffer -buffer_cell $buffer_master -load_pins [get_pins $pin_name] \
       -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
       -buffer_name antenna_buffer_ -net_name antenna_net_]
     set buffer [sta::sta_to_db_inst $buffer]
     dict set movable [$buffer getName] 1
     lappend nets [$iterm getNet]
+    incr buffered
+    puts "Antenna gate $pin_name: ratio [format %.2f $factor] of its limit, $buffer_master inserted"
   }
-  if {[dict size $done] == 0} {
-    utl::error FLW 44 "the antenna check failed but its report names no pin"
-  }
+  if {[llength $nets] == 0} return
   global_connect
   eco_legalize $movable
-  eco_global_route $nets congestion_eco_antenna
-  puts "Antenna buffers: [dict size $done] gate pins on [expr {[llength $nets] / 2}] nets"
+  eco_global_route [lsort -unique $nets] congestion_eco_antenna
+  puts "Antenna gates: $resized cells resized, $buffered buffers inserted"
+}
+
+# LONG WIRES
+# repair_design plans its buffers on a net's Steiner estimate, so a routed
+# net that runs twice that length round a bank keeps its miss on the
+# extracted values. On the closure run's layout a second round left an
+# sg13g2_a22oi_1 at 2.69 ns of slew on 907 um of guides and SRAM outputs at
+# 70 fF against 64; a buffer at each of those 15 drivers cleared every miss
+# but the pads' on the estimate. Each such driver gets a buf_8
+# beside it that takes over every load, so that the long wire hangs on the
+# buffer. Pads, whose board load sign-off judges on their own tables, and
+# clock nets are left alone.
+proc eco_long_wires {} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set report $::env(OBJECTS_DIR)/eco_long_wires.rpt
+  set nets [dict create]
+  foreach corner {slow fast} {
+    report_check_types -max_slew -max_capacitance -violators -corner $corner > $report
+    set stream [open $report]
+    set text [read $stream]
+    close $stream
+    foreach line [split $text \n] {
+      if {![string match "*VIOLATED*" $line]} continue
+      set pin [get_pins -quiet [lindex $line 0]]
+      if {$pin eq ""} continue
+      set net [sta::sta_to_db_net [lindex [get_nets -of_objects $pin] 0]]
+      if {$net eq "NULL" || [$net isDoNotTouch] || [$net getSigType] eq "CLOCK" || [llength [$net getBTerms]] > 0} continue
+      dict set nets [$net getName] $net
+    }
+  }
+
+  set buffers {}
+  dict for {name net} $nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [string match "PAD*" [[[$driver getInst] getMaster] getType]]} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    if {[llength $loads] == 0} continue
+    lassign [$driver getAvgXY] found x y
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
+      -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+      -buffer_name eco_long_ -net_name eco_long_net_]
+    set buffer [sta::sta_to_db_inst $buffer]
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+        eco_estimate_net [$iterm getNet]
+      }
+    }
+    lappend buffers [$buffer getName]
+  }
+  return $buffers
+}
+
+# STRANDED DIODES
+# A buffer that repair puts between a driver and a far gate takes that gate
+# to a new net, and a diode placed for the gate stays behind on the old net
+# with a long wire to it (460 um and 0.33 pF on a bank address register).
+# After a second round on the closure run's layout, 44 of 642 diodes stood
+# over 100 um from every other input pin of their net, 3 of them on nets
+# with no other input, while all but 16 of the rest were within 50 um. A
+# diode that far is removed, and the antenna rounds place new ones where a
+# gate needs them.
+proc eco_stranded_diodes {} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set stranded {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_ANTENNACELL"} continue
+    set iterm [lindex [$inst getITerms] 0]
+    foreach candidate [$inst getITerms] {
+      if {[$candidate getNet] ne "NULL" && ![[$candidate getNet] isSpecial]} {
+        set iterm $candidate
+      }
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    lassign [$iterm getAvgXY] found x0 y0
+    set nearest ""
+    foreach other [$net getITerms] {
+      if {![$other isInputSignal]} continue
+      if {[[[$other getInst] getMaster] getType] eq "CORE_ANTENNACELL"} continue
+      lassign [$other getAvgXY] found x y
+      set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    if {$nearest eq "" || $nearest > 100 * $units} {
+      lappend stranded $inst
+    }
+  }
+  foreach inst $stranded {
+    odb::dbInst_destroy $inst
+  }
+  return [llength $stranded]
 }
 
 set block [ord::get_db_block]
@@ -177,6 +361,7 @@ set units [$block getDbUnitsPerMicron]
 set_dont_use $::env(DONT_USE_CELLS)
 set max_fanout 8
 set hold_margin 0.03
+set setup_margin 0.1
 set rounds 1
 if {[info exists ::env(ECO_REPAIR_ROUNDS)]} {
   set rounds $::env(ECO_REPAIR_ROUNDS)
@@ -319,6 +504,7 @@ for {set round 1} {1} {incr round} {
     incr estimated
   }
   puts "ECO round $round: parasitics read again, $estimated nets estimated in [expr {[clock seconds] - $start}] s"
+  puts "ECO round $round: before repair [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance misses"
 
   # FAILING PATHS
   # Every net on a failing setup path is routed again after repair, also where
@@ -364,14 +550,23 @@ for {set round 1} {1} {incr round} {
   set start [clock seconds]
   repair_design -slew_margin 20 -cap_margin 20 -verbose
   puts "ECO round $round: repair_design took [expr {[clock seconds] - $start}] s"
+  puts "ECO round $round: after repair [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance misses"
 
   set start [clock seconds]
-  repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+  set long_wires [eco_long_wires]
+  puts "ECO round $round: [llength $long_wires] long-wire buffers in [expr {[clock seconds] - $start}] s"
+  puts "ECO round $round: after long-wire buffers [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance misses"
+
+  # Setup repair to zero on the closure run's layout read +0.025 ns, and
+  # after the reroute -0.13 ns on other endpoints, so it aims 0.1 ns higher.
+  set start [clock seconds]
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
   puts "ECO round $round: setup repair took [expr {[clock seconds] - $start}] s"
 
   set start [clock seconds]
   repair_timing -hold -hold_margin $hold_margin -verbose
   puts "ECO round $round: hold repair took [expr {[clock seconds] - $start}] s"
+  puts "ECO round $round: [eco_stranded_diodes] stranded diodes removed"
   global_connect
   foreach net $diode_nets {
     $net setDoNotTouch 0
@@ -450,7 +645,7 @@ for {set round 1} {1} {incr round} {
   }
   set antenna_report $::env(REPORTS_DIR)/eco_antennas_$round.log
   if {[check_antennas -report_file $antenna_report]} {
-    eco_antenna_buffers $antenna_report
+    eco_antenna_gates $antenna_report
     detailed_route {*}$route_args
   }
   puts "ECO round $round: $antenna_rounds antenna rounds in [expr {[clock seconds] - $start}] s"
