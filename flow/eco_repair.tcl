@@ -312,50 +312,6 @@ proc eco_long_wires {} {
   return $buffers
 }
 
-# STRANDED DIODES
-# A buffer that repair puts between a driver and a far gate takes that gate
-# to a new net, and a diode placed for the gate stays behind on the old net
-# with a long wire to it (460 um and 0.33 pF on a bank address register).
-# After a second round on the closure run's layout, 44 of 642 diodes stood
-# over 100 um from every other input pin of their net, 3 of them on nets
-# with no other input, while all but 16 of the rest were within 50 um. A
-# diode that far is removed, and the antenna rounds place new ones where a
-# gate needs them.
-proc eco_stranded_diodes {} {
-  set block [ord::get_db_block]
-  set units [$block getDbUnitsPerMicron]
-  set stranded {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] ne "CORE_ANTENNACELL"} continue
-    set iterm [lindex [$inst getITerms] 0]
-    foreach candidate [$inst getITerms] {
-      if {[$candidate getNet] ne "NULL" && ![[$candidate getNet] isSpecial]} {
-        set iterm $candidate
-      }
-    }
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    lassign [$iterm getAvgXY] found x0 y0
-    set nearest ""
-    foreach other [$net getITerms] {
-      if {![$other isInputSignal]} continue
-      if {[[[$other getInst] getMaster] getType] eq "CORE_ANTENNACELL"} continue
-      lassign [$other getAvgXY] found x y
-      set distance [expr {abs($x - $x0) + abs($y - $y0)}]
-      if {$nearest eq "" || $distance < $nearest} {
-        set nearest $distance
-      }
-    }
-    if {$nearest eq "" || $nearest > 100 * $units} {
-      lappend stranded $inst
-    }
-  }
-  foreach inst $stranded {
-    odb::dbInst_destroy $inst
-  }
-  return [llength $stranded]
-}
-
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -566,7 +522,6 @@ for {set round 1} {1} {incr round} {
   set start [clock seconds]
   repair_timing -hold -hold_margin $hold_margin -verbose
   puts "ECO round $round: hold repair took [expr {[clock seconds] - $start}] s"
-  puts "ECO round $round: [eco_stranded_diodes] stranded diodes removed"
   global_connect
   foreach net $diode_nets {
     $net setDoNotTouch 0
