@@ -182,3 +182,88 @@ d29b2d0's round on the same end state (stopped after its reroute, to check
 the script) counted 16 slew and 70 capacitance misses with its 20% margins,
 but its ``repair_design`` inserted one buffer and resized nothing. Why it
 did not act there was not found.
+
+On the closure run's layout
+---------------------------
+
+The closure run of 02a85bc left, after its one round, -0.135 ns of setup at
+sign-off, 8 slew and 14 capacitance pins at slow and 4 antenna nets (Closure
+run of 02a85bc). Three short runs on its databases found why the round did
+not repair them.
+
+A second round (6490bd3's stage, at 8 threads, 22 minutes) on the round's
+own result:
+
+============================== ============================ ============================
+item                           read at its start            read at its end
+============================== ============================ ============================
+setup / hold (flow's read)     -0.14 / +0.02 ns             -0.13 / +0.02 ns
+setup TNS                      -0.60 ns                     -0.34 ns
+slew / capacitance misses      19 / 25                      16 / 24
+antenna nets                   4                            0 (15, then 2, then 0)
+============================== ============================ ============================
+
+``repair_design`` found 20 slew and 66 capacitance misses with its 20%
+margins, inserted 11 buffers and left 16 and 18 of the 19 and 20 it started
+from. Setup repair to zero reached +0.025 ns by one resize, and the reroute
+of 134 nets then put four other endpoints below zero (bank 5 and 7 address
+registers, -0.13 ns, and a leaf clock gate's enable). A read of the end
+state with its slow extraction showed what repair cannot see:
+
+* ``sg13g2_a22oi_1`` outputs at 2.66 and 2.69 ns of slew whose nets run
+  907 and 929 um of guides for 460 and 514 um between their pins, just
+  under the stage's detour rule of twice the box;
+* bank address and write registers (``sg13g2_sdfrbpq_1``) at 0.31 to
+  0.33 pF, most of it a wire of 460 um either to a diode that had been
+  placed for the SRAM pin before a hold buffer took that pin to a new net,
+  or to a buffer input at the bank;
+* SRAM data outputs at 69 to 72 fF against 64 fF, where the capture
+  register or its buffer stands 200 to 260 um from the pin;
+* the 11 output pads' board load, counted twice (slew and capacitance).
+
+``repair_design`` plans its buffers on a net's Steiner estimate, which is
+close to the pin distance, so it sees none of the first three as a miss
+that needs a buffer. A buffer beside each of those 15 drivers that takes
+all their loads left only the pads on the estimate, and 44 of the 642
+diodes stood over 100 um from every other input pin of their net.
+
+The four antenna nets that sign-off found each had a gate at the end of a
+long Metal3 or Metal4 wire on which the check counts no diffusion up to
+that layer, and three diode rounds had not helped. The ratio is the wire's area
+over the one gate's area, so a larger gate lowers it. A pass over the check's
+report on the closure run's final layout resized 8 cells within their
+family (``sg13g2_buf_2`` to ``sg13g2_buf_8``, ``nand2_1`` to ``nand2_2``)
+and put a ``sg13g2_buf_2`` ahead of one hold delay cell; after one detailed
+route (0 violations) 2 nets were left, one of them ``net4170``, whose
+Metal3 wire grew in the reroute to a ratio of 718.
+
+Changes of 8333acc and 09afa6c
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* After ``repair_design``, each driver whose net still misses slew or
+  capacitance on the extracted values, at slow or fast, gets a
+  ``sg13g2_buf_8`` beside it that takes over every load (pads and clock
+  nets aside).
+* Setup repair aims at +0.1 ns instead of zero.
+* After the diode rounds, each gate that the check still names is resized
+  within its family to the smallest size with 25% more input area than the
+  ratio needs, or else gets the smallest buffer from ``buf_2`` to
+  ``buf_16`` that has that area.
+* Two rounds (``ECO_REPAIR_ROUNDS = 2``).
+* 8333acc also removed diodes over 100 um from every other gate of their
+  net. Its trial on the closure run's detailed-route database (4 threads)
+  read -0.47 ns, 20 slew and 49 capacitance misses at its start; repair
+  left 11 and 21, the 10 long-wire buffers 11 and 11 (the pads), setup
+  repair reached +0.109 ns, and after the detailed route (1,471 s) the
+  first ``repair_antennas`` stopped with signal 11 in
+  ``RepairAntennas::setDiodeLoc``. A short test on the closure run's final
+  layout repeated it: 44 diodes destroyed, their nets routed again, and
+  ``repair_antennas`` crashed with no violation to repair, while the same
+  test without the removal ran through. 09afa6c takes the removal out; the
+  long-wire buffer covers the stranded diodes' wires where they miss.
+  Destroying the diodes between ``global_route -start_incremental`` and
+  ``-end_incremental``, while the router listens for changes, passed that
+  short test, which has no violation to repair, but a full trial of it on
+  the detailed-route database (46 diodes on 24 nets, 4 threads) stopped in
+  the same way at its first ``repair_antennas``, with 95 nets to repair.
+  The removal stays out of the flow.

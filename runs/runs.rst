@@ -50,6 +50,8 @@ clocks M4/M5 (stopped)    4e5c91a  global rt   -1.928   -60.7      -1.916       
 closure run               56be681  global rt   -0.396   --         -0.475       0          --    hold repair, step 42.5 min
 closure run               02a85bc  post-route  -0.14    -0.60      +0.02        0          --    flow's closing read
 closure run               02a85bc  sign-off    -0.135   -0.60      +0.022       0          0     60,188 cells, 1.283 mm2
+second round on closure   6490bd3  post-route  -0.13    -0.34      +0.02        0          --    closure layout, flow's read
+repair of 8333acc (crash) 8333acc  post-route  --       --         --           0          0     signal 11 in repair_antennas
 ========================= ======== =========== ======== ========== ============ ========== ===== ======================
 
 The full pass ran the flow of 0fd2e1b on the RTL of ff6e3e4 (the runs
