@@ -235,7 +235,11 @@ report on the closure run's final layout resized 8 cells within their
 family (``sg13g2_buf_2`` to ``sg13g2_buf_8``, ``nand2_1`` to ``nand2_2``)
 and put a ``sg13g2_buf_2`` ahead of one hold delay cell; after one detailed
 route (0 violations) 2 nets were left, one of them ``net4170``, whose
-Metal3 wire grew in the reroute to a ratio of 718.
+Metal3 wire grew in the reroute to a ratio of 718. Jumpers were tried on
+the same layout: the four nets lost their wires, were routed again
+globally, and ``repair_antennas -jumper_only -ratio_margin 20`` found 3
+violations on their global routes; after the detailed route the check named
+3 nets, ``net4170`` again and two new ones.
 
 Changes of 8333acc and 09afa6c
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

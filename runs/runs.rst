@@ -52,6 +52,9 @@ closure run               02a85bc  post-route  -0.14    -0.60      +0.02        
 closure run               02a85bc  sign-off    -0.135   -0.60      +0.022       0          0     60,188 cells, 1.283 mm2
 second round on closure   6490bd3  post-route  -0.13    -0.34      +0.02        0          --    closure layout, flow's read
 repair of 8333acc (crash) 8333acc  post-route  --       --         --           0          0     signal 11 in repair_antennas
+closure run 2             8333acc  global rt   -0.396   --         -0.475       0          --    equal to the closure run of 02a85bc
+closure run 2             09afa6c  post-route  -0.02    -0.03      +0.01        0          --    flow's closing read, two rounds
+closure run 2             09afa6c  sign-off    -0.016   -0.026     +0.028       0          0     60,291 cells, 1.284 mm2
 ========================= ======== =========== ======== ========== ============ ========== ===== ======================
 
 The full pass ran the flow of 0fd2e1b on the RTL of ff6e3e4 (the runs
@@ -96,4 +99,5 @@ Wire parasitics and repair on the final guides, Quarter-load power, Metal
 fill over the logic, Second release run, Workload power on the repaired
 release layout, Always-on clock branch, Hold repair at global route, Release
 1.0 with its generated power tables (Workload power) and pinout (Pinout of
-release 1.0), Clock leaf drivers, Closure run of 02a85bc.
+release 1.0), Clock leaf drivers, Closure run of 02a85bc, Closure run of
+09afa6c.
