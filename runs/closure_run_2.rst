@@ -38,7 +38,7 @@ item                            read at its start             read after round 1
 setup / hold (flow's read)      -0.47 / -0.21 ns              -0.24 / +0.02 ns              -0.02 / +0.01 ns
 setup TNS                       -4.62 ns                      -0.61 ns                      -0.03 ns
 slew / capacitance misses       20 / 49                       17 / 20                       11 / 19
-antenna nets                    --                            0                             0
+antenna nets                    --                            not read                      0
 =============================== ============================= ============================= =============================
 
 The counts include the 11 output pads' board load (11 slew and 11
@@ -47,7 +47,7 @@ capacitance misses), which sign-off holds to the pads' tables instead.
 Round 1: ``repair_design`` inserted 74 buffers and resized 6 cells for 35
 slew and 124 capacitance misses with its 20% margins, and left 11 slew and
 21 capacitance misses on the extracted values; 10 long-wire buffers left
-only the pads on the estimate. Setup repair reached its margin by removing
+only the pads on the estimate. Setup repair reached +0.109 ns by removing
 one buffer, inserting 3 and resizing one, and hold repair inserted 394
 buffers. 1,164 nets were routed again (982 changed, 137 detoured). Three
 diode rounds found 87, 17, 2 and 1 nets, and the one gate left
@@ -55,8 +55,9 @@ diode rounds found 87, 17, 2 and 1 nets, and the one gate left
 ``sg13g2_buf_4``.
 
 Round 2: 9 buffers from ``repair_design``, 5 long-wire buffers, 9 cells
-upsized and 2 buffers for 6 setup endpoints (RSZ-0062: not every one
-repaired), 7 hold buffers; 167 nets routed again, detailed route 388 s.
+upsized and 2 buffers for 6 setup endpoints, which reached +0.098 ns on
+bank 5's ``address_q[4]``, 2 ps short of the aim (RSZ-0062), 7 hold
+buffers; 167 nets routed again, detailed route 388 s.
 Diode rounds found 16, 6, 2 and 1 nets; the last gate, the scan enable
 (``SCE``) of the buffer group's root gate, got a ``sg13g2_buf_4``, and the
 closing check found 0 nets.
