@@ -76,7 +76,7 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # Repair on the extracted routed layout, with the detoured nets routed again,
 # as a step of its own after the route step (make eco-stage). Diode repair
 # runs up to three times a round, and a gate that a net still overloads then
-# gets more gate area. Two rounds: on the closure run's layout a second round
+# gets more gate area. Two rounds: on the closure run of 02a85bc a second round
 # (22 minutes at 8 threads) cleared the four antenna nets that the first left.
 # The stock antenna rounds after detailed routing are skipped, because the
 # repair round then reroutes a thousand nets and repairs antennas itself:

@@ -138,7 +138,7 @@ proc eco_legalize {movable} {
 # resized within its family where a larger size has enough input area on
 # that pin, and otherwise gets a buffer beside the pin that is large enough.
 # The areas needed carry 25% margin. A buf_2 at the gate did not serve on
-# the closure run, since the long wire stayed on the new buffer's input. On
+# the closure run of 02a85bc, since the long wire stayed on the new buffer's input. On
 # that run's final layout one pass resized 8 cells and added one buffer, and
 # after the detailed route 2 of its 4 nets were left.
 proc eco_gate_areas {} {
@@ -259,7 +259,7 @@ proc eco_antenna_gates {report} {
 # LONG WIRES
 # repair_design plans its buffers on a net's Steiner estimate, so a routed
 # net that runs twice that length round a bank keeps its miss on the
-# extracted values. On the closure run's layout a second round left an
+# extracted values. On the closure run of 02a85bc a second round left an
 # sg13g2_a22oi_1 at 2.69 ns of slew on 907 um of guides and SRAM outputs at
 # 70 fF against 64; a buffer at each of those 15 drivers cleared every miss
 # but the pads' on the estimate. Each such driver gets a buf_8
@@ -513,7 +513,7 @@ for {set round 1} {1} {incr round} {
   puts "ECO round $round: [llength $long_wires] long-wire buffers in [expr {[clock seconds] - $start}] s"
   puts "ECO round $round: after long-wire buffers [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance misses"
 
-  # Setup repair to zero on the closure run's layout read +0.025 ns, and
+  # Setup repair to zero on the closure run of 02a85bc read +0.025 ns, and
   # after the reroute -0.13 ns on other endpoints, so it aims 0.1 ns higher.
   set start [clock seconds]
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose

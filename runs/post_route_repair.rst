@@ -183,8 +183,8 @@ the script) counted 16 slew and 70 capacitance misses with its 20% margins,
 but its ``repair_design`` inserted one buffer and resized nothing. Why it
 did not act there was not found.
 
-On the closure run's layout
----------------------------
+On the layout of the closure run of 02a85bc
+-------------------------------------------
 
 The closure run of 02a85bc left, after its one round, -0.135 ns of setup at
 sign-off, 8 slew and 14 capacitance pins at slow and 4 antenna nets (Closure
@@ -231,7 +231,7 @@ The four antenna nets that sign-off found each had a gate at the end of a
 long Metal3 or Metal4 wire on which the check counts no diffusion up to
 that layer, and three diode rounds had not helped. The ratio is the wire's area
 over the one gate's area, so a larger gate lowers it. A pass over the check's
-report on the closure run's final layout resized 8 cells within their
+report on the final layout of the closure run of 02a85bc resized 8 cells within their
 family (``sg13g2_buf_2`` to ``sg13g2_buf_8``, ``nand2_1`` to ``nand2_2``)
 and put a ``sg13g2_buf_2`` ahead of one hold delay cell; after one detailed
 route (0 violations) 2 nets were left, one of them ``net4170``, whose
@@ -255,13 +255,13 @@ Changes of 8333acc and 09afa6c
   ``buf_16`` that has that area.
 * Two rounds (``ECO_REPAIR_ROUNDS = 2``).
 * 8333acc also removed diodes over 100 um from every other gate of their
-  net. Its trial on the closure run's detailed-route database (4 threads)
+  net. Its trial on the detailed-route database of the closure run of 02a85bc (4 threads)
   read -0.47 ns, 20 slew and 49 capacitance misses at its start; repair
   left 11 and 21, the 10 long-wire buffers 11 and 11 (the pads), setup
   repair reached +0.109 ns, and after the detailed route (1,471 s) the
   first ``repair_antennas`` stopped with signal 11 in
-  ``RepairAntennas::setDiodeLoc``. A short test on the closure run's final
-  layout repeated it: 44 diodes destroyed, their nets routed again, and
+  ``RepairAntennas::setDiodeLoc``. A short test on the final layout of the closure run of 02a85bc
+  repeated it: 44 diodes destroyed, their nets routed again, and
   ``repair_antennas`` crashed with no violation to repair, while the same
   test without the removal ran through. 09afa6c takes the removal out; the
   long-wire buffer covers the stranded diodes' wires where they miss.

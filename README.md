@@ -81,7 +81,7 @@ hand-off views with the pinout and the board timing at the pins (release
 1.0), the integration notes, the power tables, and the project's own
 sign-off scripts (scan shift, four-state, power ratios, power tables,
 utilization, top layer), each shown failing on a bad input. Clock-pin slew
-closed in the closure run: the tree builder had left leaf buffers across a
+closed in the closure run of 02a85bc: the tree builder had left leaf buffers across a
 bank from their registers, and a step of the clock script now moves or
 splits them (run record Clock leaf drivers). Antennas closed in the closure
 run of 09afa6c: a gate that diode repair leaves over the ratio gets more
