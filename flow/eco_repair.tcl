@@ -257,39 +257,51 @@ proc eco_antenna_gates {report} {
 }
 
 # LONG WIRES
-# repair_design plans its buffers on a net's Steiner estimate, so a routed
-# net that runs twice that length round a bank keeps its miss on the
-# extracted values. On the closure run of 02a85bc a second round left an
-# sg13g2_a22oi_1 at 2.69 ns of slew on 907 um of guides and SRAM outputs at
-# 70 fF against 64; a buffer at each of those 15 drivers cleared every miss
-# but the pads' on the estimate. Each such driver gets a buf_8
-# beside it that takes over every load, so that the long wire hangs on the
-# buffer. Pads, whose board load sign-off judges on their own tables, and
-# clock nets are left alone.
-proc eco_long_wires {} {
-  set block [ord::get_db_block]
-  set units [$block getDbUnitsPerMicron]
+# repair_design plans its buffers on a net's Steiner estimate, so a net that
+# the router takes round a bank keeps or regains its miss on the extracted
+# values. On the closure run of 02a85bc a second round left an
+# sg13g2_a22oi_1 at 2.69 ns of slew on 907 um of guides. On the closure run
+# of 09afa6c the second round's repair_design put its buffers for eight bank
+# address and write registers at the bank pins, 460 um away across the bank,
+# and the reroute took each driver's wire 1,260 to 1,390 um round the bank,
+# up to 371.5 fF against 300. Each driver whose pin misses on the extracted
+# values, or comes within margin of its limit, therefore gets a buf_8 beside
+# it ahead of repair_design, and the buffer takes over every load, so that
+# the long wire hangs on the buffer. Pads, whose board load sign-off judges
+# on their own tables, and clock nets are left alone.
+proc eco_long_wire_nets {margin} {
   set report $::env(OBJECTS_DIR)/eco_long_wires.rpt
   set nets [dict create]
   foreach corner {slow fast} {
-    report_check_types -max_slew -max_capacitance -violators -corner $corner > $report
+    report_check_types -max_slew -max_capacitance -max_count 2000 -corner $corner > $report
     set stream [open $report]
     set text [read $stream]
     close $stream
     foreach line [split $text \n] {
-      if {![string match "*VIOLATED*" $line]} continue
-      set pin [get_pins -quiet [lindex $line 0]]
+      if {![regexp {\((VIOLATED|MET)\)\s*$} $line -> state]} continue
+      if {[llength $line] != 5} {
+        utl::error FLW 46 "unparsed line in the slew and capacitance report: $line"
+      }
+      lassign $line name limit value slack
+      if {$state eq "MET" && $slack >= $margin * $limit} continue
+      set pin [get_pins -quiet $name]
       if {$pin eq ""} continue
       set net [sta::sta_to_db_net [lindex [get_nets -of_objects $pin] 0]]
       if {$net eq "NULL" || [$net isDoNotTouch] || [$net getSigType] eq "CLOCK" || [llength [$net getBTerms]] > 0} continue
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [string match "PAD*" [[[$driver getInst] getMaster] getType]]} continue
       dict set nets [$net getName] $net
     }
   }
+  return $nets
+}
 
+proc eco_long_wires {margin} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set nets [eco_long_wire_nets $margin]
   set buffers {}
   dict for {name net} $nets {
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [string match "PAD*" [[[$driver getInst] getMaster] getType]]} continue
     set loads {}
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal]} {
@@ -322,6 +334,11 @@ set rounds 1
 if {[info exists ::env(ECO_REPAIR_ROUNDS)]} {
   set rounds $::env(ECO_REPAIR_ROUNDS)
 }
+set touch_up_rounds 1
+if {[info exists ::env(ECO_TOUCH_UP_ROUNDS)]} {
+  set touch_up_rounds $::env(ECO_TOUCH_UP_ROUNDS)
+}
+set long_wire_margin 0.1
 set antenna_limit 3
 if {[info exists ::env(ECO_ANTENNA_ROUNDS)]} {
   set antenna_limit $::env(ECO_ANTENNA_ROUNDS)
@@ -347,8 +364,16 @@ for {set round 1} {1} {incr round} {
   report_worst_slack -max
   report_worst_slack -min
   report_tns
-  if {$round > $rounds} break
-  if {$round > 1 && $slew_misses == 0 && $cap_misses == 0 && $setup_wns >= 0 && $hold_wns >= 0} break
+  set own_misses [dict size [eco_long_wire_nets 0]]
+  puts "ECO round $round: $own_misses nets miss a slew or capacitance limit, pads left out"
+  if {$round > $rounds + $touch_up_rounds} break
+  if {$round > 1 && $own_misses == 0 && $setup_wns >= 0 && $hold_wns >= 0} break
+
+  # TOUCH-UP
+  # Each reroute moves wires that the round before had judged. The rounds
+  # after ECO_REPAIR_ROUNDS therefore repair only what the last one left, and
+  # route again only the nets whose pins changed.
+  set touch_up [expr {$round > $rounds}]
 
   # SNAPSHOT
   set masters [dict create]
@@ -369,6 +394,7 @@ for {set round 1} {1} {incr round} {
   set detoured [dict create]
   set detour_length 0
   foreach net [$block getNets] {
+    if {$touch_up} break
     if {[$net isSpecial] || [$net getSigType] ni {SIGNAL RESET}} continue
     if {[$net getWire] eq "NULL"} continue
     set xs {}
@@ -468,6 +494,7 @@ for {set round 1} {1} {incr round} {
   set path_nets [dict create]
   foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 \
                       -endpoint_path_count 1 -slack_max 0] {
+    if {$touch_up} break
     foreach pin [[$path_end path] pins] {
       set net [sta::sta_to_db_net [lindex [get_nets -of_objects $pin] 0]]
       if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
@@ -504,14 +531,14 @@ for {set round 1} {1} {incr round} {
 
   # REPAIR
   set start [clock seconds]
+  set long_wires [eco_long_wires $long_wire_margin]
+  puts "ECO round $round: [llength $long_wires] long-wire buffers in [expr {[clock seconds] - $start}] s"
+  puts "ECO round $round: after long-wire buffers [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance misses"
+
+  set start [clock seconds]
   repair_design -slew_margin 20 -cap_margin 20 -verbose
   puts "ECO round $round: repair_design took [expr {[clock seconds] - $start}] s"
   puts "ECO round $round: after repair [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance misses"
-
-  set start [clock seconds]
-  set long_wires [eco_long_wires]
-  puts "ECO round $round: [llength $long_wires] long-wire buffers in [expr {[clock seconds] - $start}] s"
-  puts "ECO round $round: after long-wire buffers [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance misses"
 
   # Setup repair to zero on the closure run of 02a85bc read +0.025 ns, and
   # after the reroute -0.13 ns on other endpoints, so it aims 0.1 ns higher.
