@@ -85,9 +85,9 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/post_route.tcl
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export ECO_REPAIR_ROUNDS ?= 2
-# One touch-up round after them repairs what their last reroute brought back
-# and routes again only the nets that it changes.
-export ECO_TOUCH_UP_ROUNDS ?= 1
+# Up to two touch-up rounds after them repair what the last reroute brought
+# back, and route again only the nets that they change.
+export ECO_TOUCH_UP_ROUNDS ?= 2
 export ECO_ANTENNA_ROUNDS ?= 3
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5

@@ -269,11 +269,17 @@ proc eco_antenna_gates {report} {
 # it ahead of repair_design, and the buffer takes over every load, so that
 # the long wire hangs on the buffer. Pads, whose board load sign-off judges
 # on their own tables, and clock nets are left alone.
-proc eco_long_wire_nets {margin} {
+#
+# Behind such a buffer the wire alone can still slow the edge past a load's
+# limit: on that run's layout a buf_8 drove 1,411 um round bank 1 to its
+# A_ADDR[5] at 0.61 ns against the SRAM's 0.6. A load that misses its slew
+# limit while its driver meets every limit gets a buf_4 beside it instead.
+proc eco_long_wire_misses {margin} {
   set report $::env(OBJECTS_DIR)/eco_long_wires.rpt
-  set nets [dict create]
+  set drivers [dict create]
+  set loads [dict create]
   foreach corner {slow fast} {
-    report_check_types -max_slew -max_capacitance -max_count 2000 -corner $corner > $report
+    report_check_types -max_slew -max_capacitance -max_count 2000 -digits 4 -corner $corner > $report
     set stream [open $report]
     set text [read $stream]
     close $stream
@@ -290,36 +296,58 @@ proc eco_long_wire_nets {margin} {
       if {$net eq "NULL" || [$net isDoNotTouch] || [$net getSigType] eq "CLOCK" || [llength [$net getBTerms]] > 0} continue
       set driver [$net getFirstOutput]
       if {$driver eq "NULL" || [string match "PAD*" [[[$driver getInst] getMaster] getType]]} continue
-      dict set nets [$net getName] $net
+      if {[get_property $pin direction] eq "input"} {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        dict set loads $name [$inst findITerm [get_property $pin lib_pin_name]]
+      } else {
+        dict set drivers [$net getName] $net
+      }
     }
   }
-  return $nets
+
+  # A load on a net whose driver is buffered waits for the next round.
+  dict for {name iterm} $loads {
+    if {[dict exists $drivers [[$iterm getNet] getName]]} {
+      dict unset loads $name
+    }
+  }
+  return [list $drivers $loads]
+}
+
+proc eco_long_wire_buffer {master loads location prefix} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign $location x y
+  set buffer [insert_buffer -buffer_cell $master -load_pins $loads \
+    -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+    -buffer_name ${prefix}_ -net_name ${prefix}_net_]
+  set buffer [sta::sta_to_db_inst $buffer]
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+      eco_estimate_net [$iterm getNet]
+    }
+  }
+  return [$buffer getName]
 }
 
 proc eco_long_wires {margin} {
-  set units [[ord::get_db_block] getDbUnitsPerMicron]
-  set nets [eco_long_wire_nets $margin]
+  lassign [eco_long_wire_misses $margin] drivers loads
   set buffers {}
-  dict for {name net} $nets {
+  dict for {name net} $drivers {
     set driver [$net getFirstOutput]
-    set loads {}
+    set load_pins {}
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal]} {
-        lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        lappend load_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
       }
     }
-    if {[llength $loads] == 0} continue
-    lassign [$driver getAvgXY] found x y
-    set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
-      -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
-      -buffer_name eco_long_ -net_name eco_long_net_]
-    set buffer [sta::sta_to_db_inst $buffer]
-    foreach iterm [$buffer getITerms] {
-      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
-        eco_estimate_net [$iterm getNet]
-      }
-    }
-    lappend buffers [$buffer getName]
+    if {[llength $load_pins] == 0} continue
+    lappend buffers [eco_long_wire_buffer sg13g2_buf_8 $load_pins \
+      [lrange [$driver getAvgXY] 1 2] eco_long]
+  }
+  dict for {name iterm} $loads {
+    set load_pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    lappend buffers [eco_long_wire_buffer sg13g2_buf_4 $load_pin \
+      [lrange [$iterm getAvgXY] 1 2] eco_far]
   }
   return $buffers
 }
@@ -364,8 +392,9 @@ for {set round 1} {1} {incr round} {
   report_worst_slack -max
   report_worst_slack -min
   report_tns
-  set own_misses [dict size [eco_long_wire_nets 0]]
-  puts "ECO round $round: $own_misses nets miss a slew or capacitance limit, pads left out"
+  lassign [eco_long_wire_misses 0] drivers loads
+  set own_misses [expr {[dict size $drivers] + [dict size $loads]}]
+  puts "ECO round $round: [dict size $drivers] drivers and [dict size $loads] loads miss a slew or capacitance limit, pads left out"
   if {$round > $rounds + $touch_up_rounds} break
   if {$round > 1 && $own_misses == 0 && $setup_wns >= 0 && $hold_wns >= 0} break
 
