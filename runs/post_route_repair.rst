@@ -4,10 +4,12 @@ Post-route repair
 The flow repairs slew, capacitance and timing only at global route, on
 estimated parasitics. Sign-off extracts the routed wires and finds far more
 (First full pass). ``flow/eco_repair.tcl`` is a repair stage on the routed
-database, written to run as the route stage's ``POST_DETAIL_ROUTE_TCL``
-hook. It is not yet in the flow's settings, so no release run includes it.
+database. It was first written as the route stage's
+``POST_DETAIL_ROUTE_TCL`` hook and now runs as a stage of its own after the
+route step (``make eco-stage``), which ``make signoff`` includes. The
+sections below follow its versions in order.
 
-Each round:
+The first version's round:
 
 * writes a copy of the database and extracts it in a session of its own
   with OpenRCX, the kit's extraction rules and the tech LEF's cut
@@ -271,3 +273,79 @@ Changes of 8333acc and 09afa6c
   the detailed-route database (46 diodes on 24 nets, 4 threads) stopped in
   the same way at its first ``repair_antennas``, with 95 nets to repair.
   The removal stays out of the flow.
+
+On the repaired layout of the closure run of 09afa6c
+----------------------------------------------------
+
+The closure run of 09afa6c left 8 register outputs over their capacitance
+limit and -0.016 ns of setup at sign-off (Closure run of 09afa6c). Its
+repaired database, read with the flow's slow extraction, showed the cause
+of the first. Each of the 8 nets is a bank 0 or bank 4 address or write
+register in the pin channel above its bank, and its wire runs 1,260 to
+1,390 um of guides for 460 um between its pins, because the banks block
+Metal1 to Metal4 and Metal5 runs across them, so the route goes round the
+bank's end. Five of them end at a wire buffer that an earlier repair put
+at the bank pins (``wire4254``, ``wire4269`` and others), which is where the
+Steiner estimate of the net puts the load. The long-wire buffers ran after
+``repair_design`` and judged every net that it had changed on that estimate,
+so a net that it buffered at the far end could not get a buffer beside its
+driver. The other three reach their bank only through a diode left on the
+register's net when a hold buffer took the SRAM pin.
+
+Two trials ran the changed repair as touch-up rounds on that database
+(``ECO_REPAIR_ROUNDS = 0``, one touch-up round each, 4 threads), the second
+on the first one's result:
+
+=============================== ================= ================== ==================
+item                            start             after trial 1      after trial 2
+                                                  (0d832d1's stage)  (1778902's stage)
+=============================== ================= ================== ==================
+setup / hold (flow's read)      -0.02 / +0.01 ns  +0.09 / +0.00 ns   +0.11 / +0.03 ns
+slew / capacitance misses       11 / 19           12 / 13            11 / 11
+nets that miss, pads aside      9                 3                  0
+long-wire buffers added         --                27                 7
+cells added, resized            --                34, 7              12, 0
+nets routed again               --                95                 24
+detailed route                  --                945 s              702 s
+antenna rounds                  --                1 (6 nets)         0
+=============================== ================= ================== ==================
+
+In trial 1 the buffers beside the 9 drivers and the 18 within 10% of a
+limit left only the pads' board load on the estimate, and setup repair took
+the four endpoints from -0.016 to +0.113 ns with 7 resized cells and 2
+buffers. After the reroute three misses were left at slow: bank 1's
+``A_ADDR[5]`` at 0.61 ns of slew against the SRAM's 0.6, behind one of the
+new ``buf_8`` cells that drives 1,411 um of guides round the bank; the hold
+delay cell ``hold15289``, whose net to bank 0 grew to 0.31 pF; and bank 7's
+``A_DOUT[40]`` just over its 64 fF, which the report's two digits had shown
+as met. Trial 2 put a ``buf_4`` beside the SRAM pin and buffers beside the
+other drivers, and its closing read found no miss but the 11 output pads,
+whose board load sign-off judges on the pads' own tables.
+
+Trial 2's database then went through the flow's finishing steps, seal ring
+and fill, and ``signoff run --only parasitics,slack,electrical,clocks,antenna``
+(4 threads). Slack and electrical each failed on one item only, the pending
+row that now names nothing (``nothing fails under the pending row
+egr_chip:slack: remove the row``, and the same for electrical), and
+antenna and clocks passed::
+
+  figures: period_ns=8.695 setup_slack_ns=0.11178 hold_slack_ns=0.030607
+
+Setup is +0.112 ns in func at slow, hold +0.065 ns at slow and +0.031 ns at
+fast (shift mode's), and the clock-pin slew 68.1 ps. This chain of trials
+on the closure run's layout is not a run of any one commit, so the pending
+rows stay until a run of the flow that carries the change reads the same.
+
+Changes of 0d832d1 and 1778902
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The long-wire buffers come ahead of ``repair_design``, so that they judge
+  the extracted wire, and take drivers within 10% of a slew or capacitance
+  limit as well as those over it. The report is read at four digits.
+* A load that misses its slew limit behind a driver that meets its own
+  gets a ``sg13g2_buf_4`` beside it.
+* Up to two touch-up rounds follow the two repair rounds
+  (``ECO_TOUCH_UP_ROUNDS = 2``). A touch-up round skips the detour reroute
+  and the reroute of unchanged nets on failing paths, so only the nets whose
+  pins change are routed again, and it stops once nothing but the pads
+  misses and setup and hold are met.

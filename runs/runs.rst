@@ -55,6 +55,9 @@ repair of 8333acc (crash) 8333acc  post-route  --       --         --           
 closure run 2             8333acc  global rt   -0.396   --         -0.475       0          --    equal to the closure run of 02a85bc
 closure run 2             09afa6c  post-route  -0.02    -0.03      +0.01        0          --    flow's closing read, two rounds
 closure run 2             09afa6c  sign-off    -0.016   -0.026     +0.028       0          0     60,291 cells, 1.284 mm2
+touch-up trial 1          0d832d1+ post-route  +0.09    0.00       +0.00        0          --    closure run 2 layout, flow's read
+touch-up trial 2          1778902+ post-route  +0.11    0.00       +0.03        0          --    trial 1 layout, flow's read
+touch-up trial 2          1778902+ sign-off    +0.112   0.00       +0.031       0          --    timing and electrical only
 ========================= ======== =========== ======== ========== ============ ========== ===== ======================
 
 The full pass ran the flow of 0fd2e1b on the RTL of ff6e3e4 (the runs
@@ -91,7 +94,9 @@ branch commits whose flow differs from the release flow only as their
 records say. The closure run carried stages of three commits (Closure run
 of 02a85bc); the second repair round ran on release 1.0's routed database. The
 release 1.0 hold figure is shift mode's at fast, since func hold is met at
-every corner.
+every corner. The touch-up trials ran the repair of 0d832d1 and then of
+1778902 as touch-up rounds alone, each on the result before (Post-route
+repair).
 
 Records: Entry count trial, Placement timing, Clock tree, First full pass,
 Release route, Release run, Post-route repair, Placement repair buffers,
