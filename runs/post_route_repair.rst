@@ -334,7 +334,9 @@ antenna and clocks passed::
 Setup is +0.112 ns in func at slow, hold +0.065 ns at slow and +0.031 ns at
 fast (shift mode's), and the clock-pin slew 68.1 ps. This chain of trials
 on the closure run's layout is not a run of any one commit, so the pending
-rows stay until a run of the flow that carries the change reads the same.
+rows stayed until a run of the flow that carries the change read the same.
+The closure run of 1778902 did: setup +0.094 ns, hold +0.032 ns and no
+slew or capacitance miss at sign-off (Closure run of 1778902).
 
 Changes of 0d832d1 and 1778902
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
