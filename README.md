@@ -11,7 +11,7 @@ SRAMs behind 79 pads.
 
 ![Closure run by unit](runs/egr_chip_units.png)
 
-The picture is the final database of the closure run of 09afa6c, drawn by
+The picture is the final database of the closure run of 1778902, drawn by
 `make layout-picture`. Cells that synthesis named after their unit are
 coloured by it, and the unnamed logic cells take the unit of most of their
 neighbours, so the colours are an estimate from connectivity. Grey cells are
@@ -21,35 +21,38 @@ the clock tree and the repair buffers.
 
 The chip is not signed off. The last release is 1.0 (commit 01db181, run
 record Release 1.0), whose hand-off views and integration notes still
-stand. The figures below come from the closure run of 09afa6c (run record
-Closure run of 09afa6c): `make signoff` on a clean clone of 8333acc ran
-through detailed route, and the same clone, moved to 09afa6c, went on from
-the post-route repair through fill, the whole `signoff` run in both modes at
-every corner and the project's scripts. The two commits differ only in the
-repair's script, which no earlier step reads, but it is not one run from a
-clean checkout, so it is not a release. Its last line was
+stand. The figures below come from the closure run of 1778902 (run record
+Closure run of 1778902): one `make signoff` on a clean clone of 1778902,
+from synthesis through the post-route repair, fill, the whole `signoff` run
+in both modes at every corner and the project's scripts. Its last line was
 
-    SIGNOFF FAIL egr_chip (not signed off): 25 passed; failed: antenna; open: routing, slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF FAIL egr_chip (not signed off): 26 passed; failed: slack, electrical; open: routing; not applicable: frozen, rebuilt, levels, faults, record
 
-`signoff/pending` lists each miss with its figure and cause, and
-`runs/signoff.csv` holds the command's own figures from that run.
+Slack and electrical failed only on their pending rows, which that commit
+still carried while nothing under them failed: setup, hold, slew,
+capacitance and fanout are met at every corner in both modes. The commit
+after the run removes the two rows, as the command asks. The routing row is
+a fault of the command (below), and idle power, which the command does not
+measure, is over its limit. `signoff/pending` lists each miss with its
+figure and cause, and `runs/signoff.csv` holds the command's own figures
+from that run.
 
-| target | limit | measured (closure run of 09afa6c) | state |
+| target | limit | measured (closure run of 1778902) | state |
 |---|---|---|---|
 | core clock, placed | WNS within 0.43 ns (5%) | -0.239 ns, TNS -1.1 ns (CI run of da2df31, fitted wire RC; the placement flow is unchanged since) | met |
-| setup, signed off | no negative slack | -0.016 ns func slow, 2 endpoints, -0.026 ns in all; typical and fast met (closure run of 02a85bc: -0.135 ns) | open |
-| hold, signed off | no negative slack | met in func and shift at every corner, worst +0.010 ns | met |
+| setup, signed off | no negative slack | +0.094 ns func slow, shift +1.897 ns; typical and fast met (closure run of 09afa6c: -0.016 ns) | met |
+| hold, signed off | no negative slack | met in func and shift at every corner, worst +0.032 ns at fast | met |
 | recovery, removal | no negative slack | met | met |
-| slew, capacitance, fanout | Liberty and SDC limits | 8 bank address and write register outputs over capacitance at slow and 2 at typical (worst 371.5 fF against 300); slew, fanout and fast met (closure run of 02a85bc: 8 slew and 14 capacitance pins at slow) | open |
-| clock slew | 150 ps at typical | 68.1 ps, 0 of 9,681 clock pins over (release 1.0: 475.5 ps, 130 pins over) | met |
+| slew, capacitance, fanout | Liberty and SDC limits | no pin over at any corner in either mode (closure run of 09afa6c: 8 capacitance pins at slow) | met |
+| clock slew | 150 ps at typical | 68.5 ps, 0 of 9,681 clock pins over (release 1.0: 475.5 ps, 130 pins over) | met |
 | port registers | within 0.6 ns of the mean | met at every corner | met |
-| antenna | kit rules | no net over the ratio (closure run of 02a85bc: 4 nets) | met |
+| antenna | kit rules | no net over the ratio | met |
 | global and detailed route | no overflow, no violation | 0 overflow, 0 detailed route violations | met |
 | DRC, LVS | kit decks clean | DRC clean, density included; LVS 27 of 27 | met |
 | static IR drop | 1.6% at full load | 0.47% (5.64 mV) | met |
-| full-load power | | 45.95 mW at the workload (sign-off's power check) | measured |
-| idle power | 15% of full load | 20.5% (8.75 of 42.65 mW of standard cells) | open |
-| quarter-load power | 40% of full load | 37.9% (16.17 of 42.65 mW) | met |
+| full-load power | | 45.97 mW at the workload (sign-off's power check) | measured |
+| idle power | 15% of full load | 20.5% (8.74 of 42.67 mW of standard cells) | open |
+| quarter-load power | 40% of full load | 37.9% (16.18 of 42.67 mW) | met |
 | SRAM idle dynamic power | 10% of full load | 1.6% | met |
 | scan shift, four-state | every chain, no unknown output | 4 chains of 2,419 to 2,420 flops shift; no unknown output after reset | met |
 | synthesized cells | about 31,000 (ceiling 62,000) | 39,976 logic cells, 9,678 registers at ENTRIES 24 | nearest value in range |
@@ -61,17 +64,16 @@ clean checkout, so it is not a release. Its last line was
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 in control (with the gating bench) | met |
 | line and branch coverage | 90% | 99.2% of lines, 98.4% of branches | met |
 
-All figures in the table come from the closure run of 09afa6c (60,291
-standard cells without fill, 1.284 mm2 of standard cells, die 3420 x 3090
+All figures in the table come from the closure run of 1778902 (60,313
+standard cells without fill, 1.285 mm2 of standard cells, die 3420 x 3090
 um, core 2620.3 x 2218.9 um), except the placed figure. `signoff` passes
-lock, design, size, structure, crossings, placement, equiv, grid,
+lock, design, size, structure, crossings, placement, antenna, equiv, grid,
 parasitics, corners, bench, exceptions, constrained, sdc, coverage, clocks,
-macros, power, ir, lvs, rtl, gatesim, mutants, drc and goals. Its one
-failure, antenna, is the pending row that this run made stale: no net is
-over the ratio, and the row is now removed. Of the
-project's scripts, scan shift, four-state, power tables, utilization and top
-layer pass, and power ratios fails on idle power. Every bad-input test of
-the scripts failed as it must.
+macros, power, ir, lvs, rtl, gatesim, mutants, drc and goals. Its two
+failures, slack and electrical, are the pending rows that this run made
+stale, now removed. Of the project's scripts, scan shift, four-state,
+power tables, utilization and top layer pass, and power ratios fails on
+idle power. Every bad-input test of the scripts failed as it must.
 
 Closed: the specification and the other notes, both Murphi models, the
 reference model and bench with an RTL-only gating bench, the full RTL,
@@ -86,7 +88,11 @@ bank from their registers, and a step of the clock script now moves or
 splits them (run record Clock leaf drivers). Antennas closed in the closure
 run of 09afa6c: a gate that diode repair leaves over the ratio gets more
 gate area, and the repair runs a second round (run record Post-route
-repair).
+repair). Setup, slew and capacitance closed in the closure run of 1778902:
+the repair's long-wire buffers now judge the extracted wire ahead of
+`repair_design`, a load whose wire alone slows its edge gets a buffer
+beside it, and touch-up rounds mend what the last reroute brought back
+(run records Post-route repair and Closure run of 1778902).
 
 Open, in order:
 
@@ -96,17 +102,11 @@ Open, in order:
   comes out of global route 1.6 ns later than the gated ones, because the
   balance step works on placement estimates that miss the detours of long
   clock wires round the banks (run record Always-on clock branch).
-* Setup (-0.016 ns, 2 endpoints) and 8 capacitance pins. The setup path runs
-  from transmit B's read page through the bank arbitration into bank 5's
-  address register; the capacitance misses are bank 0 and bank 4 address
-  and write registers that sit in the upper pin channel and drive 460 um of
-  wire down to their bank. The post-route repair's second round read no
-  such capacitance miss after its own repair and could not take every setup
-  endpoint to its +0.1 ns aim; its reroute and diode rounds left these
-  (run record Closure run of 09afa6c).
-* Run time. The post-route repair's two rounds took 117 minutes at 10
-  threads, and the whole run about five hours, so a release fills a
-  session.
+* A run of the commit after the closure run of 1778902, which no longer
+  carries the slack and electrical rows, to show the command's line with
+  only the routing row open.
+* Run time. The post-route repair took 94 minutes at 11 threads and the
+  whole run 4 hours and 17 minutes, so a run fills most of a session.
 
 One item is a fault of the command rather than of the design: `routing`
 counts the signal ports as nets above Metal5, because each port's only shape
@@ -114,10 +114,9 @@ there is the kit's bond pad on TopMetal2. It stands in `signoff/pending`
 with a reason that starts with 'tool:'. Its stand-in is `make top-layer`,
 which walks every signal and clock wire and via of the final database and
 fails on any above Metal5 outside the pads' own shapes. On the closure run
-of 09afa6c it read "TOP LAYER PASS: 59887 signal and clock nets, no wire or
-via above Metal5", and `make test-top-layer` shows it failing on a copy with one
-TopVia1 and TopMetal1 wire added. The row fails the same way with signoff
-1.6d on both closure runs.
+of 1778902 it read "TOP LAYER PASS: 59952 signal and clock nets, no wire or via above Metal5", and `make test-top-layer` shows it
+failing on a copy with one TopVia1 and TopMetal1 wire added. The row fails
+the same way with signoff 1.6d on all three closure runs.
 
 ## Building
 
@@ -131,7 +130,7 @@ KLayout and rumur.
 | `make ci` | the test command: lock, design, bench, coverage and mutants under `signoff`, the flow through global placement with its checks, `signoff --early` on the placed database, and the floorplan check (about 20 minutes) |
 | `make model` | the two Murphi models of the state pipeline (outside CI) |
 | `make place` | synthesis, floorplan, power grid, scan and global placement |
-| `make signoff` | the whole flow to the filled GDS (route step, then the post-route repair as `make eco-stage`), the `signoff` run in both modes at every corner, and the project's scan shift, four-state, power ratio, power table, utilization and top-layer scripts with their bad-input tests (on the closure run of 09afa6c at 10 threads: 41 minutes to global route, 16 for detailed route, 117 for the repair's two rounds, about 12 for finish, seal ring and fill, then 78 for `signoff` at 12 threads and about 15 for the scripts; outside CI); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | the whole flow to the filled GDS (route step, then the post-route repair as `make eco-stage`), the `signoff` run in both modes at every corner, and the project's scan shift, four-state, power ratio, power table, utilization and top-layer scripts with their bad-input tests (on the closure run of 1778902 at 11 threads: 44 minutes to global route, 17 for detailed route, 94 for the repair's two rounds and two touch-up rounds, 11 for finish, seal ring and fill, then 75 for `signoff` at 14 threads and 16 for the scripts and their tests; outside CI); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make handoff` | GDS with seal ring and fill, LEF abstract, Liberty and SPEF at the slow, typical and fast corners, the board timing at the pins for each corner, netlist, both SDC files and the pinout in `build/handoff` |
 | `make eco-stage` | the post-route repair on the detailed router's saved result (`5_2_drt.odb`), as `make signoff` runs it after the route step |
 | `make layout-picture` | the picture above, from the final database |
