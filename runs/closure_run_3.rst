@@ -6,9 +6,10 @@ buffers ahead of ``repair_design`` with a 10% margin, far-end buffers at
 loads that miss their slew limit, and up to two touch-up rounds) through
 sign-off. It is one ``make signoff NUM_CORES=11 THREADS=14
 SIGNOFF_ARGS=--record`` on a clean clone of 1778902, from synthesis to the
-project's scripts, with ``make handoff`` after it in the same clone. A
-trial of the repair used 4 threads beside it until the repair began, and
-the CI check of 1778902 ran at nice 19 during global route.
+project's scripts, with ``make handoff`` after it in the same clone. The
+touch-up trials and their sign-off (Post-route repair) used 4 threads beside
+it until 03:37, the CI check of 1778902 ran at nice 19 during global and
+detailed route, and that of 02d9d2a during the last of the scripts.
 
 =============================== =========== ===========================================
 stage                           minutes     note
