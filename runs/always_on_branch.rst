@@ -68,7 +68,7 @@ tree: mean latency core, io     3.99, 4.09 ns       4.80, 4.74 ns       5.23, 5.
 hold buffers at the tree stage  1,206               2,017               2,259
 hold repair at global route     2,200 s, stuck      2,362 s             1,545 s
 global route, final guides      -0.278 / -0.217 ns  -2.306 / -1.422 ns  -1.643 / -1.971 ns
-post-route round, first read   -0.42 / -0.41 ns    --                  -1.37 / -1.51 ns
+post-route round, first read    -0.42 / -0.41 ns    --                  -1.37 / -1.51 ns
 =============================== =================== =================== ===================
 
 Slack is setup / hold as the flow reads it, at the end of its repair on the
@@ -131,14 +131,14 @@ first, to the smallest of a given list that kept its loads' slew within
 0.12 ns (register and gate pins) or 0.2 ns (inputs of tree buffers) at the
 slow corner. Tree-stage runs from release 1.0's placed database:
 
-============================ =============== =========== ============ =============================
-sizes allowed                always-on (mW)  tree (mW)   mean core    after the tree stage's repair
-============================ =============== =========== ============ =============================
-none (the flow of 56be681)   4.12            20.33       3.92 ns      -0.25 / +0.02 ns
-``buf_8``                    2.85            19.02       4.01 ns      -0.26 / +0.01 ns
-``buf_4``, ``buf_8``         2.03            18.40       4.88 ns      -0.09 / -0.08 ns
-``buf_2``, ``buf_4``, ``buf_8`` 1.75         18.14       5.56 ns      -0.40 / -2.18 ns
-============================ =============== =========== ============ =============================
+================================ =============== =========== ============ =============================
+sizes allowed                    always-on (mW)  tree (mW)   mean core    after the tree stage's repair
+================================ =============== =========== ============ =============================
+none (the flow of 56be681)       4.12            20.33       3.92 ns      -0.25 / +0.02 ns
+``buf_8``                        2.85            19.02       4.01 ns      -0.26 / +0.01 ns
+``buf_4``, ``buf_8``             2.03            18.40       4.88 ns      -0.09 / -0.08 ns
+``buf_2``, ``buf_4``, ``buf_8``  1.75            18.14       5.56 ns      -0.40 / -2.18 ns
+================================ =============== =========== ============ =============================
 
 The last column is setup / hold as the tree stage reads them after its own
 repair. The smaller sizes make the always-on branch later, and the balance
@@ -200,3 +200,46 @@ Three findings:
   corner instead of under a bank) and to balance on a latency estimate that
   matches the final layout, then to run the ``buf_4``/``buf_8`` branch
   again.
+
+The branch on the routed layout
+-------------------------------
+
+We read the always-on branches of the closure run of 1778902 from its final
+database, following each clock net from the two ungated head buffers
+through buffers and inverters down to registers, latches and leaf gates.
+Each cell's power is that of sign-off's idle power run on the same database
+(typical corner, its own extraction and the bench's idle activity). The
+branches hold 288 buffers and inverters for 392 sinks, and draw 5.15 mW of
+the 6.0 mW that the power tables give the always-on tree at idle. The rest
+is the gated nets below the 38 leaf gates on the branch.
+
+================================================ ======= ===========
+cells on the always-on branches                  count   power (mW)
+================================================ ======= ===========
+tree builder, inner levels (H-tree, four levels) 125     2.67
+tree builder, leaf buffers                       64      1.33
+tree builder, head and root buffers              6       0.10
+clock-slew step buffers                          34      0.75
+balance delay cells                              17      0.06
+dummy loads, wire and repair buffers             42      0.24
+``core_clk`` branch in all                       200     4.29
+``io_clk`` branch in all                         88      0.86
+================================================ ======= ===========
+
+The ``core_clk`` sinks are few but far apart. The integration unit (86
+registers) and the array's window registers (59) lie in the north-east,
+within x 2065 to 2612 um and y 1830 to 2223 um. The time base's 52
+registers spread from y 677 to 2200 um, the 64 first stages of the transmit
+FIFOs sit between the bank rows, and the 38 leaf gates from x 866 to
+2627 um. The tree builder spans that box with a four-level H-tree of
+``sg13g2_buf_16`` stages at the 100 um buffer distance, and the H-tree,
+not the balance step, is the largest part of the branch. Shared out over
+the sinks below each cell, the integration unit, the time base and the
+array's window registers carry 2.73 mW, and the 38 leaf gates 0.55 mW.
+
+Idle power must fall by 2.35 mW to reach 15%. Moving the FIFO storage leaf
+gates behind their groups' root gates alone would save about 0.55 mW. The
+larger step is to place the always-on registers of ``core_clk`` together,
+so that the tree builder spans one small region and reaches it over a
+single trunk, which would remove most of the 2.67 mW of inner levels. Both
+change the clock structure and the floorplan, and were not tried.

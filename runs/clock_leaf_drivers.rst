@@ -63,13 +63,13 @@ placed database of release 1.0, each with the tree-stage estimate of the
 always-on branches' power (slow corner, placement parasitics, clock
 activity only; only comparisons between the rows mean anything):
 
-========================================== ========= ============ =============== =========== ===========
-run                                        far pins  slew buffers always-on (mW)  tree (mW)   mean core
-========================================== ========= ============ =============== =========== ===========
-release 1.0 flow (same database as its run) 640      --           4.15            20.09       3.99 ns
-leaf drivers moved only                    171       122          4.06            19.91       3.89 ns
-leaf drivers moved and split (56be681)     38        157          4.12            20.33       3.91 ns
-========================================== ========= ============ =============== =========== ===========
+============================================ ========= ============ =============== =========== ===========
+run                                          far pins  slew buffers always-on (mW)  tree (mW)   mean core
+============================================ ========= ============ =============== =========== ===========
+release 1.0 flow (same database as its run)  640       --           4.15            20.09       3.99 ns
+leaf drivers moved only                      171       122          4.06            19.91       3.89 ns
+leaf drivers moved and split (56be681)       38        157          4.12            20.33       3.91 ns
+============================================ ========= ============ =============== =========== ===========
 
 "Far pins" counts register and clock-gate pins over 250 um from their
 driver, "slew buffers" the first round of the clock-slew step, "tree" every

@@ -23,20 +23,20 @@ release run, each on a branch commit with the release flow below it.
   register or gate clock pin more than 300 um from its tree buffer gets a
   buffer of its own.
 
-============================= ================ ================ ================
-figure                        release 1.0      first stages     first stages
-                              (01db181)        left out         and far pins
-============================= ================ ================ ================
-threads                       6                3                3
-clock slew buffers            159              159              540
-hold buffers at the tree      1,206            1,192            1,335
-repair_timing at global route 2,709 s          2,668 s          2,566 s
-endpoint it stopped on        host FIFO sync   frame buffer     frame buffer
-                              ``meta_q/D``     ``rd_data_a[60]``  ``rd_data_a[6]``
-                                               SCD              SCD
-final guides, setup / hold    -0.278 / -0.217  -0.449 / -0.326  -5.732 / -0.855
-                                                                (round 1, stopped)
-============================= ================ ================ ================
+============================= ================ ================= ================
+figure                        release 1.0      first stages      first stages
+                              (01db181)        left out          and far pins
+============================= ================ ================= ================
+threads                       6                3                 3
+clock slew buffers            159              159               540
+hold buffers at the tree      1,206            1,192             1,335
+repair_timing at global route 2,709 s          2,668 s           2,566 s
+endpoint it stopped on        host FIFO sync   frame buffer      frame buffer
+                              ``meta_q/D``     ``rd_data_a[60]`` ``rd_data_a[6]``
+                                               SCD               SCD
+final guides, setup / hold    -0.278 / -0.217  -0.449 / -0.326   -5.732 / -0.855
+                                                                 (round 1, stopped)
+============================= ================ ================= ================
 
 Leaving the first stages out did not shorten the repair. It stopped on the
 next endpoint that it could not mend, a scan input in the frame buffer's
