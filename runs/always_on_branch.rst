@@ -237,9 +237,27 @@ not the balance step, is the largest part of the branch. Shared out over
 the sinks below each cell, the integration unit, the time base and the
 array's window registers carry 2.73 mW, and the 38 leaf gates 0.55 mW.
 
-Idle power must fall by 2.35 mW to reach 15%. Moving the FIFO storage leaf
-gates behind their groups' root gates alone would save about 0.55 mW. The
-larger step is to place the always-on registers of ``core_clk`` together,
-so that the tree builder spans one small region and reaches it over a
-single trunk, which would remove most of the 2.67 mW of inner levels. Both
-change the clock structure and the floorplan, and were not tried.
+The branch draws about the same at full load, so a saving S on it lowers
+both sides of the ratio, and 8.75 - S must be at most 15% of 42.67 - S.
+That needs S of at least 2.77 mW. To see what sizing alone gives, the same
+session swapped the branch's cells in place, with the placement, routing
+and parasitics left as they were:
+
+=============================== ============ =========== ============== ==============
+branch cells                    branch (mW)  idle (mW)   core latency   clock pin slew
+=============================== ============ =========== ============== ==============
+as built                        5.15         8.84        2.56 ns        68 ps
+``buf_16`` made ``buf_8``       3.54         7.23        2.64 ns        93 ps
+every buffer ``buf_4``          2.49         6.16        3.30 ns        146 ps
+=============================== ============ =========== ============== ==============
+
+Idle is the whole chip at the typical corner, and latency is the mean at
+the branch's ``core_clk`` registers, against 2.55 ns at the gated ones.
+``buf_8`` saves 1.61 mW with little change in latency, and ``buf_4``
+2.66 mW, still short of 2.77, with the branch 0.74 ns late and its slew
+near the 150 ps limit. Moving the FIFO storage leaf gates behind their
+groups' root gates would save about 0.55 mW more. The larger step is to
+place the always-on registers of ``core_clk`` together, so that the tree
+builder spans one small region over a single trunk, which would remove
+most of the 2.67 mW of inner levels. These change the clock structure and
+the floorplan, and were not tried on a layout.
