@@ -255,7 +255,11 @@ Idle is the whole chip at the typical corner, and latency is the mean at
 the branch's ``core_clk`` registers, against 2.55 ns at the gated ones.
 ``buf_8`` saves 1.61 mW with little change in latency, and ``buf_4``
 2.66 mW, still short of 2.77, with the branch 0.74 ns late and its slew
-near the 150 ps limit. Moving the FIFO storage leaf gates behind their
+near the 150 ps limit. Timed with sign-off's slow and fast extraction, the
+``buf_8`` branch kept setup at +0.09 ns and ``core_clk`` hold at +0.05 ns,
+but the host input registers on the ``io_clk`` branch missed hold by
+0.16 ns at slow. With ``buf_4``, setup read -1.06 ns and hold -1.63 ns,
+worst at the host input registers and the root gates' enable registers. Moving the FIFO storage leaf gates behind their
 groups' root gates would save about 0.55 mW more. The larger step is to
 place the always-on registers of ``core_clk`` together, so that the tree
 builder spans one small region over a single trunk, which would remove
