@@ -260,8 +260,36 @@ near the 150 ps limit. Timed with sign-off's slow and fast extraction, the
 but the host input registers on the ``io_clk`` branch missed hold by
 0.16 ns at slow. With ``buf_4``, setup read -1.06 ns and hold -1.63 ns,
 worst at the host input registers and the root gates' enable registers. Moving the FIFO storage leaf gates behind their
-groups' root gates would save about 0.55 mW more. The larger step is to
-place the always-on registers of ``core_clk`` together, so that the tree
-builder spans one small region over a single trunk, which would remove
-most of the 2.67 mW of inner levels. These change the clock structure and
-the floorplan, and were not tried on a layout.
+groups' root gates would save about 0.55 mW more.
+
+Split branch
+~~~~~~~~~~~~
+
+Since the north-east registers already lie together, a trial (commit
+2d1b23e of a trial branch) gave them a head buffer of their own beside the
+root, so that the tree builder would span that cluster alone. It ran the
+tree stage of the flow on the placed database of the closure run of
+1778902 at 3 threads. We read both tree-stage databases with placement
+parasitics and the same idle activity. For the unchanged flow this
+estimate (5.23 mW on both branches, 8.95 mW at idle) is within 0.11 mW of
+the routed figures above.
+
+=============================== ============ ============ ==============
+``core_clk`` always-on branch   sinks        buffers      branch (mW)
+=============================== ============ ============ ==============
+one head (release flow)         281          200          4.39
+north head                      194          80           1.88
+other head                      87           112          2.88
+both heads                      281          192          4.76
+=============================== ============ ============ ==============
+
+The ``io_clk`` branch was the same in both (88 buffers, 0.84 mW), so the
+split made the branches dearer, 5.60 mW in all against 5.23. The 87 other
+sinks are 21 leaf gates, the FIFO pointer synchronizers and Gray
+registers, the root gates' enable registers and a few reset and
+cycle-start synchronizers. They still span the core, and the tree builder
+gave them a four-level H-tree of 112 buffers, while the north cluster took
+a five-level one of 80. The spread of the small sinks, more than the large
+cluster, sets the branch's size. A remedy must take the leaf gates and the
+synchronizers off the branch or place them together, and either changes
+the clock structure or the floorplan. Neither was tried.
