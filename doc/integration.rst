@@ -9,11 +9,12 @@ port in the Interface note. Coordinates are in micrometres from the die's
 south-west corner, and a bond pad is given by its centre. Every bond pad is
 70 x 70 um on TopMetal2, 70 um inside the die edge.
 
-Unless stated otherwise, the measured figures come from release 1.0: the
-final database and filled GDS of the release run of commit 01db181 (run
-record Release 1.0), with the timing of sign-off on it (parasitics from
-sign-off's extraction, the committed SDC of each mode, 5% on-chip
-variation).
+Unless stated otherwise, the measured figures come from release 1.1: the
+final database and filled GDS of the closure run of commit 1bdba35 (run
+record Closure run of 1bdba35), with the timing of sign-off on it
+(parasitics from sign-off's extraction, the committed SDC of each mode, 5%
+on-chip variation). The power figures come from the power runs of
+``make signoff`` in the same run.
 
 Clocks
 ------
@@ -78,40 +79,40 @@ chip's own clock pin:
   ``txb_txd``, ``txb_tx_en``) must be valid 12 ns after the rising edge,
   which is the pads' clock-to-output budget (an output delay of 8 ns). They
   must not change before the edge (an output delay of 0 ns).
-* Every output drives 10 pF. Every input pad presents 0.244 pF (timing
-  model).
+* Every output drives 10 pF. Every input pad presents 0.244 pF at slow
+  and 0.240 pF at fast (timing models).
 
 The outputs are ``sg13g2_IOPadOut16mA`` cells. Their Liberty limit of
 2.1 pF and 1.2 ns lies below the 10 pF board load, but their delay tables
 reach 15 pF, and sign-off holds them to that range. A heavier board load
 would fall outside any characterized figure.
 
-The pin figures of release 1.0 in func mode are:
+The pin figures of release 1.1 in func mode are:
 
 =================================== ========= ========= ========= ================
 figure                              slow      typical   fast      limit
 =================================== ========= ========= ========= ================
-host inputs, setup slack            6.990     8.238     8.905     at least 0
-host inputs, hold slack             0.125     0.647     0.929     at least 0
-``host_ready``, latest output       10.697    6.799     4.769     11.4 (12 less
+host inputs, setup slack            7.481     8.511     9.102     at least 0
+host inputs, hold slack             0.058     0.557     0.839     at least 0
+``host_ready``, latest output       10.480    6.654     4.656     11.4 (12 less
                                                                   0.6 uncertainty)
-``host_ready``, earliest output     9.416     5.798     3.974     0.05
-RMII outputs, latest output         10.557    6.548     4.483     11.4
-RMII outputs, earliest output       8.471     5.091     3.426     0.05
+``host_ready``, earliest output     9.185     5.638     3.859     0.05
+RMII outputs, latest output         10.340    6.426     4.409     11.4
+RMII outputs, earliest output       8.403     5.053     3.404     0.05
 =================================== ========= ========= ========= ================
 
 All figures are in ns after the ``io_clk`` edge at the pin, with 10 pF on
 each output. The worst host input for setup is ``host_valid`` at every
-corner, and for hold ``host_data[3]`` at slow and typical and
-``host_data[30]`` at fast. The latest RMII output is ``txa_tx_en`` and the
-earliest ``txb_txd[1]``. The figures come from the pin report of
+corner, and for hold ``host_data[21]`` at slow and ``host_valid`` at
+typical and fast. The latest RMII output is ``txa_tx_en`` and the earliest
+``txb_txd[1]``. The figures come from the pin report of
 ``make handoff`` (``egr_chip_slow_pins.txt`` and the same for typical and
 fast). It times the final database in a session of its own at each corner,
 with its own extraction under sign-off's rules and scaling and the func
 SDC. Its limits agree with the table: each latest output plus its slack is
 11.4 ns, and each earliest output less its slack is 0.05 ns. Hold at the
 host inputs is tightest at slow, where the clock tree's insertion delay is
-longest (4.5 ns on average at the host input register, against 2.1 ns at
+longest (4.3 ns on average at the host input register, against 2.0 ns at
 fast, without the derates).
 
 Test mode and scan
@@ -137,7 +138,7 @@ ANDs the last flop with ``test_mode`` at ``scan_out[k]``. The flops are
 ordered by location: the core is read in 16 horizontal strips, alternately
 west to east and east to west, and that sequence is cut into four, so
 chain 0 covers the south of the core and chain 3 the north. We traced the
-chains in the final netlist of release 1.0, the one that the scan shift
+chains in the final netlist of release 1.1, the one that the scan shift
 simulation reads:
 
 ====== ========= ============ ======== ============== ============
@@ -155,7 +156,7 @@ A load takes 2,420 shift cycles, 96.8 us at 25 MHz. The lockup latch
 of the last I/O flop is low. It holds that flop's bit through the high
 phase, so a ``core_clk`` edge that arrives later than the ``io_clk`` edge
 still takes the old bit. The scan shift simulation passes on all four
-chains of release 1.0.
+chains of release 1.1.
 
 During the whole test program the tester must hold:
 
@@ -173,14 +174,12 @@ During the whole test program the tester must hold:
 The scan ports keep the host bus figures against the ``core_clk`` edge at
 the pin: ``scan_in`` is valid at most 9 ns after the edge and held 2 ns,
 and ``scan_out`` must be valid 8 ns before the next edge. Shift mode on
-release 1.0 has +1.656 ns of setup slack at slow and -0.027 ns of hold
-slack at fast (an open item, below).
+release 1.1 has +1.897 ns of setup slack at slow, on the 8 ns bound of
+``io_rst_n``, and +0.032 ns of hold slack at fast.
 
 Capture has no mode of its own. The shift SDC times every path on one edge
 of the two clocks, functional inputs of the flops included, so it also
-covers a capture with both clocks from one source. Its hold misses (below)
-are such paths, from transmit FIFO B into the word registers of
-``rmii_tx_b``.
+covers a capture with both clocks from one source.
 
 Supplies
 --------
@@ -207,13 +206,13 @@ core supply around the die. The core ring joins them on the east and west
 edges, and the north and south supply pads feed the core through the rails
 (Floorplan, Power grid).
 
-The static IR drop of release 1.0 is 0.48% (5.75 mV) on the worst rail,
-``VDD``, and 0.40% (4.85 mV) on ``VSS``. Sign-off computes it from the
-activity of the whole workload run (45.56 mW at the typical corner), with
+The static IR drop of release 1.1 is 0.47% (5.64 mV) on the worst rail,
+``VDD``, and 0.39% (4.72 mV) on ``VSS``. Sign-off computes it from the
+activity of the whole workload run (45.97 mW at the typical corner), with
 the supply fed at the pads only. The steady phase of that run, which is
-full load, draws 51.65 mW. The limit is 2% at 1.25 times full-load power,
+full load, draws 52.06 mW. The limit is 2% at 1.25 times full-load power,
 and sign-off holds its figure to 1.6%. A static drop scales with the
-current, so at 1.25 times the steady phase it is about 0.7%.
+current, so at 1.25 times the steady phase it is about 0.67%.
 
 Keep-out for the process monitor and temperature sensor
 ---------------------------------------------------------
@@ -228,7 +227,7 @@ process monitor and the temperature sensor. It spans (2720.16, 2353.56) to
 * no Metal1, Metal2, Metal3 or Metal4, which routing obstructions keep out
   of it.
 
-Metal5 is open to signals over the square, but on release 1.0 no signal or
+Metal5 is open to signals over the square, but on release 1.1 no signal or
 clock wire or via of any layer enters it. Only the core grid passes over
 it, with no via below TopMetal1:
 
@@ -249,7 +248,7 @@ square, four of them on that edge strap.
 
 The fill step leaves Activ, GatPoly and Metal1 to Metal4 out of the square
 and fills Metal5, TopMetal1 and TopMetal2 there, so the fill must be made
-again once the analog blocks are placed. In the filled GDS of release 1.0
+again once the analog blocks are placed. In the filled GDS of release 1.1
 the square holds no shape on Activ, GatPoly or Metal1 to Metal4, and fill
 covers 51% of it on Metal5, 27% on TopMetal1 and 24% on TopMetal2.
 
@@ -261,7 +260,7 @@ halos keep out cells but not wires, so signals can leave the square on
 Metal2 to Metal5 across its west and south edges. The nearest rows lie in
 the 69 um band between the two halos (y = 2351.18 to 2420.54), which meets
 the square's west edge at its south end. Filler cells run up to that edge,
-and the nearest logic cell on release 1.0, a tie cell of state SRAM 1,
+and the nearest logic cell on release 1.1, a tie cell of state SRAM 1,
 sits 30.7 um from the square. The nearest pads are the north and east
 supply pairs (VDD at (2568, 2985) and (3315, 2304), VSS at (2854, 2985)
 and (3315, 2557)). No signal pad is kept for the analog blocks.
@@ -349,60 +348,69 @@ or not. Their clock-to-output arcs start at the end of the clock tree, whose
 insertion delay the clock pins carry as clock-tree arcs, so they must be
 timed with propagated clocks. Derated by 5% at the top, they equal
 sign-off. Their setup and hold arcs carry no variation of the paths inside,
-and read 0.19 to 0.57 ns better than sign-off at the host inputs. The pin
+and read 0.17 to 0.53 ns better than sign-off at the host inputs. The pin
 figures above are the ones to design the board to. The arcs on the resets
 and ``cycle_start`` come from the SDC's 8 ns bounds on those asynchronous
 inputs, and the scan ports have no arcs, because func holds them by case
 analysis.
 
-The views of release 1.0 come from ``make handoff`` in the release run, the
-GDS included. The pin reports come from ``make handoff-views`` of the later
-commit 0e243dc on the same database, which adds the pin timing section to
-the hand-off script. Its other views equal those of the release run, the
-SPEF apart from its date. We checked them:
+The views of release 1.1, the pin reports and the GDS included, come from
+``make handoff`` in the closure run of 1bdba35. The GDS is the flow's
+filled GDS byte for byte. We checked them:
 
 * Each Liberty file loads in OpenSTA, and a wrapper around the model, timed
   with the func SDC and propagated clocks, gave the slack of the flat
   netlist below at ``host_ready`` and ``txa_txd[0]`` within 7 ps at every
-  corner. At ``host_valid`` and ``host_data[0]`` it was better by 0.19 to
-  0.57 ns, as the derates above explain.
-* The three SPEF files total 1,041, 930 and 818 pF of wire capacitance, the
+  corner. At ``host_valid`` and ``host_data[0]`` it was better by 0.17 to
+  0.53 ns, as the derates above explain.
+* The three SPEF files total 1,036, 925 and 814 pF of wire capacitance, the
   same as sign-off's, and the typical one is identical to sign-off's apart
   from its date.
 * The netlist with the SPEF, the kit's Liberty as sign-off reads it and the
-  func SDC, timed flat in OpenSTA, read without a warning and gave setup
-  -0.423 ns (6 endpoints) and hold +0.006 ns at slow, and setup +5.155 ns
-  and hold +0.014 ns at fast, equal to sign-off.
+  func SDC, timed flat in OpenSTA at slow, typical and fast, read without a
+  warning and gave sign-off's worst setup and hold slack at each corner
+  (below) to 0.1 ps, with no failing endpoint.
+
+Sign-off results
+----------------
+
+Sign-off (``signoff`` 1.6d) ran on the final database and the filled GDS.
+Worst slack in func mode, in ns:
+
+========= ========= ========= ========= ============
+check     slow      typical   fast      limit
+========= ========= ========= ========= ============
+setup     +0.094    +3.365    +5.159    at least 0
+hold      +0.051    +0.063    +0.032    at least 0
+========= ========= ========= ========= ============
+
+The worst setup path at slow runs from ``u_tx_ctrl_a.rd_page[6]`` into the
+address register of frame buffer bank 5. The other timing checks of
+sign-off (recovery, removal, pulse width, and setup and hold at the
+outputs) pass in both modes at every corner.
+
+==================================== =========================================== ==================
+check                                result                                      limit
+==================================== =========================================== ==================
+slew, capacitance, fanout            no pin over, both modes, every corner       Liberty and SDC
+clock-pin slew (typical)             68.5 ps, 0 of 9,681 pins over               150 ps
+antenna                              0 nets over the ratio                       kit rules
+DRC                                  0 violations                                no waiver
+LVS                                  passes (243,328 instances, 60,568 nets,     no waiver
+                                     63 ports compared)
+==================================== =========================================== ==================
 
 Open at release
 ---------------
 
 The design is not signed off. The views carry these open items of
-release 1.0:
+release 1.1:
 
-* Setup is -0.423 ns in func at slow, on 6 of 20,495 endpoints and
-  -1.031 ns in all. The worst path runs from ``u_tx_ctrl_b.rd_page[8]`` into
-  the address register of frame buffer bank 5, where an ``sg13g2_nand3_1``
-  drives 137 fF of a rerouted net at 1.85 ns slew. Typical and fast are
-  met.
-* Hold is met in func at every corner. In shift it is -0.027 ns at fast on
-  2 endpoints, from transmit FIFO B into the word registers of
-  ``rmii_tx_b``. Recovery is met.
-* 5 pins are over their slew limit at slow (worst 2.78 ns against
-  2.507 ns). 11 pins are over their capacitance limit at slow, 3 at typical
-  and 1 at fast (worst 431 fF against 300 fF, on the address register of
-  frame buffer bank 4). Fanout is met.
-* Clock-pin slew is 475.5 ps at typical, with 130 of 9,681 pins over the
-  150 ps limit, on leaf nets around the SRAM banks. The port registers are
-  met at every corner.
-* 2 nets are over the antenna ratio, one on Metal2 (344 against 200) and
-  one on Metal3 (768 against 200). The post-route repair round stops its
-  antenna repair after three rounds, and these two remained.
-* Standard-cell power at idle is 20.7% of full load against 15% (8.75 of
-  42.27 mW). Quarter load (38.0% against 40%) and SRAM idle power (1.6%
+* Standard-cell power at idle is 20.5% of full load against 15% (8.74 of
+  42.67 mW). Quarter load (37.9% against 40%) and SRAM idle power (1.6%
   against 10%) are met.
 * Sign-off's routing check counts the bond pads on TopMetal2 of the 59
   signal ports as wires above Metal5. It is a fault of the command. The
   stand-in, ``make top-layer``, walks every signal and clock wire and via
-  of the final database, and on release 1.0 it finds none above Metal5 in
-  59,512 nets.
+  of the final database, and on release 1.1 it reads "TOP LAYER PASS:
+  59952 signal and clock nets, no wire or via above Metal5".

@@ -61,6 +61,8 @@ touch-up trial 2          1778902+ sign-off    +0.112   0.00       +0.031       
 closure run 3             1778902  post-route  +0.09    0.00       +0.03        0          --    flow's closing read, 2 touch-ups
 closure run 3             1778902  sign-off    +0.094   0.00       +0.032       0          0     60,313 cells, 1.285 mm2
 split always-on head      2d1b23e  tree        --       --         --           not routed --    branches 5.60 mW (5.23 before)
+closure run 4             1bdba35  post-route  +0.09    0.00       +0.03        0          --    equal to closure run 3
+closure run 4 (rel. 1.1)  1bdba35  sign-off    +0.094   0.00       +0.032       0          0     60,313 cells, 1.285 mm2
 ========================= ======== =========== ======== ========== ============ ========== ===== ======================
 
 The full pass ran the flow of 0fd2e1b on the RTL of ff6e3e4 (the runs
@@ -108,5 +110,6 @@ fill over the logic, Second release run, Workload power on the repaired
 release layout, Always-on clock branch, Hold repair at global route, Release
 1.0 with its generated power tables (Workload power) and pinout (Pinout of
 release 1.0), Clock leaf drivers, Closure run of 02a85bc, Closure run of
-09afa6c, Closure run of 1778902. The split always-on head is a tree-stage
-trial on the placed database of closure run 3 (Always-on clock branch).
+09afa6c, Closure run of 1778902, Closure run of 1bdba35 (release 1.1). The
+split always-on head is a tree-stage trial on the placed database of
+closure run 3 (Always-on clock branch).

@@ -11,33 +11,31 @@ SRAMs behind 79 pads.
 
 ![Closure run by unit](runs/egr_chip_units.png)
 
-The picture is the final database of the closure run of 1778902, drawn by
-`make layout-picture`. Cells that synthesis named after their unit are
+The picture is the final database of the closure run of 1bdba35 (release
+1.1), drawn by `make layout-picture`. Cells that synthesis named after their unit are
 coloured by it, and the unnamed logic cells take the unit of most of their
 neighbours, so the colours are an estimate from connectivity. Grey cells are
 the clock tree and the repair buffers.
 
 ## Status
 
-The chip is not signed off. The last release is 1.0 (commit 01db181, run
-record Release 1.0), whose hand-off views and integration notes still
-stand. The figures below come from the closure run of 1778902 (run record
-Closure run of 1778902): one `make signoff` on a clean clone of 1778902,
+The chip is not signed off. Idle power is over its limit, and the
+command's routing row stays open on a fault of the command. The last
+release is 1.1: the closure run of 1bdba35 (run record Closure run of
+1bdba35), whose hand-off views the Integration notes describe. The figures
+below come from that run: one `make signoff` on a clean clone of 1bdba35,
 from synthesis through the post-route repair, fill, the whole `signoff` run
 in both modes at every corner and the project's scripts. Its last line was
 
-    SIGNOFF FAIL egr_chip (not signed off): 26 passed; failed: slack, electrical; open: routing; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF OPEN egr_chip (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record
 
-Slack and electrical failed only on their pending rows, which that commit
-still carried while nothing under them failed: setup, hold, slew,
-capacitance and fanout are met at every corner in both modes. The commit
-after the run removes the two rows, as the command asks. The routing row is
-a fault of the command (below), and idle power, which the command does not
-measure, is over its limit. `signoff/pending` lists each miss with its
-figure and cause, and `runs/signoff.csv` holds the command's own figures
-from that run.
+Every check of the command passes except the routing row, which is a fault
+of the command (below). Idle power, which the command does not measure, is
+over its limit after three attempts. `signoff/pending` lists both with
+their figures and causes, and `runs/signoff.csv` holds the command's own
+figures from that run.
 
-| target | limit | measured (closure run of 1778902) | state |
+| target | limit | measured (closure run of 1bdba35) | state |
 |---|---|---|---|
 | core clock, placed | WNS within 0.43 ns (5%) | -0.239 ns, TNS -1.1 ns (CI run of da2df31, fitted wire RC; the placement flow is unchanged since) | met |
 | setup, signed off | no negative slack | +0.094 ns func slow, shift +1.897 ns; typical and fast met (closure run of 09afa6c: -0.016 ns) | met |
@@ -64,23 +62,24 @@ from that run.
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 in control (with the gating bench) | met |
 | line and branch coverage | 90% | 99.2% of lines, 98.4% of branches | met |
 
-All figures in the table come from the closure run of 1778902 (60,313
+All figures in the table come from the closure run of 1bdba35 (60,313
 standard cells without fill, 1.285 mm2 of standard cells, die 3420 x 3090
 um, core 2620.3 x 2218.9 um), except the placed figure. `signoff` passes
 lock, design, size, structure, crossings, placement, antenna, equiv, grid,
 parasitics, corners, bench, exceptions, constrained, sdc, coverage, clocks,
-macros, power, ir, lvs, rtl, gatesim, mutants, drc and goals. Its two
-failures, slack and electrical, are the pending rows that this run made
-stale, now removed. Of the project's scripts, scan shift, four-state,
-power tables, utilization and top layer pass, and power ratios fails on
-idle power. Every bad-input test of the scripts failed as it must.
+macros, power, ir, lvs, rtl, gatesim, mutants, drc, slack, electrical and
+goals. Of the project's scripts, scan shift, four-state, power tables,
+utilization and top layer pass, and power ratios fails on idle power. Every
+bad-input test of the scripts failed as it must. The run repeats the
+closure run of 1778902 figure for figure, since the flow did not change
+between the two commits.
 
 Closed: the specification and the other notes, both Murphi models, the
 reference model and bench with an RTL-only gating bench, the full RTL,
 constraints for both modes, the flow from synthesis through clock tree,
 routing, post-route repair, fill and seal ring on the 52% outline, the
 hand-off views with the pinout and the board timing at the pins (release
-1.0), the integration notes, the power tables, and the project's own
+1.1), the integration notes, the power tables, and the project's own
 sign-off scripts (scan shift, four-state, power ratios, power tables,
 utilization, top layer), each shown failing on a bad input. Clock-pin slew
 closed in the closure run of 02a85bc: the tree builder had left leaf buffers across a
@@ -94,19 +93,22 @@ the repair's long-wire buffers now judge the extracted wire ahead of
 beside it, and touch-up rounds mend what the last reroute brought back
 (run records Post-route repair and Closure run of 1778902).
 
-Open, in order:
+Open:
 
 * Idle power (20.5% against 15%). The always-on branches of both clocks
-  span the core under about 200 `sg13g2_buf_16` stages. Smaller buffers on
-  those branches cut their tree-stage power by half, but the branch then
-  comes out of global route 1.6 ns later than the gated ones, because the
-  balance step works on placement estimates that miss the detours of long
-  clock wires round the banks (run record Always-on clock branch).
-* A run of the commit after the closure run of 1778902, which no longer
-  carries the slack and electrical rows, to show the command's line with
-  only the routing row open.
-* Run time. The post-route repair took 94 minutes at 11 threads and the
-  whole run 4 hours and 17 minutes, so a run fills most of a session.
+  span the core under about 200 `sg13g2_buf_16` stages, and draw 5.15 mW
+  of the 8.84 mW at idle. Most of it is the tree builder's H-tree over a
+  few sinks spread across the core (leaf gates, FIFO synchronizers, the
+  root gates' enable registers). Smaller buffers on those branches halve
+  their tree-stage power, but the branch then comes out of global route
+  1.6 ns later than the gated ones. Sized in place on the routed layout,
+  `buf_4` saves 2.66 mW of the 2.77 mW needed, with hold misses over 1 ns.
+  A separate head for the north-east cluster made the branches dearer
+  (run record Always-on clock branch). The next step is to take the leaf
+  gates and synchronizers off the branch or place them together, which
+  changes the clock structure.
+* Run time. The post-route repair takes 94 minutes at 11 threads and the
+  whole run 4 hours and 27 minutes, so a run fills most of a session.
 
 One item is a fault of the command rather than of the design: `routing`
 counts the signal ports as nets above Metal5, because each port's only shape
@@ -114,9 +116,9 @@ there is the kit's bond pad on TopMetal2. It stands in `signoff/pending`
 with a reason that starts with 'tool:'. Its stand-in is `make top-layer`,
 which walks every signal and clock wire and via of the final database and
 fails on any above Metal5 outside the pads' own shapes. On the closure run
-of 1778902 it read "TOP LAYER PASS: 59952 signal and clock nets, no wire or via above Metal5", and `make test-top-layer` shows it
+of 1bdba35 it read "TOP LAYER PASS: 59952 signal and clock nets, no wire or via above Metal5", and `make test-top-layer` shows it
 failing on a copy with one TopVia1 and TopMetal1 wire added. The row fails
-the same way with signoff 1.6d on all three closure runs.
+the same way with signoff 1.6d on all four closure runs.
 
 ## Building
 
@@ -130,7 +132,7 @@ KLayout and rumur.
 | `make ci` | the test command: lock, design, bench, coverage and mutants under `signoff`, the flow through global placement with its checks, `signoff --early` on the placed database, and the floorplan check (about 20 minutes) |
 | `make model` | the two Murphi models of the state pipeline (outside CI) |
 | `make place` | synthesis, floorplan, power grid, scan and global placement |
-| `make signoff` | the whole flow to the filled GDS (route step, then the post-route repair as `make eco-stage`), the `signoff` run in both modes at every corner, and the project's scan shift, four-state, power ratio, power table, utilization and top-layer scripts with their bad-input tests (on the closure run of 1778902 at 11 threads: 44 minutes to global route, 17 for detailed route, 94 for the repair's two rounds and two touch-up rounds, 11 for finish, seal ring and fill, then 75 for `signoff` at 14 threads and 16 for the scripts and their tests; outside CI); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | the whole flow to the filled GDS (route step, then the post-route repair as `make eco-stage`), the `signoff` run in both modes at every corner, and the project's scan shift, four-state, power ratio, power table, utilization and top-layer scripts with their bad-input tests (on the closure run of 1bdba35 at 11 threads: 47 minutes to global route, 17 for detailed route, 94 for the repair's two rounds and two touch-up rounds, 12 for finish, seal ring and fill, then 80 for `signoff` at 14 threads and 17 for the scripts and their tests; outside CI); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make handoff` | GDS with seal ring and fill, LEF abstract, Liberty and SPEF at the slow, typical and fast corners, the board timing at the pins for each corner, netlist, both SDC files and the pinout in `build/handoff` |
 | `make eco-stage` | the post-route repair on the detailed router's saved result (`5_2_drt.odb`), as `make signoff` runs it after the route step |
 | `make layout-picture` | the picture above, from the final database |
