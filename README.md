@@ -12,8 +12,8 @@ SRAMs behind 79 pads.
 ![Closure run by unit](runs/egr_chip_units.png)
 
 The picture is the final database of the closure run of 1bdba35 (release
-1.1), drawn by `make layout-picture`. Cells that synthesis named after their unit are
-coloured by it, and the unnamed logic cells take the unit of most of their
+1.1), drawn by `make layout-picture`. Cells that synthesis named after
+their unit are coloured by it, and the unnamed logic cells take the unit of most of their
 neighbours, so the colours are an estimate from connectivity. Grey cells are
 the clock tree and the repair buffers.
 
@@ -95,20 +95,24 @@ beside it, and touch-up rounds mend what the last reroute brought back
 
 Open:
 
-* Idle power (20.5% against 15%). The always-on branches of both clocks
-  span the core under about 200 `sg13g2_buf_16` stages, and draw 5.15 mW
-  of the 8.84 mW at idle. Most of it is the tree builder's H-tree over a
-  few sinks spread across the core (leaf gates, FIFO synchronizers, the
-  root gates' enable registers). Smaller buffers on those branches halve
-  their tree-stage power, but the branch then comes out of global route
-  1.6 ns later than the gated ones. Sized in place on the routed layout,
-  `buf_4` saves 2.66 mW of the 2.77 mW needed, with hold misses over 1 ns.
-  A separate head for the north-east cluster made the branches dearer
-  (run record Always-on clock branch). The next step is to take the leaf
-  gates and synchronizers off the branch or place them together, which
-  changes the clock structure.
-* Run time. The post-route repair takes 94 minutes at 11 threads and the
-  whole run 4 hours and 27 minutes, so a run fills most of a session.
+* Idle power (20.5% against 15%, closure run of 1bdba35). The always-on
+  branches of both clocks span the core under about 200 `sg13g2_buf_16`
+  stages, and on the routed layout of the closure run of 1778902, which
+  1bdba35 repeats, they draw 5.15 mW of the 8.84 mW at idle. Most of it is
+  the tree builder's H-tree over a few sinks spread across the core (leaf
+  gates, FIFO synchronizers, the root gates' enable registers). Smaller
+  buffers on those branches halved their tree-stage power in the trial of
+  0ec249f, but the branch came out of global route 1.6 ns later than the
+  gated ones. Sized in place on the routed layout of the closure run of
+  1778902, `buf_4` saves 2.66 mW of the 2.77 mW needed, with hold misses
+  over 1 ns. A separate head for the north-east cluster (tree-stage trial
+  of 2d1b23e) made the branches dearer, 5.60 against 5.23 mW (run record
+  Always-on clock branch). The next step is to take the leaf gates and
+  synchronizers off the branch or place them together, which changes the
+  clock structure.
+* Run time. In the closure run of 1bdba35 the post-route repair took 94
+  minutes at 11 threads and the whole run 4 hours and 27 minutes, so a run
+  fills most of a session.
 
 One item is a fault of the command rather than of the design: `routing`
 counts the signal ports as nets above Metal5, because each port's only shape
