@@ -134,6 +134,8 @@ has initialized. A FIFO's read side stays empty, and its write side full,
 while the synchronized peer-reset level is high. The pointer synchronizers
 have three stages against two for the reset level, so a pointer that
 resolves early is never read before the reset level blocks the read.
+FIFO words have no reset, so a word that the read side takes in the one or
+two cycles before it sees the peer-reset level is the word as written.
 
 The minimum reset length of four cycles of the slower clock (Interface,
 Resets) follows from the longest chain that a reset must clear in the peer

@@ -91,11 +91,11 @@ module cdc_fifo #(
     end
   end
 
+  // The words have no reset. A write-side reset reaches the reader one or
+  // two read edges late, and words taken in that time must be the ones written.
   for (genvar k = 0; k < DEPTH; k++) begin : g_store
-    always_ff @(posedge wr_clk or negedge wr_rst_n) begin
-      if (!wr_rst_n) begin
-        store_q[k] <= '0;
-      end else if (wr_take && wr_bin_q[ADDR-1:0] == ADDR'(k)) begin
+    always_ff @(posedge wr_clk) begin
+      if (wr_take && wr_bin_q[ADDR-1:0] == ADDR'(k)) begin
         store_q[k] <= wr_data;
       end
     end

@@ -91,7 +91,7 @@ reason = "Slow status levels, each registered at its source and taken through a 
 [[crossing]]
 scheme = "qualified"
 from = ["*store_q"]
-reason = "FIFO words are written in one domain and read through the read pointer's mux only while the synchronized write pointer shows them valid."
+reason = "FIFO words are written in one domain and read through the read pointer's mux only while the synchronized write pointer shows them valid. The words have no reset, so a reset of the write side leaves every word as written until the reader, which sees that reset one edge ahead of the pointer it clears, stops reading."
 
 [[crossing]]
 scheme = "synchroniser"
