@@ -94,17 +94,25 @@ link already holds ``credit`` frames           dropped
 no free page in the buffer                     dropped, rest discarded
 ============================================== =====================================================
 
-A dropped frame frees every page that it took. Frames of one link leave in
-the order in which their end words were taken.
+A dropped frame frees every page that it took. Ingress ends a frame at its
+end entry, or earlier when it cuts the frame (the rows with "rest
+discarded", a ``host_sop`` inside the packet, an ``io_rst_n``, and a link
+found not enabled or without a channel bit before the frame ends). The
+pages are free again at most 12 core cycles (104.3 ns) after that point
+while the state pipeline and the queue manager have no other work. Frames
+of one link leave in the order in which their end words were taken.
 
 Configuration packets
 ~~~~~~~~~~~~~~~~~~~~~
 
 A packet to link 511 carries configuration commands, one command in each pair
 of words from word 2 on. The first word of a pair is the low half of the
-command. A pair that is not complete at the end of the packet is ignored.
-Commands take effect in order, each before the next packet's first word is
-handled.
+command. A pair counts only when its second word carries all four bytes,
+so an end word that closes a pair has ``host_bytes`` 0, and a pair that is
+not complete at the end of the packet is ignored. Commands take effect one
+pair at a time, in order, each before the next packet's first word is
+handled. A packet cut by a reset or by a new ``host_sop`` keeps the
+commands taken before the cut.
 
 =========== ====== ==========================================================
 bits        name   meaning
@@ -116,7 +124,8 @@ bits        name   meaning
 =========== ====== ==========================================================
 
 Other ``op`` values are ignored. ``op`` 1 and 2 write bits 31:0 and 63:32 of
-the link's configuration word. Index bits above the table size are ignored.
+the link's configuration word. For links and schedule entries, index bits
+above the table size are ignored.
 
 Link configuration word
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -136,11 +145,17 @@ bits    field       meaning
 ======= =========== ==========================================================
 
 A tick is eight core cycles (69.565 ns). A BAG of 128 ms is 1,840,000 ticks.
-A link with neither channel bit set accepts nothing. Its queued frames stay
-queued, with their pages and credit, until a channel bit is set again, and
-then go out on the channels of that moment. Changing a link's word
-while it has frames queued affects the decisions that follow, and never a
-frame already granted.
+Clearing ``enable`` stops admission, and frames already queued are still
+sent. A link with neither channel bit set accepts nothing.
+
+A write to a link's word applies to the frames offered to the array after
+it. The frame already offered keeps the channels of its offer (Model
+checking, Decisions), also when it is replaced and offered again, and keeps
+the priority of its offer while it holds an entry. A new BAG applies from
+the link's next grant. The link's other queued frames stay queued, with
+their pages and credit, and go out on the channels of the moment at which
+they are offered. A link left with no channel bit therefore holds them
+until a channel bit is set again.
 
 Registers
 ~~~~~~~~~
@@ -153,7 +168,9 @@ index  name          reset    meaning
 2      cycle_length  0        cluster cycle length in ticks, bits 23:0
 ====== ============= ======== ======================================================
 
-Other register numbers are ignored.
+Register numbers other than 0, 1 and 2 are ignored, whatever their upper
+bits. A write to ``cycle_length`` applies at once to the predicted start of
+the next cycle.
 
 Window schedule
 ~~~~~~~~~~~~~~~
@@ -178,19 +195,22 @@ Time and windows
 The time base counts ticks and wraps after 2^24 ticks (1.17 s). Times are
 compared modulo 2^24, and a time less than 2^23 ticks ahead is taken as the
 future. Each rising edge of ``cycle_start`` starts a cluster cycle at the
-current time. The next cycle is predicted to start ``cycle_length`` ticks
-after the current one, so windows of the next cycle are known before its
-``cycle_start`` arrives. A ``cycle_start`` moves the cycle to its own time. Windows apply from the
-first ``cycle_start`` after the schedule is enabled. A ``cycle_length`` of 0
-turns the prediction off. A load of the time base keeps the position in the
-cluster cycle. A window that ends after ``cycle_length`` closes the channel
-into the next cycle.
+current time. Windows apply from the first ``cycle_start`` after the
+schedule is enabled. With ``cycle_length`` set, a cycle starts
+``cycle_length`` ticks after the last one unless a ``cycle_start`` comes
+first, so the windows of the next cycle are known ahead and the schedule
+runs on without ``cycle_start``. A ``cycle_start`` moves the cycle to its
+own time. A ``cycle_length`` of 0 turns the prediction off. A load of the
+time base keeps the position in the cluster cycle. A window that ends after
+``cycle_length`` keeps its channel closed into the next cycle until its end
+or the next ``cycle_start``, whichever comes first.
 
 While the schedule is enabled, a channel is closed between the start and the
-end of every window that names it. No frame starts on a closed channel. Before
-a window that is not shuffling, a frame starts only if it ends on the wire,
-gap included, before the window starts. Its end is taken as the decision time
-plus ``wire_delay`` (2 ticks) plus the frame's duration,
+end of every window that names it. No frame starts on a closed channel. A
+frame starts only if it ends on the wire, gap included, before the start of
+the channel's next window that is not shuffling. Shuffling windows ahead of
+that one do not hold a frame, which may run into them. Its end is taken as
+the decision time plus ``wire_delay`` (2 ticks) plus the frame's duration,
 
    duration = bytes + bytes/8 + bytes/32 + 2 ticks (divisions rounded down),
 
@@ -199,7 +219,14 @@ ticks, and the duration's extra 2 ticks cover the excess. Here ``bytes`` is the
 wire length in bytes: 8 of preamble and start
 delimiter, ``max(length, 59) + 1`` of frame and sequence number, 4 of FCS and
 12 of gap. The formula overestimates the 1.15 ticks a byte of a 100 Mb/s line.
-Before a shuffling window, frames start as if there were no window.
+
+The guard applies to the channel's winner alone (Eligibility and
+selection). While the winner does not fit before the next window that is
+not shuffling, no frame starts on the channel, even one that would fit. A
+schedule must therefore leave, before every such window, an open stretch
+of at least ``wire_delay`` plus the duration of a ``max_length`` frame of
+every link on that channel. Otherwise a frame of such a link that wins in a
+shorter stretch holds the channel until the window has passed.
 
 Eligibility and selection
 -------------------------
@@ -212,19 +239,62 @@ link's first frame after reset, or after the link has been idle for longer
 than its BAG, is eligible at once.
 
 Up to ``ENTRIES`` (24) links compete at once, each with its head frame. For
-every free channel, one eligible head frame that is pending on that channel is
-granted, chosen by the highest priority, then the oldest eligible time, then
-the lowest link index. A frame that has been eligible for longer than
-2^23 ticks counts as 2^23-1 ticks old. A channel is free when it has finished sending its
-last frame and its gap, and it is open. A frame for both channels is granted
-on each channel as that channel frees, and both copies carry the same
-sequence number. More links than entries wait in a backlog. A waiting link
-replaces an entry when it ranks above it, in this order of keys: eligible,
-pending on a free channel, priority. The replaced link keeps its pending
-copies and returns to the backlog.
+every free channel, the winner is the eligible head frame pending on that
+channel with the highest priority, then the oldest eligible time, then the
+lowest link index. The winner is granted when it passes the guard of Time
+and windows. A frame's eligible time is its link's next eligible time, also
+when the frame arrives after that time. Its age is the time base less its
+eligible time, modulo 2^24, and an age of 2^23 ticks or more counts as
+2^23-1. Ages follow the time base, so a load of the time base changes the
+age of the frames already waiting. A channel is free when it has finished
+sending its last frame and its gap, and it is open. A frame for both
+channels is granted on each channel as that channel frees, and both copies
+carry the same sequence number.
+
+More links than entries wait in a backlog. A waiting link replaces an entry
+when it ranks above it, in this order of keys: eligible, pending on a free
+channel, priority. The replaced link keeps its pending copies and returns
+to the backlog. The backlog scan offers the waiting links in turn, starting
+after the link offered last. One offer takes at most 32 core cycles
+(278.2 ns) while the state pipeline and the link SRAM have no other work
+than the scan and the scrub. With ``n`` links waiting, a link that ranks
+above an entry therefore replaces it within ``n`` + 1 offers, and entries
+that fall free are filled from the backlog within the same time. Every
+other operation in the state pipeline delays a load by one cycle, or by
+up to four cycles when it is on the loaded link, and every other access
+to the link SRAM delays the length read by one cycle.
 
 When a window end frees a channel, the first word of the frame granted there
 reaches the channel's transmit FIFO at most seven core cycles after the end.
+
+Time to a grant
+~~~~~~~~~~~~~~~
+
+A frame whose BAG has passed is granted at most 47 core cycles (408.7 ns)
+after ingress takes its end entry from the host FIFO, while the core holds
+no other frame and the channel is free and open, with the frame fitting
+before the next window. The bound includes the cycles in which gated unit
+groups wake.
+
+=========================================================== ========
+step                                                        at most
+=========================================================== ========
+end entry to the command at the queue manager               6
+command carried out, link in the backlog                    4
+scan, load, length read and offer to the array              17
+offer to the new entry                                      7
+selection, end time and grant                               6
+a scan that misses its start group                          3
+a scrub of the link ahead of the enqueue or the load        4
+total                                                       47
+=========================================================== ========
+
+After an ``io_rst_n`` release, a channel on which a frame waits is granted
+again at most 49 ``io_clk`` cycles and 4 core cycles (1014.8 ns) after the
+release, once its cut frame has been completed (Resets). The serializer
+leaves reset on the second ``io_clk`` edge and sends a gap of 47 cycles
+before it reports idle. The idle level then crosses a two-stage
+synchronizer, sets ``channel_free`` and lets the grant be registered.
 
 Window edge at the pins
 -----------------------
@@ -280,22 +350,24 @@ Resets
 Each reset asserts asynchronously and releases through a two-stage
 synchronizer in its own domain. ``test_mode`` bypasses both synchronizers.
 
-=========================== ============================================================
+=========================== ===============================================================================
 event                       outcome
-=========================== ============================================================
+=========================== ===============================================================================
 ``core_rst_n`` low          core state cleared, configuration and schedule lost
 ``core_rst_n`` released     512-cycle initialization, then configuration must be rewritten
 ``io_rst_n`` low            host and RMII sides cleared
-either reset low            ``host_ready`` low, frame on the wire cut
+either reset low            ``host_ready`` low at once, asynchronously to ``io_clk``, frame on the wire cut
 either reset released       ``host_ready`` stays low until both domains run and the core has initialized
-=========================== ============================================================
+=========================== ===============================================================================
 
 An ``io_rst_n`` drops ``tx_en`` at once, and a ``core_rst_n`` within three
 ``io_clk`` cycles. A cut frame gets no FCS. After the reset, the channel sends
-nothing until the next whole frame. A frame cut by an
-``io_rst_n`` counts as sent, and its pages are freed. A reset of one domain
-flushes the FIFOs between the domains on both sides, and the other domain
-drops the packet or frame that it had open. Each reset must be held low for
+nothing until the next whole frame. An ``io_rst_n`` loses the frame that
+each channel holds or has been granted when the core sees the reset,
+whether or not it has reached the wire. Such a frame counts as sent, and
+its pages are freed. A reset of one domain flushes the FIFOs between the
+domains on both sides, and the other domain drops the packet or frame that
+it had open. Each reset must be held low for
 at least four cycles of the slower clock (80 ns at 50 MHz) after both clocks
 run. After ``io_rst_n`` is released, with the core initialized, ``host_ready``
 rises on the fifth rising edge of ``io_clk``, and a word can be taken on the
@@ -304,19 +376,19 @@ first edge at which it is high.
 Where requests meet
 -------------------
 
-=============================================== ===============================================================
+=============================================== ==================================================================================
 case                                            outcome
-=============================================== ===============================================================
+=============================================== ==================================================================================
 A and B read the same buffer bank               same row: one access serves both; else A first, B next cycle
 read and ingress write to one bank              read first, write held in the bank's posted-write register
 state read and state write to one link          the read waits until the write is done (no forwarding)
 two operations on one link in the pipeline      issued in arrival order, second waits for the first's write
 grant, completion and backlog load in a cycle   grant and completion first, then enqueue, load, scrub
-configuration write to a link in use            takes effect from the next decision on that link
+configuration write to a link in use            applies to later offers, an offered frame keeps its offer (Link configuration word)
 two windows overlap on one channel              the channel is closed over their union
 schedule written while enabled                  takes effect from the next ``cycle_start``
 ``cycle_start`` during a window                 the window ends, the new cycle's windows apply
 host FIFO full                                  ``host_ready`` low
 transmit FIFO full                              the transmit unit waits, the wire is not affected
 equal priority and eligible time                lower link index wins
-=============================================== ===============================================================
+=============================================== ==================================================================================

@@ -113,20 +113,21 @@ Each reset asserts asynchronously and releases through a two-stage
 ``rst_sync`` in its own domain. The other domain sees it as a peer-reset
 level through a two-stage ``sync_cell``.
 
-* ``core_rst_n`` alone clears the core. The core sides of the three FIFOs
-  are flushed at once. Two ``io_clk`` edges later the io domain sees the
-  peer-reset level, drops the packet that ``host_rx`` had open, holds
-  ``host_ready`` low and cuts the frames on the wire (``tx_en`` low, no
-  FCS). Configuration, schedule and queued frames are lost. After the
-  release the core runs a 512-cycle initialization sweep that rebuilds the
-  free list and clears state, configuration and schedule.
-* ``io_rst_n`` alone clears ``host_rx``, the io sides of the FIFOs and both
-  serializers, so the wire drops ``tx_en`` at once. Two ``core_clk`` edges
-  later the core sees the peer-reset level. Ingress drops its open frame on
-  ``fifo_flush``, and each ``tx_ctrl`` stops filling its FIFO and walks the
-  rest of its frame's pages only to report completion, so the frame counts
-  as sent and its pages are freed. Configuration and queued frames are
-  kept.
+* ``core_rst_n`` alone clears the core and takes ``host_ready`` low at
+  once. The core sides of the three FIFOs are flushed at once. Two
+  ``io_clk`` edges later the io domain sees the peer-reset level, drops the
+  packet that ``host_rx`` had open and cuts the frames on the wire
+  (``tx_en`` low, no FCS). Configuration, schedule and queued frames are
+  lost. After the release the core runs a 512-cycle initialization sweep
+  that rebuilds the free list and clears state, configuration and
+  schedule.
+* ``io_rst_n`` alone clears ``host_rx``, the io-side pointers of the FIFOs
+  and both serializers, so the wire drops ``tx_en`` at once. Two
+  ``core_clk`` edges later the core sees the peer-reset level. Ingress
+  drops its open frame on ``fifo_flush``, and each ``tx_ctrl`` stops
+  filling its FIFO and walks the rest of its frame's pages only to report
+  completion, so the frame counts as sent and its pages are freed.
+  Configuration and queued frames are kept.
 
 No port accepts a transfer while the logic behind it is in reset.
 ``host_ready`` is low while either domain is in reset and until the core
@@ -147,9 +148,9 @@ minimum, because ``host_ready`` stays low until it ends.
 Time base and BAG
 -----------------
 
-The time base counts ticks of eight core cycles:
+The time base counts ticks:
 
-* One tick is 8 x 8.695 ns = 69.565 ns.
+* One tick is eight core cycles, 69.565 ns at 115 MHz.
 * The 24 bits wrap after 2^24 ticks, 1.17 s.
 * A modulo compare is valid within 2^23 ticks, 583 ms, either way.
 * The largest BAG, 128 ms, is 1,840,000 ticks and fits the 21-bit field
