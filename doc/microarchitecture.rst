@@ -272,9 +272,12 @@ state1 write enable behind that register, so it does not have to reach the
 state SRAM in the cycle that computes it. Commands leave from stage 4 as
 well.
 
-Issue priority, highest first: initialization, event FIFO, head, enqueue,
-configuration write, open, load, scrub. A configuration write takes the
-configuration SRAM's port in its issue cycle and no read is issued then. The
+Issue priority, highest first: initialization, event FIFO, head,
+configuration write, enqueue, open, load, scrub. A configuration write takes the
+configuration SRAM's port in its issue cycle and no read is issued then.
+Ingress raises ``cmd_valid`` only once every earlier enqueue has been
+taken, so an enqueue that waits beside a configuration write always belongs to
+a later frame, and commands keep their order with frames at any ``io_clk``. The
 pipeline issues only while the queue manager's command FIFO has room for
 every operation in flight.
 

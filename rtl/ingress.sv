@@ -173,8 +173,10 @@ module ingress (
           end
         end
         CONFIG: begin
-          cmd_valid = command_complete;
-          consume = !command_complete || cmd_ready;
+          // The policer issues a link write ahead of any enqueue that waits, so a
+          // command is held until every earlier enqueue has been taken.
+          cmd_valid = command_complete && enq_free;
+          consume = !command_complete || (cmd_ready && enq_free);
           if (consume && entry_eop)
             state_next = IDLE;
         end

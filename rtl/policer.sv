@@ -423,10 +423,10 @@ module policer (
         pick_event = 1'b1;
       else if (head_valid && !busy_head)
         pick_head = 1'b1;
-      else if (enq_valid && room && !busy_enqueue)
-        pick_enqueue = 1'b1;
       else if (cfgw_valid)
         pick_config = 1'b1;
+      else if (enq_valid && room && !busy_enqueue)
+        pick_enqueue = 1'b1;
       else if (open_valid)
         pick_open = 1'b1;
       else if (load_held && !busy_load)
@@ -478,15 +478,15 @@ module policer (
       issue_op = OP_HEAD;
       issue_link = head_link;
       issue_payload[8:0] = head_page;
-    end else if (pick_enqueue) begin
-      issue_op = OP_ENQUEUE;
-      issue_link = enq_link;
-      issue_payload = {enq_cut, enq_identifier, enq_length, enq_last, enq_first};
     end else if (pick_config) begin
       issue_op = OP_CONFIG;
       issue_link = cfgw_link;
       issue_payload[31:0] = cfgw_data;
       issue_payload[FLAG] = cfgw_high;
+    end else if (pick_enqueue) begin
+      issue_op = OP_ENQUEUE;
+      issue_link = enq_link;
+      issue_payload = {enq_cut, enq_identifier, enq_length, enq_last, enq_first};
     end else if (pick_open) begin
       issue_op = OP_OPEN;
       issue_link = open_link;
