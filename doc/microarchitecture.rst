@@ -39,7 +39,9 @@ enable register beside it. The register loads ``busy`` of the group's units
 OR'd with every ``valid`` into the group, so the gate passes the edge after
 the one at which a request first appears. A group that receives pulses
 without a ``ready`` (grant, release, save, offer answers) also loads the
-sender's ``busy``. A unit behind a root gate obeys
+sender's ``busy``. The queue group loads ingress's ``busy`` as well, so a
+page is on offer in the cycle in which ingress first needs it and a stream of
+dropped frames keeps one entry a cycle. A unit behind a root gate obeys
 two rules:
 
 * every ``ready`` that it drives is low while its group's enable register is
@@ -153,6 +155,9 @@ Ingress to policer
    Enqueue: ``enq_valid``, ``enq_ready``, ``enq_link``, ``enq_first``,
    ``enq_last``, ``enq_length``, ``enq_identifier[15:0]``,
    ``enq_cut`` (frame was cut or a page was missing, must be dropped).
+   Ingress holds two enqueues in order, so an end word waits only while
+   both are held. The second moves to the outputs in the cycle after the first
+   is taken.
 
 Ingress to cfg_ctrl
    ``cmd_valid``, ``cmd_ready``, ``cmd_data[63:0]``, one command per entry.

@@ -813,10 +813,12 @@ module egr_core #(
   // work in flight. Ingress asks for a page only once wr_ready is high, so
   // the buffer also runs while a host word waits or ingress is busy, and it
   // runs through every frame read so that a read never waits for its gate.
+  // The queue group runs while ingress is busy, so the page for a data entry
+  // is already on offer when the entry arrives.
   assign ingress_wake = ingress_busy || cfg_busy || policer_busy || host_fifo_rd_valid
                      || host_fifo_rd_flush || load_valid || head_valid || done_valid_a || done_valid_b
                      || array_busy;
-  assign queue_wake = queue_busy || qm_valid || alloc_ready || walk_valid_a || walk_valid_b
+  assign queue_wake = queue_busy || qm_valid || ingress_busy || walk_valid_a || walk_valid_b
                    || array_busy;
   assign buffer_wake = buffer_busy || buffer_wr_valid || rd_valid_a || rd_valid_b || array_busy
                     || ingress_busy || host_fifo_rd_valid || txa_busy || txb_busy;

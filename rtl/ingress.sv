@@ -89,13 +89,24 @@ module ingress (
   logic over_limit;
   logic closing;                // frame to drop after a flush
 
+  // SECOND ENQUEUE
+  logic held_valid;
+  logic [8:0] held_link;
+  logic [8:0] held_first;
+  logic [8:0] held_last;
+  logic [10:0] held_length;
+  logic [15:0] held_identifier;
+  logic held_cut;
+
   logic holds_pages;
   logic enq_free;
+  logic enq_empty;
   logic open_free;
   logic closing_now;
 
   assign holds_pages = (state == DATA) && (word_index != 8'd0);
-  assign enq_free = !enq_valid;
+  assign enq_free = !enq_valid || !held_valid;
+  assign enq_empty = !enq_valid && !held_valid;
   assign open_free = !open_valid && !open_waiting;
   assign closing_now = fifo_flush || closing;
 
@@ -122,7 +133,6 @@ module ingress (
   assign write_ok = (!need_page || alloc_valid) && (!entry_eop || enq_free);
   assign command_complete = !entry_eop || (entry_bytes == 3'd0);
 
-  // Asked for before the page is offered, so that a gated queue manager wakes up.
   assign page_request = entry_valid && !closing_now && !entry_sop && (state == DATA)
                      && need_page && !over_limit && (word_index != FULL_WORDS)
                      && wr_ready && (!entry_eop || enq_free);
@@ -175,8 +185,8 @@ module ingress (
         CONFIG: begin
           // The policer issues a link write ahead of any enqueue that waits, so a
           // command is held until every earlier enqueue has been taken.
-          cmd_valid = command_complete && enq_free;
-          consume = !command_complete || (cmd_ready && enq_free);
+          cmd_valid = command_complete && enq_empty;
+          consume = !command_complete || (cmd_ready && enq_empty);
           if (consume && entry_eop)
             state_next = IDLE;
         end
@@ -204,7 +214,7 @@ module ingress (
   // A frame that waits for its next host word needs no clock: the word wakes
   // the group, and the registered enable gives one more edge after the last
   // word, which over_limit needs.
-  assign busy = entry_valid || open_valid || open_waiting || enq_valid || closing;
+  assign busy = entry_valid || open_valid || open_waiting || enq_valid || held_valid || closing;
 
   // INPUT REGISTER
   always_ff @(posedge clk or negedge rst_n) begin
@@ -287,6 +297,24 @@ module ingress (
   end
 
   // ENQUEUE
+  // A second register takes the next frame's enqueue while the policer still
+  // holds one back for its link, so an end word waits only when both are full.
+  // The second moves up once the first is empty, a cycle after the take, so
+  // the policer's enq_ready reaches only the valid flag.
+  logic push;
+  logic push_first;
+  logic move;
+  logic [8:0] push_first_page;
+  logic [8:0] push_last_page;
+  logic [15:0] push_identifier;
+
+  assign push = emit_cut || emit_end;
+  assign move = held_valid && !enq_valid;
+  assign push_first = push && !enq_valid && !held_valid;
+  assign push_first_page = (emit_end && word_index == 8'd0) ? wr_page : first_page;
+  assign push_last_page = emit_end ? wr_page : page;
+  assign push_identifier = (emit_end && word_index == 8'd0) ? {entry_data[39:32], entry_data[47:40]} : identifier;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       enq_valid <= 1'b0;
@@ -296,21 +324,46 @@ module ingress (
       enq_length <= '0;
       enq_identifier <= '0;
       enq_cut <= 1'b0;
-    end else if (emit_cut || emit_end) begin
+    end else if (move) begin
+      enq_valid <= 1'b1;
+      enq_link <= held_link;
+      enq_cut <= held_cut;
+      enq_length <= held_length;
+      enq_first <= held_first;
+      enq_identifier <= held_identifier;
+      enq_last <= held_last;
+    end else if (push_first) begin
       enq_valid <= 1'b1;
       enq_link <= open_link;
       enq_cut <= emit_cut;
       enq_length <= end_length;
-      if (emit_end && word_index == 8'd0) begin
-        enq_first <= wr_page;
-        enq_identifier <= {entry_data[39:32], entry_data[47:40]};
-      end else begin
-        enq_first <= first_page;
-        enq_identifier <= identifier;
-      end
-      enq_last <= emit_end ? wr_page : page;
+      enq_first <= push_first_page;
+      enq_identifier <= push_identifier;
+      enq_last <= push_last_page;
     end else if (enq_ready) begin
       enq_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_valid <= 1'b0;
+      held_link <= '0;
+      held_first <= '0;
+      held_last <= '0;
+      held_length <= '0;
+      held_identifier <= '0;
+      held_cut <= 1'b0;
+    end else if (push && !push_first) begin
+      held_valid <= 1'b1;
+      held_link <= open_link;
+      held_cut <= emit_cut;
+      held_length <= end_length;
+      held_first <= push_first_page;
+      held_identifier <= push_identifier;
+      held_last <= push_last_page;
+    end else if (move) begin
+      held_valid <= 1'b0;
     end
   end
 
