@@ -234,11 +234,13 @@ tx_ctrl to policer, completion
    same cycle from the array, and wait while two or more events are queued.
 
 tt_integration to array (one set per channel)
-   ``window_closed``, ``window_next_start``, ``window_next_shuffle``,
-   ``window_next_valid``, each as it will stand in the next cycle.
-   ``window_closed`` is also high while the next window is being read from
-   the schedule, and in the last tick before a window that does not shuffle,
-   because a frame started then could run into it.
+   ``window_closed``, ``window_next_start`` and ``window_next_valid``, each
+   as it will stand in the next cycle. ``window_next_start`` is the start of
+   the next window that closes the channel and does not shuffle, and
+   ``window_next_valid`` is low when neither the current nor the predicted
+   cycle holds one. ``window_closed`` is also high while the next window is
+   being read from the schedule, and in the last tick before a window that
+   does not shuffle, because a frame started then could run into it.
 
 Time base
    ``time_now`` (ticks) and ``time_tick`` (high in the last cycle before
@@ -324,9 +326,11 @@ not granted there), ranked by priority, then oldest eligible time, then lowest
 link. The tree's result is checked again in the decision cycle, so an entry
 that changed meanwhile is not granted. The decision for a channel is
 registered in one cycle: it grants if ``channel_free`` will be high, the
-channel is open, and either the next window is shuffling, no window is known,
-or the grant cycle's time plus 2 plus the duration is not after the next
-window's start. Because the grant lands in the cycle after the decision, the
+channel is open, and either no blocking window is known or the grant cycle's
+time plus 2 plus the duration is not after the blocking window's start.
+The tracker finds the blocking window by reading ahead past shuffling
+windows, and until it is found the held shuffling window stands in for it.
+Because the grant lands in the cycle after the decision, the
 decision counts a tick boundary between them.
 
 When every pending bit of an entry has been granted, the entry sends

@@ -281,11 +281,9 @@ module egr_core #(
   logic cycle_begin;
   logic window_closed_a;
   logic [23:0] window_next_start_a;
-  logic window_next_shuffle_a;
   logic window_next_valid_a;
   logic window_closed_b;
   logic [23:0] window_next_start_b;
-  logic window_next_shuffle_b;
   logic window_next_valid_b;
 
   timebase u_timebase (
@@ -316,11 +314,9 @@ module egr_core #(
     .cycle_begin(cycle_begin),
     .window_closed_a(window_closed_a),
     .window_next_start_a(window_next_start_a),
-    .window_next_shuffle_a(window_next_shuffle_a),
     .window_next_valid_a(window_next_valid_a),
     .window_closed_b(window_closed_b),
     .window_next_start_b(window_next_start_b),
-    .window_next_shuffle_b(window_next_shuffle_b),
     .window_next_valid_b(window_next_valid_b)
   );
 
@@ -619,7 +615,6 @@ module egr_core #(
     .channel_free_a(channel_free_a),
     .window_closed_a(window_closed_a),
     .window_next_start_a(window_next_start_a),
-    .window_next_shuffle_a(window_next_shuffle_a),
     .window_next_valid_a(window_next_valid_a),
     .grant_valid_a(grant_valid_a),
     .grant_link_a(),
@@ -630,7 +625,6 @@ module egr_core #(
     .channel_free_b(channel_free_b),
     .window_closed_b(window_closed_b),
     .window_next_start_b(window_next_start_b),
-    .window_next_shuffle_b(window_next_shuffle_b),
     .window_next_valid_b(window_next_valid_b),
     .grant_valid_b(grant_valid_b),
     .grant_link_b(),

@@ -39,7 +39,6 @@ module elig_array #(
   input  logic channel_free_a,
   input  logic window_closed_a,
   input  logic [23:0] window_next_start_a,
-  input  logic window_next_shuffle_a,
   input  logic window_next_valid_a,
   output logic grant_valid_a,
   output logic [8:0] grant_link_a,
@@ -52,7 +51,6 @@ module elig_array #(
   input  logic channel_free_b,
   input  logic window_closed_b,
   input  logic [23:0] window_next_start_b,
-  input  logic window_next_shuffle_b,
   input  logic window_next_valid_b,
   output logic grant_valid_b,
   output logic [8:0] grant_link_b,
@@ -127,14 +125,12 @@ module elig_array #(
   logic [1:0] channel_free;
   logic [1:0] window_closed;
   logic [1:0][23:0] window_next_start;
-  logic [1:0] window_next_shuffle;
   logic [1:0] window_next_valid;
   logic [1:0] channel_open;
 
   assign channel_free = {channel_free_b, channel_free_a};
   assign window_closed = {window_closed_b, window_closed_a};
   assign window_next_start = {window_next_start_b, window_next_start_a};
-  assign window_next_shuffle = {window_next_shuffle_b, window_next_shuffle_a};
   assign window_next_valid = {window_next_valid_b, window_next_valid_a};
   assign channel_open = channel_free & ~window_closed;
 
@@ -522,7 +518,7 @@ module elig_array #(
     // then runs into the window.
     assign runs_into_window = !lies_before(end_time, window_next_start[c])
                            && (time_tick || end_time != window_next_start[c]);
-    assign fits = !window_next_valid[c] || window_next_shuffle[c] || !runs_into_window;
+    assign fits = !window_next_valid[c] || !runs_into_window;
     assign decide[c] = end_valid && still_qualified && !is_victim && may_start && fits;
     assign decide_index[c] = end_index;
     assign channel_busy[c] = (qualified != '0) || tree_busy || fetch_valid || end_valid;

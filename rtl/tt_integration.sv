@@ -19,11 +19,9 @@ module tt_integration (
   // WINDOWS, AS THEY WILL STAND IN THE NEXT CYCLE
   output logic window_closed_a,
   output logic [23:0] window_next_start_a,
-  output logic window_next_shuffle_a,
   output logic window_next_valid_a,
   output logic window_closed_b,
   output logic [23:0] window_next_start_b,
-  output logic window_next_shuffle_b,
   output logic window_next_valid_b
 );
 
@@ -156,7 +154,6 @@ module tt_integration (
   // CHANNEL TRACKERS
   logic [1:0] track_closed;
   logic [1:0][23:0] track_start;
-  logic [1:0] track_shuffle;
   logic [1:0] track_valid;
 
   for (genvar c = 0; c < 2; c++) begin : channel
@@ -180,7 +177,6 @@ module tt_integration (
       .read_word(capture_word),
       .window_closed(track_closed[c]),
       .window_next_start(track_start[c]),
-      .window_next_shuffle(track_shuffle[c]),
       .window_next_valid(track_valid[c])
     );
   end
@@ -189,11 +185,9 @@ module tt_integration (
   // channels read as closed for that cycle.
   assign window_closed_a = track_closed[0] || restart_settle;
   assign window_next_start_a = track_start[0];
-  assign window_next_shuffle_a = track_shuffle[0];
   assign window_next_valid_a = track_valid[0];
   assign window_closed_b = track_closed[1] || restart_settle;
   assign window_next_start_b = track_start[1];
-  assign window_next_shuffle_b = track_shuffle[1];
   assign window_next_valid_b = track_valid[1];
 
 endmodule

@@ -20,7 +20,6 @@ module tt_window_track #(
   input  logic [27:0] read_word,         // {last, shuffle, closes B, closes A, time}
   output logic window_closed,
   output logic [23:0] window_next_start,
-  output logic window_next_shuffle,
   output logic window_next_valid
 );
 
@@ -56,6 +55,24 @@ module tt_window_track #(
   logic blocking;                        // a timely-block window starts at the next tick
   logic blocking_next;
 
+  // Next window that closes the channel and does not shuffle, at or after
+  // the held one. Found is low when there is none up to the end of the
+  // predicted cycle, or of this one while cycle_length is 0.
+  logic block_known;
+  logic block_known_next;
+  logic block_found;
+  logic block_found_next;
+  logic [23:0] block_offset;
+  logic [23:0] block_offset_next;
+  logic block_ahead;
+  logic block_ahead_next;
+  logic looking;                         // reading ahead for the blocking window
+  logic looking_next;
+  logic [6:0] look_window;
+  logic [6:0] look_window_next;
+  logic look_ahead;
+  logic look_ahead_next;
+
   // READ REQUEST
   logic fetching;
   logic hit;
@@ -63,15 +80,17 @@ module tt_window_track #(
   logic word_closes;
   logic word_shuffle;
   logic word_last;
+  logic look_last;
 
   assign fetching = (state == TRACK_FETCH_START) || (state == TRACK_FETCH_END);
-  assign request_valid = enable && fetching;
-  assign request_address = {window, state == TRACK_FETCH_END};
+  assign request_valid = enable && (fetching || looking);
+  assign request_address = fetching ? {window, state == TRACK_FETCH_END} : {look_window, 1'b0};
   assign hit = request_valid && read_valid && (read_address == request_address);
   assign word_time = read_word[23:0];
   assign word_closes = read_word[24 + CHANNEL];
   assign word_shuffle = read_word[26];
   assign word_last = read_word[27] || (window == 7'd127);
+  assign look_last = read_word[27] || (look_window == 7'd127);
 
   // WINDOW START AND END
   logic due;
@@ -92,6 +111,13 @@ module tt_window_track #(
     open_at_next = open_at;
     closed_now_next = closed_now;
     blocking_next = blocking;
+    block_known_next = block_known;
+    block_found_next = block_found;
+    block_offset_next = block_offset;
+    block_ahead_next = block_ahead;
+    looking_next = looking;
+    look_window_next = look_window;
+    look_ahead_next = look_ahead;
 
     if (!enable) begin
       state_next = TRACK_OFF;
@@ -99,6 +125,8 @@ module tt_window_track #(
       in_window_next = 1'b0;
       closed_now_next = 1'b0;
       blocking_next = 1'b0;
+      block_known_next = 1'b0;
+      looking_next = 1'b0;
     end else if (cycle_restart) begin
       // A cycle start ends any window. A pointer already in the predicted
       // cycle keeps its place unless the schedule has been written since;
@@ -107,13 +135,19 @@ module tt_window_track #(
       closed_now_next = 1'b0;
       blocking_next = 1'b0;
       ahead_next = 1'b0;
+      block_ahead_next = 1'b0;
+      look_ahead_next = 1'b0;
       if (state == TRACK_OFF || !ahead || rescan) begin
         window_next = '0;
         state_next = TRACK_FETCH_START;
+        block_known_next = 1'b0;
+        looking_next = 1'b0;
       end else if (state == TRACK_DONE && cycle_length != 24'd0) begin
         window_next = '0;
         ahead_next = 1'b1;
         state_next = TRACK_FETCH_START;
+        block_known_next = 1'b0;
+        looking_next = 1'b0;
       end
     end else begin
       if (cycle_advance && state != TRACK_OFF) begin
@@ -121,12 +155,13 @@ module tt_window_track #(
           open_at_next = open_at - cycle_length;
         else
           open_at_next = '0;
-        if (!ahead) begin
+        block_ahead_next = 1'b0;
+        look_ahead_next = 1'b0;
+        if (!ahead || state == TRACK_DONE) begin
           window_next = '0;
           state_next = TRACK_FETCH_START;
-        end else if (state == TRACK_DONE) begin
-          window_next = '0;
-          state_next = TRACK_FETCH_START;
+          block_known_next = 1'b0;
+          looking_next = 1'b0;
         end else begin
           ahead_next = 1'b0;
         end
@@ -155,11 +190,58 @@ module tt_window_track #(
             if (hit) begin
               end_offset_next = word_time;
               state_next = TRACK_SETTLE;
+              if (!shuffle) begin
+                block_known_next = 1'b1;
+                block_found_next = 1'b1;
+                block_offset_next = start_offset;
+                block_ahead_next = ahead;
+              end else if (!block_known) begin
+                looking_next = 1'b1;
+                look_ahead_next = ahead;
+                look_window_next = window + 7'd1;
+                if (last) begin
+                  look_window_next = '0;
+                  if (ahead || cycle_length == 24'd0) begin
+                    looking_next = 1'b0;
+                    block_known_next = 1'b1;
+                    block_found_next = 1'b0;
+                  end else begin
+                    look_ahead_next = 1'b1;
+                  end
+                end
+              end
             end
           end
           TRACK_SETTLE, TRACK_HOLD: begin
             state_next = TRACK_HOLD;
+
+            // READ AHEAD FOR THE BLOCKING WINDOW
+            if (looking && hit) begin
+              look_window_next = look_window + 7'd1;
+              if (word_closes && !word_shuffle) begin
+                looking_next = 1'b0;
+                block_known_next = 1'b1;
+                block_found_next = 1'b1;
+                block_offset_next = word_time;
+                block_ahead_next = look_ahead;
+              end else if (look_last) begin
+                look_window_next = '0;
+                if (look_ahead || cycle_length == 24'd0) begin
+                  looking_next = 1'b0;
+                  block_known_next = 1'b1;
+                  block_found_next = 1'b0;
+                end else begin
+                  look_ahead_next = 1'b1;
+                end
+              end
+            end
+
             if (due) begin
+              // The blocking window stays known past a shuffling window,
+              // because every window up to it shuffles as well.
+              looking_next = 1'b0;
+              if (!shuffle)
+                block_known_next = 1'b0;
               in_window_next = 1'b1;
               if (!in_window || end_offset > open_at)
                 open_at_next = end_offset;
@@ -212,6 +294,13 @@ module tt_window_track #(
       open_at <= '0;
       closed_now <= 1'b0;
       blocking <= 1'b0;
+      block_known <= 1'b0;
+      block_found <= 1'b0;
+      block_offset <= '0;
+      block_ahead <= 1'b0;
+      looking <= 1'b0;
+      look_window <= '0;
+      look_ahead <= 1'b0;
     end else begin
       state <= state_next;
       ahead <= ahead_next;
@@ -224,6 +313,13 @@ module tt_window_track #(
       open_at <= open_at_next;
       closed_now <= closed_now_next;
       blocking <= blocking_next;
+      block_known <= block_known_next;
+      block_found <= block_found_next;
+      block_offset <= block_offset_next;
+      block_ahead <= block_ahead_next;
+      looking <= looking_next;
+      look_window <= look_window_next;
+      look_ahead <= look_ahead_next;
     end
   end
 
@@ -231,13 +327,21 @@ module tt_window_track #(
   // The start is rebuilt every cycle from the time and the cycle's tick
   // count, which move together, so neither a tick nor a predicted cycle
   // start disturbs it. A fetched window is held back for one cycle in
-  // TRACK_SETTLE until this sum has caught up.
+  // TRACK_SETTLE until this sum has caught up. While the blocking window is
+  // still being read, the held window stands in for it, so frames that end
+  // before the held window can start meanwhile.
+  logic [23:0] guard_offset;
+  logic guard_ahead;
+
+  assign guard_offset = block_known ? block_offset : start_offset;
+  assign guard_ahead = block_known ? block_ahead : ahead;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window_next_start <= '0;
     end else begin
-      window_next_start <= time_next + start_offset - relative_time
-                         + (ahead ? cycle_length : 24'd0);
+      window_next_start <= time_next + guard_offset - relative_time
+                         + (guard_ahead ? cycle_length : 24'd0);
     end
   end
 
@@ -245,7 +349,6 @@ module tt_window_track #(
   // frame started then could run into that window.
   assign window_closed = fetching || (state == TRACK_SETTLE) || blocking
                       || (time_tick ? in_window : closed_now);
-  assign window_next_shuffle = shuffle;
-  assign window_next_valid = (state == TRACK_HOLD);
+  assign window_next_valid = (state == TRACK_HOLD) && (!block_known || block_found);
 
 endmodule
