@@ -105,6 +105,15 @@ module elig_array #(
     return !lies_before(time_value, reference) && (time_value != reference);
   endfunction
 
+  // Age saturates once time_now is 2^23-1 or more ticks past the eligible
+  // time, modulo 2^24. The age is the complement of the time's lead on
+  // time_next, so the scan shares its subtractor with is_future.
+  function automatic logic is_aged(input logic [23:0] time_value, input logic [23:0] next);
+    logic [23:0] lead;
+    lead = time_value - next;
+    return !lead[23] || (lead[22:0] == '0);
+  endfunction
+
   // ENTRY STORE
   logic [ENTRIES-1:0] entry_valid;
   logic [ENTRIES-1:0][8:0] entry_link;
@@ -114,6 +123,8 @@ module elig_array #(
   logic [ENTRIES-1:0][23:0] entry_time;
   logic [ENTRIES-1:0] entry_eligible;
   logic [ENTRIES-1:0] entry_due;           // eligible from the coming tick
+  logic [ENTRIES-1:0] entry_aged;          // age saturated, ranked by link among its priority
+  logic [ENTRIES-1:0] entry_reorder;       // aged, order bits still to rewrite
   logic [ENTRIES-1:0][2:0] entry_priority;
   logic [ENTRIES-1:0][1:0] entry_pending;
   logic [ENTRIES-1:0][1:0] entry_granted;
@@ -149,19 +160,56 @@ module elig_array #(
   logic offer_dual_q;
   logic [7:0] offer_sequence_q;
   logic offer_eligible_q;
+  logic offer_aged_q;
   logic offer_free_pending_q;
   logic [ENTRIES-1:0] offer_above;         // offer ranks above the entry
   logic offer_future;
 
-  assign offer_ready = group_enable && (offer_phase == '0);
+  // An aged entry goes through the offer pipeline again in place of an
+  // offer, which rewrites its order bits against every other entry and
+  // leaves the entry itself as it is.
+  logic [ENTRIES-1:0] reorder_pending;
+  logic [ENTRIES-1:0] reorder_pick;        // lowest pending entry
+  logic reorder_take;
+  logic reorder_q;
+  logic [ENTRIES-1:0] reorder_slot;
+  logic [2:0] reorder_priority;
+  logic [8:0] reorder_link;
+
+  assign reorder_pending = entry_reorder & entry_valid;
+  assign reorder_pick = reorder_pending & (~reorder_pending + ENTRIES'(1));
+  assign reorder_take = group_enable && (offer_phase == '0) && (reorder_pending != '0);
+
+  assign offer_ready = group_enable && (offer_phase == '0) && (reorder_pending == '0);
   assign offer_take = offer_valid && offer_ready;
   assign commit = (offer_phase == PHASE_WIDTH'(COMMIT_PHASE));
   assign offer_future = is_future(offer_time_q, time_now);
 
+  always_comb begin
+    reorder_priority = '0;
+    reorder_link = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (reorder_slot[i]) begin
+        reorder_priority = reorder_priority | entry_priority[i];
+        reorder_link = reorder_link | entry_link[i];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reorder_q <= 1'b0;
+      reorder_slot <= '0;
+    end else if (offer_take || reorder_take) begin
+      reorder_q <= reorder_take;
+      reorder_slot <= reorder_pick;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       offer_phase <= '0;
-    end else if (offer_take) begin
+    end else if (offer_take || reorder_take) begin
       offer_phase <= PHASE_WIDTH'(1);
     end else if (commit) begin
       offer_phase <= '0;
@@ -183,6 +231,7 @@ module elig_array #(
       offer_dual_q <= 1'b0;
       offer_sequence_q <= '0;
       offer_eligible_q <= 1'b0;
+      offer_aged_q <= 1'b0;
     end else if (offer_take) begin
       offer_link_q <= offer_link;
       offer_head_q <= offer_head;
@@ -195,11 +244,15 @@ module elig_array #(
       offer_dual_q <= offer_dual;
       offer_sequence_q <= offer_sequence;
     end else if (offer_phase == PHASE_WIDTH'(1)) begin
-      offer_eligible_q <= offer_passed_q || !offer_future;
-      // A passed time that reads as future has aged past half the range, so
-      // it is ordered as the oldest time that can still be told apart.
-      if (offer_passed_q && offer_future)
-        offer_time_q <= {~time_now[23], time_now[22:0]} + 24'd1;
+      if (reorder_q) begin
+        offer_priority_q <= reorder_priority;
+        offer_link_q <= reorder_link;
+        offer_aged_q <= 1'b1;
+      end else begin
+        // A passed time that reads as future has aged past half the range.
+        offer_eligible_q <= offer_passed_q || !offer_future;
+        offer_aged_q <= (offer_passed_q || !offer_future) && is_aged(offer_time_q, time_next);
+      end
     end
   end
 
@@ -212,6 +265,7 @@ module elig_array #(
   logic [LANES-1:0][2:0] lane_priority;
   logic [LANES-1:0][23:0] lane_time;
   logic [LANES-1:0][8:0] lane_link;
+  logic [LANES-1:0] lane_aged;
   logic [LANES-1:0] lane_above;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -230,6 +284,7 @@ module elig_array #(
       lane_priority <= '0;
       lane_time <= '0;
       lane_link <= '0;
+      lane_aged <= '0;
     end else begin
       for (int k = 0; k < LANES; k++) begin
         for (int r = 0; r < ROUNDS; r++) begin
@@ -237,21 +292,32 @@ module elig_array #(
             lane_priority[k] <= entry_priority[r * LANES + k];
             lane_time[k] <= entry_time[r * LANES + k];
             lane_link[k] <= entry_link[r * LANES + k];
+            lane_aged[k] <= entry_aged[r * LANES + k];
           end
         end
       end
     end
   end
 
+  // Aged frames all count as 2^23-1 ticks old, so among them the lower
+  // link ranks first, and each ranks above every frame that is not aged.
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
       logic older;
       logic tie;
+      logic link_first;
+      logic age_above;
       older = !lies_before(lane_time[k], offer_time_q) && (lane_time[k][22:0] != offer_time_q[22:0]);
       tie = (lane_time[k][22:0] == offer_time_q[22:0]);
+      link_first = (offer_link_q < lane_link[k]);
+      if (offer_aged_q && lane_aged[k])
+        age_above = link_first;
+      else if (offer_aged_q || lane_aged[k])
+        age_above = offer_aged_q;
+      else
+        age_above = older || (tie && link_first);
       lane_above[k] = (offer_priority_q > lane_priority[k])
-                   || ((offer_priority_q == lane_priority[k])
-                       && (older || (tie && offer_link_q < lane_link[k])));
+                   || ((offer_priority_q == lane_priority[k]) && age_above);
     end
   end
 
@@ -314,6 +380,7 @@ module elig_array #(
   logic [INDEX_WIDTH-1:0] commit_index;
   logic commit_replaces;
   logic [ENTRIES-1:0] commit_slot;
+  logic [ENTRIES-1:0] order_slot;          // row of the order matrix to write
   logic offer_has_copy;
   logic take;
 
@@ -323,7 +390,7 @@ module elig_array #(
   // An offer with no copy pending would hold an entry that is never granted
   // nor released, so it is rejected and the link waits in the backlog.
   assign offer_has_copy = (offer_pending_q != 2'b00);
-  assign take = check && offer_has_copy && (!victim_live || offer_outranks);
+  assign take = check && !reorder_q && offer_has_copy && (!victim_live || offer_outranks);
 
   // The slot to write is also kept one-hot, so the wide entry writes start
   // from flops.
@@ -333,10 +400,14 @@ module elig_array #(
       commit_index <= '0;
       commit_replaces <= 1'b0;
       commit_slot <= '0;
+      order_slot <= '0;
     end else begin
       accept <= take;
-      for (int i = 0; i < ENTRIES; i++)
+      for (int i = 0; i < ENTRIES; i++) begin
         commit_slot[i] <= take && (victim_index == INDEX_WIDTH'(i));
+        order_slot[i] <= (take && (victim_index == INDEX_WIDTH'(i)))
+                      || (check && reorder_q && reorder_slot[i]);
+      end
       if (check) begin
         commit_index <= victim_index;
         commit_replaces <= victim_live;
@@ -375,7 +446,7 @@ module elig_array #(
       save_dual <= 1'b0;
       save_eligible <= 1'b0;
     end else begin
-      offer_done <= commit;
+      offer_done <= commit && !reorder_q;
       offer_accepted <= accept;
       save_valid <= accept && commit_replaces;
       if (accept && commit_replaces) begin
@@ -660,6 +731,9 @@ module elig_array #(
   logic [2:0] scan_group_q;
   logic [ROUNDS-1:0] scan_reached;
   logic [ROUNDS-1:0] scan_reached_q;
+  logic [ROUNDS-1:0] scan_aged;
+  logic [ROUNDS-1:0] scan_aged_q;
+  logic [ENTRIES-1:0] aged_hit;
   logic accept_q;
   logic [ENTRIES-1:0] scan_hit;
   logic offer_due;
@@ -670,22 +744,32 @@ module elig_array #(
     for (int g = 0; g < ROUNDS; g++) begin
       logic [23:0] scan_time;
       logic scan_valid;
+      logic scan_eligible;
+      logic scan_old;
       scan_time = '0;
       scan_valid = 1'b0;
+      scan_eligible = 1'b0;
+      scan_old = 1'b0;
       for (int k = 0; k < LANES; k++) begin
         if (g * LANES + k < ENTRIES && scan_group == 3'(k)) begin
           scan_time = entry_time[g * LANES + k];
           scan_valid = entry_valid[g * LANES + k];
+          scan_eligible = entry_eligible[g * LANES + k];
+          scan_old = entry_aged[g * LANES + k];
         end
       end
       scan_reached[g] = scan_valid && !is_future(scan_time, time_ahead);
+      scan_aged[g] = scan_valid && scan_eligible && !scan_old && is_aged(scan_time, time_ahead);
     end
   end
 
   always_comb begin
-    for (int i = 0; i < ENTRIES; i++)
+    for (int i = 0; i < ENTRIES; i++) begin
       scan_hit[i] = scan_reached_q[i / LANES] && (scan_group_q == 3'(i % LANES))
                  && !(accept_q && commit_index == INDEX_WIDTH'(i));
+      aged_hit[i] = scan_aged_q[i / LANES] && (scan_group_q == 3'(i % LANES))
+                 && !(accept_q && commit_index == INDEX_WIDTH'(i));
+    end
   end
 
   // An offer is checked again as it is written, in step with the scan.
@@ -698,12 +782,14 @@ module elig_array #(
       scan_group <= '0;
       scan_group_q <= '0;
       scan_reached_q <= '0;
+      scan_aged_q <= '0;
       accept_q <= 1'b0;
       tick_begin <= 1'b0;
     end else begin
       scan_group <= scan_group + 3'd1;
       scan_group_q <= scan_group;
       scan_reached_q <= scan_reached;
+      scan_aged_q <= scan_aged;
       accept_q <= accept;
       tick_begin <= time_tick;
     end
@@ -746,6 +832,29 @@ module elig_array #(
     end
   end
 
+  // AGE UPDATE
+  // The scan finds an entry aged within a tick of its age saturating, and
+  // its order bits follow once the offer pipeline is free. The flag stays
+  // set, so a time wrap never makes an aged entry young again.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_aged <= '0;
+      entry_reorder <= '0;
+    end else begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        if (commit_slot[i]) begin
+          entry_aged[i] <= offer_aged_q;
+          entry_reorder[i] <= 1'b0;
+        end else if (aged_hit[i]) begin
+          entry_aged[i] <= 1'b1;
+          entry_reorder[i] <= 1'b1;
+        end else if (reorder_take && reorder_pick[i]) begin
+          entry_reorder[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
   // ELIGIBILITY UPDATE
   // commit_slot and accept are pulses of the gated clock. The wake term keeps
   // that clock running through the commit phase, so neither is left high
@@ -771,18 +880,18 @@ module elig_array #(
   end
 
   // ORDER MATRIX
-  // A new entry takes its row and column from the comparison made when the
-  // offer was checked. No other entry can have changed in between because
-  // only the offer writes entries.
+  // A new or aged entry takes its row and column from the comparison made
+  // in the check phase. Only the commit writes entries, and an entry that
+  // ages in between is reordered after it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ranks_above <= '0;
     end else begin
       for (int i = 0; i < ENTRIES; i++) begin
         for (int j = i + 1; j < ENTRIES; j++) begin
-          if (commit_slot[i])
+          if (order_slot[i])
             ranks_above[pair(i, j)] <= offer_above[j];
-          else if (commit_slot[j])
+          else if (order_slot[j])
             ranks_above[pair(i, j)] <= !offer_above[i];
         end
       end
@@ -799,7 +908,7 @@ module elig_array #(
 
   assign tick_wake = tick_begin && (((entry_due | scan_hit) & ~entry_eligible) != '0);
 
-  assign busy = (offer_phase != '0) || (channel_busy != 2'b00) || tick_wake
+  assign busy = (offer_phase != '0) || (reorder_pending != '0) || (channel_busy != 2'b00) || tick_wake
              || (grant_valid != 2'b00) || (grant_finished != 2'b00) || spare_valid
              || offer_done;
 
