@@ -217,7 +217,9 @@ tx_ctrl to array
    no completion pending and no grant arriving, its transmit FIFO empty as
    seen from the core side, its io side out of reset, and its rmii_tx idle
    after the gap as seen through a synchronizer. It stays high in
-   the grant cycle and falls on the next edge.
+   the grant cycle and falls on the next edge. An io reset seen in the
+   decision cycle takes it low in the grant cycle instead, and that frame
+   is cut.
 
 tx_ctrl to frame buffer (one set per channel)
    ``rd_valid``, ``rd_ready``, ``rd_page``, ``rd_word[2:0]``. ``rd_data_valid``

@@ -615,12 +615,14 @@ module elig_array #(
     end
 
     // A channel is granted only while it is free and open, and an entry
-    // only once on each channel. The closed check is made in the decision
-    // cycle, where window_closed already describes the grant cycle.
+    // only once on each channel. Both channel checks are made in the
+    // decision cycle, where channel_free and window_closed already describe
+    // the grant cycle. An io reset may still take channel_free low as the
+    // grant lands, and that reset cuts the frame.
     // Lint takes disable iff for a synchronous use of the reset.
     /* verilator lint_off SYNCASYNCNET */
     grant_needs_free_channel: assert property (
-      @(posedge clk) disable iff (!rst_n) !grant_valid[c] || channel_free[c]);
+      @(posedge clk) disable iff (!rst_n) !decide[c] || channel_free[c]);
     grant_needs_open_channel: assert property (
       @(posedge clk) disable iff (!rst_n) !decide[c] || !window_closed[c]);
     grant_once_per_channel: assert property (

@@ -270,7 +270,8 @@ module tx_ctrl (
 
   // Registered, so the array sees a flop. The grant itself makes the
   // channel busy, so channel_free stays high in the grant cycle and falls
-  // on the next edge.
+  // on the next edge. Only an io reset seen in the decision cycle takes it
+  // low earlier, and that reset cuts the granted frame.
   logic channel_free_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -283,6 +284,10 @@ module tx_ctrl (
   end
 
   assign channel_free = channel_free_q;
+
+  free_through_grant: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    !grant_valid || channel_free_q || $past(fifo_flush) || !$past(rmii_idle_sync));
 
   assign busy = active_q || done_valid_q;
 
