@@ -222,7 +222,9 @@ tx_ctrl to array
    no completion pending and no grant arriving, its transmit FIFO empty as
    seen from the core side, its io side out of reset, and its rmii_tx idle
    after the gap as seen through a synchronizer. It stays high in
-   the grant cycle and falls on the next edge.
+   the grant cycle and falls on the next edge. An io reset seen in the
+   decision cycle takes it low in the grant cycle instead, and that frame
+   is cut.
 
 tx_ctrl to frame buffer (one set per channel)
    ``rd_valid``, ``rd_ready``, ``rd_page``, ``rd_word[2:0]``. ``rd_data_valid``
@@ -239,11 +241,13 @@ tx_ctrl to policer, completion
    same cycle from the array, and wait while two or more events are queued.
 
 tt_integration to array (one set per channel)
-   ``window_closed``, ``window_next_start``, ``window_next_shuffle``,
-   ``window_next_valid``, each as it will stand in the next cycle.
-   ``window_closed`` is also high while the next window is being read from
-   the schedule, and in the last tick before a window that does not shuffle,
-   because a frame started then could run into it.
+   ``window_closed``, ``window_next_start`` and ``window_next_valid``, each
+   as it will stand in the next cycle. ``window_next_start`` is the start of
+   the next window that closes the channel and does not shuffle, and
+   ``window_next_valid`` is low when neither the current nor the predicted
+   cycle holds one. ``window_closed`` is also high while the next window is
+   being read from the schedule, and in the last tick before a window that
+   does not shuffle, because a frame started then could run into it.
 
 Time base
    ``time_now`` (ticks) and ``time_tick`` (high in the last cycle before
@@ -317,24 +321,33 @@ Eligibility array
 -----------------
 
 Each entry holds valid, link, head, length, duration, eligible time, a
-sticky eligible bit, priority, pending bits {B, A}, granted bits, a dual bit and
+sticky eligible bit, a sticky aged bit, priority, pending bits {B, A},
+granted bits, a dual bit and
 sequence. ``grant_dual`` is the stored dual bit, so a frame reloaded after a
 replacement still has its pages freed only after both copies complete. An entry is eligible once ``time_now`` reaches its eligible time,
 or at once if ``passed`` came with the offer. A scan visits every entry once
 a tick and marks it due when its time falls in the coming tick, and every due
 entry becomes eligible in the first cycle of that tick, so entries whose times
 fall in one tick become eligible together and rank by link index. The order
-between two entries is fixed while both are present, so it is kept as one
-bit per pair, written when an offer is taken, and the tree reads these bits
-instead of times. For each channel a pipelined
+between two entries is kept as one bit per pair, written when an offer is
+taken, and the tree reads these bits instead of times. An entry is aged once
+``time_now`` is 2^23-1 or more ticks past its eligible time, modulo 2^24, so
+a load of the time base can age every waiting entry at once. Aged entries
+rank above the others of their priority and by link among themselves. The
+scan marks an entry aged within a tick, and the entry then passes through
+the offer pipeline once more, in place of an offer, to rewrite its order
+bits. Until then, and for the depth of the tree after it, a grant can still
+follow the older order. For each channel a pipelined
 tree picks the best qualified entry (eligible, pending on the channel, and
 not granted there), ranked by priority, then oldest eligible time, then lowest
 link. The tree's result is checked again in the decision cycle, so an entry
 that changed meanwhile is not granted. The decision for a channel is
 registered in one cycle: it grants if ``channel_free`` will be high, the
-channel is open, and either the next window is shuffling, no window is known,
-or the grant cycle's time plus 2 plus the duration is not after the next
-window's start. Because the grant lands in the cycle after the decision, the
+channel is open, and either no blocking window is known or the grant cycle's
+time plus 2 plus the duration is not after the blocking window's start.
+The tracker finds the blocking window by reading ahead past shuffling
+windows, and until it is found the held shuffling window stands in for it.
+Because the grant lands in the cycle after the decision, the
 decision counts a tick boundary between them.
 
 When every pending bit of an entry has been granted, the entry sends
