@@ -42,7 +42,9 @@ Checks on every run
 * The wire image is exact: preamble, start delimiter, frame, zero pad to 59
   bytes, sequence number and FCS. A frame that does not end in a valid FCS is
   an error unless a reset was asserted while it was on the wire, and a cut
-  frame must not end in a valid FCS.
+  frame must not end in a valid FCS. Up to its sequence number, a cut frame
+  must match its own frame in every byte and in the dibits of a last byte
+  left incomplete.
 * At least 48 ``io_clk`` cycles of gap precede every whole frame.
 * Frames of one link appear in the order of their end words, each once on
   every channel of the link and on no other. Both copies of a two-channel
@@ -110,13 +112,18 @@ Runs
      - idle activity
    * - ``capacity``
      - ``io_clk`` at 4.348 ns, 52-byte frames back to back over eight links,
-       then 270 frames on one two-channel link. Shortest frames at the
-       host's full rate to two two-channel links for 200 us, frames of 1 to
-       12 pages for 150 us, then a page fill.
-     - Prints ``FIGURE core_cycles_per_frame`` over 256 frames taken after
-       the first 64. Every frame, with the sequence number wrapping from 255
-       to 1. The page fill takes exactly 512 pages.
-     - throughput figure, event queue, page fill
+       then to a link without credit, a disabled link, a link whose credit
+       is held behind a closed A, and one link with credit 63 and a BAG of
+       one tick. Then 270 frames on one two-channel link. Shortest frames at
+       the host's full rate to two two-channel links for 200 us, link writes
+       right behind frames, frames of 1 to 12 pages for 150 us, then a page
+       fill.
+     - Prints ``FIGURE core_cycles_per_frame`` for the eight links, and the
+       same figure for each of the other streams, each over 1024 frames
+       taken after the first 64. Every stream must take at most 8 core
+       cycles a frame (below). Every frame, with the sequence number
+       wrapping from 255 to 1. The page fill takes exactly 512 pages.
+     - throughput figure, event queue, page fill, command order
    * - ``config``
      - An unwritten link, ops 0 and 5 to 15 carrying writes, index bits above
        the tables, two writes to a link in one packet, the low half alone, a
@@ -139,6 +146,8 @@ Runs
        while enabled, ``cycle_length`` of 0, directed cases.
      - Window rules on every frame. A frame that would cross the next window
        by one tick is held, one that fits goes at the window end. A frame
+       that would run through a shuffling window into a blocking one waits
+       for the end of both. A frame
        near the end of a cycle waits for the next cycle's first window. B sends
        while the A winner is blocked. A and B start at one window end under
        full ingress within the decision-to-wire delay. Order by priority,
@@ -151,23 +160,30 @@ Runs
        mid-frame and mid-packet. A host frame left open with the FIFO empty,
        on an A-only and a two-channel link.
        Resets swept over 8 core cycles after an end word and over 6
-       ``io_clk`` cycles after ``tx_en`` rises. A core reset while a lone
-       configuration descriptor waits in ``host_rx`` for its pair. A core
-       reset with both channels closed. A buffer fill.
+       ``io_clk`` cycles after ``tx_en`` rises. Core resets over the io
+       cycles in which the serializer takes a frame's second word, and io
+       resets over the time in which an end word or a command word waits
+       in the host FIFO. Io resets around the edge at which a waiting frame
+       is granted, after a gap and at a window end. A core reset while a
+       lone configuration descriptor waits in ``host_rx`` for its pair. A
+       core reset with both channels closed. A buffer fill.
      - Cut frames without FCS, then only whole frames. A packet held on the
        bus through the reset is taken in the first cycle after it. No
        truncated frame. The rest of a packet cut by a core reset does not
-       configure its link. The schedule is lost with the core reset. No page
-       is lost.
+       configure its link. A link write cut by an io reset leaves the old
+       word or the new one. The schedule is lost with the core reset. No
+       page is lost.
      - R5, reset rules
    * - ``wrap``
      - Time loaded 2000 ticks before the wrap, a 128 ms BAG, a 300-tick BAG
        streaming through the wrap, a link idle past half the range. Then 24
-       time loads, each just before a frame of a stream is decided.
+       time loads, each just before a frame of a stream is decided. Then a
+       load of 2^23 + 400 ticks while a frame waits for a closed A.
      - The long BAG holds across the wrap and ends within 20 ticks of its
        time. The stream keeps its BAG. The idle link sends at once. Every
        frame of the loaded stream starts within the decision-to-wire delay
-       and a tick of the previous gap.
+       and a tick of the previous gap. The frame that waited across the load
+       starts before a frame that became eligible after it.
      - R1, time loads
    * - ``same_link``
      - New frames timed at 50 offsets against the release of a link's head,
@@ -213,6 +229,11 @@ Directed cases
   end of a cycle that would run 20 ticks into the next cycle's first window
   is held until that window ends, although the next ``cycle_start`` never
   arrives.
+* ``windows``: with ``cycle_length`` at 0, window 0 closes A from 1000 to
+  1100 ticks and shuffles, and window 1 closes A from 1200 to 1300 ticks and
+  blocks. A 1400-byte frame (1649 ticks) arrives 20 ticks into the cycle.
+  From any start before window 0 it would end inside window 1, so it must
+  not start before 1300 ticks, less a tick for the decision.
 * ``resets``: after an ``io_rst_n`` alone while ingress holds the first 40
   bytes of a frame and the host FIFO is empty, no frame on either channel is
   cut or carries that frame's tag, and the next whole frame goes out with
@@ -221,12 +242,39 @@ Directed cases
   descriptor, which waits in ``host_rx`` for the word that pairs with it.
   After a core reset the rest of the packet follows without a start, so
   the framing rules discard it and a frame to link 83 must be dropped.
+* ``resets``: a core reset alone falls in one of 12 half ``io_clk`` steps
+  around the io cycle in which the serializer takes the second word of a
+  120-byte frame on B. A FIFO word cleared by the reset would leave as a
+  zero dibit before the cut, so each frame is chosen with a nonzero low
+  dibit in its byte 8.
+* ``resets``: an io reset alone falls a quarter to 9.75 core cycles, in
+  half-cycle steps, after the first core edge that follows the end word of
+  a frame, and then of a packet whose one command gives link 84 a new
+  identifier. A probe carrying the new identifier tells whether the write
+  took effect, and a second probe carrying the old one must then be
+  dropped or admitted to match.
+* ``resets``: frames wait for A behind a frame on the wire, or behind a
+  window that ends 40 ticks into the cycle. An io reset is swept over 24
+  quarter ``io_clk`` steps, from 12 ``io_clk`` cycles before the gap ends
+  (the frame behind it is decided a decision-to-wire delay early), or from
+  30 ns before the window end. The cycle starts are placed at one core
+  cycle of a tick, so the window end falls at one place against the
+  bench's edge. At some step the core sees the peer reset in the cycle in
+  which it registers the grant, and the run must not stop on an
+  assertion.
 * ``capacity``: the page fill stops with 4 to 23 pages free, and a 24-page
   frame is dropped on the way. Frames of the pages left go to a disabled
   link and to a link without channels, and a frame of exactly those pages
   right behind them must be admitted. A one-page frame after it finds no
   page. The host runs at 4.348 ns here, so the next frame needs its first
   page a few cycles after the previous end word.
+* ``capacity``: short frames run back to back on links 156 and 157 for 160
+  rounds. In each round a frame of link 157 is followed at once by a packet
+  that writes both halves of the link's word with a new identifier. The
+  frame carries the old identifier and must be admitted, or, as a probe,
+  the new one and must be dropped. A frame of link 157 with a foreign
+  identifier goes just ahead of it, so that its enqueue waits behind one of
+  its own link.
 * ``same_link``: link 93 leaves a window on A one tick before a B link
   leaves its window on B. The completion of its three-word frame then
   reaches the event queue in the cycle in which the B link's release
@@ -242,12 +290,40 @@ Directed cases
   2^13, so the end time of that decision needs the carry into the upper
   bits, whose bit 3 (2^16 ticks) is 0. The next window starts 20,000 ticks
   into the cycle, so every frame fits before it.
+* ``wrap``: links 200 (A) and 300 (B) are at priority 3 with a BAG of 10
+  ticks. Link 200 sends one frame, and A is then closed for 2900 ticks.
+  Frame X of link 200 waits for A, and 200 ticks later the time base is
+  loaded 2^23 + 400 ticks ahead. Link 300 sends its first frame on B, is
+  moved to A, and its next frame Y becomes eligible after the load. X has
+  been eligible for longer than 2^23 ticks and must start before Y when A
+  opens.
 * ``displace``: 23 B-only links at priority 2 to 7 wait for a closed B and
   a priority-0 A-only link waits for a closed A, which fills the entries.
   A priority-1 A-only link ranks above the priority-0 link alone, so it
   must replace it and start first when A opens. The priority-0 link takes
   each of the 24 places in turn, and a core reset clears the held B frames
   after each round.
+
+Capacity figure
+---------------
+
+Every stream of the ``capacity`` run sends 52-byte frames (eight FIFO
+entries each) as fast as the host bus takes them, so ``host_ready`` falls
+whenever the core takes less than one entry a cycle. The figure is the time
+between the end words of frame 64 and frame 1088, in core cycles, divided
+by 1024. At 4.348 ns the io clock runs at exactly twice the core clock, so
+the window is known to half a core cycle. A stream fails above 8.001.
+
+====================================== ===========================================
+stream                                 frames
+====================================== ===========================================
+eight links (the ``FIGURE`` line)      links 120 to 127, credit 2, mostly dropped
+link without credit                    link 152, credit 0, all dropped
+disabled link                          link 153, all dropped
+link with its credit held              link 154, credit 2, A closed, all but two
+                                       dropped
+one link                               link 155, credit 63, BAG 1, mostly dropped
+====================================== ===========================================
 
 Selection order
 ---------------
@@ -472,7 +548,6 @@ What is not checked
 * Changes of channels, priority or BAG while a link has frames queued.
 * Windows that run past ``cycle_length`` into the next cycle, and
   ``cycle_start`` pulses shorter than two core cycles.
-* The age of a frame eligible for more than 2^23 ticks.
 * Frames of 1514 to 1536 bytes on a link whose maximum is set above 1513.
 * Scan and ``test_mode``, apart from ``scan_out`` staying low.
 * ``txd`` while ``tx_en`` is low.

@@ -394,6 +394,8 @@ package egr_model;
     int dibits;
     int gap_cycles;
     byte unsigned data[$];
+    int tail_dibits;   // dibits after the last whole byte of a cut frame
+    bit [7:0] tail;
   endclass
 
   // A channel closed by a window, in ns at the pins
@@ -707,6 +709,10 @@ package egr_model;
           error($sformatf("%s differs from tag %0d at byte %0d", where, frame.tag, i));
           return;
         end
+      if (w.tail_dibits > 0 && w.data.size() < sequence_byte &&
+          w.tail != (image[w.data.size()] & ((8'd1 << (2 * w.tail_dibits)) - 8'd1)))
+        error($sformatf("%s differs from tag %0d in the %0d dibits after byte %0d", where, frame.tag, w.tail_dibits,
+                        w.data.size() - 1));
     endfunction
 
     // A copy that an io reset cut or flushed counts as sent. Each io reset

@@ -70,6 +70,8 @@ module egr_rmii_monitor #(
         if (active) begin
           active = 0;
           current.end_ns = $realtime;
+          current.tail_dibits = dibit_count;
+          current.tail = shift >> (8 - 2 * dibit_count);
           received.push_back(current);
           current = null;
           low_cycles = 0;

@@ -123,7 +123,7 @@ module egr_tb;
   int unsigned next_tag;
   longint packets_taken;
   real last_taken_ns;
-  longint frame_taken_cycles[$];
+  real frame_taken_ns[$];
 
   initial begin
     host_data = '0;
@@ -199,7 +199,7 @@ module egr_tb;
       void'(board.host_packet(packet, EXPECT_AUTO));
       return;
     end
-    frame_taken_cycles.push_back(core_cycles);
+    frame_taken_ns.push_back(taken);
     tag = frame_tag(packet.frame, 0);
     expectation = expectations.exists(tag) ? expectations[tag] : EXPECT_AUTO;
     void'(board.host_packet(packet, expectation));
@@ -773,14 +773,40 @@ module egr_tb;
   endtask
 
   // CAPACITY
-  // Frames of 52 bytes are eight core words with the descriptor and take the shortest time on the wire
+  // Frames of 52 bytes are eight core words with the descriptor and take the shortest time on the wire.
+  // The clocks run at exactly two io cycles to a core cycle, so the end words of a steady stream are
+  // taken at a fixed phase and the window of 1024 frames is known to half a core cycle.
+  localparam int STREAM_SKIP = 64;
+  localparam int STREAM_FRAMES = 1024;
+  localparam real STREAM_TOLERANCE = 0.001;
+
+  task automatic capacity_stream(const ref int links[$], input string what, output real cycles);
+    real core_ns;
+    core_ns = tick_ns / TICK_CYCLES;
+    frame_taken_ns.delete();
+    for (int i = 0; i < STREAM_SKIP + STREAM_FRAMES + 8; i++) begin
+      void'(send_frame(links[i % links.size()], 52));
+      while (host_queue.size() > 64)
+        @(negedge io_clk);
+    end
+    wait_host_idle();
+    cycles = 0.0;
+    if (frame_taken_ns.size() < STREAM_SKIP + STREAM_FRAMES + 1) begin
+      board.error($sformatf("%s: only %0d frames taken", what, frame_taken_ns.size()));
+      return;
+    end
+    cycles = (frame_taken_ns[STREAM_SKIP + STREAM_FRAMES] - frame_taken_ns[STREAM_SKIP]) /
+             (core_ns * real'(STREAM_FRAMES));
+    $display("run %s: %s: %0.4f core cycles per frame over %0d frames", test, what, cycles, STREAM_FRAMES);
+    if (cycles > 8.0 + STREAM_TOLERANCE)
+      board.error($sformatf("%s: %0.4f core cycles per frame, more than 8", what, cycles));
+  endtask
+
   task automatic run_capacity();
-    int frames;
-    int skip;
+    int single[$];
     real finish_ns;
-    longint first;
-    longint last;
-    watchdog_ns = 3.0e6;
+    real cycles;
+    watchdog_ns = 4.0e6;
     traffic_links.delete();
     for (int i = 0; i < 8; i++) begin
       stage_link(120 + i, simple_link(120 + i, i < 4, i >= 4, 3, 2, 1));
@@ -788,23 +814,35 @@ module egr_tb;
     end
     send_config();
     wait_host_idle();
-    skip = 64;
-    frames = 256;
-    frame_taken_cycles.delete();
-    for (int i = 0; i < skip + frames + 8; i++) begin
-      void'(send_frame(traffic_links[i % 8], 52));
-      while (host_queue.size() > 64)
-        @(negedge io_clk);
-    end
-    wait_host_idle();
-    if (frame_taken_cycles.size() < skip + frames + 1)
-      board.error($sformatf("only %0d frames taken", frame_taken_cycles.size()));
-    else begin
-      first = frame_taken_cycles[skip];
-      last = frame_taken_cycles[skip + frames];
-      $display("FIGURE core_cycles_per_frame %0.2f", real'(last - first) / real'(frames));
-    end
+    capacity_stream(traffic_links, "eight links", cycles);
+    $display("FIGURE core_cycles_per_frame %0.2f", cycles);
     drain(5000.0, 200000.0);
+
+    // frames that are all dropped: no credit, a disabled link, a link whose credit is held behind a closed A
+    stage_link(152, simple_link(152, 1, 0, 3, 0, 1));
+    stage_link(153, link_word(1'b0, 8, 3, 1'b1, 1'b0, identifier_of(153), LENGTH_MAX, 1));
+    stage_link(154, simple_link(154, 1, 0, 3, 2, 1));
+    stage_link(155, simple_link(155, 1, 0, 3, 63, 1));
+    send_config();
+    single = '{152};
+    capacity_stream(single, "link without credit", cycles);
+    single = '{153};
+    capacity_stream(single, "disabled link", cycles);
+    window(0, 10, 32'h7FFF00, 1, 0, 0, 1);
+    send_config();
+    schedule_on(32'h7FFFFF);
+    cycle_pulse(0);
+    wait_ns(20.0 * tick_ns);
+    single = '{154};
+    capacity_stream(single, "link with its credit held", cycles);
+    schedule_off();
+    drain(5000.0, 200000.0);
+
+    // one link with credit 63 and a BAG of one tick, which drops most of the stream
+    single = '{155};
+    capacity_stream(single, "one link", cycles);
+    drain(5000.0, 1000000.0);
+    identifier_behind_frame();
 
     // the sequence number of a two-channel link wraps from 255 to 1, on the fast wire
     stage_link(130, simple_link(130, 1, 1, 7, 4, 1));
@@ -852,6 +890,59 @@ module egr_tb;
     drain(5000.0, 300000.0);
     board.final_check(1);
     page_fill(160);
+  endtask
+
+  // IDENTIFIER WRITE BEHIND A FRAME
+  // Short frames on links 156 and 157 run back to back, and a frame of link 157 is followed at once by a
+  // packet that gives the link a new identifier. The frame before the packet carries the old identifier
+  // and must be admitted, or, as a probe, the new one and must be dropped. A runt-length frame of link
+  // 157 with a foreign identifier goes just ahead of it, so that its enqueue waits behind one of its
+  // own link.
+  task automatic identifier_behind_frame();
+    localparam int ROUNDS = 160;
+    localparam int FOREIGN = 16'h5555;
+    link_config_t word;
+    int identifier;
+    int admitted;
+    int probes;
+    identifier = identifier_of(157);
+    stage_link(156, simple_link(156, 0, 1, 3, 8, 1));
+    stage_link(157, simple_link(157, 1, 0, 3, 20, 1));
+    send_config();
+    wait_host_idle();
+    admitted = 0;
+    probes = 0;
+    for (int round = 0; round < ROUNDS; round++) begin
+      bit probe;
+      int fresh;
+      probe = $urandom_range(1);
+      fresh = identifier ^ 16'h0F0F;
+      while (!probe && held_estimate(157) >= 18)
+        @(negedge io_clk);
+      repeat ($urandom_range(2))
+        void'(send_frame($urandom_range(1) ? 156 : 157, $urandom_range(56, LENGTH_MIN), EXPECT_AUTO, 0, 0,
+                         FOREIGN));
+      void'(send_frame(156, $urandom_range(56, LENGTH_MIN)));
+      void'(send_frame(157, $urandom_range(24, LENGTH_MIN), EXPECT_DROP, 0, 0, FOREIGN));
+      if (probe) begin
+        void'(send_frame(157, $urandom_range(56, LENGTH_MIN), EXPECT_DROP, 0, 0, fresh));
+        probes++;
+      end else begin
+        void'(send_frame(157, $urandom_range(56, LENGTH_MIN), EXPECT_ADMIT, 0, 0, identifier));
+        admitted++;
+      end
+      word = simple_link(157, 1, 0, 3, 20, 1);
+      word.identifier = 16'(fresh);
+      stage_link(157, word);
+      send_config();
+      identifier = fresh;
+      while (host_queue.size() > 32)
+        @(negedge io_clk);
+    end
+    wait_host_idle();
+    drain(5000.0, 1000000.0);
+    $display("run %s: %0d frames with the old identifier and %0d probes with the new one ahead of a link write",
+             test, admitted, probes);
   endtask
 
   // PAGE FILL
@@ -1471,6 +1562,25 @@ module egr_tb;
       board.error("with equal priority and eligible time, link 79 went before link 78");
     schedule_off();
     drain(5000.0, 100000.0);
+
+    // A long frame released before a shuffling window may run into it, but it would also run into the
+    // blocking window behind it from any start before the shuffling one, so it waits for the end of both.
+    length = 1400;
+    stage_link(75, simple_link(75, 1, 0, 0, 2, 1));
+    window(0, 1000, 1100, 1, 0, 1, 0);
+    window(1, 1200, 1300, 1, 0, 0, 1);
+    send_config();
+    schedule_on(0);
+    cycle_pulse(0);
+    cs = last_cycle_ns;
+    wait_until(cycle_time(cs, 20));
+    tag = send_frame(75, length, EXPECT_ADMIT);
+    wait_sent(tag, 0, cycle_time(cs, 1300 + duration(length)) - $realtime);
+    if (start_of(tag, 0) >= 0 && start_of(tag, 0) < cycle_time(cs, 1300) - tick_ns)
+      board.error($sformatf("a %0d-tick frame started %0.1f ticks after the cycle start, before a shuffling window at 1000 and a blocking one from 1200 to 1300",
+                            duration(length), (start_of(tag, 0) - cs) / tick_ns));
+    schedule_off();
+    drain(5000.0, 200000.0);
     board.final_check(1);
     window_edge_report();
   endtask
@@ -1543,6 +1653,153 @@ module egr_tb;
       board.error("reset in mid-frame showed no cut frame");
     wait_ready(INIT_CYCLES * core_period + 4000.0);
     wait_ns(20000.0);
+  endtask
+
+  // TRANSMIT FIFO BEHIND A CORE RESET
+  // A core reset alone is swept over the io cycles in which the serializer takes the second word of a
+  // frame from the transmit FIFO. The dibits that leave before the cut must be the frame's own. Each
+  // frame is picked so that the low dibit of its byte 8 is not zero, which a cleared word would show.
+  task automatic transmit_clear_sweep(real length_ns);
+    localparam int LINK = 81;
+    localparam int LENGTH = 120;
+    localparam real SECOND_WORD = 4.0 * (8 + 8);   // io cycles from the first dibit to frame byte 8
+    byte unsigned frame[$];
+    real first_ns;
+    for (int k = 0; k < 12; k++) begin
+      make_frame(next_tag + 1, identifier_of(LINK), LENGTH, frame);
+      while ((frame[8] & 8'd3) == 8'd0) begin
+        next_tag++;
+        make_frame(next_tag + 1, identifier_of(LINK), LENGTH, frame);
+      end
+      void'(send_frame(LINK, LENGTH));
+      while (txb_tx_en !== 1'b1)
+        @(negedge io_clk);
+      first_ns = $realtime;
+      wait_until(first_ns + (SECOND_WORD - 3.25 + 0.5 * k) * io_period);
+      reset_restart(1, 0, length_ns, 0);
+      wait_ready(INIT_CYCLES * core_period + 4000.0);
+      drain(3000.0, 100000.0);
+    end
+  endtask
+
+  // HOST FIFO BEHIND AN IO RESET
+  // An io reset alone is swept in half core cycles over the time in which the end word of a frame, or the
+  // command word of a configuration packet, waits in the host FIFO. The frame leaves whole with its own
+  // bytes or not at all. The command gives link 84 a new identifier, and probes after the reset must show
+  // that the link holds either its old word or the new one.
+  task automatic link_probe(int link, link_config_t held, link_config_t written, output bit applied);
+    int unsigned tag;
+    egr_frame frame;
+    tag = send_frame(link, 64, EXPECT_EITHER, 0, 0, written.identifier);
+    drain(3000.0, 100000.0);
+    frame = record_of(tag);
+    applied = frame != null && frame.seen[0];
+    if (applied) begin
+      void'(send_frame(link, 64, EXPECT_DROP, 0, 0, held.identifier));
+    end else begin
+      if (frame != null) begin
+        frame.expectation = EXPECT_DROP;
+        frame.drop_reason = DROP_IDENTIFIER;
+        frame.resolved = RESOLVED_DROP;
+      end
+      board.links[link] = held;
+      void'(send_frame(link, 64, EXPECT_ADMIT, 0, 0, held.identifier));
+    end
+    drain(3000.0, 100000.0);
+  endtask
+
+  task automatic host_clear_sweep(real length_ns);
+    localparam int LINK = 84;
+    link_config_t words[2];
+    int holds;
+    int applied_count;
+    bit applied;
+    words[0] = simple_link(LINK, 1, 0, 3, 3, 1);
+    words[1] = words[0];
+    words[1].identifier = 16'(identifier_of(LINK) ^ 16'h0F0F);
+    stage_link(LINK, words[0]);
+    send_config();
+    wait_host_idle();
+    wait_ns(3000.0);
+    holds = 0;
+    applied_count = 0;
+    for (int k = 0; k < 20; k++) begin
+      longint taken;
+      wait_host_idle();
+      taken = packets_taken;
+      void'(send_frame(80, $urandom_range(120, 40)));
+      while (packets_taken == taken)
+        @(negedge io_clk);
+      @(posedge core_clk);
+      #(real'(k) * core_period / 2.0 + core_period / 4.0);
+      reset_restart(0, 1, length_ns, 0);
+      wait_ready(2000.0);
+      drain(3000.0, 100000.0);
+
+      stage(OP_LINK_HIGH, LINK, words[1 - holds][63:32]);
+      wait_host_idle();
+      taken = packets_taken;
+      send_config();
+      while (packets_taken == taken)
+        @(negedge io_clk);
+      @(posedge core_clk);
+      #(real'(k) * core_period / 2.0 + core_period / 4.0);
+      reset_restart(0, 1, length_ns, 0);
+      wait_ready(2000.0);
+      link_probe(LINK, words[holds], words[1 - holds], applied);
+      if (applied) begin
+        holds = 1 - holds;
+        applied_count++;
+      end
+    end
+    $display("run %s: %0d of 20 link writes cut by an io reset took effect", test, applied_count);
+  endtask
+
+  // IO RESET BESIDE A GRANT
+  // An io reset alone is swept in quarter io cycles around the time at which channel A frees for a
+  // waiting frame, after the gap of the frame before it and at the end of a window. At some step the
+  // core sees the peer reset in the cycle in which it registers the grant. The frame behind a gap is
+  // decided the decision-to-wire delay before the gap ends, so that sweep starts 12 io cycles early.
+  task automatic grant_reset_sweep(real length_ns);
+    localparam int LINK = 80;
+    localparam int STEPS = 24;
+    real from_ns;
+    real cs;
+    for (int k = 0; k < STEPS; k++) begin
+      void'(send_frame(LINK, LENGTH_MIN));
+      void'(send_frame(LINK, LENGTH_MIN));
+      while (txa_tx_en !== 1'b1)
+        @(negedge io_clk);
+      while (txa_tx_en === 1'b1)
+        @(negedge io_clk);
+      wait_until($realtime + (GAP_CYCLES - 12) * io_period);
+      @(posedge core_clk);
+      from_ns = $realtime;
+      wait_until(from_ns + real'(k) * io_period / 4.0);
+      reset_pulse(0, 1, length_ns);
+      wait_ready(2000.0);
+      drain(3000.0, 100000.0);
+    end
+
+    // The cycle starts in the same core cycle of a tick each time, so the window end falls at one place
+    // relative to the bench's edge.
+    window(0, 10, 40, 1, 0, 0, 1);
+    send_config();
+    schedule_on(0);
+    for (int k = 0; k < STEPS; k++) begin
+      while (core_cycles % TICK_CYCLES != 0)
+        @(posedge core_clk);
+      cycle_pulse(0);
+      cs = last_cycle_ns;
+      wait_until(cycle_time(cs, 15));
+      void'(send_frame(LINK, LENGTH_MIN));
+      wait_until(cycle_time(cs, 40) + real'(k - STEPS / 4) * io_period / 4.0);
+      reset_pulse(0, 1, length_ns);
+      wait_ready(2000.0);
+      drain(3000.0, 100000.0);
+    end
+    schedule_off();
+    drain(3000.0, 100000.0);
   endtask
 
   task automatic run_resets();
@@ -1635,6 +1892,10 @@ module egr_tb;
       wait_ready(2000.0);
       drain(3000.0, 100000.0);
     end
+
+    transmit_clear_sweep(min_length);
+    host_clear_sweep(min_length);
+    grant_reset_sweep(min_length);
 
     // A configuration descriptor waits in host_rx for the word that pairs with it when a core reset
     // comes. The rest of its packet follows the reset without a start, so the framing rules discard
@@ -1813,7 +2074,44 @@ module egr_tb;
     wait_sent(tag, 0, 30000.0);
     drain(5000.0, 100000.0);
     load_sweep();
+    age_past_half();
     board.final_check(1);
+  endtask
+
+  // AGE PAST HALF THE RANGE
+  // Frame X of link 200 waits for a closed A. The time base is then loaded 2^23 + 400 ticks ahead, and
+  // frame Y of link 300 becomes eligible after the load. X has been eligible for longer than 2^23 ticks,
+  // so it counts as the oldest and starts first when A opens. Link 200 sends a frame first, so that the
+  // eligible time of X is known. Link 300 sends its first frame after the load, so it is eligible at once.
+  task automatic age_past_half();
+    int unsigned x;
+    int unsigned y;
+    int unsigned tag;
+    real cs;
+    stage_link(200, simple_link(200, 1, 0, 3, 2, 10));
+    stage_link(300, simple_link(300, 0, 1, 3, 2, 10));
+    window(0, 100, 3000, 1, 0, 0, 1);
+    send_config();
+    tag = send_frame(200, LENGTH_MIN, EXPECT_ADMIT);
+    wait_sent(tag, 0, 30000.0);
+    schedule_on(0);
+    cycle_pulse(0);
+    cs = last_cycle_ns;
+    wait_until(cycle_time(cs, 110));
+    x = send_frame(200, LENGTH_MIN, EXPECT_ADMIT);
+    wait_until(cycle_time(cs, 310));
+    time_load(int'(time_at($realtime)) + TIME_HALF + 400);
+    tag = send_frame(300, LENGTH_MIN, EXPECT_ADMIT);
+    wait_sent(tag, 1, 30000.0);
+    stage_link(300, simple_link(300, 1, 0, 3, 2, 10));
+    send_config();
+    y = send_frame(300, LENGTH_MIN, EXPECT_ADMIT);
+    wait_sent(x, 0, cycle_time(cs, 3500) - $realtime);
+    wait_sent(y, 0, 30000.0);
+    if (start_of(x, 0) >= 0 && start_of(y, 0) >= 0 && start_of(y, 0) < start_of(x, 0))
+      board.error("after a load of 2^23 + 400 ticks, link 300 started on A before link 200, which had waited longer");
+    schedule_off();
+    drain(5000.0, 100000.0);
   endtask
 
   // SAME LINK
