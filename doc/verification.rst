@@ -255,9 +255,9 @@ Directed cases
   dropped or admitted to match.
 * ``resets``: frames wait for A behind a frame on the wire, or behind a
   window that ends 40 ticks into the cycle. An io reset is swept over 24
-  quarter ``io_clk`` steps, from 12 ``io_clk`` cycles before the gap ends
-  (the frame behind it is decided a decision-to-wire delay early), or from
-  30 ns before the window end. The cycle starts are placed at one core
+  quarter ``io_clk`` steps, from six ``io_clk`` cycles before the gap ends
+  (the frame behind it is decided before the gap ends), or from 30 ns
+  before the window end. The cycle starts are placed at one core
   cycle of a tick, so the window end falls at one place against the
   bench's edge. At some step the core sees the peer reset in the cycle in
   which it registers the grant, and the run must not stop on an

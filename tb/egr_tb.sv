@@ -1759,7 +1759,7 @@ module egr_tb;
   // An io reset alone is swept in quarter io cycles around the time at which channel A frees for a
   // waiting frame, after the gap of the frame before it and at the end of a window. At some step the
   // core sees the peer reset in the cycle in which it registers the grant. The frame behind a gap is
-  // decided the decision-to-wire delay before the gap ends, so that sweep starts 12 io cycles early.
+  // decided before the gap ends, so that sweep starts six io cycles early.
   task automatic grant_reset_sweep(real length_ns);
     localparam int LINK = 80;
     localparam int STEPS = 24;
@@ -1772,7 +1772,7 @@ module egr_tb;
         @(negedge io_clk);
       while (txa_tx_en === 1'b1)
         @(negedge io_clk);
-      wait_until($realtime + (GAP_CYCLES - 12) * io_period);
+      wait_until($realtime + (GAP_CYCLES - 6) * io_period);
       @(posedge core_clk);
       from_ns = $realtime;
       wait_until(from_ns + real'(k) * io_period / 4.0);
