@@ -217,7 +217,8 @@ Runs
 Besides ``+period_ns``, the bench reads ``+test``, ``+seed``, ``+trace``
 (which prints host words and frames) and ``+edge_bound_ns``, which replaces
 the window edge bound and serves only to show that check failing. Together
-the runs take about 10 seconds on the RTL.
+the runs take about 17 seconds on the RTL, the longest (``capacity``) about
+4 seconds.
 
 Directed cases
 --------------
