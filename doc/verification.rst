@@ -178,12 +178,14 @@ Runs
      - Time loaded 2000 ticks before the wrap, a 128 ms BAG, a 300-tick BAG
        streaming through the wrap, a link idle past half the range. Then 24
        time loads, each just before a frame of a stream is decided. Then a
-       load of 2^23 + 400 ticks while a frame waits for a closed A.
+       load of 2^23 + 400 ticks while a frame waits for a closed A, and two
+       rounds of the same load with every entry waiting.
      - The long BAG holds across the wrap and ends within 20 ticks of its
        time. The stream keeps its BAG. The idle link sends at once. Every
        frame of the loaded stream starts within the decision-to-wire delay
        and a tick of the previous gap. The frame that waited across the load
-       starts before a frame that became eligible after it.
+       starts before a frame that became eligible after it. Frames aged by
+       the load start in the order of their link indices.
      - R1, time loads
    * - ``same_link``
      - New frames timed at 50 offsets against the release of a link's head,
@@ -298,6 +300,16 @@ Directed cases
   moved to A, and its next frame Y becomes eligible after the load. X has
   been eligible for longer than 2^23 ticks and must start before Y when A
   opens.
+* ``wrap``: 24 A-only links at priority 3 with a BAG of 10 ticks send one
+  frame each, and A is then closed. Their next frames arrive one at a time,
+  so each takes the lowest free entry, and the time base is then loaded
+  2^23 + 400 ticks ahead. All of them count as 2^23 - 1 ticks old and must
+  start in ascending link order when A opens. The links come in groups of
+  four that differ only in bits 1:0, with bit 2 clear, and each group
+  arrives highest link first, so that the lower links of a group are
+  reordered after the higher ones. A second round moves the groups one
+  entry along, and every entry but entry 0 then holds such a lower link in
+  one of the rounds.
 * ``displace``: 23 B-only links at priority 2 to 7 wait for a closed B and
   a priority-0 A-only link waits for a closed A, which fills the entries.
   A priority-1 A-only link ranks above the priority-0 link alone, so it

@@ -49,6 +49,7 @@ module egr_tb;
   );
 
   // RUN SETTINGS
+  localparam int ENTRIES_BUILT = 24;      // Interface, Eligibility and selection
   string test;
   real core_period;
   real io_period;
@@ -2075,6 +2076,8 @@ module egr_tb;
     drain(5000.0, 100000.0);
     load_sweep();
     age_past_half();
+    aged_link_order(0);
+    aged_link_order(1);
     board.final_check(1);
   endtask
 
@@ -2110,6 +2113,65 @@ module egr_tb;
     wait_sent(y, 0, 30000.0);
     if (start_of(x, 0) >= 0 && start_of(y, 0) >= 0 && start_of(y, 0) < start_of(x, 0))
       board.error("after a load of 2^23 + 400 ticks, link 300 started on A before link 200, which had waited longer");
+    schedule_off();
+    drain(5000.0, 100000.0);
+  endtask
+
+  // AGED FRAMES BY LINK
+  // Every entry holds an A-only link of one priority while A is closed, and the time base is then loaded
+  // 2^23 + 400 ticks ahead, so all of them count as equally old and must start in the order of their
+  // link indices. Within each group of four, the links arrive highest first and so take the entries in
+  // reverse order. Links of a group differ only in bits 1:0, with bit 2 clear. The shift moves the groups
+  // along the entries, so that every entry but the first holds a link below one loaded before it.
+  task automatic aged_link_order(int shift);
+    localparam int FIRST = 256;
+    localparam int BAG_AGED = 10;
+    int links[ENTRIES_BUILT];
+    int unsigned firsts[ENTRIES_BUILT];
+    int unsigned tags[ENTRIES_BUILT];
+    int order[$];
+    real cs;
+    for (int e = 0; e < ENTRIES_BUILT; e++) begin
+      int position;
+      position = e + shift;
+      links[e] = FIRST + 64 * shift + 8 * (position / 4) + 3 - position % 4;
+      stage_link(links[e], simple_link(links[e], 1, 0, 3, 2, BAG_AGED));
+      if (staged.size() >= 32)
+        send_config();
+    end
+    window(0, 100, 3000, 1, 0, 0, 1);
+    send_config();
+
+    // one frame each, so that the next frame's eligible time is known
+    foreach (links[e])
+      firsts[e] = send_frame(links[e], LENGTH_MIN, EXPECT_ADMIT);
+    foreach (firsts[e])
+      wait_sent(firsts[e], 0, 400000.0);
+
+    // one link at a time, so that each takes the lowest free entry
+    schedule_on(0);
+    cycle_pulse(0);
+    cs = last_cycle_ns;
+    wait_until(cycle_time(cs, 110));
+    foreach (links[e]) begin
+      tags[e] = send_frame(links[e], LENGTH_MIN, EXPECT_ADMIT);
+      wait_taken(tags[e], 20000.0);
+      wait_ns(1500.0);
+    end
+    time_load(int'(time_at($realtime)) + TIME_HALF + 400);
+    if ($realtime > cycle_time(cs, 2900))
+      board.error("the aged frames were loaded after their window ended");
+
+    foreach (tags[e])
+      wait_sent(tags[e], 0, cycle_time(cs, 3000) + 400000.0 - $realtime);
+    foreach (links[e])
+      order.push_back(e);
+    order.sort() with (links[item]);
+    for (int k = 1; k < order.size(); k++)
+      if (start_of(tags[order[k]], 0) >= 0 && start_of(tags[order[k - 1]], 0) >= 0
+          && start_of(tags[order[k]], 0) < start_of(tags[order[k - 1]], 0))
+        board.error($sformatf("aged frames of one priority: link %0d (arrival %0d) started before link %0d (arrival %0d)",
+                              links[order[k]], order[k], links[order[k - 1]], order[k - 1]));
     schedule_off();
     drain(5000.0, 100000.0);
   endtask
@@ -2715,7 +2777,6 @@ module egr_tb;
   endtask
 
   // LOWEST ENTRY
-  localparam int ENTRIES_BUILT = 24;      // Interface, Eligibility and selection
   localparam int LOW_FIRST = 480;
 
   // The entries are full: ENTRIES_BUILT - 1 links wait for a closed B and a priority-0 link waits for a
