@@ -116,8 +116,8 @@ Runs
        is held behind a closed A, and one link with credit 63 and a BAG of
        one tick. Then 270 frames on one two-channel link. Shortest frames at
        the host's full rate to two two-channel links for 200 us, link writes
-       right behind frames, frames of 1 to 12 pages for 150 us, then a page
-       fill.
+       right behind frames, bursts of 17- to 24-byte frames on one link,
+       frames of 1 to 12 pages for 150 us, then a page fill.
      - Prints ``FIGURE core_cycles_per_frame`` for the eight links, and the
        same figure for each of the other streams, each over 1024 frames
        taken after the first 64. Every stream must take at most 8 core
@@ -278,6 +278,13 @@ Directed cases
   the new one and must be dropped. A frame of link 157 with a foreign
   identifier goes just ahead of it, so that its enqueue waits behind one of
   its own link.
+* ``capacity``: link 158 (credit 63, BAG of one tick) takes eight bursts of
+  40 frames of 17 to 24 bytes, on A alone and on both channels in turn. Each
+  frame is four FIFO entries, so its end word follows the previous one by
+  the four cycles that keep two enqueues of one link apart, and any other
+  operation in the state pipeline leaves the next enqueue held in ingress
+  behind the waiting one. Every frame must go out in order with its
+  sequence number.
 * ``same_link``: link 93 leaves a window on A one tick before a B link
   leaves its window on B. The completion of its three-word frame then
   reaches the event queue in the cycle in which the B link's release

@@ -844,6 +844,7 @@ module egr_tb;
     capacity_stream(single, "one link", cycles);
     drain(5000.0, 1000000.0);
     identifier_behind_frame();
+    one_link_bursts();
 
     // the sequence number of a two-channel link wraps from 255 to 1, on the fast wire
     stage_link(130, simple_link(130, 1, 1, 7, 4, 1));
@@ -944,6 +945,25 @@ module egr_tb;
     drain(5000.0, 1000000.0);
     $display("run %s: %0d frames with the old identifier and %0d probes with the new one ahead of a link write",
              test, admitted, probes);
+  endtask
+
+  // SHORT FRAMES ON ONE LINK
+  // Frames of 17 to 24 bytes are four core words, so in a burst on one link each end word follows the
+  // last by about the four cycles in which the state pipeline keeps two enqueues of one link apart. Any
+  // release, completion or scrub in between leaves the next enqueue held in ingress behind the one
+  // waiting. Each burst stays within the link's credit, so every frame must go out in order. Odd bursts
+  // also send on B, which adds a release at each second grant.
+  task automatic one_link_bursts();
+    localparam int LINK = 158;
+    localparam int BURSTS = 8;
+    localparam int BURST_FRAMES = 40;
+    for (int burst = 0; burst < BURSTS; burst++) begin
+      stage_link(LINK, simple_link(LINK, 1, burst % 2, 3, 63, 1));
+      send_config();
+      for (int i = 0; i < BURST_FRAMES; i++)
+        void'(send_frame(LINK, $urandom_range(24, LENGTH_MIN), EXPECT_ADMIT));
+      drain(5000.0, 200000.0);
+    end
   endtask
 
   // PAGE FILL
