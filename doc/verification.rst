@@ -147,7 +147,8 @@ Runs
      - Window rules on every frame. A frame that would cross the next window
        by one tick is held, one that fits goes at the window end. A frame
        that would run through a shuffling window into a blocking one waits
-       for the end of both. A frame
+       for the end of both, and one that ends before the blocking window
+       starts at once. A frame
        near the end of a cycle waits for the next cycle's first window. B sends
        while the A winner is blocked. A and B start at one window end under
        full ingress within the decision-to-wire delay. Order by priority,
@@ -237,6 +238,16 @@ Directed cases
   blocks. A 1400-byte frame (1649 ticks) arrives 20 ticks into the cycle.
   From any start before window 0 it would end inside window 1, so it must
   not start before 1300 ticks, less a tick for the decision.
+* ``windows``: window 0 closes A from 600 to 800 ticks and shuffles, and a
+  600-byte frame (724 ticks) that arrives 20 ticks into the cycle would run
+  into it. The frame must start before 600 ticks when window 1 blocks A from
+  2500 to 2600 ticks, and also when window 0 is the last window with a
+  ``cycle_length`` of 0. A 1513-byte frame that arrives at 1000 ticks in the
+  first schedule would run into window 1 and must not start before 2600
+  ticks, less a tick. With ``cycle_length`` at 1500 ticks, window 0 blocking
+  A from 50 to 100 ticks and window 1 shuffling from 700 to 800 ticks, the
+  600-byte frame arrives at 150 ticks, ends before window 0 of the predicted
+  cycle and must start before 700 ticks.
 * ``resets``: after an ``io_rst_n`` alone while ingress holds the first 40
   bytes of a frame and the host FIFO is empty, no frame on either channel is
   cut or carries that frame's tag, and the next whole frame goes out with

@@ -1602,8 +1602,73 @@ module egr_tb;
                             duration(length), (start_of(tag, 0) - cs) / tick_ns));
     schedule_off();
     drain(5000.0, 200000.0);
+    shuffle_guard();
     board.final_check(1);
     window_edge_report();
+  endtask
+
+  // SHUFFLING WINDOW AHEAD
+  // A frame that would run into a shuffling window but ends before the next blocking window starts at
+  // once. The blocking window follows in the same cycle, in the predicted one, or not at all. A frame
+  // that would run into the blocking window waits for its end.
+  task automatic shuffle_guard();
+    localparam int LINK = 75;
+    localparam int LENGTH = 600;
+    int unsigned tag;
+    real cs;
+
+    // blocking window later in the cycle
+    window(0, 600, 800, 1, 0, 1, 0);
+    window(1, 2500, 2600, 1, 0, 0, 1);
+    send_config();
+    schedule_on(0);
+    cycle_pulse(0);
+    cs = last_cycle_ns;
+    wait_until(cycle_time(cs, 20));
+    tag = send_frame(LINK, LENGTH, EXPECT_ADMIT);
+    wait_sent(tag, 0, 200000.0);
+    if (start_of(tag, 0) >= cycle_time(cs, 600))
+      board.error($sformatf("a frame that ends before a blocking window at 2500 waited for a shuffling window at 600, start %0.1f ticks after the cycle start",
+                            (start_of(tag, 0) - cs) / tick_ns));
+    wait_until(cycle_time(cs, 1000));
+    tag = send_frame(LINK, LENGTH_MAX, EXPECT_ADMIT);
+    wait_sent(tag, 0, cycle_time(cs, 2600) + 200000.0 - $realtime);
+    if (start_of(tag, 0) >= 0 && start_of(tag, 0) < cycle_time(cs, 2600) - tick_ns)
+      board.error($sformatf("a %0d-tick frame started %0.1f ticks after the cycle start, into a blocking window at 2500",
+                            duration(LENGTH_MAX), (start_of(tag, 0) - cs) / tick_ns));
+    schedule_off();
+    drain(5000.0, 100000.0);
+
+    // no blocking window at all
+    window(0, 600, 800, 1, 0, 1, 1);
+    send_config();
+    schedule_on(0);
+    cycle_pulse(0);
+    cs = last_cycle_ns;
+    wait_until(cycle_time(cs, 20));
+    tag = send_frame(LINK, LENGTH, EXPECT_ADMIT);
+    wait_sent(tag, 0, 200000.0);
+    if (start_of(tag, 0) >= cycle_time(cs, 600))
+      board.error($sformatf("with no blocking window, a frame waited for a shuffling window at 600, start %0.1f ticks after the cycle start",
+                            (start_of(tag, 0) - cs) / tick_ns));
+    schedule_off();
+    drain(5000.0, 100000.0);
+
+    // blocking window in the predicted cycle, 1550 ticks after this cycle start
+    window(0, 50, 100, 1, 0, 0, 0);
+    window(1, 700, 800, 1, 0, 1, 1);
+    send_config();
+    schedule_on(1500);
+    cycle_pulse(2);
+    cs = last_cycle_ns;
+    wait_until(cycle_time(cs, 150));
+    tag = send_frame(LINK, LENGTH, EXPECT_ADMIT);
+    wait_sent(tag, 0, 200000.0);
+    if (start_of(tag, 0) >= cycle_time(cs, 700))
+      board.error($sformatf("a frame that ends before the next cycle's blocking window waited for a shuffling window at 700, start %0.1f ticks after the cycle start",
+                            (start_of(tag, 0) - cs) / tick_ns));
+    schedule_off();
+    drain(5000.0, 100000.0);
   endtask
 
   // RESETS
