@@ -586,13 +586,14 @@ What is not checked
 Mutants and coverage
 --------------------
 
-The last ``signoff run --only mutants`` caught 28 of the 30 mutants drawn
-over all modules and 18 of the 20 drawn in control logic. ``egr_tb`` alone
-catches 27 and 17 of them, and the gating bench adds the two wake mutants of
-its table. The ``same_link`` rounds above catch the event queue write, which
-Yosys numbers from the top of the slot array, so its bit 12 is bit 3 of
-slot 2. Coverage over the twelve runs of ``egr_tb`` is 99.2% of lines and
-98.4% of branches, with no exclusion. The survivors change nothing that the
+A ``signoff run --only design,bench,mutants`` on 66b7aba caught 28 of the
+30 mutants drawn over all modules and 18 of the 20 drawn in control logic.
+``egr_tb`` alone catches 27 and 16 of them, and the gating bench adds the
+wake mutants. The second ``wrap`` round catches a link bit lost in the
+reorder of entry 19, and the one-link bursts of ``capacity`` catch a
+cut flag stuck on the second enqueue register. Coverage over the twelve
+runs of ``egr_tb`` is 99.1% of lines and 98.2% of branches (``make ci`` on
+3b7dbc7), with no exclusion. The survivors change nothing that the
 pins show in a way the Interface note defines:
 
 =============================== ==============================================================
