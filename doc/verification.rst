@@ -592,8 +592,8 @@ A ``signoff run --only design,bench,mutants`` on 66b7aba caught 28 of the
 wake mutants. The second ``wrap`` round catches a link bit lost in the
 reorder of entry 19, and the one-link bursts of ``capacity`` catch a
 cut flag stuck on the second enqueue register. Coverage over the twelve
-runs of ``egr_tb`` is 99.1% of lines and 98.2% of branches (``make ci`` on
-3b7dbc7), with no exclusion. The survivors change nothing that the
+runs of ``egr_tb`` is 99.3% of lines and 98.4% of branches (closure run of
+66b7aba), with no exclusion. The survivors change nothing that the
 pins show in a way the Interface note defines:
 
 =============================== ==============================================================
