@@ -63,6 +63,11 @@ closure run 3             1778902  sign-off    +0.094   0.00       +0.032       
 split always-on head      2d1b23e  tree        --       --         --           not routed --    branches 5.60 mW (5.23 before)
 closure run 4             1bdba35  post-route  +0.09    0.00       +0.03        0          --    equal to closure run 3
 closure run 4 (rel. 1.1)  1bdba35  sign-off    +0.094   0.00       +0.032       0          0     60,313 cells, 1.285 mm2
+FIFO mend alone (4 thr.)  3d9296c  global rt   -0.366   --         -0.540       0          --    first stages on a new machine
+CI dry run                66b7aba  placement   -0.864   -5.1       -0.699       not routed --    54,817 cells, 1.077 mm2
+closure run 5             66b7aba  global rt   -0.420   --         -0.292       0          --    mended RTL
+closure run 5             66b7aba  post-route  +0.22    0.00       +0.03        0          --    flow's closing read, 1 touch-up
+closure run 5             66b7aba  sign-off    +0.224   0.00       +0.030       0          0     63,623 cells, 1.331 mm2
 ========================= ======== =========== ======== ========== ============ ========== ===== ======================
 
 The full pass ran the flow of 0fd2e1b on the RTL of ff6e3e4 (the runs
@@ -89,6 +94,11 @@ keeps the policer and queue manager together.
 A "+" after a commit marks a run of that commit's flow with the changes
 that its record lists laid over it.
 
+The run of 3d9296c took the FIFO mend alone to global route at four
+threads, while the other RTL repairs were still being written, to check
+the flow on a newly set up machine. The CI dry run of 66b7aba is ``make
+ci`` on a clean clone with an empty home folder.
+
 From commit a5c6229 on, placement and global route read the wire RC fitted
 to sign-off's extraction, which is about 0.5 ns more pessimistic at
 placement than the platform's (Wire parasitics and repair on the final
@@ -110,6 +120,7 @@ fill over the logic, Second release run, Workload power on the repaired
 release layout, Always-on clock branch, Hold repair at global route, Release
 1.0 with its generated power tables (Workload power) and pinout (Pinout of
 release 1.0), Clock leaf drivers, Closure run of 02a85bc, Closure run of
-09afa6c, Closure run of 1778902, Closure run of 1bdba35 (release 1.1). The
+09afa6c, Closure run of 1778902, Closure run of 1bdba35 (release 1.1),
+Closure run of 66b7aba (the mended RTL). The
 split always-on head is a tree-stage trial on the placed database of
 closure run 3 (Always-on clock branch).

@@ -11,8 +11,8 @@ SRAMs behind 79 pads.
 
 ![Closure run by unit](runs/egr_chip_units.png)
 
-The picture is the final database of the closure run of 1bdba35 (release
-1.1), drawn by `make layout-picture`. Cells that synthesis named after
+The picture is the final database of the closure run of 66b7aba, drawn by
+`make layout-picture`. Cells that synthesis named after
 their unit are coloured by it, and the unnamed logic cells take the unit of most of their
 neighbours, so the colours are an estimate from connectivity. Grey cells are
 the clock tree and the repair buffers.
@@ -20,12 +20,17 @@ the clock tree and the repair buffers.
 ## Status
 
 The chip is not signed off. Idle power is over its limit, and the
-command's routing row stays open on a fault of the command. The last
-release is 1.1: the closure run of 1bdba35 (run record Closure run of
-1bdba35), whose hand-off views the Integration notes describe. The figures
-below come from that run: one `make signoff` on a clean clone of 1bdba35,
-from synthesis through the post-route repair, fill, the whole `signoff` run
-in both modes at every corner and the project's scripts. Its last line was
+command's routing row stays open on a fault of the command. Six faults
+found in the RTL of release 1.1 are mended, each with a bench test that
+failed before its repair: FIFO words cleared by a reset while still
+readable, the guard behind a shuffling window, the age of frames waiting
+past 2^23 ticks, a link write passing an earlier frame's enqueue, the
+intake rate for dropped and one-link streams, and an assertion that fired
+on a legal reset. The figures below come from the closure run of 66b7aba
+(run record Closure run of 66b7aba), which laid the mended RTL out again:
+one `make signoff` from synthesis through the post-route repair, fill, the
+whole `signoff` run in both modes at every corner and the project's
+scripts. Its last line was
 
     SIGNOFF OPEN egr_chip (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record
 
@@ -33,46 +38,49 @@ Every check of the command passes except the routing row, which is a fault
 of the command (below). Idle power, which the command does not measure, is
 over its limit after three attempts. `signoff/pending` lists both with
 their figures and causes, and `runs/signoff.csv` holds the command's own
-figures from that run.
+figures from that run. The last release with hand-off views is still 1.1
+(closure run of 1bdba35), which the Integration notes describe. Its RTL
+has the six faults, and the views of the mended layout have not been
+written yet.
 
-| target | limit | measured (closure run of 1bdba35) | state |
+| target | limit | measured (closure run of 66b7aba) | state |
 |---|---|---|---|
-| core clock, placed | WNS within 0.43 ns (5%) | -0.239 ns, TNS -1.1 ns (CI run of da2df31, fitted wire RC; the placement flow is unchanged since) | met |
-| setup, signed off | no negative slack | +0.094 ns func slow, shift +1.897 ns; typical and fast met (closure run of 09afa6c: -0.016 ns) | met |
-| hold, signed off | no negative slack | met in func and shift at every corner, worst +0.032 ns at fast | met |
+| core clock, placed | WNS within 0.43 ns (5%) | -0.864 ns, TNS -5.1 ns (CI dry run of 66b7aba, fitted wire RC), on the array's pick of the next entry to reorder; closed by the repairs after routing | missed at placement |
+| setup, signed off | no negative slack | +0.224 ns func slow, shift +3.205 ns; typical and fast met | met |
+| hold, signed off | no negative slack | met in func and shift at every corner, worst +0.030 ns at fast | met |
 | recovery, removal | no negative slack | met | met |
-| slew, capacitance, fanout | Liberty and SDC limits | no pin over at any corner in either mode (closure run of 09afa6c: 8 capacitance pins at slow) | met |
-| clock slew | 150 ps at typical | 68.5 ps, 0 of 9,681 clock pins over (release 1.0: 475.5 ps, 130 pins over) | met |
+| slew, capacitance, fanout | Liberty and SDC limits | no pin over at any corner in either mode | met |
+| clock slew | 150 ps at typical | 129.2 ps, 0 of 9,918 clock pins over (closure run of 1bdba35: 68.5 ps) | met |
 | port registers | within 0.6 ns of the mean | met at every corner | met |
 | antenna | kit rules | no net over the ratio | met |
 | global and detailed route | no overflow, no violation | 0 overflow, 0 detailed route violations | met |
 | DRC, LVS | kit decks clean | DRC clean, density included; LVS 27 of 27 | met |
-| static IR drop | 1.6% at full load | 0.47% (5.64 mV) | met |
-| full-load power | | 45.97 mW at the workload (sign-off's power check) | measured |
-| idle power | 15% of full load | 20.5% (8.74 of 42.67 mW of standard cells) | open |
-| quarter-load power | 40% of full load | 37.9% (16.18 of 42.67 mW) | met |
-| SRAM idle dynamic power | 10% of full load | 1.6% | met |
-| scan shift, four-state | every chain, no unknown output | 4 chains of 2,419 to 2,420 flops shift; no unknown output after reset | met |
-| synthesized cells | about 31,000 (ceiling 62,000) | 39,976 logic cells, 9,678 registers at ENTRIES 24 | nearest value in range |
+| static IR drop | 1.6% at full load | 0.47% (5.63 mV) | met |
+| full-load power | | 47.32 mW at the workload (sign-off's power check) | measured |
+| idle power | 15% of full load | 20.4% (9.01 of 44.07 mW of standard cells) | open |
+| quarter-load power | 40% of full load | 39.0% (17.17 of 44.07 mW) | met |
+| SRAM idle dynamic power | 10% of full load | 1.7% | met |
+| scan shift, four-state | every chain, no unknown output | 4 chains of 2,478 to 2,479 flops shift; no unknown output after reset | met |
+| synthesized cells | about 31,000 (ceiling 62,000) | 41,565 logic cells, 9,915 flip-flops at ENTRIES 24 | nearest value in range |
 | SRAMs, pads | 13, 79 | 13, 79 | met |
-| core aspect, utilization | at most 1.3, 52% | 1.18; 53.6% routed | met within the floorplan check's window |
+| core aspect, utilization | at most 1.3, 52% | 1.18; 54.4% routed | met within the floorplan check's window |
 | north-east keep-out | 300 um square, no cells or Metal1-4 | held by the floorplan check and the fill | met |
-| throughput | at most 8 core cycles per frame | 8.0 (capacity run) | met |
+| throughput | at most 8 core cycles per frame | 8.0 in the capacity run for eight admitted links, for dropped frames (no credit, disabled link, credit held) and for one link with credit 63 | met |
 | bench on RTL and netlists | every run passes | 16 of 16 items; gate-level 24 of 24 | met |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 in control (with the gating bench) | met |
-| line and branch coverage | 90% | 99.2% of lines, 98.4% of branches | met |
+| line and branch coverage | 90% | 99.3% of lines, 98.4% of branches | met |
 
-All figures in the table come from the closure run of 1bdba35 (60,313
-standard cells without fill, 1.285 mm2 of standard cells, die 3420 x 3090
+All figures in the table come from the closure run of 66b7aba (63,623
+standard cells without fill, 1.331 mm2 of standard cells, die 3420 x 3090
 um, core 2620.3 x 2218.9 um), except the placed figure. `signoff` passes
 lock, design, size, structure, crossings, placement, antenna, equiv, grid,
 parasitics, corners, bench, exceptions, constrained, sdc, coverage, clocks,
 macros, power, ir, lvs, rtl, gatesim, mutants, drc, slack, electrical and
 goals. Of the project's scripts, scan shift, four-state, power tables,
-utilization and top layer pass, and power ratios fails on idle power. Every
-bad-input test of the scripts failed as it must. The run repeats the
-closure run of 1778902 figure for figure, since the flow did not change
-between the two commits.
+utilization and top layer pass, and power ratios fails on idle power. The
+scripts' figures come from a run of `make signoff-scripts` beside the
+sign-off step on the same database and bench. The scripts' bad-input tests
+were not rerun on this run's results before these figures were recorded.
 
 Closed: the specification and the other notes, both Murphi models, the
 reference model and bench with an RTL-only gating bench, the full RTL,
@@ -91,28 +99,39 @@ repair). Setup, slew and capacitance closed in the closure run of 1778902:
 the repair's long-wire buffers now judge the extracted wire ahead of
 `repair_design`, a load whose wire alone slows its edge gets a buffer
 beside it, and touch-up rounds mend what the last reroute brought back
-(run records Post-route repair and Closure run of 1778902).
+(run records Post-route repair and Closure run of 1778902). The six RTL
+faults of release 1.1 closed in the closure run of 66b7aba, each with a
+bench test in its run of the bench (Verification, Directed cases).
 
 Open:
 
-* Idle power (20.5% against 15%, closure run of 1bdba35). The always-on
+* Idle power (20.4% against 15%, closure run of 66b7aba). The always-on
   branches of both clocks span the core under about 200 `sg13g2_buf_16`
-  stages, and on the routed layout of the closure run of 1778902, which
-  1bdba35 repeats, they draw 5.15 mW of the 8.84 mW at idle. Most of it is
-  the tree builder's H-tree over a few sinks spread across the core (leaf
-  gates, FIFO synchronizers, the root gates' enable registers). Smaller
-  buffers on those branches halved their tree-stage power in the trial of
-  0ec249f, but the branch came out of global route 1.6 ns later than the
-  gated ones. Sized in place on the routed layout of the closure run of
-  1778902, `buf_4` saves 2.66 mW of the 2.77 mW needed, with hold misses
-  over 1 ns. A separate head for the north-east cluster (tree-stage trial
-  of 2d1b23e) made the branches dearer, 5.60 against 5.23 mW (run record
-  Always-on clock branch). The next step is to take the leaf gates and
-  synchronizers off the branch or place them together, which changes the
-  clock structure.
-* Run time. In the closure run of 1bdba35 the post-route repair took 94
-  minutes at 11 threads and the whole run 4 hours and 27 minutes, so a run
-  fills most of a session.
+  stages, and on the routed layout of the closure run of 1778902 they drew
+  5.15 mW of the 8.84 mW at idle. Most of it is the tree builder's H-tree
+  over a few sinks spread across the core (leaf gates, FIFO synchronizers,
+  the root gates' enable registers). Smaller buffers on those branches
+  halved their tree-stage power in the trial of 0ec249f, but the branch
+  came out of global route 1.6 ns later than the gated ones. Sized in place
+  on the routed layout of the closure run of 1778902, `buf_4` saves 2.66 mW
+  of the 2.77 mW needed, with hold misses over 1 ns. A separate head for
+  the north-east cluster (tree-stage trial of 2d1b23e) made the branches
+  dearer, 5.60 against 5.23 mW (run record Always-on clock branch). The
+  next step is to take the leaf gates and synchronizers off the branch or
+  place them together, which changes the clock structure. Quarter load is
+  now 39.0% against its limit of 40% (closure run of 66b7aba), so it has
+  little margin left.
+* Hand-off views of the mended layout. Release 1.1's views and the
+  Integration notes built on them carry the RTL with the six faults. The
+  views of the closure run of 66b7aba have not been written or read.
+* Placement timing of the mended RTL. The array's pick of the lowest entry
+  waiting to reorder is a 24-bit carry chain into `offer_phase` and the
+  root gates' enables, so placement reads -0.864 ns (CI dry run of 66b7aba,
+  against -0.239 ns before). The post-route repair closes it, but the path
+  leaves no margin at placement.
+* Run time. In the closure run of 66b7aba the post-route repair took 61
+  minutes at 12 threads and the run about 4 hours to the end of its sign-off step, so a
+  run fills most of a session.
 
 One item is a fault of the command rather than of the design: `routing`
 counts the signal ports as nets above Metal5, because each port's only shape
@@ -120,9 +139,9 @@ there is the kit's bond pad on TopMetal2. It stands in `signoff/pending`
 with a reason that starts with 'tool:'. Its stand-in is `make top-layer`,
 which walks every signal and clock wire and via of the final database and
 fails on any above Metal5 outside the pads' own shapes. On the closure run
-of 1bdba35 it read "TOP LAYER PASS: 59952 signal and clock nets, no wire or via above Metal5", and `make test-top-layer` shows it
+of 66b7aba it read "TOP LAYER PASS: 63337 signal and clock nets, no wire or via above Metal5", and `make test-top-layer` shows it
 failing on a copy with one TopVia1 and TopMetal1 wire added. The row fails
-the same way with signoff 1.6d on all four closure runs.
+the same way with signoff 1.6d on all five closure runs.
 
 ## Building
 
@@ -136,7 +155,7 @@ KLayout and rumur.
 | `make ci` | the test command: lock, design, bench, coverage and mutants under `signoff`, the flow through global placement with its checks, `signoff --early` on the placed database, and the floorplan check (about 20 minutes) |
 | `make model` | the two Murphi models of the state pipeline (outside CI) |
 | `make place` | synthesis, floorplan, power grid, scan and global placement |
-| `make signoff` | the whole flow to the filled GDS (route step, then the post-route repair as `make eco-stage`), the `signoff` run in both modes at every corner, and the project's scan shift, four-state, power ratio, power table, utilization and top-layer scripts with their bad-input tests (on the closure run of 1bdba35 at 11 threads: 47 minutes to global route, 17 for detailed route, 94 for the repair's two rounds and two touch-up rounds, 12 for finish, seal ring and fill, then 80 for `signoff` at 14 threads and 17 for the scripts and their tests; outside CI); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | the whole flow to the filled GDS (route step, then the post-route repair as `make eco-stage`), the `signoff` run in both modes at every corner, and the project's scan shift, four-state, power ratio, power table, utilization and top-layer scripts with their bad-input tests (on the closure run of 66b7aba at 12 threads: 55 minutes to global route, 18 for detailed route, 61 for the repair's two rounds and one touch-up round, 14 for finish, seal ring and fill, then 93 for `signoff` at 14 threads and about 20 for the scripts beside it; outside CI); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make handoff` | GDS with seal ring and fill, LEF abstract, Liberty and SPEF at the slow, typical and fast corners, the board timing at the pins for each corner, netlist, both SDC files and the pinout in `build/handoff` |
 | `make eco-stage` | the post-route repair on the detailed router's saved result (`5_2_drt.odb`), as `make signoff` runs it after the route step |
 | `make layout-picture` | the picture above, from the final database |
