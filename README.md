@@ -127,7 +127,7 @@ Open:
 * Placement timing of the mended RTL. The array's pick of the lowest entry
   waiting to reorder is a 24-bit carry chain into `offer_phase` and the
   root gates' enables, so placement reads -0.864 ns (CI dry run of 66b7aba,
-  against -0.239 ns before). The post-route repair closes it, but the path
+  against -0.239 ns in the CI run of da2df31). The post-route repair closes it, but the path
   leaves no margin at placement.
 * Run time. In the closure run of 66b7aba the post-route repair took 61
   minutes at 12 threads and the run about 4 hours to the end of its sign-off step, so a
