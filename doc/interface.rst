@@ -99,8 +99,10 @@ end entry, or earlier when it cuts the frame (the rows with "rest
 discarded", a ``host_sop`` inside the packet, an ``io_rst_n``, and a link
 found not enabled or without a channel bit before the frame ends). The
 pages are free again at most 12 core cycles (104.3 ns) after that point
-while the state pipeline and the queue manager have no other work. Frames
-of one link leave in the order in which their end words were taken.
+while the state pipeline and the queue manager have no other work. Counted
+from the ``io_clk`` edge that takes the end word, the bound adds the first
+row of Time to a grant (Eligibility and selection). Frames of one link
+leave in the order in which their end words were taken.
 
 Configuration packets
 ~~~~~~~~~~~~~~~~~~~~~
@@ -274,11 +276,14 @@ A frame whose BAG has passed is granted at most 47 core cycles (408.7 ns)
 after ingress takes its end entry from the host FIFO, while the core holds
 no other frame and the channel is free and open, with the frame fitting
 before the next window. The bound includes the cycles in which gated unit
-groups wake.
+groups wake. Counted from the ``io_clk`` edge that takes the end word, with
+the first row below, the bound is one ``io_clk`` cycle and 52 core cycles
+(472.1 ns).
 
-=========================================================== ========
+=========================================================== ==================================
 step                                                        at most
-=========================================================== ========
+=========================================================== ==================================
+``io_clk`` edge that takes the end word to its entry taken  1 ``io_clk`` and 5 core, 63.5 ns
 end entry to the command at the queue manager               6
 command carried out, link in the backlog                    4
 scan, load, length read and offer to the array              17
@@ -286,8 +291,14 @@ offer to the new entry                                      7
 selection, end time and grant                               6
 a scan that misses its start group                          3
 a scrub of the link ahead of the enqueue or the load        4
-total                                                       47
-=========================================================== ========
+total from the end entry                                    47
+=========================================================== ==================================
+
+The first row counts one ``io_clk`` cycle from the input register to the
+FIFO write, the first core edge after the write, the second and third
+stages of the pointer synchronizer, the ingress group's enable register and
+the edge that takes the entry. It assumes that the first synchronizer stage
+takes the new pointer at the first edge.
 
 After an ``io_rst_n`` release, a channel on which a frame waits is granted
 again at most 49 ``io_clk`` cycles and 4 core cycles (1014.8 ns) after the
