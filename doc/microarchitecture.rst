@@ -321,7 +321,7 @@ Eligibility array
 -----------------
 
 Each entry holds valid, link, head, length, duration, eligible time, a
-sticky eligible bit, a sticky aged bit, priority, pending bits {B, A},
+sticky eligible bit, an aged bit, priority, pending bits {B, A},
 granted bits, a dual bit and
 sequence. ``grant_dual`` is the stored dual bit, so a frame reloaded after a
 replacement still has its pages freed only after both copies complete. An entry is eligible once ``time_now`` reaches its eligible time,
@@ -330,14 +330,16 @@ a tick and marks it due when its time falls in the coming tick, and every due
 entry becomes eligible in the first cycle of that tick, so entries whose times
 fall in one tick become eligible together and rank by link index. The order
 between two entries is kept as one bit per pair, written when an offer is
-taken, and the tree reads these bits instead of times. An entry is aged once
-``time_now`` is 2^23-1 or more ticks past its eligible time, modulo 2^24, so
-a load of the time base can age every waiting entry at once. Aged entries
-rank above the others of their priority and by link among themselves. The
-scan marks an entry aged within a tick, and the entry then passes through
-the offer pipeline once more, in place of an offer, to rewrite its order
-bits. Until then, and for the depth of the tree after it, a grant can still
-follow the older order. For each channel a pipelined
+taken, and the tree reads these bits instead of times. An entry is aged
+while ``time_now`` is 2^23-1 or more ticks past its eligible time, modulo
+2^24. A load of the time base can age every waiting entry at once or make an
+aged entry young again, as can a wait of 2^24 ticks. Aged entries rank above
+the others of their priority and by link among themselves. The scan sets or
+clears the aged bit within a tick of the change, and the entry then passes
+through the offer pipeline once more, in place of an offer, to rewrite its
+order bits from its own eligible time and aged bit. Until then, and for the
+depth of the tree after it, a grant can still follow the older order. For
+each channel a pipelined
 tree picks the best qualified entry (eligible, pending on the channel, and
 not granted there), ranked by priority, then oldest eligible time, then lowest
 link. The tree's result is checked again in the decision cycle, so an entry

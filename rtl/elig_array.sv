@@ -124,7 +124,7 @@ module elig_array #(
   logic [ENTRIES-1:0] entry_eligible;
   logic [ENTRIES-1:0] entry_due;           // eligible from the coming tick
   logic [ENTRIES-1:0] entry_aged;          // age saturated, ranked by link among its priority
-  logic [ENTRIES-1:0] entry_reorder;       // aged, order bits still to rewrite
+  logic [ENTRIES-1:0] entry_reorder;       // aged bit changed, order bits still to rewrite
   logic [ENTRIES-1:0][2:0] entry_priority;
   logic [ENTRIES-1:0][1:0] entry_pending;
   logic [ENTRIES-1:0][1:0] entry_granted;
@@ -165,9 +165,10 @@ module elig_array #(
   logic [ENTRIES-1:0] offer_above;         // offer ranks above the entry
   logic offer_future;
 
-  // An aged entry goes through the offer pipeline again in place of an
-  // offer, which rewrites its order bits against every other entry and
-  // leaves the entry itself as it is.
+  // An entry whose aged bit changes goes through the offer pipeline again
+  // in place of an offer. The pass compares the entry's own eligible time
+  // and aged bit with every other entry, rewrites its order bits and leaves
+  // the entry itself as it is.
   logic [ENTRIES-1:0] reorder_pending;
   logic [ENTRIES-1:0] reorder_pick;        // lowest pending entry
   logic reorder_take;
@@ -175,6 +176,8 @@ module elig_array #(
   logic [ENTRIES-1:0] reorder_slot;
   logic [2:0] reorder_priority;
   logic [8:0] reorder_link;
+  logic [23:0] reorder_time;
+  logic reorder_aged;
 
   assign reorder_pending = entry_reorder & entry_valid;
   assign reorder_pick = reorder_pending & (~reorder_pending + ENTRIES'(1));
@@ -188,10 +191,14 @@ module elig_array #(
   always_comb begin
     reorder_priority = '0;
     reorder_link = '0;
+    reorder_time = '0;
+    reorder_aged = 1'b0;
     for (int i = 0; i < ENTRIES; i++) begin
       if (reorder_slot[i]) begin
         reorder_priority = reorder_priority | entry_priority[i];
         reorder_link = reorder_link | entry_link[i];
+        reorder_time = reorder_time | entry_time[i];
+        reorder_aged = reorder_aged | entry_aged[i];
       end
     end
   end
@@ -247,7 +254,8 @@ module elig_array #(
       if (reorder_q) begin
         offer_priority_q <= reorder_priority;
         offer_link_q <= reorder_link;
-        offer_aged_q <= 1'b1;
+        offer_time_q <= reorder_time;
+        offer_aged_q <= reorder_aged;
       end else begin
         // A passed time that reads as future has aged past half the range.
         offer_eligible_q <= offer_passed_q || !offer_future;
@@ -733,9 +741,13 @@ module elig_array #(
   logic [2:0] scan_group_q;
   logic [ROUNDS-1:0] scan_reached;
   logic [ROUNDS-1:0] scan_reached_q;
+  logic [ROUNDS-1:0] scan_live;            // valid entry
+  logic [ROUNDS-1:0] scan_live_q;
   logic [ROUNDS-1:0] scan_aged;
   logic [ROUNDS-1:0] scan_aged_q;
-  logic [ENTRIES-1:0] aged_hit;
+  logic [ROUNDS-1:0] scan_old;             // aged bit as scanned
+  logic [ROUNDS-1:0] scan_old_q;
+  logic [ENTRIES-1:0] aged_hit;            // aged bit to rewrite from scan_aged_q
   logic accept_q;
   logic [ENTRIES-1:0] scan_hit;
   logic offer_due;
@@ -747,30 +759,33 @@ module elig_array #(
       logic [23:0] scan_time;
       logic scan_valid;
       logic scan_eligible;
-      logic scan_old;
       scan_time = '0;
       scan_valid = 1'b0;
       scan_eligible = 1'b0;
-      scan_old = 1'b0;
+      scan_old[g] = 1'b0;
       for (int k = 0; k < LANES; k++) begin
         if (g * LANES + k < ENTRIES && scan_group == 3'(k)) begin
           scan_time = entry_time[g * LANES + k];
           scan_valid = entry_valid[g * LANES + k];
           scan_eligible = entry_eligible[g * LANES + k];
-          scan_old = entry_aged[g * LANES + k];
+          scan_old[g] = entry_aged[g * LANES + k];
         end
       end
       scan_reached[g] = scan_valid && !is_future(scan_time, time_ahead);
-      scan_aged[g] = scan_valid && scan_eligible && !scan_old && is_aged(scan_time, time_ahead);
+      scan_live[g] = scan_valid;
+      scan_aged[g] = scan_eligible && is_aged(scan_time, time_ahead);
     end
   end
 
+  // The aged bit is compared with its scanned value in the next cycle, to
+  // keep the compare off the scan's subtractor path.
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      scan_hit[i] = scan_reached_q[i / LANES] && (scan_group_q == 3'(i % LANES))
-                 && !(accept_q && commit_index == INDEX_WIDTH'(i));
-      aged_hit[i] = scan_aged_q[i / LANES] && (scan_group_q == 3'(i % LANES))
-                 && !(accept_q && commit_index == INDEX_WIDTH'(i));
+      logic scan_current;
+      scan_current = (scan_group_q == 3'(i % LANES)) && !(accept_q && commit_index == INDEX_WIDTH'(i));
+      scan_hit[i] = scan_reached_q[i / LANES] && scan_current;
+      aged_hit[i] = scan_live_q[i / LANES] && (scan_aged_q[i / LANES] != scan_old_q[i / LANES])
+                 && scan_current;
     end
   end
 
@@ -784,14 +799,18 @@ module elig_array #(
       scan_group <= '0;
       scan_group_q <= '0;
       scan_reached_q <= '0;
+      scan_live_q <= '0;
       scan_aged_q <= '0;
+      scan_old_q <= '0;
       accept_q <= 1'b0;
       tick_begin <= 1'b0;
     end else begin
       scan_group <= scan_group + 3'd1;
       scan_group_q <= scan_group;
       scan_reached_q <= scan_reached;
+      scan_live_q <= scan_live;
       scan_aged_q <= scan_aged;
+      scan_old_q <= scan_old;
       accept_q <= accept;
       tick_begin <= time_tick;
     end
@@ -835,9 +854,10 @@ module elig_array #(
   end
 
   // AGE UPDATE
-  // The scan finds an entry aged within a tick of its age saturating, and
-  // its order bits follow once the offer pipeline is free. The flag stays
-  // set, so a time wrap never makes an aged entry young again.
+  // The scan sets or clears the aged bit within a tick of the age crossing
+  // 2^23-1 either way, by a wait, a wrap or a load of the time base, and the
+  // order bits follow once the offer pipeline is free. A commit rewrites
+  // the entry and cancels its reorder.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_aged <= '0;
@@ -848,7 +868,7 @@ module elig_array #(
           entry_aged[i] <= offer_aged_q;
           entry_reorder[i] <= 1'b0;
         end else if (aged_hit[i]) begin
-          entry_aged[i] <= 1'b1;
+          entry_aged[i] <= scan_aged_q[i / LANES];
           entry_reorder[i] <= 1'b1;
         end else if (reorder_take && reorder_pick[i]) begin
           entry_reorder[i] <= 1'b0;
@@ -882,9 +902,9 @@ module elig_array #(
   end
 
   // ORDER MATRIX
-  // A new or aged entry takes its row and column from the comparison made
-  // in the check phase. Only the commit writes entries, and an entry that
-  // ages in between is reordered after it.
+  // A new entry, or one in its reorder pass, takes its row and column from
+  // the comparison made in the check phase. Only the commit writes entries,
+  // and an entry whose aged bit changes in between is reordered after it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ranks_above <= '0;
@@ -901,11 +921,12 @@ module elig_array #(
   end
 
   // WAKE
-  // Work in flight for the next cycle: an offer, a qualified entry or a winner
-  // in the selection pipelines, a grant and its release, or an entry that
-  // turns eligible as this tick begins. An entry that only waits for its time
-  // needs the scan alone. Every pulse to another group has its cause in this
-  // term one cycle earlier, so that group is clocked when the pulse arrives.
+  // Work in flight for the next cycle: an offer or a reorder, a qualified
+  // entry or a winner in the selection pipelines, a grant and its release,
+  // or an entry that turns eligible as this tick begins. An entry that only
+  // waits for its time needs the scan alone. Every pulse to another group
+  // has its cause in this term one cycle earlier, so that group is clocked
+  // when the pulse arrives.
   logic tick_wake;
 
   assign tick_wake = tick_begin && (((entry_due | scan_hit) & ~entry_eligible) != '0);
