@@ -169,8 +169,8 @@ module elig_array #(
   // in place of an offer. The pass compares the entry's own eligible time
   // and aged bit with every other entry, rewrites its order bits and leaves
   // the entry itself as it is.
-  logic [ENTRIES-1:0] reorder_pending;
-  logic [ENTRIES-1:0] reorder_pick;        // lowest pending entry
+  logic [ENTRIES-1:0] reorder_pick;        // lowest waiting entry, registered
+  logic reorder_waiting;                   // registered with the pick
   logic reorder_take;
   logic reorder_q;
   logic [ENTRIES-1:0] reorder_slot;
@@ -179,11 +179,9 @@ module elig_array #(
   logic [23:0] reorder_time;
   logic reorder_aged;
 
-  assign reorder_pending = entry_reorder & entry_valid;
-  assign reorder_pick = reorder_pending & (~reorder_pending + ENTRIES'(1));
-  assign reorder_take = group_enable && (offer_phase == '0) && (reorder_pending != '0);
+  assign reorder_take = group_enable && (offer_phase == '0) && reorder_waiting;
 
-  assign offer_ready = group_enable && (offer_phase == '0) && (reorder_pending == '0);
+  assign offer_ready = group_enable && (offer_phase == '0) && !reorder_waiting;
   assign offer_take = offer_valid && offer_ready;
   assign commit = (offer_phase == PHASE_WIDTH'(COMMIT_PHASE));
   assign offer_future = is_future(offer_time_q, time_now);
@@ -858,22 +856,44 @@ module elig_array #(
   // 2^23-1 either way, by a wait, a wrap or a load of the time base, and the
   // order bits follow once the offer pipeline is free. A commit rewrites
   // the entry and cancels its reorder.
+  logic [ENTRIES-1:0] reorder_next;
+  logic [ENTRIES-1:0] reorder_left;        // still waiting after this cycle
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (commit_slot[i])
+        reorder_next[i] = 1'b0;
+      else if (aged_hit[i])
+        reorder_next[i] = 1'b1;
+      else if (reorder_take && reorder_pick[i])
+        reorder_next[i] = 1'b0;
+      else
+        reorder_next[i] = entry_reorder[i];
+    end
+  end
+
+  // The pick is made one cycle ahead from the next state, so the offer
+  // handshake and the wake term start from flops. An entry freed in this
+  // cycle can still be picked, and its pass only rewrites order bits of a
+  // free entry.
+  assign reorder_left = reorder_next & entry_valid;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_aged <= '0;
       entry_reorder <= '0;
+      reorder_pick <= '0;
+      reorder_waiting <= 1'b0;
     end else begin
       for (int i = 0; i < ENTRIES; i++) begin
-        if (commit_slot[i]) begin
+        if (commit_slot[i])
           entry_aged[i] <= offer_aged_q;
-          entry_reorder[i] <= 1'b0;
-        end else if (aged_hit[i]) begin
+        else if (aged_hit[i])
           entry_aged[i] <= scan_aged_q[i / LANES];
-          entry_reorder[i] <= 1'b1;
-        end else if (reorder_take && reorder_pick[i]) begin
-          entry_reorder[i] <= 1'b0;
-        end
       end
+      entry_reorder <= reorder_next;
+      reorder_pick <= reorder_left & (~reorder_left + ENTRIES'(1));
+      reorder_waiting <= (reorder_left != '0);
     end
   end
 
@@ -931,7 +951,7 @@ module elig_array #(
 
   assign tick_wake = tick_begin && (((entry_due | scan_hit) & ~entry_eligible) != '0);
 
-  assign busy = (offer_phase != '0) || (reorder_pending != '0) || (channel_busy != 2'b00) || tick_wake
+  assign busy = (offer_phase != '0) || reorder_waiting || (channel_busy != 2'b00) || tick_wake
              || (grant_valid != 2'b00) || (grant_finished != 2'b00) || spare_valid
              || offer_done;
 
