@@ -345,8 +345,17 @@ that changed meanwhile is not granted. The decision for a channel is
 registered in one cycle: it grants if ``channel_free`` will be high, the
 channel is open, and either no blocking window is known or the grant cycle's
 time plus 2 plus the duration is not after the blocking window's start.
-The tracker finds the blocking window by reading ahead past shuffling
-windows, and until it is found the held shuffling window stands in for it.
+The tracker reads the schedule ahead of its held window for the blocking
+window. Once that one is known it reads on for the blocking window after it,
+which becomes the guard when the first one starts. Until a blocking window
+is found, the held shuffling window stands in for it, and a frame that would
+run into the shuffling window waits. A fetch of a held window takes the
+schedule port ahead of any read ahead, and other reads of the two channels
+alternate. Each window read takes four core cycles, or eight while the other
+channel reads too. With ``k`` windows after a blocking window up to the next
+blocking one, that one included, the window edge bound holds at its end when
+it starts at least 4(``k`` + 2) core cycles, or 8(``k`` + 2), after the
+start of the channel's window before it.
 Because the grant lands in the cycle after the decision, the
 decision counts a tick boundary between them.
 

@@ -93,14 +93,22 @@ module tt_integration (
   logic [27:0] capture_word;
   logic read_busy;
   logic [1:0] request_valid;
+  logic [1:0] request_fetch;
   logic [1:0][7:0] request_address;
+  logic [1:0] request_first;
+  logic [1:0] request_pick;
   logic read_issue;
   logic read_pick_b;
   logic last_pick_b;
 
+  // A fetch of a held window goes ahead of a read ahead of the other
+  // channel, because the channel reads as closed until it lands. Requests of
+  // one kind alternate.
   assign read_busy = (port_enable && !port_write) || data_pending || capture_valid;
   assign read_issue = !sched_wr_valid && !read_busy && (request_valid != 2'b00);
-  assign read_pick_b = request_valid[1] && (!request_valid[0] || !last_pick_b);
+  assign request_first = request_valid & request_fetch;
+  assign request_pick = (request_first != 2'b00) ? request_first : request_valid;
+  assign read_pick_b = request_pick[1] && (!request_pick[0] || !last_pick_b);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -118,7 +126,7 @@ module tt_integration (
       end else if (read_issue) begin
         port_address <= read_pick_b ? request_address[1] : request_address[0];
       end
-      if (read_issue && request_valid == 2'b11)
+      if (read_issue && request_pick == 2'b11)
         last_pick_b <= read_pick_b;
     end
   end
@@ -171,6 +179,7 @@ module tt_integration (
       .time_next(time_next),
       .time_tick(time_tick),
       .request_valid(request_valid[c]),
+      .request_fetch(request_fetch[c]),
       .request_address(request_address[c]),
       .read_valid(capture_valid),
       .read_address(capture_address),

@@ -14,6 +14,7 @@ module tt_window_track #(
   input  logic [23:0] time_next,         // time_now + 1
   input  logic time_tick,
   output logic request_valid,
+  output logic request_fetch,            // the request fetches the held window
   output logic [7:0] request_address,
   input  logic read_valid,
   input  logic [7:0] read_address,
@@ -55,19 +56,27 @@ module tt_window_track #(
   logic blocking;                        // a timely-block window starts at the next tick
   logic blocking_next;
 
-  // Next window that closes the channel and does not shuffle, at or after
-  // the held one. Found is low when there is none up to the end of the
-  // predicted cycle, or of this one while cycle_length is 0.
-  logic block_known;
-  logic block_known_next;
+  // The block pair holds the next window that closes the channel and does
+  // not shuffle, at or after the held one, and the later pair the one after
+  // it. The read ahead fills them in turn. It is done once it has passed the
+  // end of the predicted cycle, or of this one while cycle_length is 0, and
+  // a pair still empty then has no such window.
   logic block_found;
   logic block_found_next;
   logic [23:0] block_offset;
   logic [23:0] block_offset_next;
   logic block_ahead;
   logic block_ahead_next;
-  logic looking;                         // reading ahead for the blocking window
+  logic later_found;
+  logic later_found_next;
+  logic [23:0] later_offset;
+  logic [23:0] later_offset_next;
+  logic later_ahead;
+  logic later_ahead_next;
+  logic looking;                         // the read ahead has windows left to read
   logic looking_next;
+  logic look_done;
+  logic look_done_next;
   logic [6:0] look_window;
   logic [6:0] look_window_next;
   logic look_ahead;
@@ -75,6 +84,8 @@ module tt_window_track #(
 
   // READ REQUEST
   logic fetching;
+  logic held_waits;
+  logic look_request;
   logic hit;
   logic [23:0] word_time;
   logic word_closes;
@@ -83,7 +94,10 @@ module tt_window_track #(
   logic look_last;
 
   assign fetching = (state == TRACK_FETCH_START) || (state == TRACK_FETCH_END);
-  assign request_valid = enable && (fetching || looking);
+  assign held_waits = (state == TRACK_SETTLE) || (state == TRACK_HOLD);
+  assign look_request = looking && !later_found && held_waits;
+  assign request_valid = enable && (fetching || look_request);
+  assign request_fetch = fetching;
   assign request_address = fetching ? {window, state == TRACK_FETCH_END} : {look_window, 1'b0};
   assign hit = request_valid && read_valid && (read_address == request_address);
   assign word_time = read_word[23:0];
@@ -95,6 +109,12 @@ module tt_window_track #(
   // WINDOW START AND END
   logic due;
   logic early;
+  logic look_resume;
+
+  // A read ahead that ended with the predicted cycle goes on into the new
+  // predicted cycle once that one becomes current, because the windows past
+  // the blocking one are still unread there.
+  assign look_resume = look_done && block_found && (cycle_length != 24'd0);
 
   assign due = !ahead && (start_offset <= relative_time);
   assign early = (start_offset < relative_time);
@@ -111,11 +131,14 @@ module tt_window_track #(
     open_at_next = open_at;
     closed_now_next = closed_now;
     blocking_next = blocking;
-    block_known_next = block_known;
     block_found_next = block_found;
     block_offset_next = block_offset;
     block_ahead_next = block_ahead;
+    later_found_next = later_found;
+    later_offset_next = later_offset;
+    later_ahead_next = later_ahead;
     looking_next = looking;
+    look_done_next = look_done;
     look_window_next = look_window;
     look_ahead_next = look_ahead;
 
@@ -125,8 +148,10 @@ module tt_window_track #(
       in_window_next = 1'b0;
       closed_now_next = 1'b0;
       blocking_next = 1'b0;
-      block_known_next = 1'b0;
+      block_found_next = 1'b0;
+      later_found_next = 1'b0;
       looking_next = 1'b0;
+      look_done_next = 1'b0;
     end else if (cycle_restart) begin
       // A cycle start ends any window. A pointer already in the predicted
       // cycle keeps its place unless the schedule has been written since;
@@ -136,18 +161,28 @@ module tt_window_track #(
       blocking_next = 1'b0;
       ahead_next = 1'b0;
       block_ahead_next = 1'b0;
+      later_ahead_next = 1'b0;
       look_ahead_next = 1'b0;
       if (state == TRACK_OFF || !ahead || rescan) begin
         window_next = '0;
         state_next = TRACK_FETCH_START;
-        block_known_next = 1'b0;
+        block_found_next = 1'b0;
+        later_found_next = 1'b0;
         looking_next = 1'b0;
+        look_done_next = 1'b0;
       end else if (state == TRACK_DONE && cycle_length != 24'd0) begin
         window_next = '0;
         ahead_next = 1'b1;
         state_next = TRACK_FETCH_START;
-        block_known_next = 1'b0;
+        block_found_next = 1'b0;
+        later_found_next = 1'b0;
         looking_next = 1'b0;
+        look_done_next = 1'b0;
+      end else if (look_resume) begin
+        looking_next = 1'b1;
+        look_done_next = 1'b0;
+        look_window_next = '0;
+        look_ahead_next = 1'b1;
       end
     end else begin
       if (cycle_advance && state != TRACK_OFF) begin
@@ -156,14 +191,23 @@ module tt_window_track #(
         else
           open_at_next = '0;
         block_ahead_next = 1'b0;
+        later_ahead_next = 1'b0;
         look_ahead_next = 1'b0;
         if (!ahead || state == TRACK_DONE) begin
           window_next = '0;
           state_next = TRACK_FETCH_START;
-          block_known_next = 1'b0;
+          block_found_next = 1'b0;
+          later_found_next = 1'b0;
           looking_next = 1'b0;
+          look_done_next = 1'b0;
         end else begin
           ahead_next = 1'b0;
+          if (look_resume) begin
+            looking_next = 1'b1;
+            look_done_next = 1'b0;
+            look_window_next = '0;
+            look_ahead_next = 1'b1;
+          end
         end
       end else begin
         case (state)
@@ -190,21 +234,25 @@ module tt_window_track #(
             if (hit) begin
               end_offset_next = word_time;
               state_next = TRACK_SETTLE;
-              if (!shuffle) begin
-                block_known_next = 1'b1;
+              if (!shuffle && !block_found) begin
                 block_found_next = 1'b1;
                 block_offset_next = start_offset;
                 block_ahead_next = ahead;
-              end else if (!block_known) begin
+                later_found_next = 1'b0;
+              end
+
+              // The read ahead starts again behind a new held window, so it
+              // never trails the held pointer across a cycle boundary.
+              if (!block_found && (!shuffle || !look_done)) begin
                 looking_next = 1'b1;
+                look_done_next = 1'b0;
                 look_ahead_next = ahead;
                 look_window_next = window + 7'd1;
                 if (last) begin
                   look_window_next = '0;
                   if (ahead || cycle_length == 24'd0) begin
                     looking_next = 1'b0;
-                    block_known_next = 1'b1;
-                    block_found_next = 1'b0;
+                    look_done_next = 1'b1;
                   end else begin
                     look_ahead_next = 1'b1;
                   end
@@ -215,21 +263,25 @@ module tt_window_track #(
           TRACK_SETTLE, TRACK_HOLD: begin
             state_next = TRACK_HOLD;
 
-            // READ AHEAD FOR THE BLOCKING WINDOW
-            if (looking && hit) begin
+            // READ AHEAD FOR THE BLOCKING WINDOWS
+            if (hit) begin
               look_window_next = look_window + 7'd1;
               if (word_closes && !word_shuffle) begin
-                looking_next = 1'b0;
-                block_known_next = 1'b1;
-                block_found_next = 1'b1;
-                block_offset_next = word_time;
-                block_ahead_next = look_ahead;
-              end else if (look_last) begin
+                if (!block_found) begin
+                  block_found_next = 1'b1;
+                  block_offset_next = word_time;
+                  block_ahead_next = look_ahead;
+                end else begin
+                  later_found_next = 1'b1;
+                  later_offset_next = word_time;
+                  later_ahead_next = look_ahead;
+                end
+              end
+              if (look_last) begin
                 look_window_next = '0;
                 if (look_ahead || cycle_length == 24'd0) begin
                   looking_next = 1'b0;
-                  block_known_next = 1'b1;
-                  block_found_next = 1'b0;
+                  look_done_next = 1'b1;
                 end else begin
                   look_ahead_next = 1'b1;
                 end
@@ -237,11 +289,15 @@ module tt_window_track #(
             end
 
             if (due) begin
-              // The blocking window stays known past a shuffling window,
-              // because every window up to it shuffles as well.
-              looking_next = 1'b0;
-              if (!shuffle)
-                block_known_next = 1'b0;
+              // A blocking held window is the block pair, so the later pair
+              // moves up as it starts. The read ahead then goes on from
+              // where it stopped. A shuffling one leaves both pairs alone.
+              if (!shuffle) begin
+                block_found_next = later_found_next;
+                block_offset_next = later_offset_next;
+                block_ahead_next = later_ahead_next;
+                later_found_next = 1'b0;
+              end
               in_window_next = 1'b1;
               if (!in_window || end_offset > open_at)
                 open_at_next = end_offset;
@@ -294,11 +350,14 @@ module tt_window_track #(
       open_at <= '0;
       closed_now <= 1'b0;
       blocking <= 1'b0;
-      block_known <= 1'b0;
       block_found <= 1'b0;
       block_offset <= '0;
       block_ahead <= 1'b0;
+      later_found <= 1'b0;
+      later_offset <= '0;
+      later_ahead <= 1'b0;
       looking <= 1'b0;
+      look_done <= 1'b0;
       look_window <= '0;
       look_ahead <= 1'b0;
     end else begin
@@ -313,11 +372,14 @@ module tt_window_track #(
       open_at <= open_at_next;
       closed_now <= closed_now_next;
       blocking <= blocking_next;
-      block_known <= block_known_next;
       block_found <= block_found_next;
       block_offset <= block_offset_next;
       block_ahead <= block_ahead_next;
+      later_found <= later_found_next;
+      later_offset <= later_offset_next;
+      later_ahead <= later_ahead_next;
       looking <= looking_next;
+      look_done <= look_done_next;
       look_window <= look_window_next;
       look_ahead <= look_ahead_next;
     end
@@ -333,8 +395,8 @@ module tt_window_track #(
   logic [23:0] guard_offset;
   logic guard_ahead;
 
-  assign guard_offset = block_known ? block_offset : start_offset;
-  assign guard_ahead = block_known ? block_ahead : ahead;
+  assign guard_offset = block_found ? block_offset : start_offset;
+  assign guard_ahead = block_found ? block_ahead : ahead;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -349,6 +411,6 @@ module tt_window_track #(
   // frame started then could run into that window.
   assign window_closed = fetching || (state == TRACK_SETTLE) || blocking
                       || (time_tick ? in_window : closed_now);
-  assign window_next_valid = (state == TRACK_HOLD) && (!block_known || block_found);
+  assign window_next_valid = (state == TRACK_HOLD) && (block_found || !look_done);
 
 endmodule
