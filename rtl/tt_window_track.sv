@@ -388,28 +388,38 @@ module tt_window_track #(
   // OUTPUTS
   // The start is rebuilt every cycle from the time and the cycle's tick
   // count, which move together, so neither a tick nor a predicted cycle
-  // start disturbs it. A fetched window is held back for one cycle in
-  // TRACK_SETTLE until this sum has caught up. While the blocking window is
-  // still being read, the held window stands in for it, so frames that end
-  // before the held window can start meanwhile.
+  // start disturbs it. The sum takes two registered steps, and both halves
+  // are taken in the same cycle, so the start is that of two cycles before.
+  // A fetched window is held back in TRACK_SETTLE and for one cycle after
+  // it until the start has caught up. While the blocking window is still
+  // being read, the held window stands in for it, so frames that end before
+  // the held window can start meanwhile.
   logic [23:0] guard_offset;
   logic guard_ahead;
+  logic [23:0] cycle_base;                 // time of the guard's cycle start
+  logic [23:0] guard_offset_q;
+  logic settled;                           // first cycle after TRACK_SETTLE
 
   assign guard_offset = block_found ? block_offset : start_offset;
   assign guard_ahead = block_found ? block_ahead : ahead;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      cycle_base <= '0;
+      guard_offset_q <= '0;
       window_next_start <= '0;
+      settled <= 1'b0;
     end else begin
-      window_next_start <= time_next + guard_offset - relative_time
-                         + (guard_ahead ? cycle_length : 24'd0);
+      cycle_base <= time_next - relative_time + (guard_ahead ? cycle_length : 24'd0);
+      guard_offset_q <= guard_offset;
+      window_next_start <= cycle_base + guard_offset_q;
+      settled <= (state == TRACK_SETTLE);
     end
   end
 
   // A channel counts as closed while its next window is unknown, because a
   // frame started then could run into that window.
-  assign window_closed = fetching || (state == TRACK_SETTLE) || blocking
+  assign window_closed = fetching || (state == TRACK_SETTLE) || settled || blocking
                       || (time_tick ? in_window : closed_now);
   assign window_next_valid = (state == TRACK_HOLD) && (block_found || !look_done);
 
