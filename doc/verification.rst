@@ -248,6 +248,13 @@ Directed cases
   A from 50 to 100 ticks and window 1 shuffling from 700 to 800 ticks, the
   600-byte frame arrives at 150 ticks, ends before window 0 of the predicted
   cycle and must start before 700 ticks.
+* ``windows``: with ``cycle_length`` at 0, window 0 blocks A from 300
+  ticks for 2 or 6 ticks, 8, 40 or 120 shuffling windows of 10 ticks close
+  A every 30 ticks from 1200 ticks, and a blocking window starts at 5000
+  ticks. A 1513-byte frame to an A-only link with a BAG of 1 arrives 5 ticks
+  into the cycle and waits for the end of window 0, from where it fits
+  before 5000 ticks. ``tx_en`` on A must rise within the window edge bound
+  of that end, and the frame must end with its gap before 5000 ticks.
 * ``resets``: after an ``io_rst_n`` alone while ingress holds the first 40
   bytes of a frame and the host FIFO is empty, no frame on either channel is
   cut or carries that frame's tag, and the next whole frame goes out with

@@ -1603,6 +1603,11 @@ module egr_tb;
     schedule_off();
     drain(5000.0, 200000.0);
     shuffle_guard();
+    edge_before_shuffling(2, 8);
+    edge_before_shuffling(2, 40);
+    edge_before_shuffling(2, 120);
+    edge_before_shuffling(6, 40);
+    edge_before_shuffling(6, 120);
     board.final_check(1);
     window_edge_report();
   endtask
@@ -1667,6 +1672,54 @@ module egr_tb;
     if (start_of(tag, 0) >= cycle_time(cs, 700))
       board.error($sformatf("a frame that ends before the next cycle's blocking window waited for a shuffling window at 700, start %0.1f ticks after the cycle start",
                             (start_of(tag, 0) - cs) / tick_ns));
+    schedule_off();
+    drain(5000.0, 100000.0);
+  endtask
+
+  // EDGE AHEAD OF SHUFFLING WINDOWS
+  // Window 0 blocks A for a few ticks from 300, and shuffling windows of 10 ticks every 30 ticks from
+  // 1200 lead up to a blocking window at 5000. A longest frame that waits at the end of window 0 ends
+  // before 5000, so it starts within the edge bound however many shuffling windows lie between.
+  task automatic edge_before_shuffling(int closed_ticks, int shuffling);
+    localparam int LINK = 75;
+    localparam int BLOCK_START = 5000;
+    int unsigned tag;
+    real cs;
+    real edge_ns;
+    real rise;
+    real gap_end;
+
+    // schedule
+    window(0, 300, 300 + closed_ticks, 1, 0, 0, 0);
+    for (int k = 1; k <= shuffling; k++) begin
+      window(k, 1200 + 30 * (k - 1), 1210 + 30 * (k - 1), 1, 0, 1, 0);
+      if (staged.size() >= 32)
+        send_config();
+    end
+    window(shuffling + 1, BLOCK_START, BLOCK_START + 100, 1, 0, 0, 1);
+    send_config();
+    schedule_on(0);
+    cycle_pulse(0);
+    cs = last_cycle_ns;
+
+    // frame waiting at the end of window 0
+    wait_until(cycle_time(cs, 5));
+    tag = send_frame(LINK, LENGTH_MAX, EXPECT_ADMIT);
+    edge_ns = cycle_time(cs, 300 + closed_ticks);
+    wait_sent(tag, 0, cycle_time(cs, BLOCK_START) - $realtime);
+    rise = first_rise(0, edge_ns - tick_ns);
+    if (rise < 0)
+      board.error($sformatf("window 0 of %0d ticks ahead of %0d shuffling windows: tx_en on A did not rise after its end",
+                            closed_ticks, shuffling));
+    else if (rise - edge_ns > edge_bound_ns)
+      board.error($sformatf("window 0 of %0d ticks ahead of %0d shuffling windows: tx_en on A rose %0.1f ns after its end, bound %0.1f ns",
+                            closed_ticks, shuffling, rise - edge_ns, edge_bound_ns));
+    if (start_of(tag, 0) >= 0) begin
+      gap_end = record_of(tag).end_ns[0] - io_period / 2.0 + GAP_CYCLES * io_period;
+      if (gap_end > cycle_time(cs, BLOCK_START) + sync_ns + tick_ns)
+        board.error($sformatf("window 0 of %0d ticks ahead of %0d shuffling windows: the %0d-tick frame ends with its gap %0.1f ticks after the cycle start, into the blocking window at %0d",
+                              closed_ticks, shuffling, duration(LENGTH_MAX), (gap_end - cs) / tick_ns, BLOCK_START));
+    end
     schedule_off();
     drain(5000.0, 100000.0);
   endtask
