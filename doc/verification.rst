@@ -325,6 +325,17 @@ Directed cases
   moved to A, and its next frame Y becomes eligible after the load. X has
   been eligible for longer than 2^23 ticks and must start before Y when A
   opens.
+* ``wrap``: links 200 and 300 at priority 3 with a BAG of 300 ticks each
+  send a frame on B, 300 ticks apart, and are moved to A, where their next
+  frames arrive before their eligible times and then wait eligible for a
+  closed A. The time base is loaded 50 ticks before link 300's eligible
+  time, 172 ticks back, and passes it again about 500 ticks before A opens.
+  Link 200's frame is then the older and must start first.
+* ``wrap``: the same with the B frames 1300 ticks apart. A first load puts
+  both frames more than 2^23 ticks past their eligible times, and a second,
+  400 ticks before A opens, sets the time base 500 ticks after link 200's
+  eligible time. Link 300's frame still counts as 2^23 - 1 ticks old and
+  must start first.
 * ``wrap``: 24 A-only links at priority 3 with a BAG of 10 ticks send one
   frame each, and A is then closed. Their next frames arrive one at a time,
   so each takes the lowest free entry, and the time base is then loaded

@@ -2092,6 +2092,11 @@ module egr_tb;
     return load_value + (when_ns - load_ns) / tick_ns;
   endfunction
 
+  // The moment at which the chip's time base reaches a value, from the last load
+  function automatic real moment_of(real time_value);
+    return load_ns + (time_value - load_value) * tick_ns;
+  endfunction
+
   // Load value that puts a given time base value ahead by a number of ticks
   function automatic int load_value_for(real time_value, int ticks);
     return int'(time_value - real'(ticks)) & TIME_MASK;
@@ -2216,6 +2221,8 @@ module egr_tb;
     age_past_half();
     aged_link_order(0);
     aged_link_order(1);
+    age_after_load(0);
+    age_after_load(1);
     board.final_check(1);
   endtask
 
@@ -2310,6 +2317,92 @@ module egr_tb;
           && start_of(tags[order[k]], 0) < start_of(tags[order[k - 1]], 0))
         board.error($sformatf("aged frames of one priority: link %0d (arrival %0d) started before link %0d (arrival %0d)",
                               links[order[k]], order[k], links[order[k - 1]], order[k - 1]));
+    schedule_off();
+    drain(5000.0, 100000.0);
+  endtask
+
+  // AGE AFTER A LOAD BACK
+  // Links 200 and 300 send a frame on B and are then moved to A, where their next frames wait for a
+  // closed A. The BAG of 300 ticks puts each eligible time after the frame's arrival, so it is the link's
+  // next eligible time under either reading of the bench. With one load, the time base is set 50 ticks
+  // before link 300's eligible time and passes it again long before A opens, so link 200's frame is the
+  // older. With two, the first load takes both frames past 2^23 ticks of age and the second sets the time
+  // base 500 ticks after link 200's eligible time, so link 300's frame still counts as 2^23-1 when A opens.
+  task automatic age_after_load(bit twice);
+    localparam int BAG_AGE = 300;
+    int links[2];
+    int unsigned released[2];
+    int unsigned tags[2];
+    real eligible[2];
+    int age[2];
+    int apart;
+    int opens;
+    int older;
+    real cs;
+    real launch_ticks;
+    string name;
+    links = '{200, 300};
+    apart = twice ? 1300 : 300;
+    opens = twice ? 2300 : 1400;
+    name = twice ? "two loads" : "one load back";
+    launch_ticks = (LAUNCH_MIN_TICKS + LAUNCH_MAX_TICKS) / 2.0;
+    wait_ns(real'(BAG_AGE) * tick_ns);
+    foreach (links[i])
+      stage_link(links[i], simple_link(links[i], 0, 1, 3, 2, BAG_AGE));
+    window(0, 20, opens, 1, 0, 0, 1);
+    send_config();
+    schedule_on(0);
+    cycle_pulse(0);
+    cs = last_cycle_ns;
+
+    // one frame on B, then the next on A ahead of its eligible time
+    wait_until(cycle_time(cs, 30));
+    foreach (links[i]) begin
+      if (i > 0)
+        wait_until(start_of(released[0], 1) + real'(apart) * tick_ns);
+      released[i] = send_frame(links[i], LENGTH_MIN, EXPECT_ADMIT);
+      wait_sent(released[i], 1, 30000.0);
+      eligible[i] = time_at(start_of(released[i], 1)) - launch_ticks + real'(BAG_AGE);
+      stage_link(links[i], simple_link(links[i], 1, 0, 3, 2, BAG_AGE));
+      send_config();
+      tags[i] = send_frame(links[i], LENGTH_MIN, EXPECT_ADMIT);
+      wait_taken(tags[i], 20000.0);
+      if (record_of(tags[i]) != null && moment_of(eligible[i]) < record_of(tags[i]).taken_ns + ADMIT_LATENCY_NS)
+        board.error($sformatf("%s: link %0d's frame on A may have been admitted after its eligible time", name,
+                              links[i]));
+    end
+
+    // loads while both frames wait
+    if (twice) begin
+      wait_until(moment_of(eligible[1] + 50.0));
+      time_load(int'(eligible[1]) + TIME_HALF + 100);
+      if ($realtime > cycle_time(cs, opens - 500))
+        board.error($sformatf("%s: the first load came %0.1f ticks after the cycle start, too close to the second",
+                              name, ($realtime - cs) / tick_ns));
+      wait_until(cycle_time(cs, opens - 400));
+      time_load(int'(eligible[0]) + 500);
+    end else begin
+      wait_until(moment_of(eligible[1] + 122.0));
+      time_load(int'(eligible[1]) - 50);
+      if ($realtime > cycle_time(cs, opens - 500))
+        board.error($sformatf("%s: the load came %0.1f ticks after the cycle start, too close to the window end",
+                              name, ($realtime - cs) / tick_ns));
+    end
+
+    // ages when A opens, 2^23 ticks or more counting as 2^23-1
+    foreach (links[i]) begin
+      age[i] = int'(time_at(cycle_time(cs, opens)) - eligible[i]) & TIME_MASK;
+      if (age[i] >= TIME_HALF)
+        age[i] = TIME_HALF - 1;
+    end
+    older = (age[1] > age[0]) ? 1 : 0;
+    if (older != int'(twice))
+      board.error($sformatf("%s: ages %0d and %0d ticks when A opens, not the case intended", name, age[0], age[1]));
+    foreach (tags[i])
+      wait_sent(tags[i], 0, cycle_time(cs, opens) + 30000.0 - $realtime);
+    if (start_of(tags[0], 0) >= 0 && start_of(tags[1], 0) >= 0 && start_of(tags[1 - older], 0) < start_of(tags[older], 0))
+      board.error($sformatf("%s: link %0d's frame, %0d ticks old when A opened, started before link %0d's, %0d ticks old",
+                            name, links[1 - older], age[1 - older], links[older], age[older]));
     schedule_off();
     drain(5000.0, 100000.0);
   endtask
