@@ -248,6 +248,13 @@ Directed cases
   A from 50 to 100 ticks and window 1 shuffling from 700 to 800 ticks, the
   600-byte frame arrives at 150 ticks, ends before window 0 of the predicted
   cycle and must start before 700 ticks.
+* ``windows``: with ``cycle_length`` at 0, window 0 blocks A from 300
+  ticks for 2 or 6 ticks, 8, 40 or 120 shuffling windows of 10 ticks close
+  A every 30 ticks from 1200 ticks, and a blocking window starts at 5000
+  ticks. A 1513-byte frame to an A-only link with a BAG of 1 arrives 5 ticks
+  into the cycle and waits for the end of window 0, from where it fits
+  before 5000 ticks. ``tx_en`` on A must rise within the window edge bound
+  of that end, and the frame must end with its gap before 5000 ticks.
 * ``resets``: after an ``io_rst_n`` alone while ingress holds the first 40
   bytes of a frame and the host FIFO is empty, no frame on either channel is
   cut or carries that frame's tag, and the next whole frame goes out with
@@ -318,6 +325,17 @@ Directed cases
   moved to A, and its next frame Y becomes eligible after the load. X has
   been eligible for longer than 2^23 ticks and must start before Y when A
   opens.
+* ``wrap``: links 200 and 300 at priority 3 with a BAG of 300 ticks each
+  send a frame on B, 300 ticks apart, and are moved to A, where their next
+  frames arrive before their eligible times and then wait eligible for a
+  closed A. The time base is loaded 50 ticks before link 300's eligible
+  time, 172 ticks back, and passes it again about 500 ticks before A opens.
+  Link 200's frame is then the older and must start first.
+* ``wrap``: the same with the B frames 1300 ticks apart. A first load puts
+  both frames more than 2^23 ticks past their eligible times, and a second,
+  400 ticks before A opens, sets the time base 500 ticks after link 200's
+  eligible time. Link 300's frame still counts as 2^23 - 1 ticks old and
+  must start first.
 * ``wrap``: 24 A-only links at priority 3 with a BAG of 10 ticks send one
   frame each, and A is then closed. Their next frames arrive one at a time,
   so each takes the lowest free entry, and the time base is then loaded
