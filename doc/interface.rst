@@ -315,9 +315,13 @@ either side of it. A window edge is taken here as it is seen from outside:
 the rising edge of ``cycle_start`` plus the window's end in ticks. A frame
 waits at the edge when it was admitted, its link's BAG has passed, the
 channel has sent its previous frame and gap, and every frame that waits for
-the channel ends before the next window (Time and windows). After every such
-edge, ``tx_en`` of the channel rises at a rising edge of ``io_clk`` no later
-than the sum below.
+the channel ends before the next window (Time and windows). The chip must
+also have read the schedule as far as the next blocking window. With k
+windows of the channel after the ending window, up to and including the next
+one that does not shuffle, this holds when the ending window starts at least
+8(k + 2) core cycles after the start of the channel's window before it. After
+every such edge, ``tx_en`` of the channel rises at a rising edge of
+``io_clk`` no later than the sum below.
 
 ================================================= ============================================
 step                                              at most
