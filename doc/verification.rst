@@ -468,12 +468,12 @@ a frame waits there:
 
 An edge that meets all of these and shows no ``tx_en`` within the bound is an
 error, and so is a run in which no edge was judged. The run prints one line
-with the worst value. On the RTL (``signoff run --only bench``) it reads::
+with the worst value. On the RTL of b326074 (``signoff run --only bench``)
+it reads::
 
-   run windows: window edge to tx_en: worst 9.33 io cycles (186.5 ns) over 18 edges, bound 10.85 io cycles (217.0 ns)
+   run windows: window edge to tx_en: worst 9.77 io cycles (195.3 ns) over 25 edges, bound 10.85 io cycles (217.0 ns)
 
-The worst edge is on A, in a cycle whose ``cycle_start`` the chip saw 1.75
-core cycles after the bench's edge. The run also judges two window ends at
+The run also judges two window ends at
 which A and B start together, so that B's first word waits a cycle for bank 0.
 
 The check was shown failing once, on the bench that ``signoff run
@@ -604,14 +604,16 @@ What is not checked
 Mutants and coverage
 --------------------
 
-A ``signoff run --only design,bench,mutants`` on 66b7aba caught 28 of the
-30 mutants drawn over all modules and 18 of the 20 drawn in control logic.
-``egr_tb`` alone catches 27 and 16 of them, and the gating bench adds the
-wake mutants. The second ``wrap`` round catches a link bit lost in the
-reorder of entry 19, and the one-link bursts of ``capacity`` catch a
-cut flag stuck on the second enqueue register. Coverage over the twelve
-runs of ``egr_tb`` is 99.3% of lines and 98.4% of branches (closure run of
-66b7aba), with no exclusion. The survivors change nothing that the
+A ``signoff run --only lock,design,bench,coverage,mutants`` on b326074
+caught 28 of the 30 mutants drawn over all modules and 18 of the 20 drawn
+in control logic, with the same four survivors as on 66b7aba. On 66b7aba
+``egr_tb`` alone caught 27 and 16 of them, and the gating bench added the
+wake mutants. That count was not repeated on b326074. The second ``wrap``
+round catches a link bit lost in the reorder of entry 19, and the one-link
+bursts of ``capacity`` catch a cut flag stuck on the second enqueue
+register. Coverage over the twelve runs of ``egr_tb`` is 99.2% of lines and
+98.5% of branches in the same run on b326074, with no exclusion. The
+survivors change nothing that the
 pins show in a way the Interface note defines:
 
 =============================== ==============================================================
