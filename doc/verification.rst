@@ -594,6 +594,15 @@ What is not checked
   be turning eligible are not judged.
 * Other latencies inside the chip, beyond what the decision-to-wire delay
   shows at the pins.
+* The window edge bound behind a run of shuffling windows, where the next
+  blocking window is further on. The model judges an edge against the next
+  window only, and no edge behind a shuffling window is judged.
+* A frame held back by a blocking window behind more than one shuffling
+  window. The holding cases have a single shuffling window, so a tracker
+  that read only a few windows ahead would still pass them.
+* The schedule density that the window edge bound needs (Interface, Window
+  edge at the pins). No case reads ahead against a window that starts less
+  than 8(k + 2) core cycles after the one before it.
 * Changes of channels, priority or BAG while a link has frames queued.
 * Windows that run past ``cycle_length`` into the next cycle, and
   ``cycle_start`` pulses shorter than two core cycles.
