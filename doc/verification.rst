@@ -594,9 +594,12 @@ What is not checked
   be turning eligible are not judged.
 * Other latencies inside the chip, beyond what the decision-to-wire delay
   shows at the pins.
-* The window edge bound behind a run of shuffling windows, where the next
-  blocking window is further on. The model judges an edge against the next
-  window only, and no edge behind a shuffling window is judged.
+* Window edges in general behind shuffling windows. The model judges a
+  waiting frame against the next window only, and against no window when
+  that one shuffles, so at the end of a shuffling window it would demand a
+  start from a frame that rightly waits for a blocking window further on.
+  No case meets this, and the directed case with a run of shuffling windows
+  makes its own check.
 * A frame held back by a blocking window behind more than one shuffling
   window. The holding cases have a single shuffling window, so a tracker
   that read only a few windows ahead would still pass them.
