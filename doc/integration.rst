@@ -9,12 +9,16 @@ port in the Interface note. Coordinates are in micrometres from the die's
 south-west corner, and a bond pad is given by its centre. Every bond pad is
 70 x 70 um on TopMetal2, 70 um inside the die edge.
 
-Unless stated otherwise, the measured figures come from release 1.1: the
-final database and filled GDS of the closure run of commit 1bdba35 (run
-record Closure run of 1bdba35), with the timing of sign-off on it
-(parasitics from sign-off's extraction, the committed SDC of each mode, 5%
-on-chip variation). The power figures come from the power runs of
-``make signoff`` in the same run.
+Unless stated otherwise, the measured figures come from the final database
+and filled GDS of the closure run of commit 66b7aba (run record Closure run
+of 66b7aba), with the timing of sign-off on it (parasitics from sign-off's
+extraction, the committed SDC of each mode, 5% on-chip variation). The power
+figures come from the power runs of ``make signoff`` in the same run.
+``make handoff-figures`` reads every measured figure of these notes into one
+report, from the final database, the filled GDS, the hand-off views, the
+sign-off report and the logs of the scan shift, power and top-layer
+scripts. It fails on any figure that it cannot read and on any check of the
+views that disagrees.
 
 Clocks
 ------
@@ -87,33 +91,34 @@ The outputs are ``sg13g2_IOPadOut16mA`` cells. Their Liberty limit of
 reach 15 pF, and sign-off holds them to that range. A heavier board load
 would fall outside any characterized figure.
 
-The pin figures of release 1.1 in func mode are:
+The pin figures of the closure run of 66b7aba in func mode are:
 
 =================================== ========= ========= ========= ================
 figure                              slow      typical   fast      limit
 =================================== ========= ========= ========= ================
-host inputs, setup slack            7.481     8.511     9.102     at least 0
-host inputs, hold slack             0.058     0.557     0.839     at least 0
-``host_ready``, latest output       10.480    6.654     4.656     11.4 (12 less
+host inputs, setup slack            7.978     8.838     9.307     at least 0
+host inputs, hold slack             0.151     0.607     0.873     at least 0
+``host_ready``, latest output       9.941     6.283     4.397     11.4 (12 less
                                                                   0.6 uncertainty)
-``host_ready``, earliest output     9.185     5.638     3.859     0.05
-RMII outputs, latest output         10.340    6.426     4.409     11.4
-RMII outputs, earliest output       8.403     5.053     3.404     0.05
+``host_ready``, earliest output     8.725     5.323     3.636     0.05
+RMII outputs, latest output         10.461    6.476     4.397     11.4
+RMII outputs, earliest output       8.381     5.042     3.399     0.05
 =================================== ========= ========= ========= ================
 
 All figures are in ns after the ``io_clk`` edge at the pin, with 10 pF on
 each output. The worst host input for setup is ``host_valid`` at every
-corner, and for hold ``host_data[21]`` at slow and ``host_valid`` at
-typical and fast. The latest RMII output is ``txa_tx_en`` and the earliest
-``txb_txd[1]``. The figures come from the pin report of
+corner, and for hold ``host_data[19]`` at slow and ``host_valid`` at
+typical and fast. The latest RMII output is ``txb_txd[1]`` at slow and
+typical and ``txa_tx_en`` at fast, and the earliest is ``txb_txd[0]`` at
+every corner. The figures come from the pin report of
 ``make handoff`` (``egr_chip_slow_pins.txt`` and the same for typical and
 fast). It times the final database in a session of its own at each corner,
 with its own extraction under sign-off's rules and scaling and the func
 SDC. Its limits agree with the table: each latest output plus its slack is
 11.4 ns, and each earliest output less its slack is 0.05 ns. Hold at the
 host inputs is tightest at slow, where the clock tree's insertion delay is
-longest (4.3 ns on average at the host input register, against 2.0 ns at
-fast, without the derates).
+longest (4.3 ns on average at the 39 registers behind the host inputs,
+against 2.0 ns at fast, without the derates).
 
 Test mode and scan
 ------------------
@@ -137,26 +142,26 @@ lockup latch, passes its ``core_clk`` flops and leaves through the gate that
 ANDs the last flop with ``test_mode`` at ``scan_out[k]``. The flops are
 ordered by location: the core is read in 16 horizontal strips, alternately
 west to east and east to west, and that sequence is cut into four, so
-chain 0 covers the south of the core and chain 3 the north. We traced the
-chains in the final netlist of release 1.1, the one that the scan shift
-simulation reads:
+chain 0 covers the south of the core and chain 3 the north. The chains
+below are traced in the final database of the closure run of 66b7aba, from
+which the netlist that the scan shift simulation reads is written:
 
 ====== ========= ============ ======== ============== ============
 chain  flops     ``io_clk``   lockup   ``core_clk``   last flop
                  flops        latch    flops
 ====== ========= ============ ======== ============== ============
-0      2,419     728          yes      1,691          ``u_frame_buffer.request_data[26]``
-1      2,420     502          yes      1,918          ``u_elig_array.channel[1].end_length[6]``
-2      2,419     293          yes      2,126          ``u_cfg_ctrl.cfgw_link[4]``
-3      2,420     0            no       2,420          ``u_policer.s4_state1[31]``
+0      2,478     725          yes      1,753          ``u_frame_buffer.g_bank[3].capture_q[14]``
+1      2,479     549          yes      1,930          ``u_tx_ctrl_b.done_last[5]``
+2      2,479     249          yes      2,230          ``u_policer.s1_payload[15]``
+3      2,479     0            no       2,479          ``u_policer.s4_state1[31]``
 ====== ========= ============ ======== ============== ============
 
-A load takes 2,420 shift cycles, 96.8 us at 25 MHz. The lockup latch
+A load takes 2,479 shift cycles, 99.2 us at 25 MHz. The lockup latch
 (``sg13g2_dllrq_1``, reset tied high) is transparent while the ``io_clk``
 of the last I/O flop is low. It holds that flop's bit through the high
 phase, so a ``core_clk`` edge that arrives later than the ``io_clk`` edge
 still takes the old bit. The scan shift simulation passes on all four
-chains of release 1.1.
+chains of the closure run of 66b7aba, each with the length traced above.
 
 During the whole test program the tester must hold:
 
@@ -174,8 +179,8 @@ During the whole test program the tester must hold:
 The scan ports keep the host bus figures against the ``core_clk`` edge at
 the pin: ``scan_in`` is valid at most 9 ns after the edge and held 2 ns,
 and ``scan_out`` must be valid 8 ns before the next edge. Shift mode on
-release 1.1 has +1.897 ns of setup slack at slow, on the 8 ns bound of
-``io_rst_n``, and +0.032 ns of hold slack at fast.
+the closure run of 66b7aba has +3.205 ns of setup slack at slow, on the
+8 ns bound of ``core_rst_n``, and +0.030 ns of hold slack at fast.
 
 Capture has no mode of its own. The shift SDC times every path on one edge
 of the two clocks, functional inputs of the flops included, so it also
@@ -206,13 +211,14 @@ core supply around the die. The core ring joins them on the east and west
 edges, and the north and south supply pads feed the core through the rails
 (Floorplan, Power grid).
 
-The static IR drop of release 1.1 is 0.47% (5.64 mV) on the worst rail,
-``VDD``, and 0.39% (4.72 mV) on ``VSS``. Sign-off computes it from the
-activity of the whole workload run (45.97 mW at the typical corner), with
-the supply fed at the pads only. The steady phase of that run, which is
-full load, draws 52.06 mW. The limit is 2% at 1.25 times full-load power,
-and sign-off holds its figure to 1.6%. A static drop scales with the
-current, so at 1.25 times the steady phase it is about 0.67%.
+The static IR drop of the closure run of 66b7aba is 0.47% (5.63 mV) on the
+worst rail, ``VDD``, and 0.39% (4.69 mV) on ``VSS``. Sign-off computes it
+from the activity of the whole workload run (47.32 mW at the typical
+corner), with the supply fed at the pads only. The steady phase of that
+run, which is full load, draws 53.46 mW. The limit is 2% at 1.25 times
+full-load power, and sign-off holds its figure to 1.6%. A static drop
+scales with the current, so at 1.25 times the steady phase it is about
+0.66%.
 
 Keep-out for the process monitor and temperature sensor
 ---------------------------------------------------------
@@ -227,9 +233,9 @@ process monitor and the temperature sensor. It spans (2720.16, 2353.56) to
 * no Metal1, Metal2, Metal3 or Metal4, which routing obstructions keep out
   of it.
 
-Metal5 is open to signals over the square, but on release 1.1 no signal or
-clock wire or via of any layer enters it. Only the core grid passes over
-it, with no via below TopMetal1:
+Metal5 is open to signals over the square, but on the closure run of
+66b7aba no signal or clock wire or via of any layer enters it. Only the
+core grid passes over it, with no via below TopMetal1:
 
 ========== =========== ====== ================================================
 layer      direction   net    centre lines (3.0 um wide, 75.6 um pitch)
@@ -248,22 +254,25 @@ square, four of them on that edge strap.
 
 The fill step leaves Activ, GatPoly and Metal1 to Metal4 out of the square
 and fills Metal5, TopMetal1 and TopMetal2 there, so the fill must be made
-again once the analog blocks are placed. In the filled GDS of release 1.1
-the square holds no shape on Activ, GatPoly or Metal1 to Metal4, and fill
-covers 51% of it on Metal5, 27% on TopMetal1 and 24% on TopMetal2.
+again once the analog blocks are placed. In the filled GDS of the closure
+run of 66b7aba the square holds no shape on Activ, GatPoly or Metal1 to
+Metal4, and fill covers 51% of it on Metal5, 27% on TopMetal1 and 24% on
+TopMetal2.
 
 On the north and east the square faces the core ring, 5 um outside the
 core on TopMetal1 and TopMetal2, and then the pad ring. On the west it faces
-the 40 um halo of state SRAM 1, whose east edge is at x = 2679.89, and on
-the south the halo of the schedule SRAM, whose top is at y = 2311.18. The
-halos keep out cells but not wires, so signals can leave the square on
-Metal2 to Metal5 across its west and south edges. The nearest rows lie in
-the 69 um band between the two halos (y = 2351.18 to 2420.54), which meets
-the square's west edge at its south end. Filler cells run up to that edge,
-and the nearest logic cell on release 1.1, a tie cell of state SRAM 1,
-sits 30.7 um from the square. The nearest pads are the north and east
-supply pairs (VDD at (2568, 2985) and (3315, 2304), VSS at (2854, 2985)
-and (3315, 2557)). No signal pad is kept for the analog blocks.
+state SRAM 1, whose east edge is at x = 2679.89 and whose 40 um halo ends
+at x = 2719.89, and on the south the schedule SRAM, whose top is at
+y = 2311.18 and whose halo ends at y = 2351.18. The halos keep out cells
+but not wires, so signals can leave the square on Metal2 to Metal5 across
+its west and south edges. The 69 um band between the two halos
+(y = 2351.18 to 2420.54) meets the square's west edge at its south end,
+and only there, from y = 2351.16 to 2426.76, do rows run up to that edge.
+Filler cells reach it, and the nearest logic cell on the closure run of
+66b7aba, a tie cell of state SRAM 1, sits 36.0 um from the square. The
+nearest pads are the north and east supply pairs (VDD at (2568, 2985) and
+(3315, 2304), VSS at (2854, 2985) and (3315, 2557)). No signal pad is kept
+for the analog blocks.
 
 SRAM test ports
 ---------------
@@ -348,27 +357,31 @@ or not. Their clock-to-output arcs start at the end of the clock tree, whose
 insertion delay the clock pins carry as clock-tree arcs, so they must be
 timed with propagated clocks. Derated by 5% at the top, they equal
 sign-off. Their setup and hold arcs carry no variation of the paths inside,
-and read 0.17 to 0.53 ns better than sign-off at the host inputs. The pin
+and read 0.15 to 0.51 ns better than sign-off at the host inputs. The pin
 figures above are the ones to design the board to. The arcs on the resets
 and ``cycle_start`` come from the SDC's 8 ns bounds on those asynchronous
 inputs, and the scan ports have no arcs, because func holds them by case
 analysis.
 
-The views of release 1.1, the pin reports and the GDS included, come from
-``make handoff`` in the closure run of 1bdba35. The GDS is the flow's
-filled GDS byte for byte. We checked them:
+The views of the closure run of 66b7aba, the pin reports included, come
+from ``make handoff-views`` on its final database. Its GDS is the run's
+filled GDS, the one that sign-off read (same SHA-256 as in the sign-off
+report). ``make handoff-figures`` checks the views:
 
-* Each Liberty file loads in OpenSTA, and a wrapper around the model, timed
-  with the func SDC and propagated clocks, gave the slack of the flat
-  netlist below at ``host_ready`` and ``txa_txd[0]`` within 7 ps at every
-  corner. At ``host_valid`` and ``host_data[0]`` it was better by 0.17 to
-  0.53 ns, as the derates above explain.
-* The three SPEF files total 1,036, 925 and 814 pF of wire capacitance, the
+* The abstract is the size of the die, and its pins are the bond pads of
+  the final database, shape for shape (79 shapes on 63 pins).
+* Each Liberty file loads in OpenSTA without a warning, and a wrapper
+  around the model, timed with the func SDC and propagated clocks, gives
+  the slack of the flat netlist below at ``host_ready`` and ``txa_txd[0]``
+  within 7 ps at every corner, for setup and hold. At ``host_valid`` and
+  ``host_data[0]`` it is better by 0.15 to 0.51 ns, as the derates above
+  explain.
+* The three SPEF files total 1,042, 931 and 819 pF of wire capacitance, the
   same as sign-off's, and the typical one is identical to sign-off's apart
   from its date.
 * The netlist with the SPEF, the kit's Liberty as sign-off reads it and the
-  func SDC, timed flat in OpenSTA at slow, typical and fast, read without a
-  warning and gave sign-off's worst setup and hold slack at each corner
+  func SDC, timed flat in OpenSTA at slow, typical and fast, reads without a
+  warning and gives sign-off's worst setup and hold slack at each corner
   (below) to 0.1 ps, with no failing endpoint.
 
 Sign-off results
@@ -380,37 +393,37 @@ Worst slack in func mode, in ns:
 ========= ========= ========= ========= ============
 check     slow      typical   fast      limit
 ========= ========= ========= ========= ============
-setup     +0.094    +3.365    +5.159    at least 0
-hold      +0.051    +0.063    +0.032    at least 0
+setup     +0.224    +3.483    +5.242    at least 0
+hold      +0.057    +0.039    +0.030    at least 0
 ========= ========= ========= ========= ============
 
-The worst setup path at slow runs from ``u_tx_ctrl_a.rd_page[6]`` into the
-address register of frame buffer bank 5. The other timing checks of
-sign-off (recovery, removal, pulse width, and setup and hold at the
-outputs) pass in both modes at every corner.
+The worst setup path at slow runs from ``u_elig_array.scan_group[0]`` to
+``u_elig_array.scan_aged_q[2]``, inside the eligibility array. The other
+timing checks of sign-off (recovery, removal, pulse width, and setup and
+hold at the outputs) pass in both modes at every corner.
 
 ==================================== =========================================== ==================
 check                                result                                      limit
 ==================================== =========================================== ==================
 slew, capacitance, fanout            no pin over, both modes, every corner       Liberty and SDC
-clock-pin slew (typical)             68.5 ps, 0 of 9,681 pins over               150 ps
+clock-pin slew (typical)             129.2 ps, 0 of 9,918 pins over              150 ps
 antenna                              0 nets over the ratio                       kit rules
 DRC                                  0 violations                                no waiver
-LVS                                  passes (243,328 instances, 60,568 nets,     no waiver
+LVS                                  passes (245,738 instances, 63,962 nets,     no waiver
                                      63 ports compared)
 ==================================== =========================================== ==================
 
 Open at release
 ---------------
 
-The design is not signed off. The views carry these open items of
-release 1.1:
+The design is not signed off. The views carry these open items of the
+closure run of 66b7aba:
 
-* Standard-cell power at idle is 20.5% of full load against 15% (8.74 of
-  42.67 mW). Quarter load (37.9% against 40%) and SRAM idle power (1.6%
+* Standard-cell power at idle is 20.4% of full load against 15% (9.01 of
+  44.06 mW). Quarter load (39.0% against 40%) and SRAM idle power (1.7%
   against 10%) are met.
 * Sign-off's routing check counts the bond pads on TopMetal2 of the 59
   signal ports as wires above Metal5. It is a fault of the command. The
   stand-in, ``make top-layer``, walks every signal and clock wire and via
-  of the final database, and on release 1.1 it reads "TOP LAYER PASS:
-  59952 signal and clock nets, no wire or via above Metal5".
+  of the final database, and on the closure run of 66b7aba it reads "TOP
+  LAYER PASS: 63337 signal and clock nets, no wire or via above Metal5".

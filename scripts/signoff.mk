@@ -22,7 +22,8 @@ CHECKS = $(CHECKS_PROJECT)/scripts
 CHECKS_SUBMAKE = $(MAKE) --no-print-directory -f $(CHECKS_MK)
 
 .PHONY: signoff-scripts test-signoff-scripts scan-shift four-state power-ratios power-tables utilization \
-        test-scan-shift test-four-state test-power-ratios test-power-tables test-utilization top-layer test-top-layer pinout
+        test-scan-shift test-four-state test-power-ratios test-power-tables test-utilization top-layer test-top-layer pinout \
+        handoff-figures
 
 # Every script runs even when one before it fails.
 SIGNOFF_SCRIPTS = scan-shift four-state power-ratios power-tables utilization top-layer
@@ -191,3 +192,49 @@ test-top-layer:
 	grep -q '^TOP LAYER FAIL: 1 of [0-9]* signal and clock nets have a wire or via above Metal5$$' \
 	  $(FLOW_LOGS)/test_top_layer.log
 	@echo "Top layer test: the TopMetal1 wire failed as it must"
+
+# HAND-OFF FIGURES
+# Every measured figure of the integration notes in one report, read from the
+# final database, the filled GDS, the views of make handoff, the sign-off run
+# and the logs of scan-shift, power-ratios and top-layer. It starts no check
+# of its own, so it follows all of them. Each timing session writes its
+# figures only when it ends, so a session that fails leaves a gap that the
+# report refuses.
+FIGURES_WORK ?= $(CHECKS_PROJECT)/build/handoff_figures
+FIGURES_SIGNOFF ?= $(CHECKS_PROJECT)/build/signoff/egr_chip
+FIGURES_GDS ?= $(HANDOFF_DIR)/egr_chip.gds
+FIGURES_LOG ?= handoff_figures
+FIGURES_REPORT ?= $(FIGURES_WORK)/handoff_figures.txt
+FIGURES_SCAN_LOG ?= $(CHECKS_WORK)/scan_shift.log
+FIGURES_TOP_LAYER_LOG ?= $(FLOW_LOGS)/$(TOP_LAYER_LOG).log
+PYTHON_EXE ?= python3
+
+# The kit's views as sign-off reads them, the SRAMs at -55 C for fast
+FIGURES_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist \
+                 RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+FIGURES_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+FIGURES_CORNER_slow = slow_1p08V_125C slow_1p08V_3p0V_125C slow_1p08V_125C
+FIGURES_CORNER_typ = typ_1p20V_25C typ_1p2V_3p3V_25C typ_1p20V_25C
+FIGURES_CORNER_fast = fast_1p32V_m40C fast_1p32V_3p6V_m40C fast_1p32V_m55C
+FIGURES_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$(word 1,$(FIGURES_CORNER_$(1))).lib \
+  $(FIGURES_KIT)/sg13g2_io/lib/sg13g2_io_$(word 2,$(FIGURES_CORNER_$(1))).lib \
+  $(foreach macro,$(FIGURES_MACROS),$(FIGURES_KIT)/sg13g2_sram/lib/$(macro)_$(word 3,$(FIGURES_CORNER_$(1))).lib)
+
+FIGURES_TIMING = FIGURES_CORNER=$(1) FIGURES_VIEW=$(2) FIGURES_LIBS="$(call FIGURES_LIBS,$(1))" \
+  FIGURES_NETLIST=$(HANDOFF_DIR)/egr_chip.v FIGURES_SPEF=$(HANDOFF_DIR)/egr_chip_$(1).spef \
+  FIGURES_MODEL=$(HANDOFF_DIR)/egr_chip_$(1).lib FIGURES_SDC=$(HANDOFF_DIR)/egr_chip_func.sdc \
+  FIGURES_WRAPPER=$(FIGURES_WORK)/egr_board_$(1).v FIGURES_FILE=$(FIGURES_WORK)/$(2)_$(1).txt \
+  sta -no_init -no_splash -exit $(CHECKS)/handoff_timing.tcl > $(FIGURES_WORK)/$(2)_$(1).log 2>&1 || true
+
+handoff-figures:
+	rm -rf $(FIGURES_WORK)
+	mkdir -p $(FIGURES_WORK)
+	-CHECK_ODB=$(FINAL_ODB) FIGURES_FILE=$(FIGURES_WORK)/layout.txt NUM_CORES=$(CHECKS_THREADS) \
+	  $(call ORFS_RUN,$(CHECKS)/handoff_layout.tcl,$(FIGURES_LOG)) > /dev/null
+	@grep -h 'FAIL' $(FLOW_LOGS)/$(FIGURES_LOG).log || true
+	@echo "Timing sessions, flat and model at slow, typ and fast: logs in $(FIGURES_WORK)"
+	@$(foreach corner,slow typ fast,$(foreach view,flat model,$(call FIGURES_TIMING,$(corner),$(view)); ))
+	$(PYTHON_EXE) $(CHECKS)/handoff_figures.py --odb $(FINAL_ODB) --gds $(FIGURES_GDS) \
+	  --handoff $(HANDOFF_DIR) --signoff $(FIGURES_SIGNOFF) --power $(POWER_WORK) \
+	  --scan-log $(FIGURES_SCAN_LOG) --top-layer-log $(FIGURES_TOP_LAYER_LOG) \
+	  --work $(FIGURES_WORK) --report $(FIGURES_REPORT)
