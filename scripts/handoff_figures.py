@@ -42,7 +42,7 @@ def sha256(path):
     return digest.hexdigest()
 
 
-def number(pattern, text, where):
+def find(pattern, text, where):
     match = re.search(pattern, text, re.M)
     need(match, f"no match for '{pattern}' in {where}")
     return match
@@ -198,7 +198,7 @@ try:
     out(f"load: {longest} shift cycles, {longest * SHIFT_PERIOD_NS / 1000:.1f} us at 25 MHz")
     for check, corner in (("setup", "slow"), ("hold", "fast")):
         entry = item("slack", f"{check}/shift/{CORNERS[corner]}")
-        match = number(r"^([-0-9.e+]+) ns \(at least [-0-9.]+\), (.+)$", entry["text"], report_path)
+        match = find(r"^([-0-9.e+]+) ns \(at least [-0-9.]+\), (.+)$", entry["text"], report_path)
         out(f"shift {check} at {corner}: {float(match.group(1)):+.3f} ns, {match.group(2)}")
     out()
 
@@ -206,23 +206,23 @@ try:
     out("SUPPLY")
     for rail in ("VDD", "VSS"):
         entry = item("ir", f"drop/{rail}")
-        match = number(r"^([0-9.]+) % \(at most ([0-9.]+)\), ([0-9.]+) mV at (.+)$", entry["text"], report_path)
+        match = find(r"^([0-9.]+) % \(at most ([0-9.]+)\), ([0-9.]+) mV at (.+)$", entry["text"], report_path)
         out(f"IR drop {rail}: {float(match.group(1)):.2f}% ({match.group(3)} mV), limit {match.group(2)}%, at {match.group(4)}")
     ir_worst = figure("ir_drop_pct")
     total = item("power", "total")["text"]
-    match = number(r"^([0-9.]+) mW on the run (\S+), mode (\S+), corner (\S+)$", total, report_path)
+    match = find(r"^([0-9.]+) mW on the run (\S+), mode (\S+), corner (\S+)$", total, report_path)
     signoff_power = figure("power_mw")
     out(f"sign-off power: {signoff_power:.2f} mW on {match.group(2)}, mode {match.group(3)}, corner {match.group(4)}")
     ratios = read_text(os.path.join(args.power, "ratios.txt"))
     table = {}
     for run in ("workload", "quarter", "idle"):
-        row = number(rf"^{run}\s+([0-9.]+)\s+([0-9.]+)\s+([0-9.]+)\s+([0-9.]+)\s+([0-9.]+)$", ratios, "ratios.txt")
+        row = find(rf"^{run}\s+([0-9.]+)\s+([0-9.]+)\s+([0-9.]+)\s+([0-9.]+)\s+([0-9.]+)$", ratios, "ratios.txt")
         table[run] = [float(value) for value in row.groups()]
     steady = table["workload"][0]
     out(f"steady phase of the workload run (full load): {steady:.2f} mW, standard cells {table['workload'][1]:.2f} mW")
     out(f"worst drop at {IR_LOAD_FACTOR} times the steady phase: {ir_worst * IR_LOAD_FACTOR * steady / signoff_power:.2f}%")
     for label in ("standard cells at idle", "standard cells at quarter load", "SRAM dynamic power at idle"):
-        row = number(rf"^{label}\s+([0-9.]+)%\s+([0-9.]+)%$", ratios, "ratios.txt")
+        row = find(rf"^{label}\s+([0-9.]+)%\s+([0-9.]+)%$", ratios, "ratios.txt")
         out(f"{label}: {row.group(1)}% against {row.group(2)}%")
     out(f"standard cells: idle {table['idle'][1]:.2f} mW, quarter {table['quarter'][1]:.2f} mW, "
         f"full load {table['workload'][1]:.2f} mW; SRAM dynamic: idle {table['idle'][4]:.3f} mW, "
@@ -254,8 +254,8 @@ try:
     found = {}
     for index in layout_gds.layer_indexes():
         info = layout_gds.get_info(index)
-        for name, number_ in GDS_LAYERS.items():
-            if info.layer == number_:
+        for name, gds_layer in GDS_LAYERS.items():
+            if info.layer == gds_layer:
                 region = db.Region(layout_gds.top_cell().begin_shapes_rec_overlapping(index, box)) & clip
                 found.setdefault(name, {})[info.datatype] = region
     for name in GDS_LAYERS:
@@ -270,7 +270,7 @@ try:
     out("VIEWS")
     lef_path = os.path.join(args.handoff, "egr_chip.lef")
     lef = read_text(lef_path)
-    size = number(r"^\s*SIZE ([0-9.]+) BY ([0-9.]+) ;", lef, lef_path)
+    size = find(r"^\s*SIZE ([0-9.]+) BY ([0-9.]+) ;", lef, lef_path)
     compare("LEF size against the die", [float(value) for value in size.groups()] ==
             [float(value) for value in layout["die"]], f"{size.group(1)} x {size.group(2)}")
     lef_pins = {}
@@ -285,8 +285,8 @@ try:
     out(f"LEF blocks: {', '.join(blocked)}")
     layout_pins = {}
     for row in bond_pads:
-        name, x, y, width, height, inset, layers = row[1:8]
-        need(len(row) == 9, f"{layout_path}: bond pad line of {name} does not parse")
+        need(len(row) == 9, f"{layout_path}: bond pad line of {row[1]} does not parse")
+        name, x, y, width, height = row[1:6]
         layout_pins.setdefault(name, []).append(("TopMetal2", float(x), float(y), float(width), float(height)))
     matched = sorted(lef_pins) == sorted(layout_pins) and all(
         sorted(lef_pins[name]) == sorted(layout_pins[name]) for name in lef_pins)
@@ -365,13 +365,13 @@ try:
     for corner, name in CORNERS.items():
         out(f"func {corner}: setup {figure(f'setup_slack_func_{name}_ns'):+.3f} ns, "
             f"hold {figure(f'hold_slack_func_{name}_ns'):+.3f} ns")
-    worst = number(r"^([-0-9.e+]+) ns \(at least [-0-9.]+\), (.+) to (.+)$",
+    worst = find(r"^([-0-9.e+]+) ns \(at least [-0-9.]+\), (.+) to (.+)$",
                    item("slack", f"setup/func/{CORNERS['slow']}")["text"], report_path)
     out(f"worst setup path at slow: {worst.group(2)} to {worst.group(3)}")
     other = [entry for entry in checks["slack"]["items"] if entry["status"] != "pass"]
     out(f"timing checks of sign-off: {len(checks['slack']['items'])}, not passing: "
         f"{', '.join(entry['name'] for entry in other) or 'none'}")
-    slew = number(r"^([0-9.]+) ps \(at most ([0-9.]+)\), .*; ([0-9]+) of ([0-9]+) pins over$",
+    slew = find(r"^([0-9.]+) ps \(at most ([0-9.]+)\), .*; ([0-9]+) of ([0-9]+) pins over$",
                   item("clocks", f"slew/func/{CORNERS['typ']}")["text"], report_path)
     out(f"clock-pin slew at typical: {slew.group(1)} ps, {slew.group(3)} of {slew.group(4)} pins over {slew.group(2)} ps")
     electrical = [entry["name"] for entry in checks["electrical"]["items"] if entry["status"] != "pass"]
@@ -379,12 +379,12 @@ try:
     antenna = item("antenna", "nets")["text"]
     out(f"antenna: {antenna}")
     out(f"DRC: {figure('drc_violations')} violations, check {checks['drc']['status']}")
-    lvs = number(r"^compared ([0-9]+) instances, ([0-9]+) nets and ([0-9]+) ports$",
+    lvs = find(r"^compared ([0-9]+) instances, ([0-9]+) nets and ([0-9]+) ports$",
                  item("lvs", "top/egr_chip")["text"], report_path)
     out(f"LVS: {checks['lvs']['status']}, {int(lvs.group(1)):,} instances, {int(lvs.group(2)):,} nets, "
         f"{lvs.group(3)} ports compared")
     out(f"routing top_layer: {item('routing', 'top_layer')['status']}")
-    top = number(r"^TOP LAYER (PASS|FAIL): (.+)$", read_text(args.top_layer_log), args.top_layer_log)
+    top = find(r"^TOP LAYER (PASS|FAIL): (.+)$", read_text(args.top_layer_log), args.top_layer_log)
     out(f"make top-layer: TOP LAYER {top.group(1)}: {top.group(2)}")
     open_checks = [name for name, check in checks.items() if check["status"] not in ("pass", "n/a")]
     out(f"sign-off checks not passing: {', '.join(open_checks) or 'none'}")

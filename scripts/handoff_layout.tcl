@@ -5,7 +5,6 @@ if {[catch {read_db $odb_file} message] || [ord::get_db_block] eq "NULL"} {
 }
 
 set block [ord::get_db_block]
-set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set core [$block getCoreArea]
