@@ -329,8 +329,8 @@ try:
             row = timing.get(("flat", corner, key))
             need(row, f"no flat {key} at {corner}")
             signed = figure(f"{check}_slack_func_{name}_ns")
-            compare(f"flat {check}, {corner}, against sign-off", abs(float(row[3]) - signed) < 0.0002,
-                    f"{float(row[3]):.4f} against {signed:.4f} ns")
+            compare(f"flat {check}, {corner}, against sign-off to 0.1 ps", abs(float(row[3]) - signed) < 0.0001,
+                    f"{float(row[3]):.5f} against {signed:.5f} ns")
         for delay in ("max", "min"):
             row = timing.get(("flat", corner, f"failing_endpoints_{delay}"))
             need(row, f"no count of failing endpoints at {corner}")

@@ -8,7 +8,7 @@ proc figure {args} {
 }
 
 proc ns {seconds} {
-  return [format %.4f [expr {$seconds * 1e9}]]
+  return [format %.5f [expr {$seconds * 1e9}]]
 }
 
 # Worst slack of one check at a port, and the pin at the other end
