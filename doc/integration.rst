@@ -419,6 +419,13 @@ Open at release
 The design is not signed off. The views carry these open items of the
 closure run of 66b7aba:
 
+* Its RTL has three faults that are mended in the RTL of b326074, whose
+  layout has not been finished: a frame waiting at a window edge behind a
+  run of shuffling windows starts up to microseconds late, a frame's age
+  that once counted as 2^23-1 ticks stays so after a load of the time base
+  takes it back, and the array's pick of the entry to reorder is a long
+  path at placement, which the post-route repair closed.
+
 * Standard-cell power at idle is 20.4% of full load against 15% (9.01 of
   44.06 mW). Quarter load (39.0% against 40%) and SRAM idle power (1.7%
   against 10%) are met.

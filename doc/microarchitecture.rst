@@ -246,8 +246,10 @@ tt_integration to array (one set per channel)
    the next window that closes the channel and does not shuffle, and
    ``window_next_valid`` is low when neither the current nor the predicted
    cycle holds one. ``window_closed`` is also high while the next window is
-   being read from the schedule, and in the last tick before a window that
-   does not shuffle, because a frame started then could run into it.
+   being read from the schedule and for the two cycles that
+   ``window_next_start`` then takes to follow it, and in the last tick
+   before a window that does not shuffle, because a frame started then could
+   run into it.
 
 Time base
    ``time_now`` (ticks) and ``time_tick`` (high in the last cycle before

@@ -68,6 +68,10 @@ CI dry run                66b7aba  placement   -0.864   -5.1       -0.699       
 closure run 5             66b7aba  global rt   -0.420   --         -0.292       0          --    mended RTL
 closure run 5             66b7aba  post-route  +0.22    0.00       +0.03        0          --    flow's closing read, 1 touch-up
 closure run 5             66b7aba  sign-off    +0.224   0.00       +0.030       0          0     63,623 cells, 1.331 mm2
+age repairs alone         22e7dec  placement   -0.541   -1.9       -0.694       not routed --    55,744 cells, 1.088 mm2
+CI dry run                d31d60c  placement   -0.563   -3.9       -0.698       not routed --    56,429 cells, 1.102 mm2
+closure run 6 (stopped)   b326074  global rt   -0.517   --         -0.433       0          --    three repairs of 66b7aba
+closure run 6 (stopped)   b326074  post-route  -0.11    -0.11      0.00         0          --    third round's read, not ended
 ========================= ======== =========== ======== ========== ============ ========== ===== ======================
 
 The full pass ran the flow of 0fd2e1b on the RTL of ff6e3e4 (the runs
@@ -97,7 +101,11 @@ that its record lists laid over it.
 The run of 3d9296c took the FIFO mend alone to global route at four
 threads, while the other RTL repairs were still being written, to check
 the flow on a newly set up machine. The CI dry run of 66b7aba is ``make
-ci`` on a clean clone with an empty home folder.
+ci`` on a clean clone with an empty home folder, and so is that of
+d31d60c, whose RTL and flow are those of b326074. The placement of the age
+repairs alone (22e7dec, six threads) is ``make place`` beside them.
+Closure run 6 was stopped in its post-route repair at the end of the
+session (Closure run of b326074).
 
 From commit a5c6229 on, placement and global route read the wire RC fitted
 to sign-off's extraction, which is about 0.5 ns more pessimistic at
@@ -121,6 +129,6 @@ release layout, Always-on clock branch, Hold repair at global route, Release
 1.0 with its generated power tables (Workload power) and pinout (Pinout of
 release 1.0), Clock leaf drivers, Closure run of 02a85bc, Closure run of
 09afa6c, Closure run of 1778902, Closure run of 1bdba35 (release 1.1),
-Closure run of 66b7aba (the mended RTL). The
+Closure run of 66b7aba (the mended RTL), Closure run of b326074 (stopped). The
 split always-on head is a tree-stage trial on the placed database of
 closure run 3 (Always-on clock branch).

@@ -19,33 +19,36 @@ the clock tree and the repair buffers.
 
 ## Status
 
-The chip is not signed off. Idle power is over its limit, and the
-command's routing row stays open on a fault of the command. Six faults
-found in the RTL of release 1.1 are mended, each with a bench test that
-failed before its repair: FIFO words cleared by a reset while still
-readable, the guard behind a shuffling window, the age of frames waiting
-past 2^23 ticks, a link write passing an earlier frame's enqueue, the
-intake rate for dropped and one-link streams, and an assertion that fired
-on a legal reset. The figures below come from the closure run of 66b7aba
-(run record Closure run of 66b7aba), which laid the mended RTL out again:
-one `make signoff` from synthesis through the post-route repair, fill, the
-whole `signoff` run in both modes at every corner and the project's
-scripts. Its last line was
+The chip is not signed off. Idle power is over its limit, the command's
+routing row stays open on a fault of the command, and the RTL has changed
+since the last layout with a sign-off verdict. Three faults found in the
+RTL of that layout are mended, each with a bench test that failed before
+its repair: a frame waiting at a window edge behind a run of shuffling
+windows started microseconds late, an age that once counted as 2^23-1
+ticks stayed so after a load of the time base took it back, and the
+array's pick of the entry to reorder was the worst path at placement. The
+RTL of b326074 holds all three. Its layout, the closure run of b326074
+(run record Closure run of b326074), was stopped in its post-route repair
+at the end of the session, so it has no final database, sign-off run or
+views. Its placement misses the placed target by 0.13 ns on a different
+path (below).
+
+The table therefore keeps the figures of the closure run of 66b7aba (run
+record Closure run of 66b7aba), the last full `make signoff`, on the RTL
+before these three repairs. Its last line was
 
     SIGNOFF OPEN egr_chip (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record
 
-Every check of the command passes except the routing row, which is a fault
+Every check of the command passed except the routing row, which is a fault
 of the command (below). Idle power, which the command does not measure, is
 over its limit after three attempts. `signoff/pending` lists both with
 their figures and causes, and `runs/signoff.csv` holds the command's own
-figures from that run. The last release with hand-off views is still 1.1
-(closure run of 1bdba35), which the Integration notes describe. Its RTL
-has the six faults, and the views of the mended layout have not been
-written yet.
+figures from that run. The hand-off views and the Integration notes are
+those of the closure run of 66b7aba, whose RTL has the three faults above.
 
-| target | limit | measured (closure run of 66b7aba) | state |
+| target | limit | measured (closure run of 66b7aba unless the row names another run) | state |
 |---|---|---|---|
-| core clock, placed | WNS within 0.43 ns (5%) | -0.864 ns, TNS -5.1 ns (CI dry run of 66b7aba, fitted wire RC), on the array's pick of the next entry to reorder; closed by the repairs after routing | missed at placement |
+| core clock, placed | WNS within 0.43 ns (5%) | -0.563 ns, TNS -3.9 ns (CI dry run of d31d60c, the RTL of b326074), on the start decision into the array's entry bookkeeping; -0.864 ns on 66b7aba | missed at placement |
 | setup, signed off | no negative slack | +0.224 ns func slow, shift +3.205 ns; typical and fast met | met |
 | hold, signed off | no negative slack | met in func and shift at every corner, worst +0.030 ns at fast | met |
 | recovery, removal | no negative slack | met | met |
@@ -61,23 +64,24 @@ written yet.
 | quarter-load power | 40% of full load | 39.0% (17.17 of 44.07 mW) | met |
 | SRAM idle dynamic power | 10% of full load | 1.7% | met |
 | scan shift, four-state | every chain, no unknown output | 4 chains of 2,478 to 2,479 flops shift; no unknown output after reset | met |
-| synthesized cells | about 31,000 (ceiling 62,000) | 41,565 logic cells, 9,915 flip-flops at ENTRIES 24 | nearest value in range |
+| synthesized cells | about 31,000 (ceiling 62,000) | 43,000 logic cells, 10,096 flip-flops at ENTRIES 24 (closure run of b326074; 41,565 and 9,915 on 66b7aba) | nearest value in range |
 | SRAMs, pads | 13, 79 | 13, 79 | met |
 | core aspect, utilization | at most 1.3, 52% | 1.18; 54.4% routed | met within the floorplan check's window |
 | north-east keep-out | 300 um square, no cells or Metal1-4 | held by the floorplan check and the fill | met |
 | throughput | at most 8 core cycles per frame | 8.0 in the capacity run for eight admitted links, for dropped frames (no credit, disabled link, credit held) and for one link with credit 63 | met |
-| bench on RTL and netlists | every run passes | 16 of 16 items; gate-level 24 of 24 | met |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 in control (with the gating bench) | met |
-| line and branch coverage | 90% | 99.3% of lines, 98.4% of branches | met |
+| bench on RTL and netlists | every run passes | 16 of 16 items on the RTL of b326074 (`signoff run --only lock,design,bench,coverage,mutants`); gate-level 24 of 24 on the netlist of 66b7aba | met |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 in control (with the gating bench), on b326074 in the same run | met |
+| line and branch coverage | 90% | 99.2% of lines, 98.5% of branches, on b326074 in the same run | met |
 
-All figures in the table come from the closure run of 66b7aba (63,623
+The figures of the layout come from the closure run of 66b7aba (63,623
 standard cells without fill, 1.331 mm2 of standard cells, die 3420 x 3090
-um, core 2620.3 x 2218.9 um), except the placed figure. `signoff` passes
+um, core 2620.3 x 2218.9 um). The placed figure, the cell count and the
+function rows name their own runs. On 66b7aba `signoff` passed
 lock, design, size, structure, crossings, placement, antenna, equiv, grid,
 parasitics, corners, bench, exceptions, constrained, sdc, coverage, clocks,
 macros, power, ir, lvs, rtl, gatesim, mutants, drc, slack, electrical and
 goals. Of the project's scripts, scan shift, four-state, power tables,
-utilization and top layer pass, and power ratios fails on idle power. The
+utilization and top layer passed, and power ratios failed on idle power. The
 scripts' figures come from a run of `make signoff-scripts` beside the
 sign-off step on the same database and bench. The scripts' bad-input tests
 were not rerun on this run's results before these figures were recorded.
@@ -86,8 +90,9 @@ Closed: the specification and the other notes, both Murphi models, the
 reference model and bench with an RTL-only gating bench, the full RTL,
 constraints for both modes, the flow from synthesis through clock tree,
 routing, post-route repair, fill and seal ring on the 52% outline, the
-hand-off views with the pinout and the board timing at the pins (release
-1.1), the integration notes, the power tables, and the project's own
+hand-off views with the pinout and the board timing at the pins (closure
+run of 66b7aba, measured by `make handoff-figures`), the integration
+notes, the power tables, and the project's own
 sign-off scripts (scan shift, four-state, power ratios, power tables,
 utilization, top layer), each shown failing on a bad input. Clock-pin slew
 closed in the closure run of 02a85bc: the tree builder had left leaf buffers across a
@@ -101,7 +106,11 @@ the repair's long-wire buffers now judge the extracted wire ahead of
 beside it, and touch-up rounds mend what the last reroute brought back
 (run records Post-route repair and Closure run of 1778902). The six RTL
 faults of release 1.1 closed in the closure run of 66b7aba, each with a
-bench test in its run of the bench (Verification, Directed cases).
+bench test in its run of the bench (Verification, Directed cases). The
+window edge behind shuffling windows and the age after a load of the time
+base closed in the RTL of b326074, each with a bench test that failed on
+77fc7e7, and the reorder pick left the placed critical paths there. Their
+layout is open (below).
 
 Open:
 
@@ -121,17 +130,31 @@ Open:
   place them together, which changes the clock structure. Quarter load is
   now 39.0% against its limit of 40% (closure run of 66b7aba), so it has
   little margin left.
-* Hand-off views of the mended layout. Release 1.1's views and the
-  Integration notes built on them carry the RTL with the six faults. The
-  views of the closure run of 66b7aba have not been written or read.
-* Placement timing of the mended RTL. The array's pick of the lowest entry
-  waiting to reorder is a 24-bit carry chain into `offer_phase` and the
-  root gates' enables, so placement reads -0.864 ns (CI dry run of 66b7aba,
-  against -0.239 ns in the CI run of da2df31). The post-route repair closes it, but the path
-  leaves no margin at placement.
-* Run time. In the closure run of 66b7aba the post-route repair took 61
-  minutes at 12 threads and the run about 4 hours to the end of its sign-off step, so a
-  run fills most of a session.
+* The layout of b326074. Its closure run ended in the post-route repair,
+  with setup at -0.11 ns and hold at 0.00 ns when the third round read
+  the extracted routing (run record Closure run of b326074). The next run
+  must take it through fill, `signoff` and the scripts, and then write the
+  hand-off views and the Integration notes from it.
+* Hand-off views. Those of the closure run of 66b7aba, written with
+  `make handoff-views` and read by `make handoff-figures`, are the last.
+  Their RTL has the three faults mended in b326074.
+* Placement timing. The placed core clock reads -0.563 ns against the
+  target of -0.43 ns (CI dry run of d31d60c). The reorder pick is off the
+  list since it is registered a cycle ahead, and the worst path is now the
+  start decision into the array's entry bookkeeping (`time_tick` through
+  the window compare and `decide` into `entry_valid`), on unsized cells
+  that the repair at the clock tree resizes. Writing the bookkeeping from
+  the grant registers a cycle later would take it out of the decision
+  cycle. It was not tried.
+* Run time. The post-route repair of b326074 ran three rounds of antenna
+  repair after each of its rounds, each with a detailed route of the whole
+  design (24 and 30 minutes after the first two), and had taken over 100
+  minutes when it was stopped, against 61 for the whole repair of 66b7aba.
+  A run now takes more than a session's six hours to its sign-off verdict.
+* The window edge bound needs the tracker to have read the schedule up to
+  the next blocking window. The Interface gives the schedule density for
+  it (Window edge at the pins), and no test reads ahead against a denser
+  schedule (Verification, What is not checked).
 
 One item is a fault of the command rather than of the design: `routing`
 counts the signal ports as nets above Metal5, because each port's only shape
@@ -157,6 +180,7 @@ KLayout and rumur.
 | `make place` | synthesis, floorplan, power grid, scan and global placement |
 | `make signoff` | the whole flow to the filled GDS (route step, then the post-route repair as `make eco-stage`), the `signoff` run in both modes at every corner, and the project's scan shift, four-state, power ratio, power table, utilization and top-layer scripts with their bad-input tests (on the closure run of 66b7aba at 12 threads: 55 minutes to global route, 18 for detailed route, 61 for the repair's two rounds and one touch-up round, 14 for finish, seal ring and fill, then 93 for `signoff` at 14 threads and about 20 for the scripts beside it; outside CI); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make handoff` | GDS with seal ring and fill, LEF abstract, Liberty and SPEF at the slow, typical and fast corners, the board timing at the pins for each corner, netlist, both SDC files and the pinout in `build/handoff` |
+| `make handoff-figures` | every measured figure of the Integration notes in one report (`build/handoff_figures/handoff_figures.txt`), from the final database, the filled GDS, the hand-off views, the sign-off report and the scripts' logs; it fails on any figure it cannot read and on any view that disagrees with sign-off |
 | `make eco-stage` | the post-route repair on the detailed router's saved result (`5_2_drt.odb`), as `make signoff` runs it after the route step |
 | `make layout-picture` | the picture above, from the final database |
 
