@@ -22,12 +22,12 @@ the clock tree and the repair buffers.
 The chip is not signed off. Idle power is over its limit, the command's
 routing row stays open on a fault of the command, and the RTL has changed
 since the last layout with a sign-off verdict. Three faults found in the
-RTL of that layout are mended, each with a bench test that failed before
-its repair: a frame waiting at a window edge behind a run of shuffling
-windows started microseconds late, an age that once counted as 2^23-1
-ticks stayed so after a load of the time base took it back, and the
-array's pick of the entry to reorder was the worst path at placement. The
-RTL of b326074 holds all three. Its layout, the closure run of b326074
+RTL of that layout are mended: a frame waiting at a window edge behind a
+run of shuffling windows started microseconds late, and an age that once
+counted as 2^23-1 ticks stayed so after a load of the time base took it
+back, each now with a bench test that failed before its repair, and the
+array's pick of the entry to reorder was the worst path at placement, which
+it no longer is. The RTL of b326074 holds all three. Its layout, the closure run of b326074
 (run record Closure run of b326074), was stopped in its post-route repair
 at the end of the session, so it has no final database, sign-off run or
 views. Its placement misses the placed target by 0.13 ns on a different
