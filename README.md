@@ -164,7 +164,8 @@ which walks every signal and clock wire and via of the final database and
 fails on any above Metal5 outside the pads' own shapes. On the closure run
 of 66b7aba it read "TOP LAYER PASS: 63337 signal and clock nets, no wire or via above Metal5", and `make test-top-layer` shows it
 failing on a copy with one TopVia1 and TopMetal1 wire added. The row fails
-the same way with signoff 1.6d on all five closure runs.
+the same way with signoff 1.6d on all five closure runs that reached it,
+and again when run on its own on the final database of 66b7aba.
 
 ## Building
 
