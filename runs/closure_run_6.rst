@@ -112,6 +112,18 @@ and 1,816 s after the second, against 61 minutes for the whole repair of
 66b7aba. The first round's reroute found 96 antenna violations, the second
 13 and the third 3.
 
+The third round added 19 cells and rerouted 43 nets, yet its detailed route
+began with 1,414 violations, most of them shorts on Metal2 to Metal5::
+
+  [INFO DRT-0199]   Number of violations = 1414.
+  Short              203    395    143    325
+
+Its fourth iteration then stopped at "Completing 80% with 39 violations"
+at 11:25 and ran on one thread, with no further line, until the run was
+stopped at the end of the session. Why 43 rerouted nets gave so many shorts
+was not found. The next run should look at the third round's edits (the
+cells it placed against the routed wires) before it trusts a third round.
+
 What was not done: the repair did not end, so there is no final database,
 GDS, sign-off run, script result or hand-off view of this layout. The
 project's scripts, the power ratios and the bad-input tests were not run
