@@ -35,9 +35,9 @@ stage                           minutes     note
 =============================== =========== ===========================================
 synthesis to global route       68          global route 55
 detailed route                  24
-post-route repair               over 100    three rounds, each with three rounds of
+post-route repair               over 170    three rounds, each with three rounds of
                                             antenna repair (24 and 30 minutes in the
-                                            first two); not ended
+                                            first two); stopped in the third
 =============================== =========== ===========================================
 
 Synthesis gave 43,000 logic cells and 10,096 flip-flops (SRAMs, pads,
