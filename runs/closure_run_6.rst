@@ -35,7 +35,7 @@ stage                           minutes     note
 =============================== =========== ===========================================
 synthesis to global route       68          global route 55
 detailed route                  24
-post-route repair               over 170    three rounds, each with three rounds of
+post-route repair               over 138    three rounds, each with three rounds of
                                             antenna repair (24 and 30 minutes in the
                                             first two); stopped in the third
 =============================== =========== ===========================================
@@ -120,7 +120,7 @@ began with 1,414 violations, most of them shorts on Metal2 to Metal5::
 
 Its fourth iteration then stopped at "Completing 80% with 39 violations"
 at 11:25 and ran on one thread, with no further line, until the run was
-stopped at the end of the session. Why 43 rerouted nets gave so many shorts
+stopped at 12:10 at the end of the session. Why 43 rerouted nets gave so many shorts
 was not found. The next run should look at the third round's edits (the
 cells it placed against the routed wires) before it trusts a third round.
 

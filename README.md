@@ -150,9 +150,9 @@ Open:
   repair after each of its rounds, each with a detailed route of the whole
   design (24 and 30 minutes after the first two). The third round's
   detailed route began with 1,414 violations from 43 rerouted nets and
-  then stalled at 80% of an iteration for the last 80 minutes before the
-  run was stopped, so the repair had not ended after 170 minutes, against
-  61 for the whole repair of 66b7aba. The cause of those violations was
+  then stalled at 80% of an iteration from 11:25 until the run was stopped
+  at 12:10, so the repair had not ended after 138 minutes, against 61 for
+  the whole repair of 66b7aba. The cause of those violations was
   not found. A run now takes more than a session's six hours to its
   sign-off verdict.
 * The window edge bound needs the tracker to have read the schedule up to
