@@ -130,7 +130,7 @@ Open:
   place them together, which changes the clock structure. Quarter load is
   now 39.0% against its limit of 40% (closure run of 66b7aba), so it has
   little margin left.
-* The layout of b326074. Its closure run ended in the post-route repair,
+* The layout of b326074. Its closure run was stopped in the post-route repair,
   with setup at -0.11 ns and hold at 0.00 ns when the third round read
   the extracted routing (run record Closure run of b326074). The next run
   must take it through fill, `signoff` and the scripts, and then write the
