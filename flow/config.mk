@@ -75,13 +75,11 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_repair.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 # Repair on the extracted routed layout, with the detoured nets routed again,
 # as a step of its own after the route step (make eco-stage). Diode repair
-# runs up to three times a round, and a gate that a net still overloads then
-# gets more gate area. Two rounds: on the closure run of 02a85bc a second round
-# (22 minutes at 8 threads) cleared the four antenna nets that the first left.
-# The stock antenna rounds after detailed routing are skipped, because the
-# repair round then reroutes a thousand nets and repairs antennas itself:
-# on the run of 56be681 they took five router passes (44, 7, 3, 1 and 1
-# nets) before a round that found 55 again.
+# follows the last round, up to three times, and a gate that a net still
+# overloads then gets more gate area. The stock antenna rounds after detailed
+# routing are skipped, because the repair then reroutes a thousand nets and
+# repairs antennas itself. On the run of 56be681 they took five router passes
+# (44, 7, 3, 1 and 1 nets) before a round that found 55 again.
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/post_route.tcl
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export ECO_REPAIR_ROUNDS ?= 2

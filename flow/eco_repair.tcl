@@ -641,23 +641,35 @@ for {set round 1} {1} {incr round} {
   set start [clock seconds]
   detailed_route {*}$route_args
   puts "ECO round $round: detailed route took [expr {[clock seconds] - $start}] s"
+}
 
-  # ANTENNAS
-  # Each repair costs a full pass of the detailed router, so a further repair
-  # runs only where the last left violations, up to ECO_ANTENNA_ROUNDS. Two
-  # plain rounds left three nets at ratios up to 279, so each repair now aims
-  # 20% under the limit.
-  set start [clock seconds]
-  set antenna_rounds 0
-  while {$antenna_rounds < $antenna_limit && [check_antennas]} {
-    repair_antennas -ratio_margin 20
-    detailed_route {*}$route_args
-    incr antenna_rounds
-  }
-  set antenna_report $::env(REPORTS_DIR)/eco_antennas_$round.log
-  if {[check_antennas -report_file $antenna_report]} {
-    eco_antenna_gates $antenna_report
-    detailed_route {*}$route_args
-  }
-  puts "ECO round $round: $antenna_rounds antenna rounds in [expr {[clock seconds] - $start}] s"
+# ANTENNAS
+# Each diode repair costs a full pass of the detailed router, so repair runs
+# once, after the last round, and again only where the last left violations,
+# up to ECO_ANTENNA_ROUNDS. On the closure run of b326074 three repairs after
+# each round took 24 and 30 minutes in the first two rounds. Two plain
+# repairs left three nets at ratios up to 279, so each repair aims 20% under
+# the limit. The diodes load their nets after the last timing read, so the
+# timing is read once more at the end.
+set start [clock seconds]
+set antenna_rounds 0
+while {$antenna_rounds < $antenna_limit && [check_antennas]} {
+  repair_antennas -ratio_margin 20
+  detailed_route {*}$route_args
+  incr antenna_rounds
+}
+set antenna_report $::env(REPORTS_DIR)/eco_antennas.log
+if {[check_antennas -report_file $antenna_report]} {
+  eco_antenna_gates $antenna_report
+  detailed_route {*}$route_args
+}
+puts "ECO antennas: $antenna_rounds diode repairs in [expr {[clock seconds] - $start}] s"
+
+if {$antenna_rounds > 0} {
+  set stem [eco_extract antennas]
+  eco_annotate $stem
+  puts "ECO antennas: timing with the diodes"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
 }
