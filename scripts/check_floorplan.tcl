@@ -432,30 +432,7 @@ foreach entry $banks {
 # Four chains from scan_in to scan_out, within 1% of each other in length,
 # crossing from io_clk to core_clk at most once and there through a lockup
 # latch, and never ending on a synchronizer's first stage.
-proc clock_source {net} {
-  global clock_of_net
-  set key [$net getName]
-  if {[info exists clock_of_net($key)]} {
-    return $clock_of_net($key)
-  }
-  set source unknown
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[regexp {^u_pad_(core_clk|io_clk)$} [$inst getName] -> pad]} {
-      set source $pad
-    } elseif {[regexp {gcp} $master]} {
-      set source [clock_source [[$inst findITerm CLK] getNet]]
-    } elseif {[regexp {^sg13g2_(buf|inv)_} $master]} {
-      set source [clock_source [[$inst findITerm A] getNet]]
-    }
-  }
-  set clock_of_net($key) $source
-  return $source
-}
+source [file join [file dirname [info script]] clock_trace.tcl]
 
 proc reaches {net target depth} {
   if {$net eq $target} {

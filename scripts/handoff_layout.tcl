@@ -350,33 +350,7 @@ foreach entry [lrange [lsort -real -index 0 $pad_gaps] 0 3] {
 # Each chain is followed from its scan_in pad through the SCD pins, and
 # through the lockup latch and any buffer that repair put on the way. A flop
 # takes the clock pad that its clock pin traces back to.
-proc clock_source {net} {
-  global clock_of_net
-  set key [$net getName]
-  if {[info exists clock_of_net($key)]} {
-    return $clock_of_net($key)
-  }
-  set source ""
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[regexp {^u_pad_(core_clk|io_clk)$} [$inst getName] -> pad]} {
-      set source $pad
-    } elseif {[regexp {gcp} $master]} {
-      set source [clock_source [[$inst findITerm CLK] getNet]]
-    } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
-      set source [clock_source [[$inst findITerm A] getNet]]
-    }
-  }
-  if {$source eq ""} {
-    fail "clock net $key traces to no clock pad"
-  }
-  set clock_of_net($key) $source
-  return $source
-}
+source [file join [file dirname [info script]] clock_trace.tcl]
 
 proc next_stages {net} {
   set found {}
