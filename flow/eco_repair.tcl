@@ -185,6 +185,10 @@ proc eco_antenna_pins {report} {
 }
 
 proc eco_antenna_gates {report} {
+  # The diode repairs changed nets since the last full pass of the
+  # estimator, and the resizer refuses to edit until it has made one
+  # (EST-0104).
+  estimate_parasitics -placement
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   set areas [eco_gate_areas]
