@@ -407,6 +407,7 @@ package egr_model;
     real horizon_ns;   // start of the first cycle that the bench did not predict
     bit shuffle;
     bit cut;           // ended early by a cycle start, a schedule write or a reset
+    real withdrawn_ns; // taken off before its start by a cycle start, a schedule write or a reset
   endclass
 
   class egr_reset_event;
@@ -440,6 +441,7 @@ package egr_model;
     egr_reset_event resets[$];
     bit credit_checks;
     egr_closed closed[$];
+    egr_closed withdrawn[$];
     real sync_ns;      // cycle_start synchronizer
     real launch_ns;    // decision to the first dibit as the receiver samples it
     real spread_ns;    // variation of launch_ns
@@ -848,6 +850,7 @@ package egr_model;
             window.horizon_ns = horizon_ns;
             window.shuffle = first[26];
             window.cut = 0;
+            window.withdrawn_ns = 1.0e30;
             closed.push_back(window);
           end
         if (first[31])
@@ -869,9 +872,11 @@ package egr_model;
 
     function void windows_off(real now_ns);
       for (int i = closed.size() - 1; i >= 0; i--) begin
-        if (closed[i].from_ns >= now_ns)
+        if (closed[i].from_ns >= now_ns) begin
+          closed[i].withdrawn_ns = now_ns;
+          withdrawn.push_back(closed[i]);
           closed.delete(i);
-        else if (closed[i].to_ns > now_ns) begin
+        end else if (closed[i].to_ns > now_ns) begin
           closed[i].to_ns = now_ns;
           closed[i].cut = 1;
         end
@@ -899,7 +904,7 @@ package egr_model;
 
     // WINDOW EDGES
     // A window end at which a frame surely waits for the channel, with the channel idle and every
-    // waiting frame fitting before the next window, must show tx_en within bound_ns. Edges where
+    // waiting frame fitting before the next blocking window, must show tx_en within bound_ns. Edges where
     // some frame may just be turning eligible are left out, because the pins cannot order the two.
     function void check_window_edges(real bound_ns, real until_ns, int entries, output real worst_ns,
                                      output int judged);
@@ -907,23 +912,46 @@ package egr_model;
       judged = 0;
       for (int c = 0; c < 2; c++) begin
         egr_closed windows[$];
+        egr_closed schedule[$];
         windows = closed.find(w) with (w.channel == c && w.to_ns > w.from_ns);
         windows.sort(w) with (w.from_ns);
+        schedule = closed.find(w) with (w.channel == c);
+        foreach (withdrawn[j])
+          if (withdrawn[j].channel == c)
+            schedule.push_back(withdrawn[j]);
         for (int i = 0; i < windows.size(); i++) begin
-          egr_closed last;
-          egr_closed next;
+          egr_closed ending;
           real edge_ns;
+          real room_ns;
           real latency;
-          last = windows[i];
-          while (i + 1 < windows.size() && windows[i + 1].from_ns <= last.to_ns) begin
+          int ahead;
+
+          // overlapping windows
+          ending = windows[i];
+          while (i + 1 < windows.size() && windows[i + 1].from_ns <= ending.to_ns) begin
             i++;
-            if (windows[i].to_ns > last.to_ns)
-              last = windows[i];
+            if (windows[i].to_ns > ending.to_ns)
+              ending = windows[i];
           end
-          next = (i + 1 < windows.size()) ? windows[i + 1] : null;
-          edge_ns = last.to_ns;
-          if (last.cut || edge_ns + bound_ns > until_ns || !edge_waits(c, edge_ns, bound_ns, next, last.horizon_ns,
-                                                                      entries))
+          edge_ns = ending.to_ns;
+          if (ending.cut || edge_ns + bound_ns > until_ns)
+            continue;
+
+          // first blocking window after the edge, behind any shuffling ones
+          room_ns = ending.horizon_ns;
+          foreach (schedule[j])
+            if (held_at(schedule[j], edge_ns) && !schedule[j].shuffle && schedule[j].from_ns > edge_ns &&
+                schedule[j].from_ns < room_ns)
+              room_ns = schedule[j].from_ns;
+
+          // windows that the chip reads after the ending one, up to the blocking one
+          ahead = 0;
+          foreach (schedule[j])
+            if (held_at(schedule[j], edge_ns) && schedule[j] != ending && schedule[j].from_ns >= ending.from_ns &&
+                schedule[j].from_ns <= room_ns)
+              ahead++;
+
+          if (!read_in_time(windows, ending, ahead) || !edge_waits(c, edge_ns, bound_ns, room_ns, entries))
             continue;
           latency = first_start_after(c, edge_ns - tick_ns) - edge_ns;
           judged++;
@@ -939,6 +967,25 @@ package egr_model;
       end
     endfunction
 
+    // The chip holds a window at an edge from the cycle start that brought it until the admission
+    // allowance after the bench took it off, because a schedule write applies only once its packet
+    // has reached the core.
+    function bit held_at(egr_closed window, real edge_ns);
+      return window.known_ns <= edge_ns && window.withdrawn_ns + ADMIT_LATENCY_NS > edge_ns;
+    endfunction
+
+    // Schedule density of the edge bound (Interface, Window edge at the pins). The ending window must
+    // start at least ahead + 2 ticks after the start of the window before it. Where it is the first
+    // window of its cycle, the cycle start counts from one tick after the chip has seen it.
+    function bit read_in_time(const ref egr_closed windows[$], input egr_closed ending, input int ahead);
+      real since_ns;
+      since_ns = ending.known_ns + sync_ns + tick_ns;
+      foreach (windows[j])
+        if (windows[j] != ending && windows[j].from_ns <= ending.from_ns && windows[j].from_ns > since_ns)
+          since_ns = windows[j].from_ns;
+      return ending.from_ns - since_ns >= real'(ahead + 2) * tick_ns - 0.001;
+    endfunction
+
     function real first_start_after(int c, real since_ns);
       real first;
       first = -1.0e30;
@@ -950,12 +997,11 @@ package egr_model;
     endfunction
 
     // True when a frame surely waits for channel c at the edge and nothing else can decide its start
-    function bit edge_waits(int c, real edge_ns, real bound_ns, egr_closed next, real horizon_ns, int entries);
+    function bit edge_waits(int c, real edge_ns, real bound_ns, real room_ns, int entries);
       real margin;
       int ready;
       int holding;
       int longest;
-      real room_to;
       margin = 2.0 * tick_ns;
 
       // channel idle, gap included
@@ -1020,12 +1066,8 @@ package egr_model;
       if (ready == 0 || holding > entries)
         return 0;
 
-      // every waiting frame ends before the next window, with a tick of margin for the decision
-      room_to = horizon_ns;
-      if (next != null)
-        if (!next.shuffle && next.from_ns < room_to)
-          room_to = next.from_ns;
-      return edge_ns + real'(longest + WIRE_DELAY + 2) * tick_ns <= room_to;
+      // every waiting frame ends before the blocking window, with a tick of margin for the decision
+      return edge_ns + real'(longest + WIRE_DELAY + 2) * tick_ns <= room_ns;
     endfunction
 
     // Wait of a link on each of its channels from the time its head frame became eligible
