@@ -1608,6 +1608,8 @@ module egr_tb;
     edge_before_shuffling(2, 120);
     edge_before_shuffling(6, 40);
     edge_before_shuffling(6, 120);
+    held_behind_shuffling(2);
+    held_behind_shuffling(6);
     board.final_check(1);
     window_edge_report();
   endtask
@@ -1720,6 +1722,53 @@ module egr_tb;
         board.error($sformatf("window 0 of %0d ticks ahead of %0d shuffling windows: the %0d-tick frame ends with its gap %0.1f ticks after the cycle start, into the blocking window at %0d",
                               closed_ticks, shuffling, duration(LENGTH_MAX), (gap_end - cs) / tick_ns, BLOCK_START));
     end
+    schedule_off();
+    drain(5000.0, 100000.0);
+  endtask
+
+  // Time from a window end to the first rise of tx_en, checked against the edge bound
+  function automatic void edge_rise(int channel, real edge_ns, string what);
+    real rise;
+    rise = first_rise(channel, edge_ns - tick_ns);
+    if (rise < 0)
+      board.error($sformatf("%s: tx_en on %s did not rise after the window end", what, channel ? "B" : "A"));
+    else if (rise - edge_ns > edge_bound_ns)
+      board.error($sformatf("%s: tx_en on %s rose %0.1f ns after the window end, bound %0.1f ns", what,
+                            channel ? "B" : "A", rise - edge_ns, edge_bound_ns));
+  endfunction
+
+  // BLOCKING WINDOW BEHIND SHUFFLING WINDOWS
+  // Window 0 blocks A from 300 to 302 ticks, shuffling windows of 10 ticks follow every 30 ticks from
+  // 1000, and a blocking window runs from 1200 to 1300. A longest frame that waits at the end of
+  // window 0 would run into the blocking window from any start before it, so it must wait for its
+  // end and then start within the edge bound.
+  task automatic held_behind_shuffling(int shuffling);
+    localparam int LINK = 75;
+    localparam int BLOCK_START = 1200;
+    localparam int BLOCK_END = 1300;
+    int unsigned tag;
+    real cs;
+    string what;
+    what = $sformatf("blocking window behind %0d shuffling windows", shuffling);
+
+    // schedule
+    window(0, 300, 302, 1, 0, 0, 0);
+    for (int k = 1; k <= shuffling; k++)
+      window(k, 1000 + 30 * (k - 1), 1010 + 30 * (k - 1), 1, 0, 1, 0);
+    window(shuffling + 1, BLOCK_START, BLOCK_END, 1, 0, 0, 1);
+    send_config();
+    schedule_on(0);
+    cycle_pulse(0);
+    cs = last_cycle_ns;
+
+    // frame waiting through all windows
+    wait_until(cycle_time(cs, 5));
+    tag = send_frame(LINK, LENGTH_MAX, EXPECT_ADMIT);
+    wait_sent(tag, 0, cycle_time(cs, BLOCK_END + duration(LENGTH_MAX) + 100) - $realtime);
+    if (start_of(tag, 0) >= 0 && start_of(tag, 0) < cycle_time(cs, BLOCK_END) - tick_ns)
+      board.error($sformatf("%s: a %0d-tick frame started %0.1f ticks after the cycle start, before the blocking window at %0d",
+                            what, duration(LENGTH_MAX), (start_of(tag, 0) - cs) / tick_ns, BLOCK_START));
+    edge_rise(0, cycle_time(cs, BLOCK_END), what);
     schedule_off();
     drain(5000.0, 100000.0);
   endtask
