@@ -1610,6 +1610,9 @@ module egr_tb;
     edge_before_shuffling(6, 120);
     held_behind_shuffling(2);
     held_behind_shuffling(6);
+    edge_at_density(5);
+    edge_at_density(6);
+    edge_at_density(4);
     board.final_check(1);
     window_edge_report();
   endtask
@@ -1769,6 +1772,57 @@ module egr_tb;
       board.error($sformatf("%s: a %0d-tick frame started %0.1f ticks after the cycle start, before the blocking window at %0d",
                             what, duration(LENGTH_MAX), (start_of(tag, 0) - cs) / tick_ns, BLOCK_START));
     edge_rise(0, cycle_time(cs, BLOCK_END), what);
+    schedule_off();
+    drain(5000.0, 100000.0);
+  endtask
+
+  // SCHEDULE DENSITY OF THE EDGE BOUND
+  // Window 0 closes both channels from 400 ticks. Window 1 closes A for one tick from spacing ticks
+  // later, and two shuffling windows and a blocking one at 2400 follow on A, so the edge at the end of
+  // window 1 has three windows up to the blocking one and its bound needs a spacing of 5 ticks. B's
+  // next window comes after all of them, so the chip reads the same entries for B while it reads
+  // ahead for A. A longest frame waits for A at the end of window 1 and fits before 2400. From a
+  // spacing of 5 it must start within the edge bound, and a denser schedule is held only to the
+  // windows.
+  task automatic edge_at_density(int spacing);
+    localparam int LINK = 75;
+    localparam int FIRST = 400;
+    localparam int BLOCK_START = 2400;
+    int unsigned tag;
+    real cs;
+    real edge_ns;
+    real gap_end;
+    string what;
+    what = $sformatf("window end %0d ticks after the window before it", spacing);
+
+    // schedule
+    window(0, FIRST, FIRST + 2, 1, 1, 0, 0);
+    window(1, FIRST + spacing, FIRST + spacing + 1, 1, 0, 0, 0);
+    window(2, FIRST + spacing + 30, FIRST + spacing + 32, 1, 0, 1, 0);
+    window(3, FIRST + spacing + 60, FIRST + spacing + 62, 1, 0, 1, 0);
+    window(4, BLOCK_START, BLOCK_START + 100, 1, 0, 0, 0);
+    window(5, BLOCK_START + 200, BLOCK_START + 300, 0, 1, 0, 1);
+    send_config();
+    schedule_on(0);
+    cycle_pulse(0);
+    cs = last_cycle_ns;
+
+    // frame waiting at the end of window 1
+    wait_until(cycle_time(cs, 5));
+    tag = send_frame(LINK, LENGTH_MAX, EXPECT_ADMIT);
+    edge_ns = cycle_time(cs, FIRST + spacing + 1);
+    wait_sent(tag, 0, cycle_time(cs, BLOCK_START) - $realtime);
+    if (start_of(tag, 0) >= 0) begin
+      gap_end = record_of(tag).end_ns[0] - io_period / 2.0 + GAP_CYCLES * io_period;
+      if (gap_end > cycle_time(cs, BLOCK_START) + sync_ns + tick_ns)
+        board.error($sformatf("%s: the frame ends with its gap %0.1f ticks after the cycle start, into the blocking window at %0d",
+                              what, (gap_end - cs) / tick_ns, BLOCK_START));
+    end
+    if (spacing >= 5)
+      edge_rise(0, edge_ns, what);
+    else if (start_of(tag, 0) >= 0)
+      $display("run %s: %s: tx_en on A rose %0.1f ns after it, not judged", test, what,
+               first_rise(0, edge_ns - tick_ns) - edge_ns);
     schedule_off();
     drain(5000.0, 100000.0);
   endtask
