@@ -384,6 +384,34 @@ module egr_tb;
     end
   end
 
+  // host_ready falls within a pad delay of either reset, whatever the phase of io_clk, and stays low
+  localparam real READY_SETTLE_NS = 3.0;
+  real reset_fall_ns;
+
+  initial
+    reset_fall_ns = 0.0;
+
+  task automatic ready_after_fall(string name);
+    real fall_ns;
+    fall_ns = $realtime;
+    reset_fall_ns = fall_ns;
+    #(READY_SETTLE_NS);
+    if (armed && host_ready !== 1'b0)
+      board.error($sformatf("host_ready is %b %0.1f ns after %s fell at %0.1f ns", host_ready, READY_SETTLE_NS, name,
+                            fall_ns));
+  endtask
+
+  always @(negedge core_rst_n)
+    ready_after_fall("core_rst_n");
+
+  always @(negedge io_rst_n)
+    ready_after_fall("io_rst_n");
+
+  always @(host_ready)
+    if (armed && host_ready !== 1'b0 && (!core_rst_n || !io_rst_n) && $realtime > reset_fall_ns + READY_SETTLE_NS)
+      board.error($sformatf("host_ready changed to %b at %0.1f ns while %s is low", host_ready, $realtime,
+                            core_rst_n ? "io_rst_n" : "core_rst_n"));
+
   // No transfer is accepted while the logic behind the port is in reset
   always @(posedge io_clk) begin
     if (armed && (!core_rst_n || !io_rst_n) && host_ready !== 1'b0)
