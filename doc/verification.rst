@@ -62,8 +62,10 @@ Checks on every run
 * No frame starts on a channel while a window closes it, and a frame that
   starts before a window that is not shuffling ends, gap included, before the
   window starts.
-* ``host_ready`` is low at every rising ``io_clk`` edge while either reset is
-  low and for 512 core cycles after ``core_rst_n`` rises. After ``io_rst_n``
+* ``host_ready`` is low 3 ns after either reset falls, at any phase of
+  ``io_clk``, and does not change while a reset is low. It is low at every
+  rising ``io_clk`` edge while either reset is low and for 512 core cycles
+  after ``core_rst_n`` rises. After ``io_rst_n``
   rises with the core initialized, it is low after the first four rising
   edges and high after the fifth. ``tx_en`` falls at once on ``io_rst_n`` and
   within three ``io_clk`` cycles of ``core_rst_n``. ``scan_out`` stays low.
@@ -148,13 +150,15 @@ Runs
        by one tick is held, one that fits goes at the window end. A frame
        that would run through a shuffling window into a blocking one waits
        for the end of both, and one that ends before the blocking window
-       starts at once. A frame
+       starts at once. A frame that would run into a blocking window behind
+       two or six shuffling windows waits for its end. A frame
        near the end of a cycle waits for the next cycle's first window. B sends
        while the A winner is blocked. A and B start at one window end under
        full ingress within the decision-to-wire delay. Order by priority,
        then oldest eligible time, then lowest link index. A schedule write
        applies from the next cycle start. The window edge bound at every
-       window end with a frame waiting (below).
+       window end with a frame waiting (below), also at the schedule density
+       that the bound needs.
      - R3, R4, window edge path
    * - ``resets``
      - Each reset alone and both, at the minimum length and at 1 us, in
@@ -220,8 +224,8 @@ Runs
 Besides ``+period_ns``, the bench reads ``+test``, ``+seed``, ``+trace``
 (which prints host words and frames) and ``+edge_bound_ns``, which replaces
 the window edge bound and serves only to show that check failing. Together
-the runs take about 17 seconds on the RTL, the longest (``capacity``) about
-4 seconds.
+the runs took 18.3 seconds on the RTL in the bench check of 088e8e6, the
+longest (``capacity``) 4.3 seconds.
 
 Directed cases
 --------------
@@ -255,6 +259,27 @@ Directed cases
   into the cycle and waits for the end of window 0, from where it fits
   before 5000 ticks. ``tx_en`` on A must rise within the window edge bound
   of that end, and the frame must end with its gap before 5000 ticks.
+* ``windows``: with ``cycle_length`` at 0, window 0 blocks A from 300 to 302
+  ticks, 2 or 6 shuffling windows of 10 ticks close A every 30 ticks from
+  1000 ticks, and a blocking window closes A from 1200 to 1300 ticks. A
+  1513-byte frame to an A-only link arrives 5 ticks into the cycle. From the
+  end of window 0, or from any later start before 1200 ticks, it would run
+  into the blocking window, so it must not start before 1300 ticks, less a
+  tick. ``tx_en`` on A must then rise within the window edge bound of 1300
+  ticks.
+* ``windows``: with ``cycle_length`` at 0, window 0 closes A and B from 400
+  to 402 ticks. Window 1 closes A for one tick from 5, 6 or 4 ticks later,
+  two shuffling windows close A 30 and 60 ticks after its start, a blocking
+  window closes A from 2400 ticks, and B's next window follows at 2600
+  ticks. The end of window 1 has three windows of A up to the blocking one,
+  so the density of the Interface note needs a spacing of 5 ticks (40 core
+  cycles). Because B's next window comes after all of them, the chip steps
+  through the same entries for B while it reads ahead for A. A 1513-byte
+  frame to an A-only link arrives 5 ticks into the cycle and waits for the
+  end of window 1, from where it fits before 2400 ticks. At a spacing of 5
+  or 6 ticks, ``tx_en`` on A must rise within the window edge bound of that
+  end. At 4 ticks the bound does not apply, so the run prints the time, and
+  the frame must only end with its gap before 2400 ticks.
 * ``resets``: after an ``io_rst_n`` alone while ingress holds the first 40
   bytes of a frame and the host FIFO is empty, no frame on either channel is
   cut or carries that frame's tag, and the next whole frame goes out with
@@ -463,30 +488,47 @@ a frame waits there:
   the decision by a few cycles.
 * No more links hold frames than there are entries.
 * The longest frame that waits, with the 2-tick wire delay and two ticks of
-  margin, ends before the next blocking window and before the first cycle
-  that the bench did not predict.
+  margin, ends before the first window after the edge that does not
+  shuffle, however many shuffling windows come first, and before the first
+  cycle that the bench did not predict. A window counts where the chip held
+  it at the edge. That is from the cycle start that brought it, and, when a
+  later cycle start, schedule write or core reset took it off before it
+  began, up to the 3 us admission allowance after that.
+* The schedule has the density that the bound needs (Interface, "Window
+  edge at the pins"). The window that ends at the edge starts at least
+  k + 2 ticks, which is 8(k + 2) core cycles, after the start of the
+  channel's window before it. Here k counts the channel's windows after it,
+  up to and including the blocking window of the previous item, or up to
+  the first cycle that the bench did not predict where there is none. For
+  the first window of a cycle, the cycle start counts, taken one tick and
+  the ``cycle_start`` synchronizer after its rise.
 
 An edge that meets all of these and shows no ``tx_en`` within the bound is an
 error, and so is a run in which no edge was judged. The run prints one line
-with the worst value. On the RTL of b326074 (``signoff run --only bench``)
-it reads::
+with the worst value. With the bench of 088e8e6 (``signoff run --only
+bench``) it reads::
 
-   run windows: window edge to tx_en: worst 9.77 io cycles (195.3 ns) over 25 edges, bound 10.85 io cycles (217.0 ns)
+   run windows: window edge to tx_en: worst 9.77 io cycles (195.3 ns) over 29 edges, bound 10.85 io cycles (217.0 ns)
+
+The density case at 4 ticks is not judged and prints its own line::
+
+   run windows: window end 4 ticks after the window before it: tx_en on A rose 197.8 ns after it, not judged
 
 The run also judges two window ends at
 which A and B start together, so that B's first word waits a cycle for bank 0.
 
-The check was shown failing once, on the bench that ``signoff run
-signoff/egr_chip.toml --only bench`` builds, with the bound tightened to
-180 ns. From the project's root::
+The check was shown failing on the bench that ``signoff run
+signoff/egr_chip.toml --only bench`` builds from 088e8e6, with the bound
+tightened to 180 ns. From the project's root::
 
    build/signoff/egr_chip/bench/obj/bench +verilator+seed+1 +test=windows +period_ns=8.695 +edge_bound_ns=180
 
+Five of the 29 edges fail, and three directed cases fail their own checks.
 The run ends::
 
-   ERROR 1250265.0 ns: channel A: window end at 820178.5 ns with a frame waiting, tx_en rose 186.5 ns later, bound 180.0 ns
-   run windows: window edge to tx_en: worst 9.33 io cycles (186.5 ns) over 18 edges, bound 9.00 io cycles (180.0 ns)
-   run windows: 1 errors
+   ERROR 3601065.0 ns: channel A: window end at 2998830.8 ns with a frame waiting, tx_en rose 194.2 ns later, bound 180.0 ns
+   run windows: window edge to tx_en: worst 9.77 io cycles (195.3 ns) over 29 edges, bound 9.00 io cycles (180.0 ns)
+   run windows: 8 errors
    BENCH FAIL
 
 Clock-gating bench
@@ -551,7 +593,8 @@ Readings of the Interface note
 Where the note leaves a question open, the bench takes the reading below.
 
 * *Does ``host_ready`` fall at once on ``core_rst_n``, which is asynchronous
-  to ``io_clk``?* Yes. No rising edge with either reset low takes a word.
+  to ``io_clk``?* Yes, within 3 ns for the pads, for either reset. No rising
+  edge with either reset low takes a word.
 * *Does the gap follow a cut frame?* Not checked after a reset.
 * *Is a whole frame whose last dibit leaves just before a core reset one of
   the old frames that the reset discards?* No. The receiver closes a frame
@@ -594,18 +637,10 @@ What is not checked
   be turning eligible are not judged.
 * Other latencies inside the chip, beyond what the decision-to-wire delay
   shows at the pins.
-* Window edges in general behind shuffling windows. The model judges a
-  waiting frame against the next window only, and against no window when
-  that one shuffles, so at the end of a shuffling window it would demand a
-  start from a frame that rightly waits for a blocking window further on.
-  No case meets this, and the directed case with a run of shuffling windows
-  makes its own check.
-* A frame held back by a blocking window behind more than one shuffling
-  window. The holding cases have a single shuffling window, so a tracker
-  that read only a few windows ahead would still pass them.
-* The schedule density that the window edge bound needs (Interface, Window
-  edge at the pins). No case reads ahead against a window that starts less
-  than 8(k + 2) core cycles after the one before it.
+* The window edge bound at the density limit with other than three windows
+  up to the blocking one, across a predicted cycle start, or with windows of
+  the other channel among them. The two schedules of Open items that fail
+  the bound are not in the ``windows`` run.
 * Changes of channels, priority or BAG while a link has frames queued.
 * Windows that run past ``cycle_length`` into the next cycle, and
   ``cycle_start`` pulses shorter than two core cycles.
@@ -673,6 +708,36 @@ nothing::
 
 Open items
 ----------
+
+The window edge bound fails on two kinds of schedule that meet the density
+of the Interface note (Window edge at the pins). Both are the density case
+of the ``windows`` run with windows added, B's next window then at 3500
+ticks, and were run with seed 1 on the RTL of d18242e.
+
+* Shuffling windows of A follow A's blocking window, and B's next window
+  comes after them. While the chip looks for B's next window it steps
+  through all of these entries, and those reads take the schedule port
+  ahead of the read ahead for A. The blocking window of A is then read only
+  after the edge, and a frame that fits waits for it.
+* Three shuffling windows of B lie between window 1 and A's first shuffling
+  window. Once window 1 starts, the chip steps through B's entries to find
+  A's next window and counts A as closed meanwhile. A window 1 of one tick
+  ends before that is done.
+
+================================== ============= ================ =============================
+windows added                      spacing       window 1 lasts   ``tx_en`` after the edge
+================================== ============= ================ =============================
+10 of A behind its blocking window 5 ticks       1, 2, 4, 8 ticks 468.9, 395.1, 258.4, 178.1 ns
+10 of A behind its blocking window 8 ticks       1, 2 ticks       259.9, 194.8 ns
+20 of A behind its blocking window 8 ticks       1, 2, 3 ticks    596.4, 531.7, 464.4 ns
+3 of B after window 1              5, 6, 8 ticks 1 tick           268.8, 255.5, 260.5 ns
+3 of B after window 1              5, 8 ticks    2 ticks          199.1, 186.7 ns
+================================== ============= ================ =============================
+
+The bench allows 217.0 ns. The density rule counts only the channel's own
+windows up to its blocking one, so it covers neither the entries that the
+chip passes for the other channel nor the time after the ending window
+starts.
 
 No run is pending. The ``windows`` run passes on the RTL since the start
 decision counts the tick between decision and grant and equal eligible times

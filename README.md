@@ -156,9 +156,11 @@ Open:
   not found. A run now takes more than a session's six hours to its
   sign-off verdict.
 * The window edge bound needs the tracker to have read the schedule up to
-  the next blocking window. The Interface gives the schedule density for
-  it (Window edge at the pins), and no test reads ahead against a denser
-  schedule (Verification, What is not checked).
+  the next blocking window. The `windows` run holds it at the schedule
+  density that the Interface gives (Window edge at the pins), but on two
+  kinds of schedule that meet that density `tx_en` rose up to 596 ns after
+  the edge, against 217 ns, because the rule does not count the entries
+  that the chip passes for the other channel (Verification, Open items).
 
 One item is a fault of the command rather than of the design: `routing`
 counts the signal ports as nets above Metal5, because each port's only shape
