@@ -384,6 +384,34 @@ module egr_tb;
     end
   end
 
+  // host_ready falls within a pad delay of either reset, whatever the phase of io_clk, and stays low
+  localparam real READY_SETTLE_NS = 3.0;
+  real reset_fall_ns;
+
+  initial
+    reset_fall_ns = 0.0;
+
+  task automatic ready_after_fall(string name);
+    real fall_ns;
+    fall_ns = $realtime;
+    reset_fall_ns = fall_ns;
+    #(READY_SETTLE_NS);
+    if (armed && host_ready !== 1'b0)
+      board.error($sformatf("host_ready is %b %0.1f ns after %s fell at %0.1f ns", host_ready, READY_SETTLE_NS, name,
+                            fall_ns));
+  endtask
+
+  always @(negedge core_rst_n)
+    ready_after_fall("core_rst_n");
+
+  always @(negedge io_rst_n)
+    ready_after_fall("io_rst_n");
+
+  always @(host_ready)
+    if (armed && host_ready !== 1'b0 && (!core_rst_n || !io_rst_n) && $realtime > reset_fall_ns + READY_SETTLE_NS)
+      board.error($sformatf("host_ready changed to %b at %0.1f ns while %s is low", host_ready, $realtime,
+                            core_rst_n ? "io_rst_n" : "core_rst_n"));
+
   // No transfer is accepted while the logic behind the port is in reset
   always @(posedge io_clk) begin
     if (armed && (!core_rst_n || !io_rst_n) && host_ready !== 1'b0)
@@ -1608,6 +1636,11 @@ module egr_tb;
     edge_before_shuffling(2, 120);
     edge_before_shuffling(6, 40);
     edge_before_shuffling(6, 120);
+    held_behind_shuffling(2);
+    held_behind_shuffling(6);
+    edge_at_density(5);
+    edge_at_density(6);
+    edge_at_density(4);
     board.final_check(1);
     window_edge_report();
   endtask
@@ -1720,6 +1753,104 @@ module egr_tb;
         board.error($sformatf("window 0 of %0d ticks ahead of %0d shuffling windows: the %0d-tick frame ends with its gap %0.1f ticks after the cycle start, into the blocking window at %0d",
                               closed_ticks, shuffling, duration(LENGTH_MAX), (gap_end - cs) / tick_ns, BLOCK_START));
     end
+    schedule_off();
+    drain(5000.0, 100000.0);
+  endtask
+
+  // Time from a window end to the first rise of tx_en, checked against the edge bound
+  function automatic void edge_rise(int channel, real edge_ns, string what);
+    real rise;
+    rise = first_rise(channel, edge_ns - tick_ns);
+    if (rise < 0)
+      board.error($sformatf("%s: tx_en on %s did not rise after the window end", what, channel ? "B" : "A"));
+    else if (rise - edge_ns > edge_bound_ns)
+      board.error($sformatf("%s: tx_en on %s rose %0.1f ns after the window end, bound %0.1f ns", what,
+                            channel ? "B" : "A", rise - edge_ns, edge_bound_ns));
+  endfunction
+
+  // BLOCKING WINDOW BEHIND SHUFFLING WINDOWS
+  // Window 0 blocks A from 300 to 302 ticks, shuffling windows of 10 ticks follow every 30 ticks from
+  // 1000, and a blocking window runs from 1200 to 1300. A longest frame that waits at the end of
+  // window 0 would run into the blocking window from any start before it, so it must wait for its
+  // end and then start within the edge bound.
+  task automatic held_behind_shuffling(int shuffling);
+    localparam int LINK = 75;
+    localparam int BLOCK_START = 1200;
+    localparam int BLOCK_END = 1300;
+    int unsigned tag;
+    real cs;
+    string what;
+    what = $sformatf("blocking window behind %0d shuffling windows", shuffling);
+
+    // schedule
+    window(0, 300, 302, 1, 0, 0, 0);
+    for (int k = 1; k <= shuffling; k++)
+      window(k, 1000 + 30 * (k - 1), 1010 + 30 * (k - 1), 1, 0, 1, 0);
+    window(shuffling + 1, BLOCK_START, BLOCK_END, 1, 0, 0, 1);
+    send_config();
+    schedule_on(0);
+    cycle_pulse(0);
+    cs = last_cycle_ns;
+
+    // frame waiting through all windows
+    wait_until(cycle_time(cs, 5));
+    tag = send_frame(LINK, LENGTH_MAX, EXPECT_ADMIT);
+    wait_sent(tag, 0, cycle_time(cs, BLOCK_END + duration(LENGTH_MAX) + 100) - $realtime);
+    if (start_of(tag, 0) >= 0 && start_of(tag, 0) < cycle_time(cs, BLOCK_END) - tick_ns)
+      board.error($sformatf("%s: a %0d-tick frame started %0.1f ticks after the cycle start, before the blocking window at %0d",
+                            what, duration(LENGTH_MAX), (start_of(tag, 0) - cs) / tick_ns, BLOCK_START));
+    edge_rise(0, cycle_time(cs, BLOCK_END), what);
+    schedule_off();
+    drain(5000.0, 100000.0);
+  endtask
+
+  // SCHEDULE DENSITY OF THE EDGE BOUND
+  // Window 0 closes both channels from 400 ticks. Window 1 closes A for one tick from spacing ticks
+  // later, and two shuffling windows and a blocking one at 2400 follow on A, so the edge at the end of
+  // window 1 has three windows up to the blocking one and its bound needs a spacing of 5 ticks. B's
+  // next window comes after all of them, so the chip reads the same entries for B while it reads
+  // ahead for A. A longest frame waits for A at the end of window 1 and fits before 2400. From a
+  // spacing of 5 it must start within the edge bound, and a denser schedule is held only to the
+  // windows.
+  task automatic edge_at_density(int spacing);
+    localparam int LINK = 75;
+    localparam int FIRST = 400;
+    localparam int BLOCK_START = 2400;
+    int unsigned tag;
+    real cs;
+    real edge_ns;
+    real gap_end;
+    string what;
+    what = $sformatf("window end %0d ticks after the window before it", spacing);
+
+    // schedule
+    window(0, FIRST, FIRST + 2, 1, 1, 0, 0);
+    window(1, FIRST + spacing, FIRST + spacing + 1, 1, 0, 0, 0);
+    window(2, FIRST + spacing + 30, FIRST + spacing + 32, 1, 0, 1, 0);
+    window(3, FIRST + spacing + 60, FIRST + spacing + 62, 1, 0, 1, 0);
+    window(4, BLOCK_START, BLOCK_START + 100, 1, 0, 0, 0);
+    window(5, BLOCK_START + 200, BLOCK_START + 300, 0, 1, 0, 1);
+    send_config();
+    schedule_on(0);
+    cycle_pulse(0);
+    cs = last_cycle_ns;
+
+    // frame waiting at the end of window 1
+    wait_until(cycle_time(cs, 5));
+    tag = send_frame(LINK, LENGTH_MAX, EXPECT_ADMIT);
+    edge_ns = cycle_time(cs, FIRST + spacing + 1);
+    wait_sent(tag, 0, cycle_time(cs, BLOCK_START) - $realtime);
+    if (start_of(tag, 0) >= 0) begin
+      gap_end = record_of(tag).end_ns[0] - io_period / 2.0 + GAP_CYCLES * io_period;
+      if (gap_end > cycle_time(cs, BLOCK_START) + sync_ns + tick_ns)
+        board.error($sformatf("%s: the frame ends with its gap %0.1f ticks after the cycle start, into the blocking window at %0d",
+                              what, (gap_end - cs) / tick_ns, BLOCK_START));
+    end
+    if (spacing >= 5)
+      edge_rise(0, edge_ns, what);
+    else if (start_of(tag, 0) >= 0)
+      $display("run %s: %s: tx_en on A rose %0.1f ns after it, not judged", test, what,
+               first_rise(0, edge_ns - tick_ns) - edge_ns);
     schedule_off();
     drain(5000.0, 100000.0);
   endtask
