@@ -363,6 +363,15 @@ start of the channel's window before it.
 Because the grant lands in the cycle after the decision, the
 decision counts a tick boundary between them.
 
+The decision ends on the grant registers, which also keep the entry's
+index. The entry takes the grant from them at the end of the grant cycle.
+In that cycle the selection trees, the victim search and its check, the
+fields of a replaced entry, the release, the eligibility scan and the
+reorder pick add the grant in flight to the entry state, so they see the
+entry as granted from the cycle after the decision. No grant is decided for
+a victim in its check or commit cycle, so a grant and a commit never write
+one entry together.
+
 When every pending bit of an entry has been granted, the entry sends
 ``release`` and is freed. An offer takes a free entry, or replaces the
 lowest-ranked entry when the offer ranks above it by the keys eligible,

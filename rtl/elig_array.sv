@@ -145,6 +145,41 @@ module elig_array #(
   assign window_next_valid = {window_next_valid_b, window_next_valid_a};
   assign channel_open = channel_free & ~window_closed;
 
+  // GRANT BOOKKEEPING
+  // A grant is written into its entry in the grant cycle, from the grant
+  // registers, so the start decision ends on flops. Until that edge every
+  // reader of the entry state takes the grant in flight from the terms below.
+  // The entry index is also registered one-hot, so the grant in flight
+  // reaches each entry through a single gate.
+  logic [1:0] grant_valid;
+  logic [1:0][INDEX_WIDTH-1:0] grant_index;
+  logic [1:0][ENTRIES-1:0] grant_slot;     // grant_index one-hot
+  logic [ENTRIES-1:0][1:0] grant_hit;
+  logic [ENTRIES-1:0][1:0] granted_next;
+  logic [ENTRIES-1:0][1:0] remaining_next; // copies still to grant
+  logic [ENTRIES-1:0] finished;
+  logic [ENTRIES-1:0] valid_next;
+  logic same_entry;
+  logic [1:0] released;                    // release per channel, on A for a shared entry
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      grant_hit[i][0] = grant_valid[0] && grant_slot[0][i];
+      grant_hit[i][1] = grant_valid[1] && grant_slot[1][i];
+      granted_next[i] = entry_granted[i] | grant_hit[i];
+      remaining_next[i] = entry_pending[i] & ~granted_next[i];
+      finished[i] = (grant_hit[i] != 2'b00) && (remaining_next[i] == 2'b00);
+      valid_next[i] = entry_valid[i] && !finished[i];
+    end
+  end
+
+  // A granted entry is finished when its other channel needs no grant.
+  assign same_entry = grant_valid[0] && grant_valid[1] && (grant_index[0] == grant_index[1]);
+  assign released[0] = grant_valid[0] && (!entry_pending[grant_index[0]][1]
+                                          || entry_granted[grant_index[0]][1] || same_entry);
+  assign released[1] = grant_valid[1] && (!entry_pending[grant_index[1]][0]
+                                          || entry_granted[grant_index[1]][0]) && !same_entry;
+
   // OFFER PIPELINE
   logic [PHASE_WIDTH-1:0] offer_phase;
   logic offer_take;
@@ -346,19 +381,17 @@ module elig_array #(
   // so an entry with one copy granted competes like any other.
   // The tree runs every cycle, and its result in the commit phase is the one
   // built from the keys of the snapshot phase.
-  logic [ENTRIES-1:0][1:0] entry_remaining;
   logic [ENTRIES-1:0][5:0] victim_keys;
   logic [INDEX_WIDTH-1:0] victim_index;
   logic [5:0] victim_key;
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      entry_remaining[i] = entry_pending[i] & ~entry_granted[i];
-      if (!entry_valid[i])
+      if (!valid_next[i])
         victim_keys[i] = '0;
       else
         victim_keys[i] = {1'b1, entry_eligible[i],
-                          |(entry_remaining[i] & channel_open), entry_priority[i]};
+                          |(remaining_next[i] & channel_open), entry_priority[i]};
     end
   end
 
@@ -374,12 +407,14 @@ module elig_array #(
   );
 
   // CHECK AND COMMIT
-  // The victim is checked against its live state one cycle before the
-  // commit, so the wide write enables start from registers. No grant is
-  // decided for the victim in either cycle, so the check still holds at
-  // the commit. A victim whose last copy was granted meanwhile has left
+  // The victim is checked against its live state, a grant in flight
+  // included, one cycle before the commit, so the wide write enables start
+  // from registers. No grant is decided for the victim in either cycle, so
+  // the check still holds at the commit and no grant is written into the
+  // slot with it. A victim whose last copy was granted meanwhile has left
   // as a release, and the offer takes its free slot.
   logic check;
+  logic [1:0] victim_hit;                  // grant in flight to the victim
   logic victim_live;
   logic offer_outranks;
   logic accept;
@@ -391,7 +426,17 @@ module elig_array #(
   logic take;
 
   assign check = (offer_phase == PHASE_WIDTH'(CHECK_PHASE));
-  assign victim_live = entry_valid[victim_index];
+
+  // A victim finished by the grant in flight shows as that grant's
+  // release. The check compares the grant index with the victim instead of
+  // reading valid_next, to keep the per-entry grant terms off the write
+  // enables.
+  always_comb begin
+    for (int c = 0; c < 2; c++)
+      victim_hit[c] = grant_valid[c] && (grant_index[c] == victim_index);
+  end
+
+  assign victim_live = entry_valid[victim_index] && ((victim_hit & released) == 2'b00);
   assign offer_outranks = {1'b1, offer_eligible_q, offer_free_pending_q, offer_priority_q} > victim_key;
   // An offer with no copy pending would hold an entry that is never granted
   // nor released, so it is rejected and the link waits in the backlog.
@@ -435,7 +480,7 @@ module elig_array #(
     for (int i = 0; i < ENTRIES; i++) begin
       if (commit_slot[i]) begin
         replaced_link = replaced_link | entry_link[i];
-        replaced_remaining = replaced_remaining | entry_remaining[i];
+        replaced_remaining = replaced_remaining | remaining_next[i];
         replaced_dual = replaced_dual | entry_dual[i];
         replaced_eligible = replaced_eligible | entry_eligible[i];
       end
@@ -469,7 +514,13 @@ module elig_array #(
   /* verilator lint_off SYNCASYNCNET */
   save_with_copy_left: assert property (
     @(posedge clk) disable iff (!rst_n)
-    !(accept && commit_replaces) || (entry_remaining[commit_index] != 2'b00));
+    !(accept && commit_replaces) || (remaining_next[commit_index] != 2'b00));
+  /* verilator lint_on SYNCASYNCNET */
+
+  // Victim check as the entry sees it
+  /* verilator lint_off SYNCASYNCNET */
+  victim_live_of_entry: assert property (
+    @(posedge clk) disable iff (!rst_n) victim_live == valid_next[victim_index]);
   /* verilator lint_on SYNCASYNCNET */
 
   // No entry without a copy to grant
@@ -477,7 +528,7 @@ module elig_array #(
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++)
-      entry_spent[i] = entry_valid[i] && (entry_remaining[i] == 2'b00);
+      entry_spent[i] = entry_valid[i] && ((entry_pending[i] & ~entry_granted[i]) == 2'b00);
   end
 
   /* verilator lint_off SYNCASYNCNET */
@@ -489,7 +540,6 @@ module elig_array #(
   logic [1:0] decide;
   logic [1:0][INDEX_WIDTH-1:0] decide_index;
   logic [1:0] channel_busy;                // a qualified entry or a winner in flight
-  logic [1:0] grant_valid;
   logic [1:0][8:0] grant_link;
   logic [1:0][8:0] grant_head;
   logic [1:0][10:0] grant_length;
@@ -497,15 +547,18 @@ module elig_array #(
   logic [1:0] grant_dual;
 
   for (genvar c = 0; c < 2; c++) begin : channel
+    logic [ENTRIES-1:0] waiting;           // qualified in the entry registers
     logic [ENTRIES-1:0] qualified;
     logic tree_valid;
     logic [INDEX_WIDTH-1:0] tree_index;
     logic tree_busy;
 
     always_comb begin
-      for (int i = 0; i < ENTRIES; i++)
-        qualified[i] = entry_valid[i] && entry_eligible[i]
-                    && entry_pending[i][c] && !entry_granted[i][c];
+      for (int i = 0; i < ENTRIES; i++) begin
+        waiting[i] = entry_valid[i] && entry_eligible[i]
+                  && entry_pending[i][c] && !entry_granted[i][c];
+        qualified[i] = waiting[i] && !grant_hit[i][c];
+      end
     end
 
     elig_select_tree #(
@@ -585,6 +638,9 @@ module elig_array #(
     logic runs_into_window;
     logic fits;
 
+    // The entry registers do not yet hold the grant decided in the cycle
+    // before. On this channel that grant blocks may_start, and on the other
+    // it finishes the entry only when no copy is left to grant here.
     assign still_qualified = entry_valid[end_index] && entry_pending[end_index][c]
                           && !entry_granted[end_index][c];
     assign is_victim = (check && end_index == victim_index) || (accept && end_index == commit_index);
@@ -598,11 +654,15 @@ module elig_array #(
     assign fits = !window_next_valid[c] || !runs_into_window;
     assign decide[c] = end_valid && still_qualified && !is_victim && may_start && fits;
     assign decide_index[c] = end_index;
-    assign channel_busy[c] = (qualified != '0) || tree_busy || fetch_valid || end_valid;
+    // busy reads waiting, to keep the grant terms off the wake path. The
+    // two differ only while grant_valid is high, which holds busy high alone.
+    assign channel_busy[c] = (waiting != '0) || tree_busy || fetch_valid || end_valid;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         grant_valid[c] <= 1'b0;
+        grant_index[c] <= '0;
+        grant_slot[c] <= '0;
         grant_link[c] <= '0;
         grant_head[c] <= '0;
         grant_length[c] <= '0;
@@ -610,6 +670,9 @@ module elig_array #(
         grant_dual[c] <= 1'b0;
       end else begin
         grant_valid[c] <= decide[c];
+        grant_index[c] <= end_index;
+        for (int i = 0; i < ENTRIES; i++)
+          grant_slot[c][i] <= (end_index == INDEX_WIDTH'(i));
         if (decide[c]) begin
           grant_link[c] <= end_link;
           grant_head[c] <= end_head;
@@ -633,7 +696,7 @@ module elig_array #(
       @(posedge clk) disable iff (!rst_n) !decide[c] || !window_closed[c]);
     grant_once_per_channel: assert property (
       @(posedge clk) disable iff (!rst_n)
-      !decide[c] || (entry_valid[decide_index[c]] && !entry_granted[decide_index[c]][c]));
+      !decide[c] || (valid_next[decide_index[c]] && !granted_next[decide_index[c]][c]));
     grant_dual_of_entry: assert property (
       @(posedge clk) disable iff (!rst_n)
       !decide[c] || (end_dual == entry_dual[decide_index[c]]));
@@ -653,43 +716,17 @@ module elig_array #(
   assign grant_sequence_b = grant_sequence[1];
   assign grant_dual_b = grant_dual[1];
 
-  // GRANT BOOKKEEPING
-  logic [ENTRIES-1:0][1:0] grant_hit;
-  logic [ENTRIES-1:0][1:0] granted_next;
-  logic [ENTRIES-1:0] finished;
-
-  always_comb begin
-    for (int i = 0; i < ENTRIES; i++) begin
-      grant_hit[i][0] = decide[0] && (decide_index[0] == INDEX_WIDTH'(i));
-      grant_hit[i][1] = decide[1] && (decide_index[1] == INDEX_WIDTH'(i));
-      granted_next[i] = entry_granted[i] | grant_hit[i];
-      finished[i] = (grant_hit[i] != 2'b00) && ((entry_pending[i] & ~granted_next[i]) == 2'b00);
-    end
-  end
-
   // RELEASE EVENTS
   // The release leaves in the cycle after the grant, from the grant
   // registers. Two entries can finish in one cycle, one on each channel;
   // the second waits one cycle in the spare register. Neither channel can
   // be granted again in that cycle, because channel_free has fallen.
-  logic same_entry;
-  logic [1:0] released;
-  logic [1:0] grant_finished;
   logic spare_valid;
   logic [8:0] spare_link;
   logic [23:0] spare_time;
 
-  // A granted entry is finished when its other channel needs no grant, so
-  // the late decide gates a term read from the entry registers.
-  assign same_entry = decide[0] && decide[1] && (decide_index[0] == decide_index[1]);
-  assign released[0] = decide[0] && (!entry_pending[decide_index[0]][1]
-                                     || entry_granted[decide_index[0]][1] || same_entry);
-  assign released[1] = decide[1] && (!entry_pending[decide_index[1]][0]
-                                     || entry_granted[decide_index[1]][0]) && !same_entry;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      grant_finished <= '0;
       release_valid <= 1'b0;
       release_link <= '0;
       release_time <= '0;
@@ -697,20 +734,19 @@ module elig_array #(
       spare_link <= '0;
       spare_time <= '0;
     end else begin
-      grant_finished <= released;
-      release_valid <= (grant_finished != 2'b00) || spare_valid;
-      if (grant_finished[0]) begin
+      release_valid <= (released != 2'b00) || spare_valid;
+      if (released[0]) begin
         release_link <= grant_link[0];
         release_time <= time_now;
-      end else if (grant_finished[1]) begin
+      end else if (released[1]) begin
         release_link <= grant_link[1];
         release_time <= time_now;
       end else if (spare_valid) begin
         release_link <= spare_link;
         release_time <= spare_time;
       end
-      spare_valid <= (grant_finished == 2'b11);
-      if (grant_finished == 2'b11) begin
+      spare_valid <= (released == 2'b11);
+      if (released == 2'b11) begin
         spare_link <= grant_link[1];
         spare_time <= time_now;
       end
@@ -719,11 +755,11 @@ module elig_array #(
 
   /* verilator lint_off SYNCASYNCNET */
   spare_release_alone: assert property (
-    @(posedge clk) disable iff (!rst_n) !spare_valid || (grant_finished == 2'b00));
+    @(posedge clk) disable iff (!rst_n) !spare_valid || (released == 2'b00));
   released_when_finished: assert property (
     @(posedge clk) disable iff (!rst_n)
-    released == {decide[1] && finished[decide_index[1]] && !same_entry,
-                 decide[0] && finished[decide_index[0]]});
+    released == {grant_valid[1] && finished[grant_index[1]] && !same_entry,
+                 grant_valid[0] && finished[grant_index[0]]});
   /* verilator lint_on SYNCASYNCNET */
 
   // ELIGIBILITY SCAN
@@ -764,7 +800,7 @@ module elig_array #(
       for (int k = 0; k < LANES; k++) begin
         if (g * LANES + k < ENTRIES && scan_group == 3'(k)) begin
           scan_time = entry_time[g * LANES + k];
-          scan_valid = entry_valid[g * LANES + k];
+          scan_valid = valid_next[g * LANES + k];
           scan_eligible = entry_eligible[g * LANES + k];
           scan_old[g] = entry_aged[g * LANES + k];
         end
@@ -851,6 +887,12 @@ module elig_array #(
     end
   end
 
+  // No grant is written into the slot of a commit
+  /* verilator lint_off SYNCASYNCNET */
+  commit_apart_from_grant: assert property (
+    @(posedge clk) disable iff (!rst_n) !accept || (grant_hit[commit_index] == 2'b00));
+  /* verilator lint_on SYNCASYNCNET */
+
   // AGE UPDATE
   // The scan sets or clears the aged bit within a tick of the age crossing
   // 2^23-1 either way, by a wait, a wrap or a load of the time base, and the
@@ -873,10 +915,10 @@ module elig_array #(
   end
 
   // The pick is made one cycle ahead from the next state, so the offer
-  // handshake and the wake term start from flops. An entry freed in this
-  // cycle can still be picked, and its pass only rewrites order bits of a
-  // free entry.
-  assign reorder_left = reorder_next & entry_valid;
+  // handshake and the wake term start from flops. An entry whose last copy
+  // is granted in this cycle can still be picked, and its pass only
+  // rewrites order bits of a free entry.
+  assign reorder_left = reorder_next & valid_next;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -952,7 +994,7 @@ module elig_array #(
   assign tick_wake = tick_begin && (((entry_due | scan_hit) & ~entry_eligible) != '0);
 
   assign busy = (offer_phase != '0) || reorder_waiting || (channel_busy != 2'b00) || tick_wake
-             || (grant_valid != 2'b00) || (grant_finished != 2'b00) || spare_valid
+             || (grant_valid != 2'b00) || spare_valid
              || offer_done;
 
 endmodule
