@@ -36,7 +36,7 @@ model:
 # SIGN-OFF
 # Every step runs even when one before it fails, so that one run shows every
 # miss. The target fails at the end if any step failed.
-SIGNOFF_STEPS = flow-drt eco-stage flow-finish seal-fill signoff-run signoff-scripts test-signoff-scripts
+SIGNOFF_STEPS = flow-drt eco-stage antenna-stage flow-finish seal-fill signoff-run signoff-scripts test-signoff-scripts
 
 signoff:
 	@failed=""; \

@@ -21,7 +21,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_PROJECT) -f $(FLOW_HOME)/Makefile 
 ORFS_RUN = $(ORFS) run RUN_LOG_NAME_STEM=$(2) RUN_SCRIPT=$(1)
 
 .PHONY: synth floorplan place place-checks check-floorplan place-image test-check-floorplan \
-        test-place-checks clean-flow eco-stage flow-drt
+        test-place-checks clean-flow eco-stage antenna-stage flow-drt
 
 synth:
 	$(ORFS) synth
@@ -92,4 +92,15 @@ eco-stage: $(ECO_STAMP)
 $(ECO_STAMP): $(FLOW_RESULTS)/5_2_drt.odb
 	ECO_INPUT=$(FLOW_RESULTS)/5_2_drt.odb ECO_OUTPUT=$(FLOW_RESULTS)/5_2_route.odb \
 	  $(call ORFS_RUN,$(FLOW_PROJECT)/flow/eco_stage.tcl,5_2_eco_stage)
+	touch $@
+
+# ANTENNA TOUCH-UP
+# Gate passes on the repaired database, written back in place (flow/antenna_stage.tcl)
+ANTENNA_STAMP = $(FLOW_RESULTS)/5_2_antenna.done
+
+antenna-stage: $(ANTENNA_STAMP)
+
+$(ANTENNA_STAMP): $(ECO_STAMP)
+	ANTENNA_ODB=$(FLOW_RESULTS)/5_2_route.odb \
+	  $(call ORFS_RUN,$(FLOW_PROJECT)/flow/antenna_stage.tcl,5_2_antenna_stage)
 	touch $@
