@@ -1805,31 +1805,53 @@ module egr_tb;
   endtask
 
   // SCHEDULE DENSITY OF THE EDGE BOUND
-  // Window 0 closes both channels from 400 ticks. Window 1 closes A for one tick from spacing ticks
-  // later, and two shuffling windows and a blocking one at 2400 follow on A, so the edge at the end of
-  // window 1 has three windows up to the blocking one and its bound needs a spacing of 5 ticks. B's
-  // next window comes after all of them, so the chip reads the same entries for B while it reads
-  // ahead for A. A longest frame waits for A at the end of window 1 and fits before 2400. From a
-  // spacing of 5 it must start within the edge bound, and a denser schedule is held only to the
-  // windows.
-  task automatic edge_at_density(int spacing);
+  // Window 0 closes both channels from 400 ticks. Window 1 closes A from spacing ticks later, and two
+  // shuffling windows and a blocking one at 2400 follow on A, so the edge at the end of window 1 has
+  // three windows up to the blocking one and its bound needs a spacing of 5 ticks. B's next window
+  // comes after all of them, so the chip reads the same entries for B while it reads ahead for A. A
+  // longest frame waits for A at the end of window 1 and fits before 2400. From a spacing of 5 it
+  // must start within the edge bound, and a denser schedule is held only to the windows. Shuffling
+  // windows of B after window 1, or of A behind the blocking one, add entries that the density
+  // leaves out, and B's next window then moves to 3500.
+  task automatic edge_at_density(int spacing, int closed_ticks = 1, int b_after = 0, int a_behind = 0);
     localparam int LINK = 75;
     localparam int FIRST = 400;
     localparam int BLOCK_START = 2400;
     int unsigned tag;
+    int index;
+    int b_start;
     real cs;
     real edge_ns;
     real gap_end;
     string what;
     what = $sformatf("window end %0d ticks after the window before it", spacing);
+    if (closed_ticks != 1 || b_after != 0 || a_behind != 0)
+      what = $sformatf("%s, window 1 of %0d tick%s", what, closed_ticks, (closed_ticks == 1) ? "" : "s");
+    if (b_after != 0)
+      what = $sformatf("%s, %0d shuffling windows of B after it", what, b_after);
+    if (a_behind != 0)
+      what = $sformatf("%s, %0d shuffling windows of A behind the blocking one", what, a_behind);
+    b_start = (b_after != 0 || a_behind != 0) ? 3500 : BLOCK_START + 200;
 
     // schedule
     window(0, FIRST, FIRST + 2, 1, 1, 0, 0);
-    window(1, FIRST + spacing, FIRST + spacing + 1, 1, 0, 0, 0);
-    window(2, FIRST + spacing + 30, FIRST + spacing + 32, 1, 0, 1, 0);
-    window(3, FIRST + spacing + 60, FIRST + spacing + 62, 1, 0, 1, 0);
-    window(4, BLOCK_START, BLOCK_START + 100, 1, 0, 0, 0);
-    window(5, BLOCK_START + 200, BLOCK_START + 300, 0, 1, 0, 1);
+    window(1, FIRST + spacing, FIRST + spacing + closed_ticks, 1, 0, 0, 0);
+    index = 2;
+    for (int k = 0; k < b_after; k++) begin
+      window(index, FIRST + spacing + closed_ticks + 2 + 4 * k, FIRST + spacing + closed_ticks + 4 + 4 * k, 0, 1, 1, 0);
+      index++;
+    end
+    window(index, FIRST + spacing + 30, FIRST + spacing + 32, 1, 0, 1, 0);
+    window(index + 1, FIRST + spacing + 60, FIRST + spacing + 62, 1, 0, 1, 0);
+    window(index + 2, BLOCK_START, BLOCK_START + 100, 1, 0, 0, 0);
+    index += 3;
+    for (int k = 0; k < a_behind; k++) begin
+      window(index, BLOCK_START + 200 + 30 * k, BLOCK_START + 202 + 30 * k, 1, 0, 1, 0);
+      index++;
+      if (staged.size() >= 32)
+        send_config();
+    end
+    window(index, b_start, b_start + 100, 0, 1, 0, 1);
     send_config();
     schedule_on(0);
     cycle_pulse(0);
@@ -1838,7 +1860,7 @@ module egr_tb;
     // frame waiting at the end of window 1
     wait_until(cycle_time(cs, 5));
     tag = send_frame(LINK, LENGTH_MAX, EXPECT_ADMIT);
-    edge_ns = cycle_time(cs, FIRST + spacing + 1);
+    edge_ns = cycle_time(cs, FIRST + spacing + closed_ticks);
     wait_sent(tag, 0, cycle_time(cs, BLOCK_START) - $realtime);
     if (start_of(tag, 0) >= 0) begin
       gap_end = record_of(tag).end_ns[0] - io_period / 2.0 + GAP_CYCLES * io_period;
@@ -1853,6 +1875,34 @@ module egr_tb;
                first_rise(0, edge_ns - tick_ns) - edge_ns);
     schedule_off();
     drain(5000.0, 100000.0);
+  endtask
+
+  // DENSITY MISSES
+  // Schedules at the density of the edge bound that the chip misses. The run is kept out of the
+  // bench list and ends with BENCH FAIL until the tracker meets them.
+  task automatic run_density_miss();
+    watchdog_ns = 5.0e6;
+    stage_link(75, simple_link(75, 1, 0, 0, 2, 1));
+    send_config();
+
+    // shuffling windows of A behind its blocking window
+    edge_at_density(5, 1, 0, 10);
+    edge_at_density(5, 2, 0, 10);
+    edge_at_density(5, 4, 0, 10);
+    edge_at_density(5, 8, 0, 10);
+    edge_at_density(8, 1, 0, 10);
+    edge_at_density(8, 2, 0, 10);
+    for (int closed_ticks = 1; closed_ticks <= 3; closed_ticks++)
+      edge_at_density(8, closed_ticks, 0, 20);
+
+    // shuffling windows of B after window 1
+    edge_at_density(5, 1, 3, 0);
+    edge_at_density(6, 1, 3, 0);
+    edge_at_density(8, 1, 3, 0);
+    edge_at_density(5, 2, 3, 0);
+    edge_at_density(8, 2, 3, 0);
+    board.final_check(1);
+    window_edge_report();
   endtask
 
   // RESETS
@@ -3290,6 +3340,7 @@ module egr_tb;
       "same_link": run_same_link();
       "backlog": run_backlog();
       "displace": run_displace();
+      "density_miss": run_density_miss();
       default: board.error($sformatf("no run named %s", test));
     endcase
     finish_run();
