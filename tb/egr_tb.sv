@@ -1825,8 +1825,10 @@ module egr_tb;
     real gap_end;
     string what;
     what = $sformatf("window end %0d ticks after the window before it", spacing);
-    if (closed_ticks != 1 || b_after != 0 || a_behind != 0)
-      what = $sformatf("%s, window 1 of %0d tick%s", what, closed_ticks, (closed_ticks == 1) ? "" : "s");
+    if (closed_ticks > 1)
+      what = $sformatf("%s, window 1 of %0d ticks", what, closed_ticks);
+    else if (b_after != 0 || a_behind != 0)
+      what = $sformatf("%s, window 1 of 1 tick", what);
     if (b_after != 0)
       what = $sformatf("%s, %0d shuffling windows of B after it", what, b_after);
     if (a_behind != 0)
