@@ -221,6 +221,10 @@ Runs
        is the one replaced, in every place. No page is lost.
      - R10, displacement of partly granted entries
 
+The run ``density_miss`` is not in the bench list, so neither the bench check
+nor CI runs it. It holds the schedules of Open items that miss the window edge
+bound, with every check of the bench, and is run by hand.
+
 Besides ``+period_ns``, the bench reads ``+test``, ``+seed``, ``+trace``
 (which prints host words and frames) and ``+edge_bound_ns``, which replaces
 the window edge bound and serves only to show that check failing. Together
@@ -639,8 +643,8 @@ What is not checked
   shows at the pins.
 * The window edge bound at the density limit with other than three windows
   up to the blocking one, across a predicted cycle start, or with windows of
-  the other channel among them. The two schedules of Open items that fail
-  the bound are not in the ``windows`` run.
+  the other channel among them. The schedules of Open items that fail the
+  bound are in the pending run ``density_miss``, not in the ``windows`` run.
 * Changes of channels, priority or BAG while a link has frames queued.
 * Windows that run past ``cycle_length`` into the next cycle, and
   ``cycle_start`` pulses shorter than two core cycles.
@@ -711,8 +715,8 @@ Open items
 
 The window edge bound fails on two kinds of schedule that meet the density
 of the Interface note (Window edge at the pins). Both are the density case
-of the ``windows`` run with windows added, B's next window then at 3500
-ticks, and were run with seed 1 on the RTL of d18242e.
+of the ``windows`` run with windows added, and B's next window then at 3500
+ticks.
 
 * Shuffling windows of A follow A's blocking window, and B's next window
   comes after them. While the chip looks for B's next window it steps
@@ -724,22 +728,47 @@ ticks, and were run with seed 1 on the RTL of d18242e.
   A's next window and counts A as closed meanwhile. A window 1 of one tick
   ends before that is done.
 
-================================== ============= ================ =============================
-windows added                      spacing       window 1 lasts   ``tx_en`` after the edge
-================================== ============= ================ =============================
-10 of A behind its blocking window 5 ticks       1, 2, 4, 8 ticks 468.9, 395.1, 258.4, 178.1 ns
-10 of A behind its blocking window 8 ticks       1, 2 ticks       259.9, 194.8 ns
-20 of A behind its blocking window 8 ticks       1, 2, 3 ticks    596.4, 531.7, 464.4 ns
-3 of B after window 1              5, 6, 8 ticks 1 tick           268.8, 255.5, 260.5 ns
-3 of B after window 1              5, 8 ticks    2 ticks          199.1, 186.7 ns
-================================== ============= ================ =============================
+The pending run ``density_miss`` holds these schedules. Its added windows
+last 2 ticks, those of B every 4 ticks from 2 ticks after the end of
+window 1 and those of A every 30 ticks from 2600 ticks. The first figure
+column was taken with seed 1 on the RTL of d18242e, from schedules that
+placed the added windows otherwise. The second is ``density_miss`` with
+seed 1 on a33fe04, whose RTL is that of d18242e.
+
+================================== ============= ================ ============================= =============================
+windows added                      spacing       window 1 lasts   ``tx_en`` after the edge      ``density_miss``
+================================== ============= ================ ============================= =============================
+10 of A behind its blocking window 5 ticks       1, 2, 4, 8 ticks 468.9, 395.1, 258.4, 178.1 ns 407.5, 398.5, 259.0, 200.5 ns
+10 of A behind its blocking window 8 ticks       1, 2 ticks       259.9, 194.8 ns               261.1, 191.2 ns
+20 of A behind its blocking window 8 ticks       1, 2, 3 ticks    596.4, 531.7, 464.4 ns        217.0, 487.1, 458.1 ns
+3 of B after window 1              5, 6, 8 ticks 1 tick           268.8, 255.5, 260.5 ns        211.7, 259.3, 264.2 ns
+3 of B after window 1              5, 8 ticks    2 ticks          199.1, 186.7 ns               199.6, 187.2 ns
+================================== ============= ================ ============================= =============================
 
 The bench allows 217.0 ns. The density rule counts only the channel's own
 windows up to its blocking one, so it covers neither the entries that the
 chip passes for the other channel nor the time after the ending window
-starts.
+starts. With the placement of ``density_miss`` the 5-tick case of the second
+kind stays within the bound, and the 20-window case with a window 1 of one
+tick misses it by less than 0.1 ns.
 
-No run is pending. The ``windows`` run passes on the RTL since the start
+The run ends with ``BENCH FAIL`` until the chip meets these schedules. On the
+bench that ``signoff run signoff/egr_chip.toml --only bench`` builds, from the
+project's root::
+
+   build/signoff/egr_chip/bench/obj/bench +verilator+seed+1 +test=density_miss +period_ns=8.695
+
+On a33fe04 nine of the 14 edges fail, both in the case's own check and in
+the model's edge check. Three of its 18 error lines and its last lines read::
+
+   ERROR 158985.0 ns: window end 5 ticks after the window before it, window 1 of 1 tick, 10 shuffling windows of A behind the blocking one: tx_en on A rose 407.5 ns after the window end, bound 217.0 ns
+   ERROR 1754605.0 ns: window end 6 ticks after the window before it, window 1 of 1 tick, 3 shuffling windows of B after it: tx_en on A rose 259.3 ns after the window end, bound 217.0 ns
+   ERROR 2235965.0 ns: channel A: window end at 1154217.9 ns with a frame waiting, tx_en rose 487.1 ns later, bound 217.0 ns
+   run density_miss: window edge to tx_en: worst 24.35 io cycles (487.1 ns) over 14 edges, bound 10.85 io cycles (217.0 ns)
+   run density_miss: 18 errors
+   BENCH FAIL
+
+The ``windows`` run passes on the RTL since the start
 decision counts the tick between decision and grant and equal eligible times
 become eligible together. The RTL before that change still fails it: a frame
 is granted at a window end when it would cross the next window start by one

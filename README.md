@@ -161,6 +161,8 @@ Open:
   kinds of schedule that meet that density `tx_en` rose up to 596 ns after
   the edge, against 217 ns, because the rule does not count the entries
   that the chip passes for the other channel (Verification, Open items).
+  The run `density_miss`, outside the bench list, repeats those schedules
+  and fails.
 
 One item is a fault of the command rather than of the design: `routing`
 counts the signal ports as nets above Metal5, because each port's only shape
