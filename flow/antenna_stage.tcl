@@ -1,38 +1,77 @@
-# ANTENNA TOUCH-UP ON THE REPAIRED DATABASE
-# The repair's last detailed route can leave a net over the antenna ratio
-# that no repair judged: on the closure run of 7a091f4 the route after the
-# gate step left a bank address register's input at 1.87 times the Metal3
-# limit. Each gate that the check names gets more gate area and the nets are
-# routed again, up to two times. The database is written even when a net is
-# still over, and the stage then fails.
+# TOUCH-UP ON THE REPAIRED DATABASE
+# The repair reads slew and capacitance before its diode repairs, and its
+# last detailed route follows the gate step, so a net can end over the
+# antenna ratio or over a capacitance limit that no reading judged. Each
+# pass mends the antennas by gate area, reads the extracted wires with the
+# diodes, and gives a driver or load that misses a limit a buffer beside it,
+# with the nets routed again. A third reading must find nothing. The
+# database is written even when something is left, and the stage then
+# fails.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design [file tail $::env(ANTENNA_ODB)] 5_1_grt.sdc
 if {![grt::have_routes]} {
   utl::error FLW 47 "$::env(ANTENNA_ODB) holds no global routes"
 }
+set_propagated_clock [all_clocks]
 source $::env(FLOW_DIR)/eco_procs.tcl
 set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
 
 set route_args [list \
-  -output_drc $::env(REPORTS_DIR)/5_route_antenna_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/maze_antenna.log \
+  -output_drc $::env(REPORTS_DIR)/5_route_touch_up_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/maze_touch_up.log \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
   -verbose 1]
-
 set report $::env(REPORTS_DIR)/antenna_stage.log
-set passes 0
-while {$passes < 2 && [check_antennas -report_file $report]} {
-  eco_antenna_gates $report
+
+for {set pass 1} {1} {incr pass} {
+  # ANTENNAS
+  set gate_passes 0
+  while {$gate_passes < 2 && [check_antennas -report_file $report]} {
+    eco_antenna_gates $report
+    detailed_route {*}$route_args
+    incr gate_passes
+  }
+  set over [check_antennas -report_file $report]
+
+  # SLEW AND CAPACITANCE
+  set stem [eco_extract touch_up_$pass]
+  eco_annotate $stem
+  lassign [eco_long_wire_misses 0] drivers loads
+  set misses [expr {[dict size $drivers] + [dict size $loads]}]
+  puts "Touch-up pass $pass: $gate_passes gate passes, $over nets over the antenna ratio,\
+    $misses drivers and loads over a slew or capacitance limit"
+  report_worst_slack -max
+  report_worst_slack -min
+  if {$misses == 0 || $pass == 3} break
+
+  set pins [dict create]
+  foreach net [$block getNets] {
+    dict set pins [$net getName] [eco_net_pins $net]
+  }
+  set movable [dict create]
+  foreach name [eco_long_wires 0.1] {
+    dict set movable $name 1
+  }
+  eco_legalize $movable
+  set reroute {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $pins $name] || [dict get $pins $name] ne [eco_net_pins $net]} {
+      lappend reroute $net
+    }
+  }
+  eco_global_route $reroute congestion_touch_up_$pass
+  puts "Touch-up pass $pass: [dict size $movable] buffers, [llength $reroute] nets rerouted"
   detailed_route {*}$route_args
-  incr passes
 }
-set over [check_antennas -report_file $report]
-puts "Antenna touch-up: $passes passes, $over nets over the ratio"
 
 if {![design_is_routed]} {
   utl::error FLW 48 "the touched-up design has unrouted nets"
 }
 orfs_write_db $::env(ANTENNA_ODB)
-if {$over > 0} {
-  utl::error FLW 49 "$over nets stay over the antenna ratio, see $report"
+if {$over > 0 || $misses > 0} {
+  utl::error FLW 49 "$over nets stay over the antenna ratio and $misses pins over a slew or\
+    capacitance limit, see $report"
 }

@@ -1,3 +1,83 @@
+# EXTRACTION
+# extract_parasitics rewrites the routed wires and drops the router's patches,
+# so it runs in a session of its own on a copy of the database. Sign-off times
+# the slow corner with 12% more wire capacitance and the fast corner with 12%
+# less, and the copy writes one SPEF for each of them. adjust_rc scales the
+# extracted values, not the last adjusted ones.
+proc eco_extract {round} {
+  set stem $::env(OBJECTS_DIR)/5_2_eco_$round
+  write_db $stem.odb
+
+  set tech_lef [open $::env(TECH_LEF)]
+  set tech_text [read $tech_lef]
+  close $tech_lef
+  set cuts {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    set name [$layer getName]
+    if {[$layer getType] ne "CUT"} continue
+    if {![regexp "(?n)^LAYER $name\\s*\$(.*?)^END $name" $tech_text -> body]} continue
+    if {[regexp {(?n)^\s*RESISTANCE\s+([0-9.]+)\s*;} $body -> ohms]} {
+      lappend cuts $name $ohms
+    }
+  }
+
+  set script [open $stem.tcl w]
+  puts $script [list read_db $stem.odb]
+  puts $script [list foreach {layer ohms} $cuts {[[ord::get_db_tech] findLayer $layer] setResistance $ohms}]
+  puts $script "define_process_corner -ext_model_index 0 X"
+  puts $script [list extract_parasitics -ext_model_file \
+    $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules]
+  puts $script "adjust_rc -cc_factor 1.12 -gndc_factor 1.12"
+  puts $script [list write_spef $stem.slow.spef]
+  puts $script "adjust_rc -cc_factor 0.88 -gndc_factor 0.88"
+  puts $script [list write_spef $stem.fast.spef]
+  close $script
+
+  exec [info nameofexecutable] -no_splash -threads $::env(NUM_CORES) -exit $stem.tcl \
+    > $::env(LOG_DIR)/5_2_eco_extract_$round.log 2>@1
+  file delete $stem.odb
+  return $stem
+}
+
+# ANNOTATION
+# Placement estimates go in first and the extracted values over them. A net
+# that repair changes later is then estimated again from its Steiner tree,
+# where it would otherwise be timed with no wire at all (EST-0027).
+proc eco_annotate {stem} {
+  estimate_parasitics -placement
+  read_spef -corner slow $stem.slow.spef
+  read_spef -corner fast $stem.fast.spef
+}
+
+proc eco_estimate_net {net} {
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm eq ""} return
+  set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  if {$pin eq ""} return
+  est::estimate_parasitic_net [lindex [get_nets -of_objects $pin] 0]
+}
+
+# PIN SIGNATURES
+proc eco_net_pins {net} {
+  lmap iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    list [$inst getName] [[$inst getMaster] getName] [[$iterm getMTerm] getName] \
+      [$inst getLocation] [$inst getOrient]
+  }
+}
+
+# GUIDE LENGTH
+# Each guide counts its long side less its short side, which leaves out the
+# via stacks.
+proc eco_guide_length {net} {
+  set length 0
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    incr length [expr {abs([$box dx] - [$box dy])}]
+  }
+  return $length
+}
+
 # REROUTE
 # The incremental global router reroutes a net only where its pins left the
 # global cells that they had when the router started. One standard cell of
@@ -178,4 +258,100 @@ proc eco_antenna_gates {report} {
   eco_legalize $movable
   eco_global_route [lsort -unique $nets] congestion_eco_antenna
   puts "Antenna gates: $resized cells resized, $buffered buffers inserted"
+}
+
+# LONG WIRES
+# repair_design plans its buffers on a net's Steiner estimate, so a net that
+# the router takes round a bank keeps or regains its miss on the extracted
+# values. On the closure run of 02a85bc a second round left an
+# sg13g2_a22oi_1 at 2.69 ns of slew on 907 um of guides. On the closure run
+# of 09afa6c the second round's repair_design put its buffers for eight bank
+# address and write registers at the bank pins, 460 um away across the bank,
+# and the reroute took each driver's wire 1,260 to 1,390 um round the bank,
+# up to 371.5 fF against 300. Each driver whose pin misses on the extracted
+# values, or comes within margin of its limit, therefore gets a buf_8 beside
+# it ahead of repair_design, and the buffer takes over every load, so that
+# the long wire hangs on the buffer. Pads, whose board load sign-off judges
+# on their own tables, and clock nets are left alone.
+#
+# Behind such a buffer the wire alone can still slow the edge past a load's
+# limit: on that run's layout a buf_8 drove 1,411 um round bank 1 to its
+# A_ADDR[5] at 0.61 ns against the SRAM's 0.6. A load that misses its slew
+# limit while its driver meets every limit gets a buf_4 beside it instead.
+proc eco_long_wire_misses {margin} {
+  set report $::env(OBJECTS_DIR)/eco_long_wires.rpt
+  set drivers [dict create]
+  set loads [dict create]
+  foreach corner {slow fast} {
+    report_check_types -max_slew -max_capacitance -max_count 2000 -digits 4 -corner $corner > $report
+    set stream [open $report]
+    set text [read $stream]
+    close $stream
+    foreach line [split $text \n] {
+      if {![regexp {\((VIOLATED|MET)\)\s*$} $line -> state]} continue
+      if {[llength $line] != 5} {
+        utl::error FLW 46 "unparsed line in the slew and capacitance report: $line"
+      }
+      lassign $line name limit value slack
+      if {$state eq "MET" && $slack >= $margin * $limit} continue
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} continue
+      set net [sta::sta_to_db_net [lindex [get_nets -of_objects $pin] 0]]
+      if {$net eq "NULL" || [$net isDoNotTouch] || [$net getSigType] eq "CLOCK" || [llength [$net getBTerms]] > 0} continue
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [string match "PAD*" [[[$driver getInst] getMaster] getType]]} continue
+      if {[get_property $pin direction] eq "input"} {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        dict set loads $name [$inst findITerm [get_property $pin lib_pin_name]]
+      } else {
+        dict set drivers [$net getName] $net
+      }
+    }
+  }
+
+  # A load on a net whose driver is buffered waits for the next round.
+  dict for {name iterm} $loads {
+    if {[dict exists $drivers [[$iterm getNet] getName]]} {
+      dict unset loads $name
+    }
+  }
+  return [list $drivers $loads]
+}
+
+proc eco_long_wire_buffer {master loads location prefix} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign $location x y
+  set buffer [insert_buffer -buffer_cell $master -load_pins $loads \
+    -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+    -buffer_name ${prefix}_ -net_name ${prefix}_net_]
+  set buffer [sta::sta_to_db_inst $buffer]
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+      eco_estimate_net [$iterm getNet]
+    }
+  }
+  return [$buffer getName]
+}
+
+proc eco_long_wires {margin} {
+  lassign [eco_long_wire_misses $margin] drivers loads
+  set buffers {}
+  dict for {name net} $drivers {
+    set driver [$net getFirstOutput]
+    set load_pins {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend load_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    if {[llength $load_pins] == 0} continue
+    lappend buffers [eco_long_wire_buffer sg13g2_buf_8 $load_pins \
+      [lrange [$driver getAvgXY] 1 2] eco_long]
+  }
+  dict for {name iterm} $loads {
+    set load_pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    lappend buffers [eco_long_wire_buffer sg13g2_buf_4 $load_pin \
+      [lrange [$iterm getAvgXY] 1 2] eco_far]
+  }
+  return $buffers
 }
