@@ -32,10 +32,15 @@ BEOL_LAYERS = {8, 9, 10, 19, 29, 30, 41, 49, 50, 66, 67, 125, 126, 133, 134}
 # Spacings carry a margin over the deck's MFil.c (0.42), TM1Fil.c and
 # TM2Fil.c (3.0), AFil.c, AFil.d, AFil.i, GFil.d and GFil.e (at most 1.5),
 # and TM1Fil.d (4.9 from TRANS). The TopMetal spacing is 3.1 because fill at
-# exactly 3.0 gives stray markers.
+# exactly 3.0 gives stray markers. Metal1 to Metal3 keep only 0.01 um of
+# margin, since between routed wires every hundredth counts: with 0.45 and
+# four passes of the 1.0 um tiles, the window from (1200, 1600) to
+# (2000, 2400) um over the array held 24.96% of Metal2 on the closure run
+# of 70a8ede, under the 25% of M2Fil.h, and 25.04% with 0.43.
 SEAL_MARGIN = 6.0
 FEOL_SPACING = 1.6
 METAL_SPACING = 0.45
+DRAWN_METAL_SPACING = 0.43
 TOP_METAL_SPACING = 3.1
 TRANS_SPACING = 5.0
 
@@ -51,11 +56,11 @@ TOP_METAL_TILES = [(5.0, 10.0, 8.2, 13.2)]
 # leaves of METAL_SPACING, so that no tile comes closer to the metal than
 # that. The 1.2 um pass is left out, since it fits once in the 3.34 um
 # between two rails where the 1.0 um pass fits twice. The 1.0 um pass runs
-# three times because fill_region takes one grid origin per polygon, so in a
+# four times because fill_region takes one grid origin per polygon, so in a
 # polygon that spans many routing channels most of them miss that grid in
 # the first round.
 DRAWN_METALS = {"Metal1", "Metal2", "Metal3"}
-DRAWN_METAL_TILES = [(3.0, 3.0, 4.2, 4.2)] + [(1.0, 1.0, 1.44, 1.44)] * 3
+DRAWN_METAL_TILES = [(3.0, 3.0, 4.2, 4.2)] + [(1.0, 1.0, 1.44, 1.44)] * 4
 
 # Each Activ tile carries a GatPoly strip across it, ending 0.3 past its
 # edges (GFil.j asks 0.18), with 0.9 between strips of adjacent tiles (GFil.c
@@ -261,6 +266,8 @@ metal_keepout = layer_obstacles([TRANS]).sized(um(TRANS_SPACING)) + layer_obstac
 for name, number in METALS.items():
     top_metal = name.startswith("TopMetal")
     spacing = TOP_METAL_SPACING if top_metal else METAL_SPACING
+    if name in DRAWN_METALS:
+        spacing = DRAWN_METAL_SPACING
     area = fill_area - metal_keepout
     if number in (8, 10, 30, 50):
         area -= db.Region(keepout_box)
