@@ -72,6 +72,13 @@ age repairs alone         22e7dec  placement   -0.541   -1.9       -0.694       
 CI dry run                d31d60c  placement   -0.563   -3.9       -0.698       not routed --    56,429 cells, 1.102 mm2
 closure run 6 (stopped)   b326074  global rt   -0.517   --         -0.433       0          --    three repairs of 66b7aba
 closure run 6 (stopped)   b326074  post-route  -0.11    -0.11      0.00         0          --    third round's read, not ended
+closure run 7, try 1      d18242e  post-route  +0.16    0.00       0.00         0          --    EST-0104 in the gate step
+closure run 7, try 2      800f91f  post-route  +0.08    0.00       0.00         0          --    flow's read with the diodes
+closure run 7, try 2      800f91f  sign-off    +0.079   0.00       +0.001       0          1     65,675 cells, 1.359 mm2
+bookkeeping a cycle later b8fd999  placement   +0.212   0.0        -0.699       not routed --    own folder, two threads
+CI dry run                1b3134c  placement   +0.212   0.0        -0.699       not routed --    56,477 cells, 1.105 mm2
+closure run 7             70a8ede  post-route  +0.08    0.00       0.00         0          --    touch-up stage's read
+closure run 7, try 3      70a8ede  sign-off    +0.081   0.00       +0.001       0          --    stopped before DRC and LVS
 ========================= ======== =========== ======== ========== ============ ========== ===== ======================
 
 The full pass ran the flow of 0fd2e1b on the RTL of ff6e3e4 (the runs
@@ -105,7 +112,11 @@ ci`` on a clean clone with an empty home folder, and so is that of
 d31d60c, whose RTL and flow are those of b326074. The placement of the age
 repairs alone (22e7dec, six threads) is ``make place`` beside them.
 Closure run 6 was stopped in its post-route repair at the end of the
-session (Closure run of b326074).
+session (Closure run of b326074). Closure run 7 took its databases up to
+detailed route and ran the steps after it on four commits, each mending
+what the one before left (Closure run of 92fcd2e). The trial of b8fd999
+placed the grant bookkeeping a cycle later in a folder of its own at two
+threads, and the CI dry run of 1b3134c has the same RTL and flow.
 
 From commit a5c6229 on, placement and global route read the wire RC fitted
 to sign-off's extraction, which is about 0.5 ns more pessimistic at
@@ -129,6 +140,7 @@ release layout, Always-on clock branch, Hold repair at global route, Release
 1.0 with its generated power tables (Workload power) and pinout (Pinout of
 release 1.0), Clock leaf drivers, Closure run of 02a85bc, Closure run of
 09afa6c, Closure run of 1778902, Closure run of 1bdba35 (release 1.1),
-Closure run of 66b7aba (the mended RTL), Closure run of b326074 (stopped). The
+Closure run of 66b7aba (the mended RTL), Closure run of b326074 (stopped),
+Closure run of 92fcd2e (release 1.2). The
 split always-on head is a tree-stage trial on the placed database of
 closure run 3 (Always-on clock branch).
