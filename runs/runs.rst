@@ -138,7 +138,7 @@ Wire parasitics and repair on the final guides, Quarter-load power, Metal
 fill over the logic, Second release run, Workload power on the repaired
 release layout, Always-on clock branch, Hold repair at global route, Release
 1.0 with its generated power tables (Workload power) and pinout (Pinout of
-release 1.0), Clock leaf drivers, Closure run of 02a85bc, Closure run of
+release 1.2, the same since release 1.0), Clock leaf drivers, Closure run of 02a85bc, Closure run of
 09afa6c, Closure run of 1778902, Closure run of 1bdba35 (release 1.1),
 Closure run of 66b7aba (the mended RTL), Closure run of b326074 (stopped),
 Closure run of 92fcd2e (release 1.2). The
