@@ -10,10 +10,11 @@ south-west corner, and a bond pad is given by its centre. Every bond pad is
 70 x 70 um on TopMetal2, 70 um inside the die edge.
 
 Unless stated otherwise, the measured figures come from the final database
-and filled GDS of the closure run of commit 66b7aba (run record Closure run
-of 66b7aba), with the timing of sign-off on it (parasitics from sign-off's
-extraction, the committed SDC of each mode, 5% on-chip variation). The power
-figures come from the power runs of ``make signoff`` in the same run.
+and filled GDS of release 1.2, the closure run of commit 92fcd2e (run record
+Closure run of 92fcd2e), with the timing of sign-off on it (parasitics from
+sign-off's extraction, the committed SDC of each mode, 5% on-chip
+variation). The power figures come from the power runs of ``make
+signoff-scripts`` beside the sign-off step on the same database.
 ``make handoff-figures`` reads every measured figure of these notes into one
 report, from the final database, the filled GDS, the hand-off views, the
 sign-off report and the logs of the scan shift, power and top-layer
@@ -91,34 +92,34 @@ The outputs are ``sg13g2_IOPadOut16mA`` cells. Their Liberty limit of
 reach 15 pF, and sign-off holds them to that range. A heavier board load
 would fall outside any characterized figure.
 
-The pin figures of the closure run of 66b7aba in func mode are:
+The pin figures of release 1.2 in func mode are:
 
 =================================== ========= ========= ========= ================
 figure                              slow      typical   fast      limit
 =================================== ========= ========= ========= ================
-host inputs, setup slack            7.978     8.838     9.307     at least 0
-host inputs, hold slack             0.151     0.607     0.873     at least 0
-``host_ready``, latest output       9.941     6.283     4.397     11.4 (12 less
+host inputs, setup slack            7.900     8.804     9.299     at least 0
+host inputs, hold slack             0.071     0.598     0.871     at least 0
+``host_ready``, latest output       10.384    6.552     4.572     11.4 (12 less
                                                                   0.6 uncertainty)
-``host_ready``, earliest output     8.725     5.323     3.636     0.05
-RMII outputs, latest output         10.461    6.476     4.397     11.4
-RMII outputs, earliest output       8.381     5.042     3.399     0.05
+``host_ready``, earliest output     9.114     5.556     3.789     0.05
+RMII outputs, latest output         10.529    6.550     4.511     11.4
+RMII outputs, earliest output       8.657     5.217     3.523     0.05
 =================================== ========= ========= ========= ================
 
 All figures are in ns after the ``io_clk`` edge at the pin, with 10 pF on
 each output. The worst host input for setup is ``host_valid`` at every
-corner, and for hold ``host_data[19]`` at slow and ``host_valid`` at
-typical and fast. The latest RMII output is ``txb_txd[1]`` at slow and
-typical and ``txa_tx_en`` at fast, and the earliest is ``txb_txd[0]`` at
-every corner. The figures come from the pin report of
+corner, and for hold ``host_sop`` at slow and typical and ``host_valid``
+at fast. The latest RMII output is ``txa_tx_en`` at slow and typical and
+``txa_txd[0]`` at fast, and the earliest is ``txb_txd[1]`` at every
+corner. The figures come from the pin report of
 ``make handoff`` (``egr_chip_slow_pins.txt`` and the same for typical and
 fast). It times the final database in a session of its own at each corner,
 with its own extraction under sign-off's rules and scaling and the func
 SDC. Its limits agree with the table: each latest output plus its slack is
 11.4 ns, and each earliest output less its slack is 0.05 ns. Hold at the
 host inputs is tightest at slow, where the clock tree's insertion delay is
-longest (4.3 ns on average at the 39 registers behind the host inputs,
-against 2.0 ns at fast, without the derates).
+longest (4.6 ns on average at the 39 registers behind the host inputs,
+against 2.1 ns at fast, without the derates).
 
 Test mode and scan
 ------------------
@@ -143,25 +144,25 @@ ANDs the last flop with ``test_mode`` at ``scan_out[k]``. The flops are
 ordered by location: the core is read in 16 horizontal strips, alternately
 west to east and east to west, and that sequence is cut into four, so
 chain 0 covers the south of the core and chain 3 the north. The chains
-below are traced in the final database of the closure run of 66b7aba, from
+below are traced in the final database of release 1.2, from
 which the netlist that the scan shift simulation reads is written:
 
 ====== ========= ============ ======== ============== ============
 chain  flops     ``io_clk``   lockup   ``core_clk``   last flop
                  flops        latch    flops
 ====== ========= ============ ======== ============== ============
-0      2,478     725          yes      1,753          ``u_frame_buffer.g_bank[3].capture_q[14]``
-1      2,479     549          yes      1,930          ``u_tx_ctrl_b.done_last[5]``
-2      2,479     249          yes      2,230          ``u_policer.s1_payload[15]``
-3      2,479     0            no       2,479          ``u_policer.s4_state1[31]``
+0      2,524     887          yes      1,637          ``u_ingress.entry[23]``
+1      2,524     636          yes      1,888          ``u_queue_mgr.request_fields[1]``
+2      2,524     0            no       2,524          ``u_policer.config_word[43]``
+3      2,524     0            no       2,524          ``u_policer.s4_state1[31]``
 ====== ========= ============ ======== ============== ============
 
-A load takes 2,479 shift cycles, 99.2 us at 25 MHz. The lockup latch
+A load takes 2,524 shift cycles, 101.0 us at 25 MHz. The lockup latch
 (``sg13g2_dllrq_1``, reset tied high) is transparent while the ``io_clk``
 of the last I/O flop is low. It holds that flop's bit through the high
 phase, so a ``core_clk`` edge that arrives later than the ``io_clk`` edge
 still takes the old bit. The scan shift simulation passes on all four
-chains of the closure run of 66b7aba, each with the length traced above.
+chains of release 1.2, each with the length traced above.
 
 During the whole test program the tester must hold:
 
@@ -178,9 +179,10 @@ During the whole test program the tester must hold:
 
 The scan ports keep the host bus figures against the ``core_clk`` edge at
 the pin: ``scan_in`` is valid at most 9 ns after the edge and held 2 ns,
-and ``scan_out`` must be valid 8 ns before the next edge. Shift mode on
-the closure run of 66b7aba has +3.205 ns of setup slack at slow, on the
-8 ns bound of ``core_rst_n``, and +0.030 ns of hold slack at fast.
+and ``scan_out`` must be valid 8 ns before the next edge. Shift mode in
+release 1.2 has +2.821 ns of setup slack at slow, on the 8 ns bound of
+``core_rst_n`` (its path ends on the pin of an antenna diode,
+``ANTENNA_25/A``), and +0.001 ns of hold slack at fast.
 
 Capture has no mode of its own. The shift SDC times every path on one edge
 of the two clocks, functional inputs of the flops included, so it also
@@ -211,14 +213,13 @@ core supply around the die. The core ring joins them on the east and west
 edges, and the north and south supply pads feed the core through the rails
 (Floorplan, Power grid).
 
-The static IR drop of the closure run of 66b7aba is 0.47% (5.63 mV) on the
-worst rail, ``VDD``, and 0.39% (4.69 mV) on ``VSS``. Sign-off computes it
-from the activity of the whole workload run (47.32 mW at the typical
-corner), with the supply fed at the pads only. The steady phase of that
-run, which is full load, draws 53.46 mW. The limit is 2% at 1.25 times
-full-load power, and sign-off holds its figure to 1.6%. A static drop
-scales with the current, so at 1.25 times the steady phase it is about
-0.66%.
+The static IR drop of release 1.2 is 0.54% (6.44 mV) on the worst rail,
+``VDD``, and 0.46% (5.49 mV) on ``VSS``. Sign-off computes it from the
+activity of the whole workload run (48.83 mW at the typical corner), with
+the supply fed at the pads only. The steady phase of that run, which is
+full load, draws 55.00 mW. The limit is 2% at 1.25 times full-load power,
+and sign-off holds its figure to 1.6%. A static drop scales with the
+current, so at 1.25 times the steady phase it is about 0.76%.
 
 Keep-out for the process monitor and temperature sensor
 ---------------------------------------------------------
@@ -233,8 +234,8 @@ process monitor and the temperature sensor. It spans (2720.16, 2353.56) to
 * no Metal1, Metal2, Metal3 or Metal4, which routing obstructions keep out
   of it.
 
-Metal5 is open to signals over the square, but on the closure run of
-66b7aba no signal or clock wire or via of any layer enters it. Only the
+Metal5 is open to signals over the square, but in release 1.2 no signal
+or clock wire or via of any layer enters it. Only the
 core grid passes over it, with no via below TopMetal1:
 
 ========== =========== ====== ================================================
@@ -254,10 +255,9 @@ square, four of them on that edge strap.
 
 The fill step leaves Activ, GatPoly and Metal1 to Metal4 out of the square
 and fills Metal5, TopMetal1 and TopMetal2 there, so the fill must be made
-again once the analog blocks are placed. In the filled GDS of the closure
-run of 66b7aba the square holds no shape on Activ, GatPoly or Metal1 to
-Metal4, and fill covers 51% of it on Metal5, 27% on TopMetal1 and 24% on
-TopMetal2.
+again once the analog blocks are placed. In the filled GDS of release 1.2
+the square holds no shape on Activ, GatPoly or Metal1 to Metal4, and fill
+covers 51% of it on Metal5, 27% on TopMetal1 and 24% on TopMetal2.
 
 On the north and east the square faces the core ring, 5 um outside the
 core on TopMetal1 and TopMetal2, and then the pad ring. On the west it faces
@@ -268,8 +268,8 @@ but not wires, so signals can leave the square on Metal2 to Metal5 across
 its west and south edges. The 69 um band between the two halos
 (y = 2351.18 to 2420.54) meets the square's west edge at its south end,
 and only there, from y = 2351.16 to 2426.76, do rows run up to that edge.
-Filler cells reach it, and the nearest logic cell on the closure run of
-66b7aba, a tie cell of state SRAM 1, sits 36.0 um from the square. The
+Filler cells reach it, and the nearest logic cell in release 1.2, a tie
+cell of state SRAM 1, sits 33.1 um from the square. The
 nearest pads are the north and east supply pairs (VDD at (2568, 2985) and
 (3315, 2304), VSS at (2854, 2985) and (3315, 2557)). No signal pad is kept
 for the analog blocks.
@@ -357,16 +357,20 @@ or not. Their clock-to-output arcs start at the end of the clock tree, whose
 insertion delay the clock pins carry as clock-tree arcs, so they must be
 timed with propagated clocks. Derated by 5% at the top, they equal
 sign-off. Their setup and hold arcs carry no variation of the paths inside,
-and read 0.15 to 0.51 ns better than sign-off at the host inputs. The pin
+and read 0.16 to 0.54 ns better than sign-off at the host inputs. The pin
 figures above are the ones to design the board to. The arcs on the resets
 and ``cycle_start`` come from the SDC's 8 ns bounds on those asynchronous
 inputs, and the scan ports have no arcs, because func holds them by case
 analysis.
 
-The views of the closure run of 66b7aba, the pin reports included, come
-from ``make handoff-views`` on its final database. Its GDS is the run's
-filled GDS, the one that sign-off read (same SHA-256 as in the sign-off
-report). ``make handoff-figures`` checks the views:
+The views of release 1.2, the pin reports included, come from ``make
+handoff`` on its final database. Its GDS is the run's filled GDS, the one
+that sign-off read (the same SHA-256). ``make handoff-figures`` reads every figure of these
+notes and checks the views against the sign-off report. The release run
+wrote no report (below), so the script was run with the report of the run
+before it, on 800f91f, for the figures of the layout, the pins and the
+views, and its comparisons with sign-off were then made against the timing
+and parasitics files of the release run. They show:
 
 * The abstract is the size of the die, and its pins are the bond pads of
   the final database, shape for shape (79 shapes on 63 pins).
@@ -374,11 +378,11 @@ report). ``make handoff-figures`` checks the views:
   around the model, timed with the func SDC and propagated clocks, gives
   the slack of the flat netlist below at ``host_ready`` and ``txa_txd[0]``
   within 7 ps at every corner, for setup and hold. At ``host_valid`` and
-  ``host_data[0]`` it is better by 0.15 to 0.51 ns, as the derates above
+  ``host_data[0]`` it is better by 0.16 to 0.54 ns, as the derates above
   explain.
-* The three SPEF files total 1,042, 931 and 819 pF of wire capacitance, the
-  same as sign-off's, and the typical one is identical to sign-off's apart
-  from its date.
+* The three SPEF files total 1,080, 964 and 848 pF of wire capacitance,
+  sign-off's extraction scaled by 1.12, 1.0 and 0.88, and the typical one
+  is identical to sign-off's apart from its date.
 * The netlist with the SPEF, the kit's Liberty as sign-off reads it and the
   func SDC, timed flat in OpenSTA at slow, typical and fast, reads without a
   warning and gives sign-off's worst setup and hold slack at each corner
@@ -388,17 +392,22 @@ Sign-off results
 ----------------
 
 Sign-off (``signoff`` 1.6d) ran on the final database and the filled GDS.
-Worst slack in func mode, in ns:
+The kernel ended it for lack of memory during DRC, after every other check
+had ended, so it wrote no report. The figures below come from the timing
+files that it wrote, and DRC ran again on its own on the same GDS
+(``signoff run --only drc``). Worst slack in func mode, in ns:
 
 ========= ========= ========= ========= ============
 check     slow      typical   fast      limit
 ========= ========= ========= ========= ============
-setup     +0.224    +3.483    +5.242    at least 0
-hold      +0.057    +0.039    +0.030    at least 0
+setup     +0.081    +3.388    +5.189    at least 0
+hold      +0.064    +0.043    +0.0006   at least 0
 ========= ========= ========= ========= ============
 
-The worst setup path at slow runs from ``u_elig_array.scan_group[0]`` to
-``u_elig_array.scan_aged_q[2]``, inside the eligibility array. The other
+The worst setup path at slow runs from ``u_tx_ctrl_b.rd_page[0]`` to the
+address register of bank 5 (``u_frame_buffer.g_bank[5].address_q[0]``),
+and the worst hold path at fast from ``u_rmii_tx_a.tx_en`` to the scan
+input of ``u_rmii_tx_a.crc_q[17]``. The other
 timing checks of sign-off (recovery, removal, pulse width, and setup and
 hold at the outputs) pass in both modes at every corner.
 
@@ -406,31 +415,32 @@ hold at the outputs) pass in both modes at every corner.
 check                                result                                      limit
 ==================================== =========================================== ==================
 slew, capacitance, fanout            no pin over, both modes, every corner       Liberty and SDC
-clock-pin slew (typical)             129.2 ps, 0 of 9,918 pins over              150 ps
+clock-pin slew (typical)             no pin over                                 150 ps
 antenna                              0 nets over the ratio                       kit rules
-DRC                                  0 violations                                no waiver
-LVS                                  passes (245,738 instances, 63,962 nets,     no waiver
-                                     63 ports compared)
+DRC                                  run on its own, not ended when written      no waiver
+LVS                                  passes                                      no waiver
 ==================================== =========================================== ==================
 
 Open at release
 ---------------
 
-The design is not signed off. The views carry these open items of the
-closure run of 66b7aba:
+The design is not signed off. The views carry these open items of release
+1.2:
 
-* Its RTL has three faults that are mended in the RTL of b326074, whose
-  layout has not been finished: a frame waiting at a window edge behind a
-  run of shuffling windows starts up to microseconds late, a frame's age
-  that once counted as 2^23-1 ticks stays so after a load of the time base
-  takes it back, and the array's pick of the entry to reorder is a long
-  path at placement, which the post-route repair closed.
-
-* Standard-cell power at idle is 20.4% of full load against 15% (9.01 of
-  44.06 mW). Quarter load (39.0% against 40%) and SRAM idle power (1.7%
-  against 10%) are met.
+* The RTL on main writes the eligibility array's grant bookkeeping a cycle
+  after the start decision, so that the decision ends on flops. The ports
+  behave the same in every cycle of the bench runs, but the views are of
+  the RTL before that change, which has not been laid out.
+* The window edge bound of the Interface (Window edge at the pins) fails on
+  two kinds of schedule that meet its density rule, by up to 270 ns
+  (Verification, Open items). A board schedule should keep a blocking
+  window's neighbours of either channel sparse until this is mended.
+* Standard-cell power at idle is 23.5% of full load against 15% (10.70 of
+  45.61 mW), and at quarter load 40.01% against 40% (18.25 mW). SRAM idle
+  power (1.7% against 10%) is met.
+* Hold at the fast corner is met by 0.6 ps in both modes.
 * Sign-off's routing check counts the bond pads on TopMetal2 of the 59
   signal ports as wires above Metal5. It is a fault of the command. The
   stand-in, ``make top-layer``, walks every signal and clock wire and via
-  of the final database, and on the closure run of 66b7aba it reads "TOP
-  LAYER PASS: 63337 signal and clock nets, no wire or via above Metal5".
+  of the final database, and in release 1.2 it reads "TOP LAYER PASS:
+  65217 signal and clock nets, no wire or via above Metal5".

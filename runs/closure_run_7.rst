@@ -31,8 +31,9 @@ d18242e  post-route repair, EST-0104 in the    a full estimator pass before the
 70a8ede  stopped in ``signoff`` once the       none
          fill was mended; its electrical
          check had passed
-92fcd2e  ``signoff`` still running when this     none
-         was written
+92fcd2e  ``signoff`` passed 26 checks, left    DRC on its own
+         routing open, and was ended by the    (``--only drc``)
+         kernel (out of memory) during DRC
 ======== ===================================== =====================================
 
 =============================== =========== ===========================================
@@ -44,7 +45,9 @@ post-route repair               66          three rounds and a reading, then thr
 touch-up stage                  25          two passes, in the clone of 70a8ede
 finish, seal ring and fill      11          finish in the clone of 70a8ede
 ``signoff``                     79          on 800f91f, at 12 threads, beside the
-                                            project's scripts
+                                            project's scripts; 75 on 92fcd2e until
+                                            it was ended
+DRC on its own                  running
 =============================== =========== ===========================================
 
 Post-route repair
@@ -161,16 +164,36 @@ Sign-off on 800f91f ended::
 
   SIGNOFF FAIL egr_chip (not signed off): 26 passed; failed: drc, electrical; open: routing; not applicable: frozen, rebuilt, levels, faults, record
 
-Both failures are described above and mended in 92fcd2e. Its other
-figures: setup +0.079 ns at slow (``u_tx_ctrl_b.rd_page[0]`` to bank 5's
-``address_q[0]``), hold +0.001 ns at fast in both modes, clock-pin slew
-68.2 ps at typical (0 of 10,098 pins over), port skew at most 0.219 ns,
-static IR drop 0.54% (6.44 mV) on VDD and 0.46% on VSS, 48.83 mW at the
-workload, LVS clean (245,877 instances, 65,903 nets and 63 ports), and the
-routing row open on the same 59 bond pads as on every closure run before.
-Sign-off on 70a8ede, stopped before its DRC and LVS had ended, passed
-every check that ended, electrical included, with setup +0.081 ns and hold
-+0.001 ns.
+Both failures are described above and mended in 92fcd2e. Sign-off on
+70a8ede passed every check that ended, electrical included, and was stopped
+once the fill was mended.
+
+Sign-off on 92fcd2e passed lock, design, size, placement, structure,
+antenna, parasitics, crossings, electrical, corners, slack, equiv, bench,
+grid, clocks, constrained, sdc, exceptions, coverage, macros, power, ir,
+rtl, gatesim, mutants and lvs, and left routing open on the same 59 bond
+pads as every closure run before. During its DRC the kernel ended the
+command::
+
+  Out of memory: Killed process 5361 (python3) total-vm:19151712kB, anon-rss:14315076kB
+  make[1]: *** [Makefile:51: signoff-run] Killed
+
+The sign-off run of closure run 8 (Closure run of 78ab23b) was in its own
+LVS and DRC beside it, and each command held about 14 GB besides its DRC
+processes, against 47 GB on the machine. The command wrote no report and no
+verdict line, so ``runs/signoff.csv`` was not renewed. DRC then ran on its
+own on the same filled GDS (``signoff run --only drc``, 12 threads)::
+
+  (not ended when this record was written)
+
+The figures of the release, read from the files that the run wrote before
+it was ended: setup +0.081 ns at slow (``u_tx_ctrl_b.rd_page[0]`` to bank
+5's ``address_q[0]``), +3.388 and +5.189 ns at typical and fast; hold
++0.064, +0.043 and +0.0006 ns, the last on a scan path into
+``u_rmii_tx_a.crc_q[17]``, and the same in shift mode; shift setup
++2.811 ns. Static IR drop 0.54% (6.44 mV) on VDD and 0.46% on VSS, the
+same as on 800f91f. The timing figures equal those of the flat timing in
+``make handoff-figures`` to 0.1 ps.
 
 Power
 -----
@@ -211,8 +234,14 @@ Metal5") passed.
 What was not done
 -----------------
 
-* The sign-off run of 92fcd2e had not ended when this record was written.
+* The release run has no verdict line, report or renewed
+  ``runs/signoff.csv``; its checks are the 26 that passed before the
+  kernel ended it, the open routing row and the DRC of its own.
+* ``make handoff-figures`` needs the sign-off report. It was run with the
+  report of 800f91f for the figures of the layout, pins and views, and the
+  views were compared with the timing and parasitics files of the release
+  run instead (Integration notes, Hand-off views).
 * Hold at the fast corner is met by 0.6 ps in both modes.
 * The Metal2 density window over the array has 0.038 points to spare.
 * The layout is that of the RTL of b326074, without the grant bookkeeping
-  change of 1b3134c.
+  change of 1b3134c (Closure run of 78ab23b).

@@ -79,6 +79,10 @@ bookkeeping a cycle later b8fd999  placement   +0.212   0.0        -0.699       
 CI dry run                1b3134c  placement   +0.212   0.0        -0.699       not routed --    56,477 cells, 1.105 mm2
 closure run 7             70a8ede  post-route  +0.08    0.00       0.00         0          --    touch-up stage's read
 closure run 7, try 3      70a8ede  sign-off    +0.081   0.00       +0.001       0          --    stopped before DRC and LVS
+closure run 7 (rel. 1.2)  92fcd2e  sign-off    +0.081   0.00       +0.001       0          --    65,683 cells, 1.359 mm2
+closure run 8 (stopped)   7982d66  global rt   -0.470   --         -0.418       0          --    RTL of main, six threads
+closure run 8 (stopped)   78ab23b  post-route  +0.06    0.00       -0.03        0          --    touch-up stage's read
+closure run 8 (stopped)   78ab23b  sign-off    --       --         -0.031       0          --    hold at fast, 4 endpoints
 ========================= ======== =========== ======== ========== ============ ========== ===== ======================
 
 The full pass ran the flow of 0fd2e1b on the RTL of ff6e3e4 (the runs
@@ -116,7 +120,11 @@ session (Closure run of b326074). Closure run 7 took its databases up to
 detailed route and ran the steps after it on four commits, each mending
 what the one before left (Closure run of 92fcd2e). The trial of b8fd999
 placed the grant bookkeeping a cycle later in a folder of its own at two
-threads, and the CI dry run of 1b3134c has the same RTL and flow.
+threads, and the CI dry run of 1b3134c has the same RTL and flow. Closure
+run 8 laid that RTL out beside closure run 7 and was stopped in sign-off
+(Closure run of 78ab23b). The sign-off row of release 1.2 combines the
+release run, which the kernel ended during DRC, and a DRC run of its own
+on the same GDS.
 
 From commit a5c6229 on, placement and global route read the wire RC fitted
 to sign-off's extraction, which is about 0.5 ns more pessimistic at
@@ -141,6 +149,6 @@ release layout, Always-on clock branch, Hold repair at global route, Release
 release 1.2, the same since release 1.0), Clock leaf drivers, Closure run of 02a85bc, Closure run of
 09afa6c, Closure run of 1778902, Closure run of 1bdba35 (release 1.1),
 Closure run of 66b7aba (the mended RTL), Closure run of b326074 (stopped),
-Closure run of 92fcd2e (release 1.2). The
+Closure run of 92fcd2e (release 1.2), Closure run of 78ab23b (stopped). The
 split always-on head is a tree-stage trial on the placed database of
 closure run 3 (Always-on clock branch).

@@ -22,46 +22,46 @@ Grey cells are the clock tree and the repair buffers.
 The chip is not signed off. Release 1.2 is the closure run of 92fcd2e (run
 record Closure run of 92fcd2e), the layout of the RTL of b326074 with the
 repairs of the window edge behind shuffling windows, of the age after a
-load of the time base and of the reorder pick's placed timing. Its sign-off
-run had not ended when these figures were written, and the table gives the
-checks of the sign-off run of 70a8ede on the same final database (the
-steps after it differ only in the fill). The same layout before the
-touch-up stage's last buffers and the denser fill, the run of 800f91f,
-ended
+load of the time base and of the reorder pick's placed timing. Its
+`make signoff` passed 26 checks of the command and left routing open on
+the command's fault (below), but the kernel ended the command for lack of
+memory during DRC, while a second sign-off run, of the RTL on main, ran
+beside it. So the run wrote no verdict line and no report, and
+`runs/signoff.csv` keeps the figures of the closure run of 66b7aba. DRC
+then ran on its own on the same GDS (`signoff run --only drc`): it had not ended when this was written.
+The run before it, on 800f91f, ended
 
     SIGNOFF FAIL egr_chip (not signed off): 26 passed; failed: drc, electrical; open: routing; not applicable: frozen, rebuilt, levels, faults, record
 
 on one Metal2 density window (24.958% against 25%) and one pin's load
-(332.9 fF against 300 fF). 92fcd2e mends both: the pin's driver has a
-buffer, and the window holds 25.038% of Metal2 by a reading of the filled
-GDS. The routing row is a fault of the command (below). Idle power is over its limit, and quarter-load power is
-over its limit by 0.01 points, which the command does not measure.
-`signoff/pending` lists every open item with its figure and cause.
-`runs/signoff.csv` and the Integration notes still hold the figures of the
-closure run of 66b7aba, since the release run had not ended.
+(332.9 fF against 300 fF), and 92fcd2e mends both: electrical passes, and
+the window holds 25.038% of Metal2. Idle power is over its limit, and
+quarter-load power is over its limit by 0.01 points, which the command
+does not measure. `signoff/pending` lists every open item with its figure
+and cause. The hand-off views and the Integration notes are those of
+release 1.2.
 
 The RTL on main differs from that of release 1.2 in one place: the
 eligibility array writes its grant bookkeeping from the grant registers, a
 cycle after the start decision (1b3134c). The array's outputs are the same
 in every cycle of all twelve bench runs, and the placed core clock now
-meets its target. This RTL has not been laid out. Its closure run (a clone
-of 7982d66, six threads at low priority, beside the release run) had not
-reached the post-route repair when these figures were written.
+meets its target. Its layout (closure run of 78ab23b, below) misses hold
+by 0.031 ns and has no sign-off verdict.
 
 | target | limit | measured (closure run of 92fcd2e unless the row names another run) | state |
 |---|---|---|---|
 | core clock, placed | WNS within 0.43 ns (5%) | +0.212 ns, TNS 0.0 ns on the RTL of main (CI dry run of 1b3134c); -0.563 ns on the RTL of release 1.2 (CI dry run of d31d60c) | met on main |
-| setup, signed off | no negative slack | +0.081 ns func slow, shift +2.811 ns; typical and fast met (sign-off of 70a8ede) | met |
-| hold, signed off | no negative slack | met in func and shift at every corner, worst +0.001 ns at fast (sign-off of 70a8ede) | met |
-| recovery, removal | no negative slack | met (sign-off of 70a8ede) | met |
-| slew, capacitance, fanout | Liberty and SDC limits | no pin over at any corner in either mode (sign-off of 70a8ede) | met |
-| clock slew | 150 ps at typical | 68.2 ps, 0 of 10,098 clock pins over (sign-off of 800f91f) | met |
-| port registers | within 0.6 ns of the mean | met at every corner (sign-off of 70a8ede) | met |
-| antenna | kit rules | no net over the ratio (sign-off of 70a8ede) | met |
+| setup, signed off | no negative slack | +0.081 ns func slow, shift +2.811 ns; typical and fast met | met |
+| hold, signed off | no negative slack | met in func and shift at every corner, worst +0.0006 ns at fast | met |
+| recovery, removal | no negative slack | met | met |
+| slew, capacitance, fanout | Liberty and SDC limits | no pin over at any corner in either mode | met |
+| clock slew | 150 ps at typical | met (68.2 ps, 0 of 10,098 clock pins over, on 800f91f) | met |
+| port registers | within 0.6 ns of the mean | met at every corner | met |
+| antenna | kit rules | no net over the ratio | met |
 | global and detailed route | no overflow, no violation | 0 overflow (closure run of b326074), 0 detailed route violations | met |
-| DRC, LVS | kit decks clean | LVS 27 of 27 (800f91f: 245,877 instances, 65,903 nets, 63 ports); DRC failed M2Fil.h in one window on 800f91f (24.958%), 25.038% with the fill of 92fcd2e; the release run's DRC had not ended | open |
-| static IR drop | 1.6% at full load | 0.54% (6.44 mV) on VDD, 0.46% on VSS (sign-off of 800f91f) | met |
-| full-load power | | 48.83 mW at the workload (sign-off's power check on 800f91f) | measured |
+| DRC, LVS | kit decks clean | DRC on its own had not ended when this was written (on 800f91f one Metal2 density window, since mended); LVS 27 of 27 items | open |
+| static IR drop | 1.6% at full load | 0.54% (6.44 mV) on VDD, 0.46% on VSS | met |
+| full-load power | | 48.83 mW at the workload (sign-off's power check) | measured |
 | idle power | 15% of full load | 23.5% (10.70 of 45.61 mW of standard cells) | open |
 | quarter-load power | 40% of full load | 40.01% (18.25 of 45.61 mW) | open |
 | SRAM idle dynamic power | 10% of full load | 1.7% | met |
@@ -78,7 +78,12 @@ reached the post-route repair when these figures were written.
 The figures of the layout come from the closure run of 92fcd2e (65,683
 standard cells without fill, 1.359 mm2 of standard cells, die 3420 x 3090
 um, core 2620.3 x 2218.9 um). The placed figure, the cell count and the
-function rows on main name their own runs. On 800f91f `signoff` passed 26 checks and failed drc and electrical, both mended in 92fcd2e; on 70a8ede every check that ended before the run was stopped passed, electrical included, except the routing tool row. Of the project's
+function rows on main name their own runs. In the release run `signoff`
+passed lock, design, size, placement, structure, antenna, parasitics,
+crossings, electrical, corners, slack, equiv, bench, grid, clocks,
+constrained, sdc, exceptions, coverage, macros, power, ir, rtl, gatesim,
+mutants and lvs, and routing stayed open; its figures above come from the
+timing, IR and power files that it wrote before it was ended. Of the project's
 scripts, scan shift, four-state, power tables, utilization and top layer
 passed, and power ratios failed on idle and quarter-load power. The
 scripts' figures come from a run of `make signoff-scripts` beside the
@@ -132,7 +137,13 @@ Open:
   or place them together, which changes the clock structure.
 * The layout of the RTL on main. Its only change against release 1.2 is
   the array's grant bookkeeping, which changes no port behaviour on any
-  bench run. The next run must lay it out, sign it off and write its views.
+  bench run. Its closure run, beside the release run, routed with no
+  overflow and no violation, but ended its repair with hold at -0.03 ns
+  after the diodes, and sign-off's slack check failed at fast on 4
+  endpoints by up to 0.031 ns (`u_queue_mgr.read_word[0]` to
+  `u_tx_ctrl_b.next_page_q[0]`). It was stopped in its DRC (run record
+  Closure run of 78ab23b). The next run needs a hold repair after the
+  diodes, then sign-off and views.
 * The window edge bound needs the tracker to have read the schedule up to
   the next blocking window. The `windows` run holds it at the schedule
   density that the Interface gives (Window edge at the pins), but on two
