@@ -94,8 +94,8 @@ reference model and bench with an RTL-only gating bench, the full RTL,
 constraints for both modes, the flow from synthesis through clock tree,
 routing, post-route repair, a touch-up stage, fill and seal ring on the 52%
 outline, the hand-off views with the pinout and the board timing at the
-pins (closure run of 66b7aba, measured by `make handoff-figures`), the
-integration notes, the power tables, and the project's own sign-off scripts (scan
+pins (release 1.2, measured by `make handoff-figures` as the Integration
+notes say), the integration notes, the power tables, and the project's own sign-off scripts (scan
 shift, four-state, power ratios, power tables, utilization, top layer),
 each shown failing on a bad input. Clock-pin slew closed in the closure run
 of 02a85bc: the tree builder had left leaf buffers across a bank from their
