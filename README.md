@@ -109,7 +109,8 @@ release 1.2 the stage after the repair also reads slew and capacitance
 with the diodes. The six RTL faults of release 1.1 closed in the closure
 run of 66b7aba. The window edge behind shuffling windows and the age after
 a load of the time base closed in release 1.2, each with a bench test that
-failed on 77fc7e7 (Verification, Directed cases). The placed core clock
+failed on 77fc7e7 (Verification, Directed cases), though two kinds of
+denser schedule still miss the window edge bound (Open). The placed core clock
 closed on main with the grant bookkeeping a cycle after the decision. The
 post-route repair took 66 minutes (run record Closure run of 92fcd2e),
 since its diode repairs now follow the last round.
