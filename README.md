@@ -85,9 +85,10 @@ constrained, sdc, exceptions, coverage, macros, power, ir, rtl, gatesim,
 mutants and lvs, and routing stayed open; its figures above come from the
 timing, IR and power files that it wrote before it was ended. Of the project's
 scripts, scan shift, four-state, power tables, utilization and top layer
-passed, and power ratios failed on idle and quarter-load power. The
-scripts' figures come from a run of `make signoff-scripts` beside the
-sign-off step on the same database and bench.
+passed, and power ratios failed on idle and quarter-load power, both in
+`make signoff` after the sign-off step and in a run of `make
+signoff-scripts` beside it, and every bad-input test of the scripts failed
+as it must.
 
 Closed: the specification and the other notes, both Murphi models, the
 reference model and bench with an RTL-only gating bench, the full RTL,
