@@ -46,8 +46,12 @@ release run's took the machine's memory and the kernel ended the release
 run's command (Closure run of 92fcd2e).
 
 The hold repair of the post-route repair aims at 0.03 ns, yet each reroute
-and the diodes took back up to 0.04 ns on these few paths. The next run of
-this RTL needs a hold repair after the diodes, in the touch-up stage, with
-the margin that the last reroute takes back. Its databases up to the final
-one stay in the build folder of this run, and a run on a clone of the same
-flow can start from them.
+and the diodes took back up to 0.06 ns on these few paths. A hold repair in
+the touch-up stage was tried on a copy of this run's final database at four
+threads (0.05 ns margin, not committed). Its first pass inserted 104 hold
+buffers and rerouted 222 nets, which brought back one antenna net, and its
+second pass inserted two more, yet hold read -0.03 ns after each reroute,
+while setup stayed at +0.05 ns. Which endpoints those were and why the
+repair leaves them was not found, so the next run of this RTL must look at
+those paths before it repairs. This run's databases stay in its
+build folder, and a run on a clone of the same flow can start from them.
