@@ -144,8 +144,9 @@ Open:
   after the diodes, and sign-off's slack check failed at fast on 4
   endpoints by up to 0.031 ns (`u_queue_mgr.read_word[0]` to
   `u_tx_ctrl_b.next_page_q[0]`). It was stopped in its DRC (run record
-  Closure run of 78ab23b). The next run needs a hold repair after the
-  diodes, then sign-off and views.
+  Closure run of 78ab23b). A hold repair after the diodes, tried on a copy
+  of its final database, left hold at -0.03 ns after each reroute, so the
+  next run must first find why those paths resist repair.
 * The window edge bound needs the tracker to have read the schedule up to
   the next blocking window. The `windows` run holds it at the schedule
   density that the Interface gives (Window edge at the pins), but on two
