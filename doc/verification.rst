@@ -655,15 +655,16 @@ What is not checked
 Mutants and coverage
 --------------------
 
-A ``signoff run --only lock,design,bench,coverage,mutants`` on b326074
-caught 28 of the 30 mutants drawn over all modules and 18 of the 20 drawn
-in control logic, with the same four survivors as on 66b7aba. On 66b7aba
-``egr_tb`` alone caught 27 and 16 of them, and the gating bench added the
-wake mutants. That count was not repeated on b326074. The second ``wrap``
+A ``signoff run --only lock,design,bench,coverage,mutants`` on 7f14993,
+the RTL with the grant bookkeeping a cycle after the decision, caught 28 of
+the 30 mutants drawn over all modules and 18 of the 20 drawn in control
+logic, with the same four survivors as on b326074 and 66b7aba. ``egr_tb``
+alone caught 27 and 17 of them, and the gating bench added the wake
+mutants. The second ``wrap``
 round catches a link bit lost in the reorder of entry 19, and the one-link
 bursts of ``capacity`` catch a cut flag stuck on the second enqueue
 register. Coverage over the twelve runs of ``egr_tb`` is 99.2% of lines and
-98.5% of branches in the same run on b326074, with no exclusion. The
+98.5% of branches in the same run on 7f14993, with no exclusion. The
 survivors change nothing that the
 pins show in a way the Interface note defines:
 
