@@ -417,7 +417,7 @@ check                                result                                     
 slew, capacitance, fanout            no pin over, both modes, every corner       Liberty and SDC
 clock-pin slew (typical)             no pin over                                 150 ps
 antenna                              0 nets over the ratio                       kit rules
-DRC                                  run on its own, not ended when written      no waiver
+DRC                                  0 violations, density included              no waiver
 LVS                                  passes                                      no waiver
 ==================================== =========================================== ==================
 

@@ -47,7 +47,7 @@ finish, seal ring and fill      11          finish in the clone of 70a8ede
 ``signoff``                     79          on 800f91f, at 12 threads, beside the
                                             project's scripts; 75 on 92fcd2e until
                                             it was ended
-DRC on its own                  running
+DRC on its own                  65          at 12 threads, on the same GDS
 =============================== =========== ===========================================
 
 Post-route repair
@@ -184,7 +184,7 @@ processes, against 47 GB on the machine. The command wrote no report and no
 verdict line, so ``runs/signoff.csv`` was not renewed. DRC then ran on its
 own on the same filled GDS (``signoff run --only drc``, 12 threads)::
 
-  (not ended when this record was written)
+  PASS  drc          3 of 3 items passed, 3914 s
 
 The figures of the release, read from the files that the run wrote before
 it was ended: setup +0.081 ns at slow (``u_tx_ctrl_b.rd_page[0]`` to bank

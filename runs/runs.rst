@@ -79,7 +79,7 @@ bookkeeping a cycle later b8fd999  placement   +0.212   0.0        -0.699       
 CI dry run                1b3134c  placement   +0.212   0.0        -0.699       not routed --    56,477 cells, 1.105 mm2
 closure run 7             70a8ede  post-route  +0.08    0.00       0.00         0          --    touch-up stage's read
 closure run 7, try 3      70a8ede  sign-off    +0.081   0.00       +0.001       0          --    stopped before DRC and LVS
-closure run 7 (rel. 1.2)  92fcd2e  sign-off    +0.081   0.00       +0.001       0          --    65,683 cells, 1.359 mm2
+closure run 7 (rel. 1.2)  92fcd2e  sign-off    +0.081   0.00       +0.001       0          0     65,683 cells, 1.359 mm2
 closure run 8 (stopped)   7982d66  global rt   -0.470   --         -0.418       0          --    RTL of main, six threads
 closure run 8 (stopped)   78ab23b  post-route  +0.06    0.00       -0.03        0          --    touch-up stage's read
 closure run 8 (stopped)   78ab23b  sign-off    --       --         -0.031       0          --    hold at fast, 4 endpoints

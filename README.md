@@ -28,7 +28,8 @@ the command's fault (below), but the kernel ended the command for lack of
 memory during DRC, while a second sign-off run, of the RTL on main, ran
 beside it. So the run wrote no verdict line and no report, and
 `runs/signoff.csv` keeps the figures of the closure run of 66b7aba. DRC
-then ran on its own on the same GDS (`signoff run --only drc`): it had not ended when this was written.
+then ran on its own on the same GDS (`signoff run --only drc`) and passed
+with no violation, density included.
 The run before it, on 800f91f, ended
 
     SIGNOFF FAIL egr_chip (not signed off): 26 passed; failed: drc, electrical; open: routing; not applicable: frozen, rebuilt, levels, faults, record
@@ -59,7 +60,7 @@ by 0.031 ns and has no sign-off verdict.
 | port registers | within 0.6 ns of the mean | met at every corner | met |
 | antenna | kit rules | no net over the ratio | met |
 | global and detailed route | no overflow, no violation | 0 overflow (closure run of b326074), 0 detailed route violations | met |
-| DRC, LVS | kit decks clean | DRC on its own had not ended when this was written (on 800f91f one Metal2 density window, since mended); LVS 27 of 27 items | open |
+| DRC, LVS | kit decks clean | DRC clean, density included (`signoff run --only drc` on the same GDS); LVS 27 of 27 items | met |
 | static IR drop | 1.6% at full load | 0.54% (6.44 mV) on VDD, 0.46% on VSS | met |
 | full-load power | | 48.83 mW at the workload (sign-off's power check) | measured |
 | idle power | 15% of full load | 23.5% (10.70 of 45.61 mW of standard cells) | open |
