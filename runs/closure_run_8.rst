@@ -50,8 +50,8 @@ and the diodes took back up to 0.06 ns on these few paths. A hold repair in
 the touch-up stage was tried on a copy of this run's final database at four
 threads (0.05 ns margin, not committed). Its first pass inserted 104 hold
 buffers and rerouted 222 nets, which brought back one antenna net, and its
-second pass inserted two more, yet hold read -0.03 ns after each reroute,
-while setup stayed at +0.05 ns. Which endpoints those were and why the
+second pass inserted two more, yet hold read -0.03 ns and then -0.04 ns
+after the reroutes, while setup stayed at +0.05 ns. Which endpoints those were and why the
 repair leaves them was not found, so the next run of this RTL must look at
 those paths before it repairs. This run's databases stay in its
 build folder, and a run on a clone of the same flow can start from them.

@@ -146,7 +146,8 @@ Open:
   endpoints by up to 0.031 ns (`u_queue_mgr.read_word[0]` to
   `u_tx_ctrl_b.next_page_q[0]`). It was stopped in its DRC (run record
   Closure run of 78ab23b). A hold repair after the diodes, tried on a copy
-  of its final database, left hold at -0.03 ns after each reroute, so the
+  of its final database, left hold at -0.03 to -0.04 ns after each
+  reroute, so the
   next run must first find why those paths resist repair.
 * The window edge bound needs the tracker to have read the schedule up to
   the next blocking window. The `windows` run holds it at the schedule
