@@ -147,8 +147,7 @@ Open:
   `u_tx_ctrl_b.next_page_q[0]`). It was stopped in its DRC (run record
   Closure run of 78ab23b). A hold repair after the diodes, tried on a copy
   of its final database, left hold at -0.03 to -0.04 ns after each
-  reroute, so the
-  next run must first find why those paths resist repair.
+  reroute, so the next run must first find why those paths resist repair.
 * The window edge bound needs the tracker to have read the schedule up to
   the next blocking window. The `windows` run holds it at the schedule
   density that the Interface gives (Window edge at the pins), but on two
