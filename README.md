@@ -71,7 +71,7 @@ by 0.031 ns and has no sign-off verdict.
 | SRAMs, pads | 13, 79 | 13, 79 | met |
 | core aspect, utilization | at most 1.3, 52% | 1.18; 54.9% routed | met within the floorplan check's window |
 | north-east keep-out | 300 um square, no cells or Metal1-4 | held by the floorplan check and the fill | met |
-| throughput | at most 8 core cycles per frame | 8.0 in the capacity run for eight admitted links, for dropped frames (no credit, disabled link, credit held) and for one link with credit 63 | met |
+| throughput | at most 8 core cycles per frame | 8.0 in the capacity run for eight admitted links, for dropped frames (no credit, disabled link, credit held) and for one link with credit 63, on 7f14993 and on release 1.2 | met |
 | bench on RTL and netlists | every run passes | 16 of 16 items on the RTL of main (`signoff run --only lock,design,bench,coverage,mutants` on 7f14993) and of release 1.2; gate-level 24 of 24 on the netlist of release 1.2 | met |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 in control (with the gating bench), on 7f14993 and on release 1.2 | met |
 | line and branch coverage | 90% | 99.2% of lines, 98.5% of branches, on 7f14993 and on release 1.2 | met |
