@@ -77,8 +77,10 @@ module tt_integration (
   end
 
   // SCHEDULE SRAM PORT
-  // One read is in flight at a time: address register, macro, capture
-  // register. A configuration write takes the port and the read waits.
+  // Each channel has at most one read in flight (address register, macro,
+  // capture register), and the two channels' reads overlap on the port, so
+  // one channel's walk through the schedule never holds up the other's. A
+  // configuration write takes the port and the reads wait.
   logic port_enable;
   logic port_write;
   logic [7:0] port_address;
@@ -86,29 +88,28 @@ module tt_integration (
   /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0] port_read_data;           // bits 30:27 are reserved in the schedule
   /* verilator lint_on UNUSEDSIGNAL */
+  logic [1:0] port_owner;
   logic data_pending;
-  logic [7:0] data_address;
+  logic [1:0] data_owner;
   logic capture_valid;
+  logic [1:0] capture_owner;
+  logic [7:0] data_address;
   logic [7:0] capture_address;
   logic [27:0] capture_word;
-  logic read_busy;
+  logic [1:0] read_busy;
   logic [1:0] request_valid;
-  logic [1:0] request_fetch;
   logic [1:0][7:0] request_address;
-  logic [1:0] request_first;
-  logic [1:0] request_pick;
+  logic [1:0] request_ready;
   logic read_issue;
   logic read_pick_b;
   logic last_pick_b;
 
-  // A fetch of a held window goes ahead of a read ahead of the other
-  // channel, because the channel reads as closed until it lands. Requests of
-  // one kind alternate.
-  assign read_busy = (port_enable && !port_write) || data_pending || capture_valid;
-  assign read_issue = !sched_wr_valid && !read_busy && (request_valid != 2'b00);
-  assign request_first = request_valid & request_fetch;
-  assign request_pick = (request_first != 2'b00) ? request_first : request_valid;
-  assign read_pick_b = request_pick[1] && (!request_pick[0] || !last_pick_b);
+  assign read_busy = ({2{port_enable && !port_write}} & port_owner)
+                   | ({2{data_pending}} & data_owner)
+                   | ({2{capture_valid}} & capture_owner);
+  assign request_ready = request_valid & ~read_busy;
+  assign read_issue = !sched_wr_valid && (request_ready != 2'b00);
+  assign read_pick_b = request_ready[1] && (!request_ready[0] || !last_pick_b);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -116,6 +117,7 @@ module tt_integration (
       port_write <= 1'b0;
       port_address <= '0;
       port_write_data <= '0;
+      port_owner <= '0;
       last_pick_b <= 1'b0;
     end else begin
       port_enable <= sched_wr_valid || read_issue;
@@ -126,7 +128,11 @@ module tt_integration (
       end else if (read_issue) begin
         port_address <= read_pick_b ? request_address[1] : request_address[0];
       end
-      if (read_issue && request_pick == 2'b11)
+      if (sched_wr_valid)
+        port_owner <= 2'b00;
+      else if (read_issue)
+        port_owner <= read_pick_b ? 2'b10 : 2'b01;
+      if (read_issue && request_ready == 2'b11)
         last_pick_b <= read_pick_b;
     end
   end
@@ -143,16 +149,21 @@ module tt_integration (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       data_pending <= 1'b0;
+      data_owner <= '0;
       data_address <= '0;
       capture_valid <= 1'b0;
+      capture_owner <= '0;
       capture_address <= '0;
       capture_word <= '0;
     end else begin
       data_pending <= port_enable && !port_write;
-      if (port_enable && !port_write)
+      if (port_enable && !port_write) begin
+        data_owner <= port_owner;
         data_address <= port_address;
+      end
       capture_valid <= data_pending;
       if (data_pending) begin
+        capture_owner <= data_owner;
         capture_address <= data_address;
         capture_word <= {port_read_data[31], port_read_data[26:0]};
       end
@@ -179,9 +190,8 @@ module tt_integration (
       .time_next(time_next),
       .time_tick(time_tick),
       .request_valid(request_valid[c]),
-      .request_fetch(request_fetch[c]),
       .request_address(request_address[c]),
-      .read_valid(capture_valid),
+      .read_valid(capture_valid && capture_owner[c]),
       .read_address(capture_address),
       .read_word(capture_word),
       .window_closed(track_closed[c]),

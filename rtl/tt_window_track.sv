@@ -14,7 +14,6 @@ module tt_window_track #(
   input  logic [23:0] time_next,         // time_now + 1
   input  logic time_tick,
   output logic request_valid,
-  output logic request_fetch,            // the request fetches the held window
   output logic [7:0] request_address,
   input  logic read_valid,
   input  logic [7:0] read_address,
@@ -97,7 +96,6 @@ module tt_window_track #(
   assign held_waits = (state == TRACK_SETTLE) || (state == TRACK_HOLD);
   assign look_request = looking && !later_found && held_waits;
   assign request_valid = enable && (fetching || look_request);
-  assign request_fetch = fetching;
   assign request_address = fetching ? {window, state == TRACK_FETCH_END} : {look_window, 1'b0};
   assign hit = request_valid && read_valid && (read_address == request_address);
   assign word_time = read_word[23:0];
@@ -165,6 +163,7 @@ module tt_window_track #(
       look_ahead_next = 1'b0;
       if (state == TRACK_OFF || !ahead || rescan) begin
         window_next = '0;
+        start_offset_next = '0;
         state_next = TRACK_FETCH_START;
         block_found_next = 1'b0;
         later_found_next = 1'b0;
@@ -172,6 +171,7 @@ module tt_window_track #(
         look_done_next = 1'b0;
       end else if (state == TRACK_DONE && cycle_length != 24'd0) begin
         window_next = '0;
+        start_offset_next = '0;
         ahead_next = 1'b1;
         state_next = TRACK_FETCH_START;
         block_found_next = 1'b0;
@@ -195,6 +195,7 @@ module tt_window_track #(
         look_ahead_next = 1'b0;
         if (!ahead || state == TRACK_DONE) begin
           window_next = '0;
+          start_offset_next = '0;
           state_next = TRACK_FETCH_START;
           block_found_next = 1'b0;
           later_found_next = 1'b0;
@@ -212,9 +213,12 @@ module tt_window_track #(
       end else begin
         case (state)
           TRACK_FETCH_START: begin
+            // Every start read is kept as the walk position. The schedule is
+            // in order of start, so no window of the channel that is still
+            // unread starts before it.
             if (hit) begin
+              start_offset_next = word_time;
               if (word_closes) begin
-                start_offset_next = word_time;
                 shuffle_next = word_shuffle;
                 last_next = word_last;
                 state_next = TRACK_FETCH_END;
@@ -386,22 +390,26 @@ module tt_window_track #(
   end
 
   // OUTPUTS
-  // The start is rebuilt every cycle from the time and the cycle's tick
-  // count, which move together, so neither a tick nor a predicted cycle
-  // start disturbs it. The sum takes two registered steps, and both halves
-  // are taken in the same cycle, so the start is that of two cycles before.
-  // A fetched window is held back in TRACK_SETTLE and for one cycle after
-  // it until the start has caught up. While the blocking window is still
-  // being read, the held window stands in for it, so frames that end before
-  // the held window can start meanwhile.
+  // The start is rebuilt from the time and the cycle's tick count, which
+  // move together, so neither a tick nor a predicted cycle start disturbs
+  // it. The sum takes two registered steps, and both halves are taken in the
+  // same cycle, so the start is that of two cycles before. Each step loads
+  // only when its value changes, because these registers are always on and
+  // would otherwise take a clock edge in every cycle. While the blocking
+  // window is still being read, the held window stands in for it, so frames
+  // that end before the held window can start meanwhile.
   logic [23:0] guard_offset;
   logic guard_ahead;
   logic [23:0] cycle_base;                 // time of the guard's cycle start
+  logic [23:0] cycle_base_next;
   logic [23:0] guard_offset_q;
+  logic [23:0] start_sum;
   logic settled;                           // first cycle after TRACK_SETTLE
 
   assign guard_offset = block_found ? block_offset : start_offset;
   assign guard_ahead = block_found ? block_ahead : ahead;
+  assign cycle_base_next = time_next - relative_time + (guard_ahead ? cycle_length : 24'd0);
+  assign start_sum = cycle_base + guard_offset_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -410,17 +418,32 @@ module tt_window_track #(
       window_next_start <= '0;
       settled <= 1'b0;
     end else begin
-      cycle_base <= time_next - relative_time + (guard_ahead ? cycle_length : 24'd0);
-      guard_offset_q <= guard_offset;
-      window_next_start <= cycle_base + guard_offset_q;
+      if (cycle_base_next != cycle_base)
+        cycle_base <= cycle_base_next;
+      if (guard_offset != guard_offset_q)
+        guard_offset_q <= guard_offset;
+      if (start_sum != window_next_start)
+        window_next_start <= start_sum;
       settled <= (state == TRACK_SETTLE);
     end
   end
 
-  // A channel counts as closed while its next window is unknown, because a
-  // frame started then could run into that window.
-  assign window_closed = fetching || (state == TRACK_SETTLE) || settled || blocking
+  // A channel counts as closed while its next window may already have
+  // started unseen, because a frame started then could run into it. A fetch
+  // leaves the channel open once its walk has passed the next tick and the
+  // blocking window is known, since the guard then does not depend on the
+  // window being fetched. Without a blocking window the held window is the
+  // guard, and the channel stays closed until that start has caught up.
+  logic walk_past;
+  logic guard_known;
+  logic guard_moving;
+
+  assign walk_past = !ahead && (start_offset > relative_time);
+  assign guard_known = block_found && (fetching || state == TRACK_SETTLE || state == TRACK_HOLD);
+  assign guard_moving = !block_found && ((state == TRACK_SETTLE) || settled);
+
+  assign window_closed = (fetching && !(block_found && walk_past)) || guard_moving || blocking
                       || (time_tick ? in_window : closed_now);
-  assign window_next_valid = (state == TRACK_HOLD) && (block_found || !look_done);
+  assign window_next_valid = guard_known || ((state == TRACK_HOLD) && !look_done);
 
 endmodule
