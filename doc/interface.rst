@@ -315,13 +315,23 @@ either side of it. A window edge is taken here as it is seen from outside:
 the rising edge of ``cycle_start`` plus the window's end in ticks. A frame
 waits at the edge when it was admitted, its link's BAG has passed, the
 channel has sent its previous frame and gap, and every frame that waits for
-the channel ends before the next window (Time and windows). The chip must
-also have read the schedule as far as the next blocking window. With k
-windows of the channel after the ending window, up to and including the next
-one that does not shuffle, this holds when the ending window starts at least
-8(k + 2) core cycles after the start of the channel's window before it. After
-every such edge, ``tx_en`` of the channel rises at a rising edge of
-``io_clk`` no later than the sum below.
+the channel ends before the next window (Time and windows). After every such
+edge, ``tx_en`` of the channel rises at a rising edge of ``io_clk`` no later
+than the sum below, on a schedule that the chip can read in time.
+
+The chip must have read the schedule as far as the channel's next window
+after the ending one that does not shuffle, and it reads a window in at most
+five core cycles. Take the windows of the schedule, of either channel, that
+follow the channel's window before the ending one, up to and including that
+blocking window. Let n be their number, m the number of them that start
+before the ending window, and j the number that start while the ending
+window lasts. The bound holds when the ending window ends at least
+5(n + m + 3) core cycles after the start of the channel's window before it,
+lasts at least 5(j + 1) core cycles, and lies in the same cluster cycle as
+the blocking window, with no schedule write in between. On a denser schedule
+the frame starts once the chip has read that far, later than the sum below,
+so there the chip misses the seven-cycle limit of the Specification (Window
+edge path).
 
 ================================================= ============================================
 step                                              at most

@@ -353,13 +353,19 @@ The tracker reads the schedule ahead of its held window for the blocking
 window. Once that one is known it reads on for the blocking window after it,
 which becomes the guard when the first one starts. Until a blocking window
 is found, the held shuffling window stands in for it, and a frame that would
-run into the shuffling window waits. A fetch of a held window takes the
-schedule port ahead of any read ahead, and other reads of the two channels
-alternate. Each window read takes four core cycles, or eight while the other
-channel reads too. With ``k`` windows after a blocking window up to the next
-blocking one, that one included, the window edge bound holds at its end when
-it starts at least 4(``k`` + 2) core cycles, or 8(``k`` + 2), after the
-start of the channel's window before it.
+run into the shuffling window waits. Each channel keeps one schedule read in
+flight, its fetch of a held window ahead of its read ahead, and the reads of
+the two channels overlap on the port. A read takes four core cycles, or five
+when both channels ask for the port in one cycle. During a fetch the last
+start read stays in the start register as the walk position. The channel
+stays open through the fetch once a blocking window is known and the walk
+position lies beyond the next tick, because the schedule is in order of start
+and no unread window can then have begun. From the start of the channel's
+window before an ending window, the tracker fetches the ending window, with
+every window that it passes for the other channel, and reads ahead at most
+to the next blocking window, which gives the density rule of the Interface
+(Window edge at the pins). The guard start's three always-on registers load
+only when their value changes.
 Because the grant lands in the cycle after the decision, the
 decision counts a tick boundary between them.
 
