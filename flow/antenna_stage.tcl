@@ -3,10 +3,10 @@
 # last detailed route follows the gate step, so a net can end over the
 # antenna ratio or over a capacitance limit that no reading judged. Each
 # pass mends the antennas by gate area, reads the extracted wires with the
-# diodes, and gives a driver or load that misses a limit a buffer beside it,
-# with the nets routed again. A third reading must find nothing. The
-# database is written even when something is left, and the stage then
-# fails.
+# diodes, and gives a driver or load that misses a limit a buffer beside it
+# and an endpoint under the hold margin a delay cell, with the nets routed
+# again. A third reading must find nothing. The database is written even
+# when something is left, and the stage then fails.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design [file tail $::env(ANTENNA_ODB)] 5_1_grt.sdc
 if {![grt::have_routes]} {
@@ -43,15 +43,50 @@ for {set pass 1} {1} {incr pass} {
     $misses drivers and loads over a slew or capacitance limit"
   report_worst_slack -max
   report_worst_slack -min
-  if {$misses == 0 || $pass == 3} break
+
+  # HOLD
+  # repair_timing -hold backs out its buffer at a launching flop when the
+  # flop's slew grows by over 20%, and the slew grows because the trial
+  # estimates the flop's net again (0.118 pF against 0.075 pF extracted on
+  # read_word[0] at slow). The net keeps that estimate, which makes the
+  # endpoint read up to 0.13 ns better at the fast corner, so no buffer is
+  # kept there. Each endpoint under the margin on the extracted reading gets a
+  # delay cell at its own pin instead, where setup has room for the cell's
+  # 1.0 ns at the slow corner.
+  set hold_margin $::env(HOLD_SLACK_MARGIN)
+  set hold_wns [sta::worst_slack_cmd min]
+  set hold_pins {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 \
+                      -endpoint_path_count 1 -slack_max $hold_margin] {
+    set pin [$path_end pin]
+    set name [get_full_name $pin]
+    set setup_slack [get_property $pin slack_max]
+    if {[$pin is_top_level_port] || $setup_slack < 1.1} {
+      puts "Touch-up pass $pass: hold at $name left, [format %.3f [$path_end slack]] ns\
+        with [format %.3f $setup_slack] ns of setup slack"
+      continue
+    }
+    lappend hold_pins $name
+  }
+  puts "Touch-up pass $pass: [llength $hold_pins] endpoints under the hold margin of $hold_margin ns"
+  if {($misses == 0 && [llength $hold_pins] == 0) || $pass == 3} break
 
   set pins [dict create]
   foreach net [$block getNets] {
     dict set pins [$net getName] [eco_net_pins $net]
   }
   set movable [dict create]
-  foreach name [eco_long_wires 0.1] {
-    dict set movable $name 1
+  if {$misses > 0} {
+    foreach name [eco_long_wires 0.1] {
+      dict set movable $name 1
+    }
+  }
+  foreach name $hold_pins {
+    set pin [get_pins $name]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+    set buffer [eco_insert_buffer sg13g2_dlygate4sd3_1 $pin [lrange [$iterm getAvgXY] 1 2] eco_hold]
+    dict set movable $buffer 1
   }
   eco_legalize $movable
   set reroute {}
@@ -71,7 +106,7 @@ if {![design_is_routed]} {
   utl::error FLW 48 "the touched-up design has unrouted nets"
 }
 orfs_write_db $::env(ANTENNA_ODB)
-if {$over > 0 || $misses > 0} {
-  utl::error FLW 49 "$over nets stay over the antenna ratio and $misses pins over a slew or\
-    capacitance limit, see $report"
+if {$over > 0 || $misses > 0 || $hold_wns < 0} {
+  utl::error FLW 49 "$over nets stay over the antenna ratio, $misses pins over a slew or\
+    capacitance limit and hold at [format %.3f $hold_wns] ns, see $report"
 }

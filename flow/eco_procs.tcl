@@ -318,7 +318,7 @@ proc eco_long_wire_misses {margin} {
   return [list $drivers $loads]
 }
 
-proc eco_long_wire_buffer {master loads location prefix} {
+proc eco_insert_buffer {master loads location prefix} {
   set units [[ord::get_db_block] getDbUnitsPerMicron]
   lassign $location x y
   set buffer [insert_buffer -buffer_cell $master -load_pins $loads \
@@ -345,12 +345,12 @@ proc eco_long_wires {margin} {
       }
     }
     if {[llength $load_pins] == 0} continue
-    lappend buffers [eco_long_wire_buffer sg13g2_buf_8 $load_pins \
+    lappend buffers [eco_insert_buffer sg13g2_buf_8 $load_pins \
       [lrange [$driver getAvgXY] 1 2] eco_long]
   }
   dict for {name iterm} $loads {
     set load_pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    lappend buffers [eco_long_wire_buffer sg13g2_buf_4 $load_pin \
+    lappend buffers [eco_insert_buffer sg13g2_buf_4 $load_pin \
       [lrange [$iterm getAvgXY] 1 2] eco_far]
   }
   return $buffers
