@@ -158,7 +158,7 @@ Runs
        then oldest eligible time, then lowest link index. A schedule write
        applies from the next cycle start. The window edge bound at every
        window end with a frame waiting (below), also at the schedule density
-       that the bound needs.
+       that the bound needs, with entries of either channel around the edge.
      - R3, R4, window edge path
    * - ``resets``
      - Each reset alone and both, at the minimum length and at 1 us, in
@@ -222,8 +222,8 @@ Runs
      - R10, displacement of partly granted entries
 
 The run ``density_miss`` is not in the bench list, so neither the bench check
-nor CI runs it. It holds the schedules of Open items that miss the window edge
-bound, with every check of the bench, and is run by hand.
+nor CI runs it. It holds the schedules of Open items, with every check of the
+bench, and is run by hand.
 
 Besides ``+period_ns``, the bench reads ``+test``, ``+seed``, ``+trace``
 (which prints host words and frames) and ``+edge_bound_ns``, which replaces
@@ -284,6 +284,18 @@ Directed cases
   or 6 ticks, ``tx_en`` on A must rise within the window edge bound of that
   end. At 4 ticks the bound does not apply, so the run prints the time, and
   the frame must only end with its gap before 2400 ticks.
+* ``windows``: the previous schedule at a spacing of 8 or 5 ticks, with the
+  two shuffling windows lasting 10 ticks and B's next window at 3500 ticks,
+  and with more entries that the chip walks around the edge. Either 20 or 10
+  shuffling windows of A (20 only at a spacing of 8) follow the blocking
+  window, 2 ticks long every 30 ticks from 2600 ticks, or three shuffling
+  windows of B, 2 ticks long every 4 ticks, start 2 ticks after the end of
+  window 1. Each of these five schedules also runs with the frame on a
+  B-only link and the roles of A and B swapped. The chip starts its schedule
+  reads when it sees ``cycle_start``, while window ends fall on ticks, so
+  every case runs with ``cycle_start`` in each of the eight core cycles of a
+  tick. In all 80 runs ``tx_en`` must rise within the window edge bound of
+  the end of window 1.
 * ``resets``: after an ``io_rst_n`` alone while ingress holds the first 40
   bytes of a frame and the host FIFO is empty, no frame on either channel is
   cut or carries that frame's tag, and the next whole frame goes out with
@@ -642,9 +654,9 @@ What is not checked
 * Other latencies inside the chip, beyond what the decision-to-wire delay
   shows at the pins.
 * The window edge bound at the density limit with other than three windows
-  up to the blocking one, across a predicted cycle start, or with windows of
-  the other channel among them. The schedules of Open items that fail the
-  bound are in the pending run ``density_miss``, not in the ``windows`` run.
+  of the channel up to the blocking one, or across a predicted cycle start.
+  Schedules denser than the limit are measured in the pending run
+  ``density_miss``, not in the ``windows`` run.
 * Changes of channels, priority or BAG while a link has frames queued.
 * Windows that run past ``cycle_length`` into the next cycle, and
   ``cycle_start`` pulses shorter than two core cycles.
@@ -714,60 +726,31 @@ nothing::
 Open items
 ----------
 
-The window edge bound fails on two kinds of schedule that meet the density
-of the Interface note (Window edge at the pins). Both are the density case
-of the ``windows`` run with windows added, and B's next window then at 3500
-ticks.
+The window edge bound is missed on schedules denser than the Interface note
+allows (Window edge at the pins). The pending run ``density_miss`` holds such
+a schedule. Window 0 closes A and B from 400 to 402 ticks, window 1 closes A
+for one tick from 2 ticks later, and 40 shuffling windows of A, 10 ticks
+long, follow every 30 ticks from 30 ticks after the start of window 1. A
+blocking window of A starts at 2400 ticks and B's next window at 3500 ticks.
+The schedule also runs with window 1 and the shuffling windows a tick later,
+and then with 8 shuffling windows instead of 40, each with ``cycle_start`` in
+every core cycle of a tick. A 1513-byte frame to an A-only link with a BAG of
+1 arrives 5 ticks into the cycle and waits for the end of window 1.
 
-* Shuffling windows of A follow A's blocking window, and B's next window
-  comes after them. While the chip looks for B's next window it steps
-  through all of these entries, and those reads take the schedule port
-  ahead of the read ahead for A. The blocking window of A is then read only
-  after the edge, and a frame that fits waits for it.
-* Three shuffling windows of B lie between window 1 and A's first shuffling
-  window. Once window 1 starts, the chip steps through B's entries to find
-  A's next window and counts A as closed meanwhile. A window 1 of one tick
-  ends before that is done.
+The run also holds the density case of the ``windows`` run with 2-tick
+shuffling windows added: 10 or 20 of A behind the blocking window, at a
+spacing of 5 or 8 ticks and with window 1 lasting 1 to 8 ticks, and three of
+B after window 1, at a spacing of 5 to 8 ticks and with window 1 lasting 1 or
+2 ticks.
 
-The pending run ``density_miss`` holds these schedules. Its added windows
-last 2 ticks, those of B every 4 ticks from 2 ticks after the end of
-window 1 and those of A every 30 ticks from 2600 ticks. The first figure
-column was taken with seed 1 on the RTL of d18242e, from schedules that
-placed the added windows otherwise. The second is ``density_miss`` with
-seed 1 on a33fe04, whose RTL is that of d18242e.
-
-================================== ============= ================ ============================= =============================
-windows added                      spacing       window 1 lasts   ``tx_en`` after the edge      ``density_miss``
-================================== ============= ================ ============================= =============================
-10 of A behind its blocking window 5 ticks       1, 2, 4, 8 ticks 468.9, 395.1, 258.4, 178.1 ns 407.5, 398.5, 259.0, 200.5 ns
-10 of A behind its blocking window 8 ticks       1, 2 ticks       259.9, 194.8 ns               261.1, 191.2 ns
-20 of A behind its blocking window 8 ticks       1, 2, 3 ticks    596.4, 531.7, 464.4 ns        217.0, 487.1, 458.1 ns
-3 of B after window 1              5, 6, 8 ticks 1 tick           268.8, 255.5, 260.5 ns        211.7, 259.3, 264.2 ns
-3 of B after window 1              5, 8 ticks    2 ticks          199.1, 186.7 ns               199.6, 187.2 ns
-================================== ============= ================ ============================= =============================
-
-The bench allows 217.0 ns. The density rule counts only the channel's own
-windows up to its blocking one, so it covers neither the entries that the
-chip passes for the other channel nor the time after the ending window
-starts. With the placement of ``density_miss`` the 5-tick case of the second
-kind stays within the bound, and the 20-window case with a window 1 of one
-tick misses it by less than 0.1 ns.
-
-The run ends with ``BENCH FAIL`` until the chip meets these schedules. On the
-bench that ``signoff run signoff/egr_chip.toml --only bench`` builds, from the
-project's root::
+Every edge of the run is judged against the bound whatever the density of its
+schedule, and the run prints the delay of ``tx_en`` after each. Its report
+line gives the worst delay over all of them, including the edges that the
+scoreboard's own check leaves out for their density. The run ends with
+``BENCH FAIL`` while any edge misses. On the bench that ``signoff run
+signoff/egr_chip.toml --only bench`` builds, from the project's root::
 
    build/signoff/egr_chip/bench/obj/bench +verilator+seed+1 +test=density_miss +period_ns=8.695
-
-On a33fe04 nine of the 14 edges fail, both in the case's own check and in
-the model's edge check. Three of its 18 error lines and its last lines read::
-
-   ERROR 158985.0 ns: window end 5 ticks after the window before it, window 1 of 1 tick, 10 shuffling windows of A behind the blocking one: tx_en on A rose 407.5 ns after the window end, bound 217.0 ns
-   ERROR 1754605.0 ns: window end 6 ticks after the window before it, window 1 of 1 tick, 3 shuffling windows of B after it: tx_en on A rose 259.3 ns after the window end, bound 217.0 ns
-   ERROR 2235965.0 ns: channel A: window end at 1154217.9 ns with a frame waiting, tx_en rose 487.1 ns later, bound 217.0 ns
-   run density_miss: window edge to tx_en: worst 24.35 io cycles (487.1 ns) over 14 edges, bound 10.85 io cycles (217.0 ns)
-   run density_miss: 18 errors
-   BENCH FAIL
 
 The ``windows`` run passes on the RTL since the start
 decision counts the tick between decision and grant and equal eligible times

@@ -1333,6 +1333,9 @@ module egr_tb;
   endtask
 
   // WINDOWS
+  localparam int DENSITY_LINK_A = 75;
+  localparam int DENSITY_LINK_B = 85;
+
   function automatic real cycle_time(real cs_ns, int ticks);
     return cs_ns + real'(ticks) * tick_ns;
   endfunction
@@ -1374,7 +1377,7 @@ module egr_tb;
     int unsigned order[$];
     int length;
     int dur;
-    watchdog_ns = 4.0e6;
+    watchdog_ns = 20.0e6;
 
     // Block, shuffle and overlapping windows under traffic, the second cycle
     // predicted, and a cycle start inside a window of the third.
@@ -1641,6 +1644,19 @@ module egr_tb;
     edge_at_density(5);
     edge_at_density(6);
     edge_at_density(4);
+
+    // Entries that either channel walks around the edge, with the frame on A and on B. The chip starts
+    // its schedule reads in the cycle in which it sees cycle_start, but its window ends fall on ticks,
+    // so each case runs with cycle_start in every core cycle of a tick.
+    stage_link(DENSITY_LINK_B, simple_link(DENSITY_LINK_B, 0, 1, 0, 2, 1));
+    for (int channel = 0; channel < 2; channel++)
+      for (int phase = 0; phase < TICK_CYCLES; phase++) begin
+        edge_at_density(8, .own_behind(20), .shuffle_ticks(10), .channel(channel), .phase(phase));
+        edge_at_density(8, .own_behind(10), .shuffle_ticks(10), .channel(channel), .phase(phase));
+        edge_at_density(5, .own_behind(10), .shuffle_ticks(10), .channel(channel), .phase(phase));
+        edge_at_density(8, .other_after(3), .shuffle_ticks(10), .channel(channel), .phase(phase));
+        edge_at_density(5, .other_after(3), .shuffle_ticks(10), .channel(channel), .phase(phase));
+      end
     board.final_check(1);
     window_edge_report();
   endtask
@@ -1805,76 +1821,117 @@ module egr_tb;
   endtask
 
   // SCHEDULE DENSITY OF THE EDGE BOUND
-  // Window 0 closes both channels from 400 ticks. Window 1 closes A from spacing ticks later, and two
-  // shuffling windows and a blocking one at 2400 follow on A, so the edge at the end of window 1 has
-  // three windows up to the blocking one and its bound needs a spacing of 5 ticks. B's next window
-  // comes after all of them, so the chip reads the same entries for B while it reads ahead for A. A
-  // longest frame waits for A at the end of window 1 and fits before 2400. From a spacing of 5 it
-  // must start within the edge bound, and a denser schedule is held only to the windows. Shuffling
-  // windows of B after window 1, or of A behind the blocking one, add entries that the density
-  // leaves out, and B's next window then moves to 3500.
-  task automatic edge_at_density(int spacing, int closed_ticks = 1, int b_after = 0, int a_behind = 0);
-    localparam int LINK = 75;
+  // Window 0 closes both channels from 400 ticks. Window 1 closes the frame's channel from spacing ticks
+  // later, and shuffling windows every 30 ticks from window 1's start and a blocking one at 2400 follow
+  // on that channel. With the two shuffling windows of the plain case, the edge at the end of window 1
+  // has three windows up to the blocking one and its bound needs a spacing of 5 ticks. The other
+  // channel's next window comes after all of them, so the chip reads the same entries for it while it
+  // reads ahead for the frame's channel. A longest frame waits at the end of window 1 and fits before
+  // 2400. At the density the edge bound needs it must start within that bound, and a denser schedule
+  // is held only to the windows. Shuffling windows of the other channel after window 1, or of the
+  // frame's channel behind the blocking one, add entries that the density leaves out, and the other
+  // channel's next window then moves to 3500. A phase from 0 puts cycle_start in that core cycle of a
+  // tick, as the bench counts them.
+  task automatic edge_at_density(int spacing, int closed_ticks = 1, int other_after = 0, int own_behind = 0,
+                                 int shuffling = 2, int shuffle_ticks = 2, int channel = 0, int phase = -1);
     localparam int FIRST = 400;
     localparam int BLOCK_START = 2400;
     int unsigned tag;
+    int link;
     int index;
-    int b_start;
+    int other_start;
+    bit own_a;
+    bit own_b;
+    bit dense;
     real cs;
     real edge_ns;
+    real rise;
     real gap_end;
+    string own;
+    string other;
     string what;
+    link = channel ? DENSITY_LINK_B : DENSITY_LINK_A;
+    own_a = (channel == 0);
+    own_b = (channel == 1);
+    own = channel ? "B" : "A";
+    other = channel ? "A" : "B";
+    dense = (spacing < shuffling + 3);
+
+    // case name
     what = $sformatf("window end %0d ticks after the window before it", spacing);
     if (closed_ticks > 1)
       what = $sformatf("%s, window 1 of %0d ticks", what, closed_ticks);
-    else if (b_after != 0 || a_behind != 0)
+    else if (other_after != 0 || own_behind != 0 || shuffling != 2 || shuffle_ticks != 2)
       what = $sformatf("%s, window 1 of 1 tick", what);
-    if (b_after != 0)
-      what = $sformatf("%s, %0d shuffling windows of B after it", what, b_after);
-    if (a_behind != 0)
-      what = $sformatf("%s, %0d shuffling windows of A behind the blocking one", what, a_behind);
-    b_start = (b_after != 0 || a_behind != 0) ? 3500 : BLOCK_START + 200;
+    if (shuffling != 2 || shuffle_ticks != 2)
+      what = $sformatf("%s, %0d shuffling windows of %0d ticks ahead of the blocking one", what, shuffling,
+                       shuffle_ticks);
+    if (other_after != 0)
+      what = $sformatf("%s, %0d shuffling windows of %s after it", what, other_after, other);
+    if (own_behind != 0)
+      what = $sformatf("%s, %0d shuffling windows of %s behind the blocking one", what, own_behind, own);
+    if (channel == 1)
+      what = $sformatf("%s, frame on B", what);
+    if (phase >= 0)
+      what = $sformatf("%s, cycle start in core cycle %0d of a tick", what, phase);
+    other_start = (other_after != 0 || own_behind != 0 || shuffling != 2 || shuffle_ticks != 2) ? 3500 :
+                  BLOCK_START + 200;
 
     // schedule
     window(0, FIRST, FIRST + 2, 1, 1, 0, 0);
-    window(1, FIRST + spacing, FIRST + spacing + closed_ticks, 1, 0, 0, 0);
+    window(1, FIRST + spacing, FIRST + spacing + closed_ticks, own_a, own_b, 0, 0);
     index = 2;
-    for (int k = 0; k < b_after; k++) begin
-      window(index, FIRST + spacing + closed_ticks + 2 + 4 * k, FIRST + spacing + closed_ticks + 4 + 4 * k, 0, 1, 1, 0);
+    for (int k = 0; k < other_after; k++) begin
+      window(index, FIRST + spacing + closed_ticks + 2 + 4 * k, FIRST + spacing + closed_ticks + 4 + 4 * k, own_b,
+             own_a, 1, 0);
       index++;
     end
-    window(index, FIRST + spacing + 30, FIRST + spacing + 32, 1, 0, 1, 0);
-    window(index + 1, FIRST + spacing + 60, FIRST + spacing + 62, 1, 0, 1, 0);
-    window(index + 2, BLOCK_START, BLOCK_START + 100, 1, 0, 0, 0);
-    index += 3;
-    for (int k = 0; k < a_behind; k++) begin
-      window(index, BLOCK_START + 200 + 30 * k, BLOCK_START + 202 + 30 * k, 1, 0, 1, 0);
+    for (int k = 1; k <= shuffling; k++) begin
+      window(index, FIRST + spacing + 30 * k, FIRST + spacing + 30 * k + shuffle_ticks, own_a, own_b, 1, 0);
       index++;
       if (staged.size() >= 32)
         send_config();
     end
-    window(index, b_start, b_start + 100, 0, 1, 0, 1);
+    window(index, BLOCK_START, BLOCK_START + 100, own_a, own_b, 0, 0);
+    index++;
+    for (int k = 0; k < own_behind; k++) begin
+      window(index, BLOCK_START + 200 + 30 * k, BLOCK_START + 202 + 30 * k, own_a, own_b, 1, 0);
+      index++;
+      if (staged.size() >= 32)
+        send_config();
+    end
+    window(index, other_start, other_start + 100, own_b, own_a, 0, 1);
     send_config();
     schedule_on(0);
+    while (phase >= 0 && core_cycles % TICK_CYCLES != phase)
+      @(posedge core_clk);
     cycle_pulse(0);
     cs = last_cycle_ns;
 
     // frame waiting at the end of window 1
     wait_until(cycle_time(cs, 5));
-    tag = send_frame(LINK, LENGTH_MAX, EXPECT_ADMIT);
+    tag = send_frame(link, LENGTH_MAX, EXPECT_ADMIT);
     edge_ns = cycle_time(cs, FIRST + spacing + closed_ticks);
-    wait_sent(tag, 0, cycle_time(cs, BLOCK_START) - $realtime);
-    if (start_of(tag, 0) >= 0) begin
-      gap_end = record_of(tag).end_ns[0] - io_period / 2.0 + GAP_CYCLES * io_period;
+    wait_sent(tag, channel, cycle_time(cs, BLOCK_START) - $realtime);
+    if (start_of(tag, channel) >= 0) begin
+      gap_end = record_of(tag).end_ns[channel] - io_period / 2.0 + GAP_CYCLES * io_period;
       if (gap_end > cycle_time(cs, BLOCK_START) + sync_ns + tick_ns)
         board.error($sformatf("%s: the frame ends with its gap %0.1f ticks after the cycle start, into the blocking window at %0d",
                               what, (gap_end - cs) / tick_ns, BLOCK_START));
     end
-    if (spacing >= 5)
-      edge_rise(0, edge_ns, what);
-    else if (start_of(tag, 0) >= 0)
-      $display("run %s: %s: tx_en on A rose %0.1f ns after it, not judged", test, what,
-               first_rise(0, edge_ns - tick_ns) - edge_ns);
+
+    // edge delay
+    rise = first_rise(channel, edge_ns - tick_ns);
+    if (every_density && rise >= 0)
+      $display("run %s: %s: tx_en on %s rose %0.1f ns after the window end", test, what, own, rise - edge_ns);
+    if (every_density && dense && rise - edge_ns > dense_worst_ns)
+      dense_worst_ns = rise - edge_ns;
+    if (every_density && dense)
+      dense_edges++;
+    if (every_density || !dense)
+      edge_rise(channel, edge_ns, what);
+    else if (start_of(tag, channel) >= 0)
+      $display("run %s: %s: tx_en on %s rose %0.1f ns after it, not judged", test, what, own, rise - edge_ns);
     schedule_off();
     drain(5000.0, 100000.0);
   endtask
@@ -1883,8 +1940,9 @@ module egr_tb;
   // Schedules at the density of the edge bound that the chip misses. The run is kept out of the
   // bench list and ends with BENCH FAIL until the tracker meets them.
   task automatic run_density_miss();
-    watchdog_ns = 5.0e6;
-    stage_link(75, simple_link(75, 1, 0, 0, 2, 1));
+    watchdog_ns = 8.0e6;
+    every_density = 1;
+    stage_link(DENSITY_LINK_A, simple_link(DENSITY_LINK_A, 1, 0, 0, 2, 1));
     send_config();
 
     // shuffling windows of A behind its blocking window
@@ -1903,6 +1961,13 @@ module egr_tb;
     edge_at_density(8, 1, 3, 0);
     edge_at_density(5, 2, 3, 0);
     edge_at_density(8, 2, 3, 0);
+
+    // dense shuffling windows after window 1
+    for (int phase = 0; phase < TICK_CYCLES; phase++) begin
+      edge_at_density(2, .shuffling(40), .shuffle_ticks(10), .phase(phase));
+      edge_at_density(3, .shuffling(40), .shuffle_ticks(10), .phase(phase));
+      edge_at_density(3, .shuffling(8), .shuffle_ticks(10), .phase(phase));
+    end
     board.final_check(1);
     window_edge_report();
   endtask
@@ -3239,11 +3304,17 @@ module egr_tb;
 
   // WINDOW EDGE BOUND
   real edge_bound_ns;
+  bit every_density = 0;         // judge and print every density case, whatever its spacing
+  real dense_worst_ns = 0.0;     // cases denser than the edge bound needs, which the model leaves out
+  int dense_edges = 0;
 
   function automatic void window_edge_report();
     real worst;
     int judged;
     board.check_window_edges(edge_bound_ns, $realtime, ENTRIES_BUILT, worst, judged);
+    if (dense_worst_ns > worst)
+      worst = dense_worst_ns;
+    judged += dense_edges;
     $display("run %s: window edge to tx_en: worst %0.2f io cycles (%0.1f ns) over %0d edges, bound %0.2f io cycles (%0.1f ns)",
              test, worst / io_period, worst, judged, edge_bound_ns / io_period, edge_bound_ns);
     if (judged == 0)
