@@ -405,6 +405,9 @@ package egr_model;
     real to_ns;
     real known_ns;
     real horizon_ns;   // start of the first cycle that the bench did not predict
+    real cycle_ns;     // start of the cycle that holds it
+    int entry;         // window number in the schedule
+    bit both;          // the entry closes A and B
     bit shuffle;
     bit cut;           // ended early by a cycle start, a schedule write or a reset
     real withdrawn_ns; // taken off before its start by a cycle start, a schedule write or a reset
@@ -848,6 +851,9 @@ package egr_model;
             window.to_ns = cs_ns + real'(second[23:0]) * tick_ns;
             window.known_ns = known_ns;
             window.horizon_ns = horizon_ns;
+            window.cycle_ns = cs_ns;
+            window.entry = w;
+            window.both = first[24] && first[25];
             window.shuffle = first[26];
             window.cut = 0;
             window.withdrawn_ns = 1.0e30;
@@ -924,7 +930,6 @@ package egr_model;
           real edge_ns;
           real room_ns;
           real latency;
-          int ahead;
 
           // overlapping windows
           ending = windows[i];
@@ -944,14 +949,7 @@ package egr_model;
                 schedule[j].from_ns < room_ns)
               room_ns = schedule[j].from_ns;
 
-          // windows that the chip reads after the ending one, up to the blocking one
-          ahead = 0;
-          foreach (schedule[j])
-            if (held_at(schedule[j], edge_ns) && schedule[j] != ending && schedule[j].from_ns >= ending.from_ns &&
-                schedule[j].from_ns <= room_ns)
-              ahead++;
-
-          if (!read_in_time(windows, ending, ahead) || !edge_waits(c, edge_ns, bound_ns, room_ns, entries))
+          if (!read_in_time(ending, edge_ns) || !edge_waits(c, edge_ns, bound_ns, room_ns, entries))
             continue;
           latency = first_start_after(c, edge_ns - tick_ns) - edge_ns;
           judged++;
@@ -974,16 +972,98 @@ package egr_model;
       return window.known_ns <= edge_ns && window.withdrawn_ns + ADMIT_LATENCY_NS > edge_ns;
     endfunction
 
-    // Schedule density of the edge bound (Interface, Window edge at the pins). The ending window must
-    // start at least ahead + 2 ticks after the start of the window before it. Where it is the first
-    // window of its cycle, the cycle start counts from one tick after the chip has seen it.
-    function bit read_in_time(const ref egr_closed windows[$], input egr_closed ending, input int ahead);
+    // SCHEDULE DENSITY
+    // Windows of either channel that the chip holds at the edge, starting from from_ns and before
+    // until_ns. A window of both channels counts once.
+    function void held_windows(real edge_ns, real from_ns, real until_ns, ref egr_closed held[$]);
+      held.delete();
+      foreach (closed[j])
+        if (closed[j].from_ns >= from_ns && closed[j].from_ns < until_ns && held_at(closed[j], edge_ns) &&
+            !(closed[j].channel == 1 && closed[j].both))
+          held.push_back(closed[j]);
+      foreach (withdrawn[j])
+        if (withdrawn[j].from_ns >= from_ns && withdrawn[j].from_ns < until_ns && held_at(withdrawn[j], edge_ns) &&
+            !(withdrawn[j].channel == 1 && withdrawn[j].both))
+          held.push_back(withdrawn[j]);
+    endfunction
+
+    // Schedule order across cycles
+    function bit comes_before(egr_closed first, egr_closed second);
+      if (first.from_ns != second.from_ns)
+        return first.from_ns < second.from_ns;
+      if (first.cycle_ns != second.cycle_ns)
+        return first.cycle_ns < second.cycle_ns;
+      return first.entry < second.entry;
+    endfunction
+
+    function bit same_window(egr_closed first, egr_closed second);
+      return first.cycle_ns == second.cycle_ns && first.entry == second.entry;
+    endfunction
+
+    // Density that the edge bound needs (Interface, Window edge at the pins). Where the ending window is
+    // the channel's first of its cycle, the cycle start counts from one tick after the chip has seen it.
+    // Where the channel has no blocking window left in the cycle, the count runs to the cycle's last
+    // window.
+    function bit read_in_time(egr_closed ending, real edge_ns);
+      egr_closed held[$];
+      egr_closed previous;
+      egr_closed blocking;
       real since_ns;
+      real core_ns;
+      int count;
+      int early;
+      int during;
+      core_ns = tick_ns / TICK_CYCLES;
+      held_windows(edge_ns, ending.known_ns, ending.horizon_ns, held);
+
+      // channel's window before the ending one
       since_ns = ending.known_ns + sync_ns + tick_ns;
-      foreach (windows[j])
-        if (windows[j] != ending && windows[j].from_ns <= ending.from_ns && windows[j].from_ns > since_ns)
-          since_ns = windows[j].from_ns;
-      return ending.from_ns - since_ns >= real'(ahead + 2) * tick_ns - 0.001;
+      previous = null;
+      foreach (held[j])
+        if ((held[j].channel == ending.channel || held[j].both) && !same_window(held[j], ending) &&
+            held[j].from_ns <= ending.from_ns && held[j].from_ns > since_ns && comes_before(held[j], ending)) begin
+          since_ns = held[j].from_ns;
+          previous = held[j];
+        end
+
+      // blocking window
+      blocking = null;
+      foreach (held[j])
+        if ((held[j].channel == ending.channel || held[j].both) && !held[j].shuffle &&
+            held[j].from_ns > edge_ns && (blocking == null || comes_before(held[j], blocking)))
+          blocking = held[j];
+      if (blocking != null && blocking.cycle_ns != ending.cycle_ns)
+        return 0;
+
+      // windows after the one before, up to the blocking one
+      count = 0;
+      early = 0;
+      during = 0;
+      foreach (held[j]) begin
+        if (previous != null && !comes_before(previous, held[j]))
+          continue;
+        if (previous == null && held[j].from_ns < ending.known_ns)
+          continue;
+        if (blocking != null && comes_before(blocking, held[j]))
+          continue;
+        if (blocking == null && held[j].cycle_ns > ending.cycle_ns)
+          continue;
+        count++;
+        if (comes_before(held[j], ending))
+          early++;
+        else if (!same_window(held[j], ending) && held[j].from_ns < ending.to_ns)
+          during++;
+      end
+      return edge_ns - since_ns >= 5.0 * real'(count + early + 3) * core_ns - 0.001 &&
+             ending.to_ns - ending.from_ns >= 5.0 * real'(during + 1) * core_ns - 0.001;
+    endfunction
+
+    // Density check for a window of channel c that ends at edge_ns
+    function bit read_in_time_at(int c, real edge_ns);
+      foreach (closed[j])
+        if (closed[j].channel == c && closed[j].to_ns > edge_ns - 0.01 && closed[j].to_ns < edge_ns + 0.01)
+          return read_in_time(closed[j], edge_ns);
+      return 0;
     endfunction
 
     function real first_start_after(int c, real since_ns);

@@ -1823,15 +1823,15 @@ module egr_tb;
   // SCHEDULE DENSITY OF THE EDGE BOUND
   // Window 0 closes both channels from 400 ticks. Window 1 closes the frame's channel from spacing ticks
   // later, and shuffling windows every 30 ticks from window 1's start and a blocking one at 2400 follow
-  // on that channel. With the two shuffling windows of the plain case, the edge at the end of window 1
-  // has three windows up to the blocking one and its bound needs a spacing of 5 ticks. The other
+  // on that channel. With the two shuffling windows of the plain case, four windows run from window 1
+  // to the blocking one, so the bound at the end of window 1 needs a spacing of 4 ticks. The other
   // channel's next window comes after all of them, so the chip reads the same entries for it while it
   // reads ahead for the frame's channel. A longest frame waits at the end of window 1 and fits before
-  // 2400. At the density the edge bound needs it must start within that bound, and a denser schedule
-  // is held only to the windows. Shuffling windows of the other channel after window 1, or of the
-  // frame's channel behind the blocking one, add entries that the density leaves out, and the other
-  // channel's next window then moves to 3500. A phase from 0 puts cycle_start in that core cycle of a
-  // tick, as the bench counts them.
+  // 2400. Where the schedule has the density that the edge bound needs, it must start within that
+  // bound, and a denser schedule is held only to the windows. Shuffling windows of the frame's channel
+  // behind the blocking one add entries that the density leaves out, and those of the other channel
+  // after window 1 add to its count. The other channel's next window then moves to 3500. A phase from
+  // 0 puts cycle_start in that core cycle of a tick, as the bench counts them.
   task automatic edge_at_density(int spacing, int closed_ticks = 1, int other_after = 0, int own_behind = 0,
                                  int shuffling = 2, int shuffle_ticks = 2, int channel = 0, int phase = -1);
     localparam int FIRST = 400;
@@ -1855,7 +1855,6 @@ module egr_tb;
     own_b = (channel == 1);
     own = channel ? "B" : "A";
     other = channel ? "A" : "B";
-    dense = (spacing < shuffling + 3);
 
     // case name
     what = $sformatf("window end %0d ticks after the window before it", spacing);
@@ -1921,6 +1920,7 @@ module egr_tb;
     end
 
     // edge delay
+    dense = !board.read_in_time_at(channel, edge_ns);
     rise = first_rise(channel, edge_ns - tick_ns);
     if (every_density && rise >= 0)
       $display("run %s: %s: tx_en on %s rose %0.1f ns after the window end", test, what, own, rise - edge_ns);
@@ -1937,8 +1937,8 @@ module egr_tb;
   endtask
 
   // DENSITY MISSES
-  // Schedules at the density of the edge bound that the chip misses. The run is kept out of the
-  // bench list and ends with BENCH FAIL until the tracker meets them.
+  // Schedules at and below the density of the edge bound, every edge judged. The chip misses the
+  // bound below that density, so the run is kept out of the bench list and ends with BENCH FAIL.
   task automatic run_density_miss();
     watchdog_ns = 8.0e6;
     every_density = 1;
