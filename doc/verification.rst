@@ -228,8 +228,8 @@ bench, and is run by hand.
 Besides ``+period_ns``, the bench reads ``+test``, ``+seed``, ``+trace``
 (which prints host words and frames) and ``+edge_bound_ns``, which replaces
 the window edge bound and serves only to show that check failing. Together
-the runs took 18.3 seconds on the RTL in the bench check of 088e8e6, the
-longest (``capacity``) 4.3 seconds.
+the runs took 20.0 seconds on the RTL in the bench check of 0769e0b, the
+longest (``windows``) 6.7 seconds.
 
 Directed cases
 --------------
@@ -275,15 +275,14 @@ Directed cases
   to 402 ticks. Window 1 closes A for one tick from 5, 6 or 4 ticks later,
   two shuffling windows close A 30 and 60 ticks after its start, a blocking
   window closes A from 2400 ticks, and B's next window follows at 2600
-  ticks. The end of window 1 has three windows of A up to the blocking one,
-  so the density of the Interface note needs a spacing of 5 ticks (40 core
-  cycles). Because B's next window comes after all of them, the chip steps
-  through the same entries for B while it reads ahead for A. A 1513-byte
-  frame to an A-only link arrives 5 ticks into the cycle and waits for the
-  end of window 1, from where it fits before 2400 ticks. At a spacing of 5
-  or 6 ticks, ``tx_en`` on A must rise within the window edge bound of that
-  end. At 4 ticks the bound does not apply, so the run prints the time, and
-  the frame must only end with its gap before 2400 ticks.
+  ticks. Four windows run from window 1 to the blocking one, so the density
+  of the Interface note needs window 1 to end 35 core cycles after window 0
+  starts, which a spacing of 4 ticks (40 core cycles with window 1) meets.
+  Because B's next window comes after all of them, the chip steps through
+  the same entries for B while it reads ahead for A. A 1513-byte frame to an
+  A-only link arrives 5 ticks into the cycle and waits for the end of
+  window 1, from where it fits before 2400 ticks. At each spacing,
+  ``tx_en`` on A must rise within the window edge bound of that end.
 * ``windows``: the previous schedule at a spacing of 8 or 5 ticks, with the
   two shuffling windows lasting 10 ticks and B's next window at 3500 ticks,
   and with more entries that the chip walks around the edge. Either 20 or 10
@@ -294,7 +293,10 @@ Directed cases
   B-only link and the roles of A and B swapped. The chip starts its schedule
   reads when it sees ``cycle_start``, while window ends fall on ticks, so
   every case runs with ``cycle_start`` in each of the eight core cycles of a
-  tick. In all 80 runs ``tx_en`` must rise within the window edge bound of
+  tick. The three windows of the other channel count towards the density,
+  which then needs 50 core cycles, so at a spacing of 5 ticks the run only
+  prints the time and the frame must end with its gap before 2400 ticks.
+  In the other 64 runs ``tx_en`` must rise within the window edge bound of
   the end of window 1.
 * ``resets``: after an ``io_rst_n`` alone while ingress holds the first 40
   bytes of a frame and the host FIFO is empty, no frame on either channel is
@@ -511,41 +513,46 @@ a frame waits there:
   later cycle start, schedule write or core reset took it off before it
   began, up to the 3 us admission allowance after that.
 * The schedule has the density that the bound needs (Interface, "Window
-  edge at the pins"). The window that ends at the edge starts at least
-  k + 2 ticks, which is 8(k + 2) core cycles, after the start of the
-  channel's window before it. Here k counts the channel's windows after it,
-  up to and including the blocking window of the previous item, or up to
-  the first cycle that the bench did not predict where there is none. For
-  the first window of a cycle, the cycle start counts, taken one tick and
-  the ``cycle_start`` synchronizer after its rise.
+  edge at the pins"), counted over the windows that the chip held at the
+  edge. A window of both channels counts once. For the channel's first
+  window of a cycle, the cycle start takes the place of the window before
+  it, one tick and the ``cycle_start`` synchronizer after its rise. A
+  blocking window in a later cycle leaves the edge out. Where the channel
+  has no blocking window left before the first cycle that the bench did
+  not predict, the count runs to the last window of the edge's cycle.
 
 An edge that meets all of these and shows no ``tx_en`` within the bound is an
 error, and so is a run in which no edge was judged. The run prints one line
-with the worst value. With the bench of 088e8e6 (``signoff run --only
+with the worst value. With the bench of 0769e0b (``signoff run --only
 bench``) it reads::
 
-   run windows: window edge to tx_en: worst 9.77 io cycles (195.3 ns) over 29 edges, bound 10.85 io cycles (217.0 ns)
+   run windows: window edge to tx_en: worst 10.06 io cycles (201.2 ns) over 90 edges, bound 10.85 io cycles (217.0 ns)
 
-The density case at 4 ticks is not judged and prints its own line::
+The 16 density cases below the limit are not judged and each prints its own
+line, for example::
 
-   run windows: window end 4 ticks after the window before it: tx_en on A rose 197.8 ns after it, not judged
+   run windows: window end 5 ticks after the window before it, window 1 of 1 tick, 2 shuffling windows of 10 ticks ahead of the blocking one, 3 shuffling windows of B after it, cycle start in core cycle 2 of a tick: tx_en on A rose 201.4 ns after it, not judged
 
 The run also judges two window ends at
 which A and B start together, so that B's first word waits a cycle for bank 0.
 
 The check was shown failing on the bench that ``signoff run
-signoff/egr_chip.toml --only bench`` builds from 088e8e6, with the bound
+signoff/egr_chip.toml --only bench`` builds from 0769e0b, with the bound
 tightened to 180 ns. From the project's root::
 
    build/signoff/egr_chip/bench/obj/bench +verilator+seed+1 +test=windows +period_ns=8.695 +edge_bound_ns=180
 
-Five of the 29 edges fail, and three directed cases fail their own checks.
-The run ends::
+Eighteen of the 90 edges fail, and so do directed cases in their own
+checks. The run ends::
 
-   ERROR 3601065.0 ns: channel A: window end at 2998830.8 ns with a frame waiting, tx_en rose 194.2 ns later, bound 180.0 ns
-   run windows: window edge to tx_en: worst 9.77 io cycles (195.3 ns) over 29 edges, bound 9.00 io cycles (180.0 ns)
-   run windows: 8 errors
+   ERROR 16336145.0 ns: channel B: window end at 11911743.8 ns with a frame waiting, tx_en rose 201.2 ns later, bound 180.0 ns
+   run windows: window edge to tx_en: worst 10.06 io cycles (201.2 ns) over 90 edges, bound 9.00 io cycles (180.0 ns)
+   run windows: 46 errors
    BENCH FAIL
+
+With the bound at 150 ns, the density case at 4 ticks fails with ``tx_en``
+157.8 ns after its window end, and the 16 cases below the limit still
+only print their times.
 
 Clock-gating bench
 ------------------
@@ -653,10 +660,10 @@ What is not checked
   be turning eligible are not judged.
 * Other latencies inside the chip, beyond what the decision-to-wire delay
   shows at the pins.
-* The window edge bound at the density limit with other than three windows
-  of the channel up to the blocking one, or across a predicted cycle start.
-  Schedules denser than the limit are measured in the pending run
-  ``density_miss``, not in the ``windows`` run.
+* The window edge bound at the density limit on schedules other than those
+  of the directed cases, or across a predicted cycle start. Schedules
+  denser than the limit are measured in the pending run ``density_miss``,
+  and the ``windows`` run only prints their times.
 * Changes of channels, priority or BAG while a link has frames queued.
 * Windows that run past ``cycle_length`` into the next cycle, and
   ``cycle_start`` pulses shorter than two core cycles.
@@ -727,8 +734,8 @@ Open items
 ----------
 
 The window edge bound is missed on schedules denser than the Interface note
-allows (Window edge at the pins). The pending run ``density_miss`` holds such
-a schedule. Window 0 closes A and B from 400 to 402 ticks, window 1 closes A
+allows (Window edge at the pins). The pending run ``density_miss`` holds
+such schedules. Window 0 closes A and B from 400 to 402 ticks, window 1 closes A
 for one tick from 2 ticks later, and 40 shuffling windows of A, 10 ticks
 long, follow every 30 ticks from 30 ticks after the start of window 1. A
 blocking window of A starts at 2400 ticks and B's next window at 3500 ticks.
@@ -737,11 +744,12 @@ and then with 8 shuffling windows instead of 40, each with ``cycle_start`` in
 every core cycle of a tick. A 1513-byte frame to an A-only link with a BAG of
 1 arrives 5 ticks into the cycle and waits for the end of window 1.
 
-The run also holds the density case of the ``windows`` run with 2-tick
-shuffling windows added: 10 or 20 of A behind the blocking window, at a
-spacing of 5 or 8 ticks and with window 1 lasting 1 to 8 ticks, and three of
-B after window 1, at a spacing of 5 to 8 ticks and with window 1 lasting 1 or
-2 ticks.
+The run also holds 14 edges of the density case of the ``windows`` run with
+2-tick shuffling windows added: 10 or 20 of A behind the blocking window, at
+a spacing of 5 or 8 ticks and with window 1 lasting 1 to 8 ticks, and three
+of B after window 1, at a spacing of 5 to 8 ticks and with window 1 lasting
+1 or 2 ticks. All but the one with B's windows at a spacing of 5 ticks and a
+one-tick window 1 meet the density of the Interface note.
 
 Every edge of the run is judged against the bound whatever the density of its
 schedule, and the run prints the delay of ``tx_en`` after each. Its report
@@ -751,6 +759,15 @@ scoreboard's own check leaves out for their density. The run ends with
 signoff/egr_chip.toml --only bench`` builds, from the project's root::
 
    build/signoff/egr_chip/bench/obj/bench +verilator+seed+1 +test=density_miss +period_ns=8.695
+
+On the present RTL the 14 edges pass, the slowest at 204.8 ns, and all 24
+edges behind 40 or 8 shuffling windows miss the bound. Those behind 8
+shuffling windows show ``tx_en`` 376 to 444 ns after the window end, and
+those behind 40 show it 1483 to 1560 ns after. The run reads::
+
+   run density_miss: window edge to tx_en: worst 78.00 io cycles (1559.9 ns) over 38 edges, bound 10.85 io cycles (217.0 ns)
+   run density_miss: 24 errors
+   BENCH FAIL
 
 The ``windows`` run passes on the RTL since the start
 decision counts the tick between decision and grant and equal eligible times
