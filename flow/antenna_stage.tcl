@@ -3,10 +3,11 @@
 # last detailed route follows the gate step, so a net can end over the
 # antenna ratio or over a capacitance limit that no reading judged. Each
 # pass mends the antennas by gate area, reads the extracted wires with the
-# diodes, and gives a driver or load that misses a limit a buffer beside it
-# and an endpoint under the hold margin a delay cell, with the nets routed
-# again. A third reading must find nothing. The database is written even
-# when something is left, and the stage then fails.
+# diodes, and gives a driver or load that misses a limit a buffer beside it,
+# larger cells to a path that misses setup and an endpoint under the hold
+# margin a delay cell, with the nets routed again. A third reading must find
+# nothing. The database is written even when something is left, and the
+# stage then fails.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design [file tail $::env(ANTENNA_ODB)] 5_1_grt.sdc
 if {![grt::have_routes]} {
@@ -43,6 +44,7 @@ for {set pass 1} {1} {incr pass} {
     $misses drivers and loads over a slew or capacitance limit"
   report_worst_slack -max
   report_worst_slack -min
+  set setup_wns [sta::worst_slack_cmd max]
 
   # HOLD
   # repair_timing -hold backs out its buffer at a launching flop when the
@@ -69,13 +71,40 @@ for {set pass 1} {1} {incr pass} {
     lappend hold_pins $name
   }
   puts "Touch-up pass $pass: [llength $hold_pins] endpoints under the hold margin of $hold_margin ns"
-  if {($misses == 0 && [llength $hold_pins] == 0) || $pass == 3} break
+  if {($misses == 0 && [llength $hold_pins] == 0 && $setup_wns >= 0) || $pass == 3} break
 
   set pins [dict create]
   foreach net [$block getNets] {
     dict set pins [$net getName] [eco_net_pins $net]
   }
   set movable [dict create]
+
+  # SETUP
+  # The diodes load some nets after the repair's last timing read. On the
+  # closure run of 26feeab they took g_bank[0].address_q[8] to -0.07 ns, and
+  # one sg13g2_buf_4 on that path sized up to buf_8 read +0.01 ns after the
+  # reroute. Only sizing is allowed here, so that no net is split and the
+  # resized cells' nets are routed again with the others. The margin is the
+  # repair's, since a reroute moves the slack by up to 0.13 ns.
+  if {$setup_wns < 0} {
+    set masters [dict create]
+    foreach inst [$block getInsts] {
+      dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_pin_swap \
+      -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_last_gasp -skip_size_down -verbose
+    set resized 0
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+        dict set movable $name 1
+        incr resized
+      }
+    }
+    puts "Touch-up pass $pass: $resized cells sized up for setup"
+    report_worst_slack -max
+  }
+
   if {$misses > 0} {
     foreach name [eco_long_wires 0.1] {
       dict set movable $name 1
@@ -98,7 +127,7 @@ for {set pass 1} {1} {incr pass} {
     }
   }
   eco_global_route $reroute congestion_touch_up_$pass
-  puts "Touch-up pass $pass: [dict size $movable] buffers, [llength $reroute] nets rerouted"
+  puts "Touch-up pass $pass: [dict size $movable] cells added or resized, [llength $reroute] nets rerouted"
   detailed_route {*}$route_args
 }
 
@@ -106,7 +135,8 @@ if {![design_is_routed]} {
   utl::error FLW 48 "the touched-up design has unrouted nets"
 }
 orfs_write_db $::env(ANTENNA_ODB)
-if {$over > 0 || $misses > 0 || $hold_wns < 0} {
+if {$over > 0 || $misses > 0 || $setup_wns < 0 || $hold_wns < 0} {
   utl::error FLW 49 "$over nets stay over the antenna ratio, $misses pins over a slew or\
-    capacitance limit and hold at [format %.3f $hold_wns] ns, see $report"
+    capacitance limit, setup at [format %.3f $setup_wns] ns and hold at\
+    [format %.3f $hold_wns] ns, see $report"
 }

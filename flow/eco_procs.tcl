@@ -185,10 +185,6 @@ proc eco_antenna_pins {report} {
 }
 
 proc eco_antenna_gates {report} {
-  # The diode repairs changed nets since the last full pass of the
-  # estimator, and the resizer refuses to edit until it has made one
-  # (EST-0104).
-  estimate_parasitics -placement
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   set areas [eco_gate_areas]
@@ -242,6 +238,11 @@ proc eco_antenna_gates {report} {
         break
       }
     }
+    # A full estimator pass goes just ahead of each insert. insert_buffer
+    # refuses to start while nets have changed since the last pass
+    # (EST-0104), and the diode repairs and a replace_cell above change them,
+    # since the estimator watches every edit once it has made a pass.
+    estimate_parasitics -placement
     lappend nets [$iterm getNet]
     lassign [$iterm getAvgXY] found x y
     set buffer [insert_buffer -buffer_cell $buffer_master -load_pins [get_pins $pin_name] \

@@ -189,7 +189,7 @@ KLayout and rumur.
 | `make handoff` | GDS with seal ring and fill, LEF abstract, Liberty and SPEF at the slow, typical and fast corners, the board timing at the pins for each corner, netlist, both SDC files and the pinout in `build/handoff` |
 | `make handoff-figures` | every measured figure of the Integration notes in one report (`build/handoff_figures/handoff_figures.txt`), from the final database, the filled GDS, the hand-off views, the sign-off report and the scripts' logs; it fails on any figure it cannot read and on any view that disagrees with sign-off |
 | `make eco-stage` | the post-route repair on the detailed router's saved result (`5_2_drt.odb`), as `make signoff` runs it after the route step |
-| `make antenna-stage` | the touch-up stage on the repaired database: more gate area where a net is over the antenna ratio, and buffers where a driver or load is over its slew or capacitance limit on the extracted wires with the diodes |
+| `make antenna-stage` | the touch-up stage on the repaired database: more gate area where a net is over the antenna ratio, and on the extracted wires with the diodes buffers where a driver or load is over its slew or capacitance limit, larger cells on a path that misses setup and delay cells where an endpoint is under the hold margin |
 | `make layout-picture` | the picture above, from the final database |
 
 `build/` holds every result and can be a link to a cache folder.
