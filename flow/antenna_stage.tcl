@@ -64,7 +64,7 @@ for {set pass 1} {1} {incr pass} {
     set name [get_full_name $pin]
     set setup_slack [get_property $pin slack_max]
     if {[$pin is_top_level_port] || $setup_slack < 1.1} {
-      puts "Touch-up pass $pass: hold at $name left, [format %.3f [$path_end slack]] ns\
+      puts "Touch-up pass $pass: hold at $name left, [format %.3f [sta::time_sta_ui [$path_end slack]]] ns\
         with [format %.3f $setup_slack] ns of setup slack"
       continue
     }
@@ -137,6 +137,6 @@ if {![design_is_routed]} {
 orfs_write_db $::env(ANTENNA_ODB)
 if {$over > 0 || $misses > 0 || $setup_wns < 0 || $hold_wns < 0} {
   utl::error FLW 49 "$over nets stay over the antenna ratio, $misses pins over a slew or\
-    capacitance limit, setup at [format %.3f $setup_wns] ns and hold at\
-    [format %.3f $hold_wns] ns, see $report"
+    capacitance limit, setup at [format %.3f [sta::time_sta_ui $setup_wns]] ns and hold at\
+    [format %.3f [sta::time_sta_ui $hold_wns]] ns, see $report"
 }
