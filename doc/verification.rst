@@ -151,7 +151,8 @@ Runs
        that would run through a shuffling window into a blocking one waits
        for the end of both, and one that ends before the blocking window
        starts at once. A frame that would run into a blocking window behind
-       two or six shuffling windows waits for its end. A frame
+       two or six shuffling windows waits for its end, also in the second
+       predicted cycle without ``cycle_start``. A frame
        near the end of a cycle waits for the next cycle's first window. B sends
        while the A winner is blocked. A and B start at one window end under
        full ingress within the decision-to-wire delay. Order by priority,
@@ -298,6 +299,16 @@ Directed cases
   prints the time and the frame must end with its gap before 2400 ticks.
   In the other 64 runs ``tx_en`` must rise within the window edge bound of
   the end of window 1.
+* ``windows``: with ``cycle_length`` at 3000 ticks and one ``cycle_start``,
+  shuffling windows close A and B from 100 to 420, 450 to 460 and 480 to 490
+  ticks, and the only blocking window closes both from 1000 to 1002 ticks.
+  In the second predicted cycle, 1513-byte frames to an A-only and a B-only
+  link arrive at 110 ticks and would run into the blocking window from any
+  start before it, so neither may start before 1002 ticks, less a tick, and
+  ``tx_en`` on each channel must rise within the window edge bound of that
+  end. The chip reads ahead no further than the end of the predicted cycle,
+  so it can read this blocking window only after the first predicted cycle
+  has started.
 * ``resets``: after an ``io_rst_n`` alone while ingress holds the first 40
   bytes of a frame and the host FIFO is empty, no frame on either channel is
   cut or carries that frame's tag, and the next whole frame goes out with

@@ -1657,8 +1657,50 @@ module egr_tb;
         edge_at_density(8, .other_after(3), .shuffle_ticks(10), .channel(channel), .phase(phase));
         edge_at_density(5, .other_after(3), .shuffle_ticks(10), .channel(channel), .phase(phase));
       end
+    held_in_predicted_cycle();
     board.final_check(1);
     window_edge_report();
+  endtask
+
+  // BLOCKING WINDOW OF A LATER PREDICTED CYCLE
+  // The schedule repeats every 3000 ticks after a single cycle_start. Windows of both channels shuffle
+  // from 100 to 420, 450 to 460 and 480 to 490, and the only blocking one runs from 1000 to 1002. In the
+  // second predicted cycle, longest frames on A and B arrive inside window 0 and would run into the
+  // blocking window from its end, so they wait for the blocking window's end and start within the edge
+  // bound. The second predicted cycle is used because it is the first whose blocking window the chip
+  // can read only after a predicted cycle start.
+  task automatic held_in_predicted_cycle();
+    localparam int CYCLE = 3000;
+    localparam int BLOCK_START = 1000;
+    localparam int BLOCK_END = 1002;
+    int unsigned tags[2];
+    real cs;
+    string what;
+
+    // schedule
+    window(0, 100, 420, 1, 1, 1, 0);
+    window(1, 450, 460, 1, 1, 1, 0);
+    window(2, 480, 490, 1, 1, 1, 0);
+    window(3, BLOCK_START, BLOCK_END, 1, 1, 0, 1);
+    send_config();
+    schedule_on(CYCLE);
+    cycle_pulse(2);
+    cs = cycle_time(last_cycle_ns, 2 * CYCLE);
+
+    // frames waiting at the end of window 0
+    wait_until(cycle_time(cs, 110));
+    tags[1] = send_frame(DENSITY_LINK_B, LENGTH_MAX, EXPECT_ADMIT);
+    tags[0] = send_frame(DENSITY_LINK_A, LENGTH_MAX, EXPECT_ADMIT);
+    for (int c = 0; c < 2; c++) begin
+      what = $sformatf("blocking window of the second predicted cycle, frame on %s", c ? "B" : "A");
+      wait_sent(tags[c], c, cycle_time(cs, BLOCK_END + duration(LENGTH_MAX) + 100) - $realtime);
+      if (start_of(tags[c], c) >= 0 && start_of(tags[c], c) < cycle_time(cs, BLOCK_END) - tick_ns)
+        board.error($sformatf("%s: a %0d-tick frame started %0.1f ticks after the cycle start, before the blocking window at %0d",
+                              what, duration(LENGTH_MAX), (start_of(tags[c], c) - cs) / tick_ns, BLOCK_START));
+      edge_rise(c, cycle_time(cs, BLOCK_END), what);
+    end
+    schedule_off();
+    drain(5000.0, 100000.0);
   endtask
 
   // SHUFFLING WINDOW AHEAD
