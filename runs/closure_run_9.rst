@@ -239,10 +239,13 @@ Left open
 * Idle power, 21.3% against 15% (above).
 * The placed core clock: the CI dry run of 26feeab places at -0.703 ns
   against -0.43 ns, on a bank address path outside the changed units.
-* One mutant of channel B's tracker survives the sign-off's mutant check
-  with the present bench (``look_resume`` stuck at 0 where a predicted
-  cycle becomes current). The windows run caught it before the bench
-  judged edges by the Interface's present density rule, which leaves out
-  edges whose blocking window lies in the next cycle.
+* One mutant of channel B's tracker survived the sign-off's mutant check
+  (``look_resume`` stuck at 0 where a predicted cycle becomes current),
+  because the bench now judges edges by the Interface's density rule. A
+  case added after this run (8b0b53f) holds frames on A and B behind the
+  blocking window of the second predicted cycle. It fails on that
+  mutation made by hand in a copy of the RTL (a frame on B starts 422.7
+  ticks after the cycle start, before the blocking window at 1000) and
+  passes on the RTL. The mutant check has not been run again.
 * Setup at slow is met by 8 ps, and the touch-up stage's sizing gave back
   0.1 ns of its estimate to the reroute and the antenna buffers after it.

@@ -54,14 +54,14 @@ from its final database, its views and this sign-off report.
 | quarter-load power | 40% of full load | 38.6% (17.25 of 44.70 mW) | met |
 | SRAM idle dynamic power | 10% of full load | 1.8% | met |
 | scan shift, four-state | every chain, no unknown output | 4 chains of 2,539 and 2,540 flops shift; no unknown output after reset | met |
-| window edge to first FIFO word | 7 core cycles, 206.95 ns at the pins (Interface, Window edge at the pins) | met on schedules within the Interface's density: `windows` run, 90 edges, worst 201.2 ns against the bench's 217.0 ns; missed on denser ones: 1,560 ns behind forty shuffling windows after a one-tick window, 444 ns behind eight (`density_miss`, on 27fd8e5) | open on dense schedules |
+| window edge to first FIFO word | 7 core cycles, 206.95 ns at the pins (Interface, Window edge at the pins) | met on schedules within the Interface's density: `windows` run, 92 edges, worst 201.2 ns (8b0b53f) against the bench's 217.0 ns; missed on denser ones: 1,560 ns behind forty shuffling windows after a one-tick window, 444 ns behind eight (`density_miss`, on 27fd8e5) | open on dense schedules |
 | synthesized cells | about 31,000 (ceiling 62,000) | 43,404 logic cells, 10,158 flip-flops at ENTRIES 24 | nearest value in range |
 | SRAMs, pads | 13, 79 | 13, 79 | met |
 | core aspect, utilization | at most 1.3, 52% | 1.18; 50.5% placed (CI dry run of 143bc24), 55.2% routed | met at placement; routed 0.2 points over the floorplan check's window of +3 |
 | north-east keep-out | 300 um square, no cells or Metal1-4 | held by the floorplan check and the fill | met |
 | throughput | at most 8 core cycles per frame | 8.0 in the capacity run for eight admitted links, for dropped frames (no credit, disabled link, credit held) and for one link with credit 63 (CI dry run of 26feeab) | met |
 | bench on RTL and netlists | every run passes | 16 of 16 items on the RTL and 24 of 24 at gate level on its netlist (sign-off of closure run 9, with the present bench) | met |
-| mutants | 26 of 30, 14 of 20 in control | 86.7% of all, 85.0% in control (with the gating bench, closure run 9); one survivor is new (below) | met |
+| mutants | 26 of 30, 14 of 20 in control | 86.7% of all, 85.0% in control (with the gating bench, closure run 9); its new survivor is caught by a case added after it (below) | met |
 | line and branch coverage | 90% | 99.2% of lines, 98.5% of branches (closure run 9) | met |
 
 The figures of the layout come from closure run 9 (66,328 standard cells
@@ -99,6 +99,13 @@ again. Hold at fast closed too: the repair had left four endpoints that it
 misread, and the touch-up stage now gives them delay cells on the
 extracted wires (run record Closure run of 143bc24, Hold after the
 repair).
+The sign-off's mutant check of closure run 9 left a mutant of channel B's
+tracker alive (the read ahead not resumed when a predicted cycle becomes
+current), because the bench now judges edges by the Interface's density
+rule. The windows run now holds frames on A and B behind the blocking
+window of the second predicted cycle (8b0b53f), which fails on that
+mutation made by hand in a copy of the RTL and passes on the RTL. The
+mutant check itself has not been run again.
 
 Open:
 
@@ -122,12 +129,6 @@ Open:
   the edge, and 376 to 444 ns behind eight. Meeting every schedule needs
   the next blocking window of each window computed when the schedule is
   written.
-* A mutant of channel B's tracker survives the bench of closure run 9:
-  the read ahead not resumed when a predicted cycle becomes current
-  (`look_resume` stuck at 0 in the `cycle_advance` branch). The windows
-  run caught it until the bench judged edges by the Interface's present
-  density rule, which leaves out edges whose blocking window lies in the
-  next cycle. It needs a directed case across a predicted cycle start.
 * The placed core clock (-0.703 ns against -0.43 ns). The tracker change
   moved the placement, and an unsized `nand3_1` on a long wire into a bank
   address register leads. Global route read -0.056 ns after its repair.
