@@ -246,6 +246,7 @@ Left open
   blocking window of the second predicted cycle. It fails on that
   mutation made by hand in a copy of the RTL (a frame on B starts 422.7
   ticks after the cycle start, before the blocking window at 1000) and
-  passes on the RTL. The mutant check has not been run again.
+  passes on the RTL. The mutant check of the CI dry run of d10ea6c
+  catches it (90.0% of all, 85.0% in control).
 * Setup at slow is met by 8 ps, and the touch-up stage's sizing gave back
   0.1 ns of its estimate to the reroute and the antenna buffers after it.

@@ -61,7 +61,7 @@ from its final database, its views and this sign-off report.
 | north-east keep-out | 300 um square, no cells or Metal1-4 | held by the floorplan check and the fill | met |
 | throughput | at most 8 core cycles per frame | 8.0 in the capacity run for eight admitted links, for dropped frames (no credit, disabled link, credit held) and for one link with credit 63 (CI dry run of 26feeab) | met |
 | bench on RTL and netlists | every run passes | 16 of 16 items on the RTL and 24 of 24 at gate level on its netlist (sign-off of closure run 9, with the present bench) | met |
-| mutants | 26 of 30, 14 of 20 in control | 86.7% of all, 85.0% in control (with the gating bench, closure run 9); its new survivor is caught by a case added after it (below) | met |
+| mutants | 26 of 30, 14 of 20 in control | 90.0% of all, 85.0% in control (with the gating bench, CI dry run of d10ea6c); 86.7% of all in closure run 9, before the case below | met |
 | line and branch coverage | 90% | 99.2% of lines, 98.5% of branches (closure run 9) | met |
 
 The figures of the layout come from closure run 9 (66,328 standard cells
@@ -104,8 +104,9 @@ tracker alive (the read ahead not resumed when a predicted cycle becomes
 current), because the bench now judges edges by the Interface's density
 rule. The windows run now holds frames on A and B behind the blocking
 window of the second predicted cycle (8b0b53f), which fails on that
-mutation made by hand in a copy of the RTL and passes on the RTL. The
-mutant check itself has not been run again.
+mutation made by hand in a copy of the RTL and passes on the RTL, and the
+mutant check of the CI dry run of d10ea6c catches the mutant (90.0% of
+all).
 
 Open:
 
