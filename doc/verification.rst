@@ -534,10 +534,10 @@ a frame waits there:
 
 An edge that meets all of these and shows no ``tx_en`` within the bound is an
 error, and so is a run in which no edge was judged. The run prints one line
-with the worst value. With the bench of 0769e0b (``signoff run --only
+with the worst value. With the bench of d10ea6c (built by ``signoff run --only
 bench``) it reads::
 
-   run windows: window edge to tx_en: worst 10.06 io cycles (201.2 ns) over 90 edges, bound 10.85 io cycles (217.0 ns)
+   run windows: window edge to tx_en: worst 10.06 io cycles (201.2 ns) over 92 edges, bound 10.85 io cycles (217.0 ns)
 
 The 16 density cases below the limit are not judged and each prints its own
 line, for example::
@@ -771,7 +771,7 @@ signoff/egr_chip.toml --only bench`` builds, from the project's root::
 
    build/signoff/egr_chip/bench/obj/bench +verilator+seed+1 +test=density_miss +period_ns=8.695
 
-On the present RTL the 14 edges pass, the slowest at 204.8 ns, and all 24
+On the RTL and bench of d10ea6c the 14 edges pass, the slowest at 204.8 ns, and all 24
 edges behind 40 or 8 shuffling windows miss the bound. Those behind 8
 shuffling windows show ``tx_en`` 376 to 444 ns after the window end, and
 those behind 40 show it 1483 to 1560 ns after. The run reads::

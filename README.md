@@ -38,7 +38,7 @@ from its final database, its views and this sign-off report.
 
 | target | limit | measured (closure run 9 of 143bc24 unless the row names another run) | state |
 |---|---|---|---|
-| core clock, placed | WNS within 0.43 ns (5%) | -0.703 ns, TNS -19.0 ns (CI dry run of 26feeab, the same placement as closure run 9); +0.212 ns on the RTL before the tracker change (CI dry run of 1b3134c) | open |
+| core clock, placed | WNS within 0.43 ns (5%) | -0.703 ns, TNS -19.0 ns (CI dry runs of 26feeab and d10ea6c, the same placement as closure run 9); +0.212 ns on the RTL before the tracker change (CI dry run of 1b3134c) | open |
 | setup, signed off | no negative slack | +0.008 ns func slow (`u_frame_buffer.g_bank[0].address_q[8]`), shift +2.599 ns; typical and fast met | met |
 | hold, signed off | no negative slack | met in func and shift at every corner, worst +0.032 ns at fast | met |
 | recovery, removal | no negative slack | met | met |
@@ -54,12 +54,12 @@ from its final database, its views and this sign-off report.
 | quarter-load power | 40% of full load | 38.6% (17.25 of 44.70 mW) | met |
 | SRAM idle dynamic power | 10% of full load | 1.8% | met |
 | scan shift, four-state | every chain, no unknown output | 4 chains of 2,539 and 2,540 flops shift; no unknown output after reset | met |
-| window edge to first FIFO word | 7 core cycles, 206.95 ns at the pins (Interface, Window edge at the pins) | met on schedules within the Interface's density: `windows` run, 92 edges, worst 201.2 ns (8b0b53f) against the bench's 217.0 ns; missed on denser ones: 1,560 ns behind forty shuffling windows after a one-tick window, 444 ns behind eight (`density_miss`, on 27fd8e5) | open on dense schedules |
+| window edge to first FIFO word | 7 core cycles, 206.95 ns at the pins (Interface, Window edge at the pins) | met on schedules within the Interface's density: `windows` run, 92 edges, worst 201.2 ns against the bench's 217.0 ns; missed on denser ones: 1,560 ns behind forty shuffling windows after a one-tick window, 444 ns behind eight (`density_miss`; both runs on d10ea6c) | open on dense schedules |
 | synthesized cells | about 31,000 (ceiling 62,000) | 43,404 logic cells, 10,158 flip-flops at ENTRIES 24 | nearest value in range |
 | SRAMs, pads | 13, 79 | 13, 79 | met |
 | core aspect, utilization | at most 1.3, 52% | 1.18; 50.5% placed (CI dry run of 143bc24), 55.2% routed | met at placement; routed 0.2 points over the floorplan check's window of +3 |
 | north-east keep-out | 300 um square, no cells or Metal1-4 | held by the floorplan check and the fill | met |
-| throughput | at most 8 core cycles per frame | 8.0 in the capacity run for eight admitted links, for dropped frames (no credit, disabled link, credit held) and for one link with credit 63 (CI dry run of 26feeab) | met |
+| throughput | at most 8 core cycles per frame | 8.0 in the capacity run for eight admitted links, for dropped frames (no credit, disabled link, credit held) and for one link with credit 63 (CI dry run of d10ea6c) | met |
 | bench on RTL and netlists | every run passes | 16 of 16 items on the RTL and 24 of 24 at gate level on its netlist (sign-off of closure run 9, with the present bench) | met |
 | mutants | 26 of 30, 14 of 20 in control | 90.0% of all, 85.0% in control (with the gating bench, CI dry run of d10ea6c); 86.7% of all in closure run 9, before the case below | met |
 | line and branch coverage | 90% | 99.2% of lines, 98.5% of branches (closure run 9) | met |
