@@ -138,12 +138,23 @@ module elig_array #(
   logic [1:0][23:0] window_next_start;
   logic [1:0] window_next_valid;
   logic [1:0] channel_open;
+  logic [1:0] channel_open_q;              // channel_open of the cycle before
 
   assign channel_free = {channel_free_b, channel_free_a};
   assign window_closed = {window_closed_b, window_closed_a};
   assign window_next_start = {window_next_start_b, window_next_start_a};
   assign window_next_valid = {window_next_valid_b, window_next_valid_a};
   assign channel_open = channel_free & ~window_closed;
+
+  // The replacement keys take the channels' state of the cycle before the
+  // snapshot, because window_closed comes from the window trackers' compare
+  // and would otherwise run on through the victim tree's first level.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      channel_open_q <= '0;
+    else
+      channel_open_q <= channel_open;
+  end
 
   // GRANT BOOKKEEPING
   // A grant is written into its entry in the grant cycle, from the grant
@@ -371,7 +382,7 @@ module elig_array #(
         if (round_compare[i / LANES])
           offer_above[i] <= lane_above[i % LANES];
       if (offer_phase == PHASE_WIDTH'(SNAPSHOT_PHASE))
-        offer_free_pending_q <= |(offer_pending_q & channel_open);
+        offer_free_pending_q <= |(offer_pending_q & channel_open_q);
     end
   end
 
@@ -391,7 +402,7 @@ module elig_array #(
         victim_keys[i] = '0;
       else
         victim_keys[i] = {1'b1, entry_eligible[i],
-                          |(remaining_next[i] & channel_open), entry_priority[i]};
+                          |(remaining_next[i] & channel_open_q), entry_priority[i]};
     end
   end
 

@@ -79,7 +79,7 @@ module frame_buffer (
 
   for (genvar k = 0; k < 8; k++) begin : g_bank
     logic hit_a;
-    logic hit_b;
+    logic hit_read;
     logic hit_write;
     logic posted_q;
     logic [8:0] write_row_q;
@@ -91,8 +91,13 @@ module frame_buffer (
     logic [63:0] capture_q;
     logic [63:0] read_data;
 
+    // B is held back only by A's read of this bank, so the bank reads
+    // whenever either channel asks for it. The row compare of rd_ready_b
+    // then stays off the address path, which runs from the north and east
+    // transmit units to the bank stack.
     assign hit_a = take_a && rd_word_a == 3'(k);
-    assign hit_b = take_b && rd_word_b == 3'(k);
+    assign hit_read = group_enable && ((rd_valid_a && rd_word_a == 3'(k))
+                                    || (rd_valid_b && rd_word_b == 3'(k)));
     assign hit_write = take_write && request_word == 3'(k);
 
     // A write always loads the data register at the bank. It goes to the
@@ -115,8 +120,8 @@ module frame_buffer (
         write_q <= 1'b0;
         address_q <= '0;
       end else begin
-        enable_q <= hit_a || hit_b || hit_write || posted_q;
-        if (hit_a || hit_b) begin
+        enable_q <= hit_read || hit_write || posted_q;
+        if (hit_read) begin
           posted_q <= posted_q || hit_write;
           write_q <= 1'b0;
           address_q <= hit_a ? rd_page_a : rd_page_b;

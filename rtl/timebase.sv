@@ -41,24 +41,21 @@ module timebase (
 
   // COPIES
   // Registers of their own, so the scrub and the array's end times do not
-  // load time_now. time_link takes time_now's next value every cycle.
+  // load time_now. Both are always on and load only where their value
+  // changes, time_link with time_now and time_end a cycle ahead of it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       time_link <= '0;
     end else if (time_load) begin
       time_link <= time_load_value[11:3];
-    end else begin
-      time_link <= time_tick ? time_next[11:3] : time_now[11:3];
+    end else if (time_tick) begin
+      time_link <= time_next[11:3];
     end
   end
 
   // time_end runs one cycle ahead of time_now, so the array's end time needs
   // no tick input, and its upper bits come ready incremented for a carry out
   // of the lower 13.
-  logic [23:0] end_value;
-
-  assign end_value = (prescale == 3'd6 || time_tick) ? time_next : time_now;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       time_end <= '0;
@@ -66,9 +63,9 @@ module timebase (
     end else if (time_load) begin
       time_end <= time_load_value;
       time_end_carried <= time_load_value[23:13] + 11'd1;
-    end else begin
-      time_end <= end_value;
-      time_end_carried <= end_value[23:13] + 11'd1;
+    end else if (prescale == 3'd6) begin
+      time_end <= time_next;
+      time_end_carried <= time_next[23:13] + 11'd1;
     end
   end
 

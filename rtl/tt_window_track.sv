@@ -70,6 +70,7 @@ module tt_window_track #(
   logic later_found_next;
   logic [23:0] later_offset;
   logic [23:0] later_offset_next;
+  logic later_load;
   logic later_ahead;
   logic later_ahead_next;
   logic looking;                         // the read ahead has windows left to read
@@ -134,6 +135,7 @@ module tt_window_track #(
     block_ahead_next = block_ahead;
     later_found_next = later_found;
     later_offset_next = later_offset;
+    later_load = 1'b0;
     later_ahead_next = later_ahead;
     looking_next = looking;
     look_done_next = look_done;
@@ -278,6 +280,7 @@ module tt_window_track #(
                 end else begin
                   later_found_next = 1'b1;
                   later_offset_next = word_time;
+                  later_load = 1'b1;
                   later_ahead_next = look_ahead;
                 end
               end
@@ -358,7 +361,6 @@ module tt_window_track #(
       block_offset <= '0;
       block_ahead <= 1'b0;
       later_found <= 1'b0;
-      later_offset <= '0;
       later_ahead <= 1'b0;
       looking <= 1'b0;
       look_done <= 1'b0;
@@ -380,13 +382,21 @@ module tt_window_track #(
       block_offset <= block_offset_next;
       block_ahead <= block_ahead_next;
       later_found <= later_found_next;
-      later_offset <= later_offset_next;
       later_ahead <= later_ahead_next;
       looking <= looking_next;
       look_done <= look_done_next;
       look_window <= look_window_next;
       look_ahead <= look_ahead_next;
     end
+  end
+
+  // The later start loads only with a new blocking window. Written with its
+  // own load, synthesis gives it a clock gate that stays shut between reads.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      later_offset <= '0;
+    else if (later_load)
+      later_offset <= word_time;
   end
 
   // OUTPUTS
