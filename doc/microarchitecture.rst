@@ -230,6 +230,10 @@ tx_ctrl to frame buffer (one set per channel)
    ``rd_valid``, ``rd_ready``, ``rd_page``, ``rd_word[2:0]``. ``rd_data_valid``
    and ``rd_data[63:0]`` are high for one cycle, four cycles after the cycle in
    which ``rd_valid`` and ``rd_ready`` are both high, and cannot be stalled.
+   ``rd_ready`` of B is low only while A reads the same bank at another row.
+   Since B then never reads a bank that A leaves alone, each bank decides
+   its access from the two requests and their bank numbers, and the row
+   compare stays off the bank's address path.
 
 tx_ctrl and queue manager, walk
    ``walk_valid``, ``walk_ready``, ``walk_page``, answered by ``walk_done``
@@ -260,7 +264,9 @@ Time base
    (``time_now[11:3]``) for the scrub, and for the array's end times
    ``time_end`` (``time_now`` of the next cycle) with ``time_end_carried``
    (``time_end[23:13]`` + 1). The array then adds only the lower 13 bits and
-   lets their carry pick the upper bits.
+   lets their carry pick the upper bits. The copies load only when their
+   value changes (``time_end`` in the seventh cycle of a tick), so the
+   always-on clock reaches them once a tick.
 
 State pipeline
 --------------
@@ -364,8 +370,8 @@ and no unread window can then have begun. From the start of the channel's
 window before an ending window, the tracker fetches the ending window, with
 every window that it passes for the other channel, and reads ahead at most
 to the next blocking window, which gives the density rule of the Interface
-(Window edge at the pins). The guard start's three always-on registers load
-only when their value changes.
+(Window edge at the pins). The guard start's three always-on registers and
+the later blocking window's start load only when their value changes.
 Because the grant lands in the cycle after the decision, the
 decision counts a tick boundary between them.
 
@@ -381,7 +387,10 @@ one entry together.
 When every pending bit of an entry has been granted, the entry sends
 ``release`` and is freed. An offer takes a free entry, or replaces the
 lowest-ranked entry when the offer ranks above it by the keys eligible,
-pending on a free channel, priority (equal keys: lowest entry index). A
+pending on a free channel, priority (equal keys: lowest entry index).
+Both the offer's key and the entries' keys take the channels' free and open
+state of the cycle before the snapshot, which keeps the trackers' window
+compare out of the victim tree. A
 partly granted entry can be replaced too. The replaced entry leaves as
 ``save`` with the copies still to grant and its dual bit, and every tree
 result that it had won is discarded. An offer with no copy pending is rejected, so a link whose channel bits
