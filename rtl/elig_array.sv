@@ -954,23 +954,35 @@ module elig_array #(
   // commit_slot and accept are pulses of the gated clock. The wake term keeps
   // that clock running through the commit phase, so neither is left high
   // when the clock stops.
+  // Both bits of every entry load together, and only in a cycle with a
+  // commit, a tick or a scan hit, so they share one leaf clock gate on this
+  // always-on clock. The next values are written without a hold branch,
+  // which synthesis would otherwise turn into an enable per entry.
+  logic eligibility_load;
+  logic [ENTRIES-1:0] eligible_next;
+  logic [ENTRIES-1:0] due_next;
+
+  assign eligibility_load = (commit_slot != '0) || tick_begin || (scan_hit != '0);
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (commit_slot[i]) begin
+        eligible_next[i] = offer_passed_q || !offer_future;
+        due_next[i] = offer_due;
+      end else begin
+        eligible_next[i] = entry_eligible[i] || (tick_begin && (entry_due[i] || scan_hit[i]));
+        due_next[i] = !tick_begin && (entry_due[i] || scan_hit[i]);
+      end
+    end
+  end
+
   always_ff @(posedge scan_clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_eligible <= '0;
       entry_due <= '0;
-    end else begin
-      for (int i = 0; i < ENTRIES; i++) begin
-        if (commit_slot[i]) begin
-          entry_eligible[i] <= offer_passed_q || !offer_future;
-          entry_due[i] <= offer_due;
-        end else if (tick_begin) begin
-          if (entry_due[i] || scan_hit[i])
-            entry_eligible[i] <= 1'b1;
-          entry_due[i] <= 1'b0;
-        end else if (scan_hit[i]) begin
-          entry_due[i] <= 1'b1;
-        end
-      end
+    end else if (eligibility_load) begin
+      entry_eligible <= eligible_next;
+      entry_due <= due_next;
     end
   end
 
