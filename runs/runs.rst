@@ -89,6 +89,11 @@ closure run 9             26feeab  post-route  -0.07    -0.07      +0.02        
 closure run 9, try 1      26feeab  sign-off    -0.070   -0.07      +0.022       0          0     repair's database, no touch-up
 closure run 9             143bc24  post-route  +0.01    0.00       +0.03        0          --    touch-up stage's read
 closure run 9 (rel. 1.3)  143bc24  sign-off    +0.008   0.00       +0.032       0          0     66,328 cells, 1.377 mm2
+CI dry run                1957a0d  placement   +0.177   0.0        -0.694       not routed --    56,531 cells, 1.107 mm2
+closure run 10            1957a0d  global rt   -0.235   --         -0.833       0          --    RTL of main, ten threads
+closure run 10            1957a0d  post-route  +0.12    0.00       -0.07        0          --    repair's read with the diodes
+closure run 10            1957a0d  post-route  +0.12    0.00       +0.03        0          --    touch-up stage's read
+closure run 10 (rel. 1.4) 1957a0d  sign-off    +0.118   0.00       +0.031       0          0     66,376 cells, 1.380 mm2
 ========================= ======== =========== ======== ========== ============ ========== ===== ======================
 
 The full pass ran the flow of 0fd2e1b on the RTL of ff6e3e4 (the runs
@@ -134,7 +139,9 @@ on the same GDS. Closure run 9 laid out the RTL on main from synthesis at
 ten threads. Its first sign-off ran on the repair's database, because the
 touch-up stage of 26feeab stopped, and its second on the database of the
 mended stage of 143bc24 (Closure run of 143bc24). The CI dry run of
-26feeab placed the same netlist as closure run 9.
+26feeab placed the same netlist as closure run 9. Closure run 10 laid out
+the RTL of 1957a0d from synthesis at ten threads in one pass, and its CI
+dry run placed the same netlist (Closure run of 1957a0d).
 
 From commit a5c6229 on, placement and global route read the wire RC fitted
 to sign-off's extraction, which is about 0.5 ns more pessimistic at
@@ -156,10 +163,11 @@ Wire parasitics and repair on the final guides, Quarter-load power, Metal
 fill over the logic, Second release run, Workload power on the repaired
 release layout, Always-on clock branch, Hold repair at global route, Release
 1.0 with its generated power tables (Workload power) and pinout (Pinout of
-release 1.3, the same since release 1.0), Clock leaf drivers, Closure run of 02a85bc, Closure run of
+release 1.4, the same since release 1.0), Clock leaf drivers, Closure run of 02a85bc, Closure run of
 09afa6c, Closure run of 1778902, Closure run of 1bdba35 (release 1.1),
 Closure run of 66b7aba (the mended RTL), Closure run of b326074 (stopped),
 Closure run of 92fcd2e (release 1.2), Closure run of 78ab23b (stopped),
-Closure run of 143bc24 (release 1.3). The
+Closure run of 143bc24 (release 1.3), Closure run of 1957a0d (release
+1.4). The
 split always-on head is a tree-stage trial on the placed database of
 closure run 3 (Always-on clock branch).
