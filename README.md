@@ -11,19 +11,22 @@ SRAMs behind 79 pads.
 
 ![Closure run by unit](runs/egr_chip_units.png)
 
-The picture is the final database of closure run 9 (the RTL on main, flow
-of 143bc24), drawn by `make layout-picture`. Cells that synthesis named
+The picture is the final database of closure run 10 (the RTL and flow of
+1957a0d), drawn by `make layout-picture`. Cells that synthesis named
 after their unit are coloured by it, and the unnamed logic cells take the
 unit of most of their neighbours, so the colours are an estimate from
 connectivity. Grey cells are the clock tree and the repair buffers.
 
 ## Status
 
-The chip is not signed off. The RTL on main is laid out in closure run 9
-(run record Closure run of 143bc24): the eligibility array's grant
-bookkeeping a cycle after the start decision (1b3134c) and the window
-tracker's schedule reads, one in flight per channel, with the channel left
-open during a fetch once its blocking window is known (906816a).
+The chip is not signed off. The RTL on main is laid out in closure run 10
+(run record Closure run of 1957a0d): the RTL of closure run 9 with the
+bank reads decided without the row compare of the two channels' pages and
+the replacement keys taken from the channel state of the cycle before
+(d127cf5), which bring the placed core clock back within its target, and
+the time base copies, the tracker's later blocking start (d127cf5) and the
+array's eligibility bits (1957a0d) loaded only on a change, which take
+idle power from 21.3% to 18.3% of full load.
 Its `signoff` ended
 
     SIGNOFF OPEN egr_chip (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record
@@ -32,55 +35,52 @@ with every check passed but routing, which stays open on the command's
 fault (below). The project's power ratio script fails on idle power, so
 the chip is not signed off.
 
-Closure run 9 is release 1.3: `make handoff` wrote its views, and the
+Closure run 10 is release 1.4: `make handoff` wrote its views, and the
 Integration notes give its figures as `make handoff-figures` read them
 from its final database, its views and this sign-off report.
 
-| target | limit | measured (closure run 9 of 143bc24 unless the row names another run) | state |
+| target | limit | measured (closure run 10 of 1957a0d unless the row names another run) | state |
 |---|---|---|---|
-| core clock, placed | WNS within 0.43 ns (5%) | -0.703 ns, TNS -19.0 ns (CI dry runs of 26feeab and d10ea6c, the same placement as closure run 9); +0.212 ns on the RTL before the tracker change (CI dry run of 1b3134c) | open |
-| setup, signed off | no negative slack | +0.008 ns func slow (`u_frame_buffer.g_bank[0].address_q[8]`), shift +2.599 ns; typical and fast met | met |
-| hold, signed off | no negative slack | met in func and shift at every corner, worst +0.032 ns at fast | met |
+| core clock, placed | WNS within 0.43 ns (5%) | +0.177 ns, TNS 0 (CI dry run of 1957a0d, the same placement as closure run 10); -0.703 ns in closure run 9 | met |
+| setup, signed off | no negative slack | +0.118 ns func slow (`u_clock_ctrl.group_enable_buffer` from `u_elig_array.commit_index[1]`), shift +2.321 ns; typical and fast met | met |
+| hold, signed off | no negative slack | met in func and shift at every corner, worst +0.031 ns at fast | met |
 | recovery, removal | no negative slack | met | met |
 | slew, capacitance, fanout | Liberty and SDC limits | no pin over at any corner in either mode | met |
-| clock slew | 150 ps at typical | 93.0 ps, 0 of 10,161 clock pins over | met |
+| clock slew | 150 ps at typical | 77.5 ps, 0 of 10,154 clock pins over | met |
 | port registers | within 0.6 ns of the mean | met at every corner | met |
 | antenna | kit rules | no net over the ratio | met |
 | global and detailed route | no overflow, no violation | 0 overflow, 0 detailed route violations | met |
 | DRC, LVS | kit decks clean | DRC clean, density included; LVS 27 of 27 items | met |
-| static IR drop | 1.6% at full load | 0.48% (5.72 mV) on VDD, 0.40% on VSS | met |
-| full-load power | | 47.89 mW at the workload (sign-off's power check), 54.09 mW in its steady phase | measured |
-| idle power | 15% of full load | 21.3% (9.51 of 44.70 mW of standard cells) | open |
-| quarter-load power | 40% of full load | 38.6% (17.25 of 44.70 mW) | met |
+| static IR drop | 1.6% at full load | 0.47% (5.68 mV) on VDD, 0.40% on VSS | met |
+| full-load power | | 47.42 mW at the workload (sign-off's power check), 53.65 mW in its steady phase | measured |
+| idle power | 15% of full load | 18.3% (8.10 of 44.28 mW of standard cells); 21.3% in closure run 9 | open |
+| quarter-load power | 40% of full load | 37.1% (16.42 of 44.28 mW) | met |
 | SRAM idle dynamic power | 10% of full load | 1.8% | met |
-| scan shift, four-state | every chain, no unknown output | 4 chains of 2,539 and 2,540 flops shift; no unknown output after reset | met |
-| window edge to first FIFO word | 7 core cycles, 206.95 ns at the pins (Interface, Window edge at the pins) | met on schedules within the Interface's density: `windows` run, 92 edges, worst 201.2 ns against the bench's 217.0 ns; missed on denser ones: 1,560 ns behind forty shuffling windows after a one-tick window, 444 ns behind eight (`density_miss`; both runs on d10ea6c) | open on dense schedules |
-| synthesized cells | about 31,000 (ceiling 62,000) | 43,404 logic cells, 10,158 flip-flops at ENTRIES 24 | nearest value in range |
+| scan shift, four-state | every chain, no unknown output | 4 chains of 2,537 and 2,538 flops shift; no unknown output after reset | met |
+| window edge to first FIFO word | 7 core cycles, 206.95 ns at the pins (Interface, Window edge at the pins) | met on schedules within the Interface's density: `windows` run, 92 edges, worst 201.2 ns against the bench's 217.0 ns; missed on denser ones: 1,560 ns behind forty shuffling windows after a one-tick window, 444 ns behind eight (`density_miss`; both runs on 1957a0d) | open on dense schedules |
+| synthesized cells | about 31,000 (ceiling 62,000) | 43,210 logic cells, 10,151 flip-flops at ENTRIES 24 | nearest value in range |
 | SRAMs, pads | 13, 79 | 13, 79 | met |
-| core aspect, utilization | at most 1.3, 52% | 1.18; 50.5% placed (CI dry run of 143bc24), 55.2% routed | met at placement; routed 0.2 points over the floorplan check's window of +3 |
+| core aspect, utilization | at most 1.3, 52% | 1.18; 50.5% placed (CI dry run of 1957a0d), 55.2% routed | met at placement; routed 0.2 points over the floorplan check's window of +3 |
 | north-east keep-out | 300 um square, no cells or Metal1-4 | held by the floorplan check and the fill | met |
-| throughput | at most 8 core cycles per frame | 8.0 in the capacity run for eight admitted links, for dropped frames (no credit, disabled link, credit held) and for one link with credit 63 (CI dry run of d10ea6c) | met |
-| bench on RTL and netlists | every run passes | 16 of 16 items on the RTL and 24 of 24 at gate level on its netlist (sign-off of closure run 9, with the present bench) | met |
-| mutants | 26 of 30, 14 of 20 in control | 90.0% of all, 85.0% in control (with the gating bench, CI dry run of d10ea6c); 86.7% of all in closure run 9, before the case below | met |
-| line and branch coverage | 90% | 99.2% of lines, 98.5% of branches (closure run 9) | met |
+| throughput | at most 8 core cycles per frame | 8.0 in the capacity run for eight admitted links, for dropped frames (no credit, disabled link, credit held) and for one link with credit 63 (CI dry run of 1957a0d) | met |
+| bench on RTL and netlists | every run passes | 16 of 16 items on the RTL and 24 of 24 at gate level on its netlist | met |
+| mutants | 26 of 30, 14 of 20 in control | 93.3% of all, 90.0% in control with the gating bench, 90.0% and 85.0% by the design's bench alone (the same on the CI dry run of 1957a0d) | met |
+| line and branch coverage | 90% | 99.2% of lines, 98.5% of branches | met |
 
-The figures of the layout come from closure run 9 (66,328 standard cells
-without fill, 1.377 mm2 of standard cells, die 3420 x 3090 um, core
-2620.3 x 2218.9 um), whose `signoff` ran on the database of the touch-up
-stage of 143bc24 (run record Closure run of 143bc24).
-Of the project's scripts beside it, scan shift, four-state, power tables,
-utilization and top layer passed, power ratios failed on idle power, and
-every bad-input test of the scripts failed as it must. A first `signoff`
-on the repair's database, while the touch-up stage was being mended,
-failed setup by 0.070 ns and one pin's slew by 1 ps, which the mended
-stage then closed.
+The figures of the layout come from closure run 10 (66,376 standard cells
+without fill, 1.380 mm2 of standard cells, die 3420 x 3090 um, core
+2620.3 x 2218.9 um), whose `signoff` ran on the database of its touch-up
+stage (run record Closure run of 1957a0d). Of the project's scripts beside
+it, scan shift, four-state, power tables, utilization and top layer
+passed, power ratios failed on idle power, and every bad-input test of the
+scripts failed as it must.
 
 Closed: the specification and the other notes, both Murphi models, the
 reference model and bench with an RTL-only gating bench, the full RTL,
 constraints for both modes, the flow from synthesis through clock tree,
 routing, post-route repair, a touch-up stage, fill and seal ring on the 52%
 outline, the hand-off views with the pinout and the board timing at the
-pins (release 1.3, measured by `make handoff-figures` as the Integration
+pins (release 1.4, measured by `make handoff-figures` as the Integration
 notes say), the integration notes, the power tables, and the project's own
 sign-off scripts (scan shift, four-state, power ratios, power tables,
 utilization, top layer), each shown failing on a bad input. Clock-pin slew
@@ -98,21 +98,23 @@ the edges at idle, 0.466 in release 1.2) and quarter-load power is met
 again. Hold at fast closed too: the repair had left four endpoints that it
 misread, and the touch-up stage now gives them delay cells on the
 extracted wires (run record Closure run of 143bc24, Hold after the
-repair).
-The sign-off's mutant check of closure run 9 left a mutant of channel B's
-tracker alive (the read ahead not resumed when a predicted cycle becomes
-current), because the bench now judges edges by the Interface's density
-rule. The windows run now holds frames on A and B behind the blocking
-window of the second predicted cycle (8b0b53f), which fails on that
-mutation made by hand in a copy of the RTL and passes on the RTL, and the
-mutant check of the CI dry run of d10ea6c catches the mutant (90.0% of
-all).
+repair). The windows run holds frames on A and B behind the blocking
+window of the second predicted cycle (8b0b53f), which catches the tracker
+mutant that survived closure run 9's mutant check. In closure run 10 the
+placed core clock closed again (+0.177 ns, -0.703 ns in closure run 9):
+the bank address registers no longer wait for the row compare of the two
+channels' pages (a yosys equivalence run proved the new frame buffer equal
+to the old), and the victim tree's keys no longer wait for the trackers'
+window compare. Idle power fell from 21.3% to 18.3% of full load, below the
+20.4% of the closure run of 66b7aba, since the always-on registers that
+were clocked in every idle cycle without a change now load only on one.
 
 Open:
 
-* Idle power, 21.3% of full load against 15%. The always-on branches of
-  both clocks span the core under about 200 `sg13g2_buf_16` stages and drew 6.95 mW of
-  the idle figure (power tables of closure run 9). Most of it is the tree
+* Idle power, 18.3% of full load against 15%. The always-on branches of
+  both clocks span the core (about 200 `sg13g2_buf_16` stages in closure
+  run 9) and drew 5.68 mW of the 8.10 mW idle figure (power tables of
+  closure run 10). Most of it is the tree
   builder's H-tree over a few sinks spread across the core (leaf gates,
   FIFO synchronizers, the root gates' enable registers). Smaller buffers on
   those branches halved their tree-stage power in the trial of 0ec249f,
@@ -130,23 +132,29 @@ Open:
   the edge, and 376 to 444 ns behind eight. Meeting every schedule needs
   the next blocking window of each window computed when the schedule is
   written.
-* The placed core clock (-0.703 ns against -0.43 ns). The tracker change
-  moved the placement, and an unsized `nand3_1` on a long wire into a bank
-  address register leads. Global route read -0.056 ns after its repair.
-* Setup at slow is met by 8 ps and hold at fast by 32 ps, which leaves
+* Hold at fast is met by 31 ps (setup at slow by 118 ps), which leaves
   little for a later change of the layout.
+* Global route of closure run 10 read hold -0.833 ns: a net of the buffer
+  group's gated clock branch was routed 700 um west of its sinks and made
+  one leaf 1 ns late. The post-route repair closed it with about 100 hold
+  buffers. Clock nets are routed like other nets, so a detour of this kind
+  can come back with any new placement.
+* A time-base copy mutant survives: with bit 3 of `time_end_carried`'s
+  load value stuck at 1, end times read 2^16 ticks late after a
+  `time_load` until the copy loads again in the tick's seventh cycle
+  (Verification, Mutants and coverage).
 
 One item is a fault of the command rather than of the design: `routing`
 counts the signal ports as nets above Metal5, because each port's only shape
 there is the kit's bond pad on TopMetal2. It stands in `signoff/pending`
 with a reason that starts with 'tool:'. Its stand-in is `make top-layer`,
 which walks every signal and clock wire and via of the final database and
-fails on any above Metal5 outside the pads' own shapes. On release 1.3 it
-read "TOP LAYER PASS: 66024 signal and clock nets, no wire or via above
+fails on any above Metal5 outside the pads' own shapes. On release 1.4 it
+read "TOP LAYER PASS: 65984 signal and clock nets, no wire or via above
 Metal5", and `make test-top-layer` shows it failing on a copy with one
 TopVia1 and TopMetal1 wire added. The row fails the same way with signoff
 1.6d on every closure run that reached it, and again when run on its own
-on the final database of 66b7aba.
+on the final databases of 66b7aba and of closure run 9.
 
 ## Building
 
@@ -160,7 +168,7 @@ KLayout and rumur.
 | `make ci` | the test command: lock, design, bench, coverage and mutants under `signoff`, the flow through global placement with its checks, `signoff --early` on the placed database, and the floorplan check (about 20 minutes) |
 | `make model` | the two Murphi models of the state pipeline (outside CI) |
 | `make place` | synthesis, floorplan, power grid, scan and global placement |
-| `make signoff` | the whole flow to the filled GDS (route step, then the post-route repair as `make eco-stage` and the touch-up stage as `make antenna-stage`), the `signoff` run in both modes at every corner, and the project's scan shift, four-state, power ratio, power table, utilization and top-layer scripts with their bad-input tests (for closure run 9 at 10 threads: 8 minutes to the clock tree, 35 for global route, 17 for detailed route, 54 for the repair, 19 for the touch-up stage, 11 for finish, seal ring and fill, then 74 for `signoff` and about 25 for the scripts beside it; outside CI); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | the whole flow to the filled GDS (route step, then the post-route repair as `make eco-stage` and the touch-up stage as `make antenna-stage`), the `signoff` run in both modes at every corner, and the project's scan shift, four-state, power ratio, power table, utilization and top-layer scripts with their bad-input tests (for closure run 10 at 10 threads: 11 minutes to the clock tree, 28 for global route, 18 for detailed route, 68 for the repair, 24 for the touch-up stage, 11 for finish, seal ring and fill, then 67 for `signoff` and about 25 for the scripts beside it; outside CI); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make handoff` | GDS with seal ring and fill, LEF abstract, Liberty and SPEF at the slow, typical and fast corners, the board timing at the pins for each corner, netlist, both SDC files and the pinout in `build/handoff` |
 | `make handoff-figures` | every measured figure of the Integration notes in one report (`build/handoff_figures/handoff_figures.txt`), from the final database, the filled GDS, the hand-off views, the sign-off report and the scripts' logs; it fails on any figure it cannot read and on any view that disagrees with sign-off |
 | `make eco-stage` | the post-route repair on the detailed router's saved result (`5_2_drt.odb`), as `make signoff` runs it after the route step |
