@@ -695,21 +695,28 @@ round catches a link bit lost in the reorder of entry 19, and the one-link
 bursts of ``capacity`` catch a cut flag stuck on the second enqueue
 register. Coverage over the twelve runs of ``egr_tb`` is 99.2% of lines and
 98.5% of branches in the same run on 7f14993, with no exclusion. The
-survivors change nothing that the
-pins show in a way the Interface note defines:
+sign-off of closure run 10 (1957a0d) drew its own mutants and left the
+same four survivors (93.3% of all and 90.0% in control, 90.0% and 85.0% by
+``egr_tb`` alone), with the same coverage. The survivors change nothing
+that the pins show in a way the Interface note defines:
 
 =============================== ==============================================================
 survivor                        effect
 =============================== ==============================================================
 core reset bypass held off      in test mode the core leaves reset two cycles later, a
                                 latency that the pins do not define
-``time_end_carried`` bit 3      an end time 2^16 ticks late in the one cycle after a
-                                ``time_load``. The ``wrap`` loads reach it before 24
-                                decisions, and each decision moves one core cycle within
-                                its tick. The next frame then starts on the same or the
-                                next ``io_clk`` edge, 343 or 344 ``io_clk`` cycles after
-                                the previous start, which the RTL also shows without the
-                                mutant, and the Interface note bounds neither.
+``time_end_carried`` bit 3      an end time 2^16 ticks late after a ``time_load``, until
+                                ``time_end_carried`` loads again in the seventh cycle of
+                                the tick, since the time base copies load only on a
+                                change. A decision in those cycles holds the frame until
+                                then. The ``wrap`` loads reach it before 24 decisions, and
+                                each such frame starts a few core cycles later: made by
+                                hand in a copy of the RTL of 1957a0d, with the RTL's own
+                                assertion on ``time_end_carried`` taken out, the mutant
+                                passes ``wrap`` in 278,837 core cycles against 278,676.
+                                The Interface note bounds no start after a gap that
+                                closely. With the assertion in, the RTL bench stops at
+                                the first such load.
 ``l4 == link`` held low         an enqueue issued while its link's write is in stage 4 reads
                                 one edge after that write, so the term is redundant
 ``count == 6'd1`` held low in   a release that empties its link also pushes a command with
