@@ -41,7 +41,7 @@ from its final database, its views and this sign-off report.
 
 | target | limit | measured (closure run 10 of 1957a0d unless the row names another run) | state |
 |---|---|---|---|
-| core clock, placed | WNS within 0.43 ns (5%) | +0.177 ns, TNS 0 (CI dry run of 1957a0d, the same placement as closure run 10); -0.703 ns in closure run 9 | met |
+| core clock, placed | WNS within 0.43 ns (5%) | +0.177 ns, TNS 0 (CI dry run of 1957a0d, the same placement as closure run 10); -0.703 ns in closure run 9 (143bc24) | met |
 | setup, signed off | no negative slack | +0.118 ns func slow (`u_clock_ctrl.group_enable_buffer` from `u_elig_array.commit_index[1]`), shift +2.321 ns; typical and fast met | met |
 | hold, signed off | no negative slack | met in func and shift at every corner, worst +0.031 ns at fast | met |
 | recovery, removal | no negative slack | met | met |
@@ -53,7 +53,7 @@ from its final database, its views and this sign-off report.
 | DRC, LVS | kit decks clean | DRC clean, density included; LVS 27 of 27 items | met |
 | static IR drop | 1.6% at full load | 0.47% (5.68 mV) on VDD, 0.40% on VSS | met |
 | full-load power | | 47.42 mW at the workload (sign-off's power check), 53.65 mW in its steady phase | measured |
-| idle power | 15% of full load | 18.3% (8.10 of 44.28 mW of standard cells); 21.3% in closure run 9 | open |
+| idle power | 15% of full load | 18.3% (8.10 of 44.28 mW of standard cells); 21.3% in closure run 9 (143bc24) | open |
 | quarter-load power | 40% of full load | 37.1% (16.42 of 44.28 mW) | met |
 | SRAM idle dynamic power | 10% of full load | 1.8% | met |
 | scan shift, four-state | every chain, no unknown output | 4 chains of 2,537 and 2,538 flops shift; no unknown output after reset | met |
@@ -101,7 +101,7 @@ extracted wires (run record Closure run of 143bc24, Hold after the
 repair). The windows run holds frames on A and B behind the blocking
 window of the second predicted cycle (8b0b53f), which catches the tracker
 mutant that survived closure run 9's mutant check. In closure run 10 the
-placed core clock closed again (+0.177 ns, -0.703 ns in closure run 9):
+placed core clock closed again (+0.177 ns, -0.703 ns in closure run 9 of 143bc24):
 the bank address registers no longer wait for the row compare of the two
 channels' pages (a yosys equivalence run proved the new frame buffer equal
 to the old), and the victim tree's keys no longer wait for the trackers'
