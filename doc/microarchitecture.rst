@@ -250,10 +250,10 @@ tt_integration to array (one set per channel)
    the next window that closes the channel and does not shuffle, and
    ``window_next_valid`` is low when neither the current nor the predicted
    cycle holds one. ``window_closed`` is also high while the next window is
-   being read from the schedule and for the two cycles that
-   ``window_next_start`` then takes to follow it, and in the last tick
-   before a window that does not shuffle, because a frame started then could
-   run into it.
+   being read from the schedule, in the last tick before a window that does
+   not shuffle, because a frame started then could run into it, and for the
+   two cycles that ``window_next_start`` takes to follow any change of its
+   window or of its cycle's start time.
 
 Time base
    ``time_now`` (ticks) and ``time_tick`` (high in the last cycle before
@@ -370,8 +370,16 @@ and no unread window can then have begun. From the start of the channel's
 window before an ending window, the tracker fetches the ending window, with
 every window that it passes for the other channel, and reads ahead at most
 to the next blocking window, which gives the density rule of the Interface
-(Window edge at the pins). The guard start's three always-on registers and
-the later blocking window's start load only when their value changes.
+(Window edge at the pins). The guard start is summed from the cycle's start
+time and the guard window's offset in two registered steps, and its three
+always-on registers and the later blocking window's start load only when
+their value changes. The cycle's start time moves with a ``cycle_start``, a
+load of the time base, a write of ``cycle_length``, and a predicted cycle
+start unless the guard window leaves the predicted cycle in the same edge.
+The tracker sees each of these, and each new guard window, a cycle before
+it takes effect, and closes the channel from that edge for the two cycles
+that the sum then takes. An assertion holds that an open channel with a
+valid guard always compares against the guard of its own cycle.
 Because the grant lands in the cycle after the decision, the
 decision counts a tick boundary between them.
 

@@ -24,6 +24,7 @@ module cfg_ctrl (
   output logic [31:0] sched_wr_data,
   output logic schedule_enable,
   output logic [23:0] cycle_length,
+  output logic cycle_length_write,       // cycle_length changes at the next edge
   output logic time_load,
   output logic [23:0] time_load_value
 );
@@ -51,6 +52,7 @@ module cfg_ctrl (
   assign take = cmd_valid && cmd_ready;
 
   assign busy = cfgw_valid || sched_wr_valid || time_load;
+  assign cycle_length_write = take && (op == OP_REGISTER) && (index == REG_CYCLE_LENGTH);
 
   // LINK WRITES
   always_ff @(posedge clk or negedge rst_n) begin

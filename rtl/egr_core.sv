@@ -246,6 +246,7 @@ module egr_core #(
   logic [31:0] sched_wr_data;
   logic schedule_enable;
   logic [23:0] cycle_length;
+  logic cycle_length_write;
   logic time_load;
   logic [23:0] time_load_value;
 
@@ -267,6 +268,7 @@ module egr_core #(
     .sched_wr_data(sched_wr_data),
     .schedule_enable(schedule_enable),
     .cycle_length(cycle_length),
+    .cycle_length_write(cycle_length_write),
     .time_load(time_load),
     .time_load_value(time_load_value)
   );
@@ -309,8 +311,10 @@ module egr_core #(
     .sched_wr_data(sched_wr_data),
     .schedule_enable(schedule_enable),
     .cycle_length(cycle_length),
+    .cycle_length_write(cycle_length_write),
     .time_next(time_next),
     .time_tick(time_tick),
+    .time_load(time_load),
     .cycle_begin(cycle_begin),
     .window_closed_a(window_closed_a),
     .window_next_start_a(window_next_start_a),

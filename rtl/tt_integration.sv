@@ -10,10 +10,12 @@ module tt_integration (
   input  logic [31:0] sched_wr_data,
   input  logic schedule_enable,
   input  logic [23:0] cycle_length,
+  input  logic cycle_length_write,       // cycle_length changes at the next edge
 
   // TIME BASE
   input  logic [23:0] time_next,         // time_now + 1
   input  logic time_tick,
+  input  logic time_load,                // time_next jumps at the next edge
   input  logic cycle_begin,
 
   // WINDOWS, AS THEY WILL STAND IN THE NEXT CYCLE
@@ -185,6 +187,7 @@ module tt_integration (
       .cycle_restart(cycle_restart),
       .rescan(schedule_written),
       .cycle_advance(cycle_advance),
+      .base_write(time_load || cycle_length_write),
       .cycle_length(cycle_length),
       .relative_time(relative_time),
       .time_next(time_next),
@@ -200,12 +203,10 @@ module tt_integration (
     );
   end
 
-  // The window starts are rebuilt one cycle after a cycle start, so both
-  // channels read as closed for that cycle.
-  assign window_closed_a = track_closed[0] || restart_settle;
+  assign window_closed_a = track_closed[0];
   assign window_next_start_a = track_start[0];
   assign window_next_valid_a = track_valid[0];
-  assign window_closed_b = track_closed[1] || restart_settle;
+  assign window_closed_b = track_closed[1];
   assign window_next_start_b = track_start[1];
   assign window_next_valid_b = track_valid[1];
 

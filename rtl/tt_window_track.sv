@@ -9,6 +9,7 @@ module tt_window_track #(
   input  logic cycle_restart,
   input  logic rescan,                   // the schedule was written during this cycle
   input  logic cycle_advance,
+  input  logic base_write,               // time_next or cycle_length changes at the next edge
   input  logic [23:0] cycle_length,
   input  logic [23:0] relative_time,     // ticks from the cycle start to the next tick
   input  logic [23:0] time_next,         // time_now + 1
@@ -400,21 +401,22 @@ module tt_window_track #(
   end
 
   // OUTPUTS
-  // The start is rebuilt from the time and the cycle's tick count, which
-  // move together, so neither a tick nor a predicted cycle start disturbs
-  // it. The sum takes two registered steps, and both halves are taken in the
-  // same cycle, so the start is that of two cycles before. Each step loads
-  // only when its value changes, because these registers are always on and
-  // would otherwise take a clock edge in every cycle. While the blocking
-  // window is still being read, the held window stands in for it, so frames
-  // that end before the held window can start meanwhile.
+  // The start is rebuilt from the time and the cycle's tick count. A tick
+  // moves both alike, and so does a predicted cycle start that takes the
+  // guard out of the predicted cycle, so neither disturbs it. A cycle_start,
+  // a load of the time base, a write of cycle_length and a new guard window
+  // do move it. The sum takes two registered steps, and both halves are
+  // taken in the same cycle, so the start is that of two cycles before. Each
+  // step loads only when its value changes, because these registers are
+  // always on and would otherwise take a clock edge in every cycle. While
+  // the blocking window is still being read, the held window stands in for
+  // it, so frames that end before the held window can start meanwhile.
   logic [23:0] guard_offset;
   logic guard_ahead;
   logic [23:0] cycle_base;                 // time of the guard's cycle start
   logic [23:0] cycle_base_next;
   logic [23:0] guard_offset_q;
   logic [23:0] start_sum;
-  logic settled;                           // first cycle after TRACK_SETTLE
 
   assign guard_offset = block_found ? block_offset : start_offset;
   assign guard_ahead = block_found ? block_ahead : ahead;
@@ -426,7 +428,6 @@ module tt_window_track #(
       cycle_base <= '0;
       guard_offset_q <= '0;
       window_next_start <= '0;
-      settled <= 1'b0;
     end else begin
       if (cycle_base_next != cycle_base)
         cycle_base <= cycle_base_next;
@@ -434,26 +435,61 @@ module tt_window_track #(
         guard_offset_q <= guard_offset;
       if (start_sum != window_next_start)
         window_next_start <= start_sum;
-      settled <= (state == TRACK_SETTLE);
     end
+  end
+
+  // GUARD CHANGES
+  // A change of the guard's offset or cycle base is found a cycle before it
+  // takes effect, from the next state and the inputs that move the base, so
+  // the channel counts as closed from that edge until the start has caught
+  // up two cycles later. The start decision then still needs only flops.
+  logic [23:0] guard_offset_next;
+  logic guard_ahead_next;
+  logic base_moves;
+  logic guard_changes;
+  logic [1:0] guard_stale;
+
+  assign guard_offset_next = block_found_next ? block_offset_next : start_offset_next;
+  assign guard_ahead_next = block_found_next ? block_ahead_next : ahead_next;
+  // A predicted cycle start takes a cycle off relative_time, which only a
+  // guard that leaves the predicted cycle in the same edge makes up.
+  assign base_moves = cycle_restart || base_write
+                   || (cycle_advance ? !(guard_ahead && !guard_ahead_next) : (guard_ahead_next != guard_ahead));
+  assign guard_changes = base_moves || (guard_offset_next != guard_offset);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      guard_stale <= '0;
+    else
+      guard_stale <= {guard_stale[0], guard_changes};
   end
 
   // A channel counts as closed while its next window may already have
   // started unseen, because a frame started then could run into it. A fetch
   // leaves the channel open once its walk has passed the next tick and the
   // blocking window is known, since the guard then does not depend on the
-  // window being fetched. Without a blocking window the held window is the
-  // guard, and the channel stays closed until that start has caught up.
+  // window being fetched. Without a blocking window the guard is not valid
+  // in TRACK_SETTLE, before the read ahead begins, so the channel is closed
+  // there too.
   logic walk_past;
   logic guard_known;
-  logic guard_moving;
+  logic guard_unknown;
 
   assign walk_past = !ahead && (start_offset > relative_time);
   assign guard_known = block_found && (fetching || state == TRACK_SETTLE || state == TRACK_HOLD);
-  assign guard_moving = !block_found && ((state == TRACK_SETTLE) || settled);
+  assign guard_unknown = !block_found && (state == TRACK_SETTLE);
 
-  assign window_closed = (fetching && !(block_found && walk_past)) || guard_moving || blocking
-                      || (time_tick ? in_window : closed_now);
+  assign window_closed = (fetching && !(block_found && walk_past)) || guard_unknown || (guard_stale != 2'b00)
+                      || blocking || (time_tick ? in_window : closed_now);
   assign window_next_valid = guard_known || ((state == TRACK_HOLD) && !look_done);
+
+  // An open channel with a valid guard compares against the guard of this
+  // cycle, never against one still being summed.
+  // Lint takes disable iff for a synchronous use of the reset.
+  /* verilator lint_off SYNCASYNCNET */
+  guard_current_when_open: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    !enable || window_closed || !window_next_valid || (window_next_start == cycle_base_next + guard_offset));
+  /* verilator lint_on SYNCASYNCNET */
 
 endmodule
