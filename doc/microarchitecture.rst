@@ -376,9 +376,9 @@ always-on registers and the later blocking window's start load only when
 their value changes. The cycle's start time moves with a ``cycle_start``, a
 load of the time base, a write of ``cycle_length``, and a predicted cycle
 start unless the guard window leaves the predicted cycle in the same edge.
-The tracker sees each of these, and each new guard window, a cycle before
-it takes effect, and closes the channel from that edge for the two cycles
-that the sum then takes. An assertion holds that an open channel with a
+The tracker registers each of these events, and sees a new guard window
+from the first step's own registers, and closes the channel in the cycle of
+the change and in the cycle after, while the sum catches up. An assertion holds that an open channel with a
 valid guard always compares against the guard of its own cycle.
 Because the grant lands in the cycle after the decision, the
 decision counts a tick boundary between them.

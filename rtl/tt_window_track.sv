@@ -439,29 +439,35 @@ module tt_window_track #(
   end
 
   // GUARD CHANGES
-  // A change of the guard's offset or cycle base is found a cycle before it
-  // takes effect, from the next state and the inputs that move the base, so
-  // the channel counts as closed from that edge until the start has caught
-  // up two cycles later. The start decision then still needs only flops.
-  logic [23:0] guard_offset_next;
-  logic guard_ahead_next;
-  logic base_moves;
-  logic guard_changes;
-  logic [1:0] guard_stale;
+  // The sum is stale in the cycle in which its first step loads and in the
+  // cycle after. The offset step is seen from its own registers. The cycle
+  // start is seen from the events of the edge before, registered, since its
+  // own compare would put an adder in front of the start decision.
+  logic base_event_q;                      // cycle_start, time load or cycle_length write
+  logic advance_q;
+  logic guard_ahead_q;
+  logic base_moved;
+  logic guard_moved;
+  logic guard_stale;
 
-  assign guard_offset_next = block_found_next ? block_offset_next : start_offset_next;
-  assign guard_ahead_next = block_found_next ? block_ahead_next : ahead_next;
   // A predicted cycle start takes a cycle off relative_time, which only a
-  // guard that leaves the predicted cycle in the same edge makes up.
-  assign base_moves = cycle_restart || base_write
-                   || (cycle_advance ? !(guard_ahead && !guard_ahead_next) : (guard_ahead_next != guard_ahead));
-  assign guard_changes = base_moves || (guard_offset_next != guard_offset);
+  // guard that left the predicted cycle in the same edge makes up.
+  assign base_moved = base_event_q
+                   || (advance_q ? !(guard_ahead_q && !guard_ahead) : (guard_ahead != guard_ahead_q));
+  assign guard_moved = base_moved || (guard_offset != guard_offset_q);
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      guard_stale <= '0;
-    else
-      guard_stale <= {guard_stale[0], guard_changes};
+    if (!rst_n) begin
+      base_event_q <= 1'b0;
+      advance_q <= 1'b0;
+      guard_ahead_q <= 1'b0;
+      guard_stale <= 1'b0;
+    end else begin
+      base_event_q <= cycle_restart || base_write;
+      advance_q <= cycle_advance && !cycle_restart;
+      guard_ahead_q <= guard_ahead;
+      guard_stale <= guard_moved;
+    end
   end
 
   // A channel counts as closed while its next window may already have
@@ -479,7 +485,7 @@ module tt_window_track #(
   assign guard_known = block_found && (fetching || state == TRACK_SETTLE || state == TRACK_HOLD);
   assign guard_unknown = !block_found && (state == TRACK_SETTLE);
 
-  assign window_closed = (fetching && !(block_found && walk_past)) || guard_unknown || (guard_stale != 2'b00)
+  assign window_closed = (fetching && !(block_found && walk_past)) || guard_unknown || guard_moved || guard_stale
                       || blocking || (time_tick ? in_window : closed_now);
   assign window_next_valid = guard_known || ((state == TRACK_HOLD) && !look_done);
 
