@@ -76,7 +76,10 @@
       "+test=wrap",
       "+test=same_link",
       "+test=backlog",
-      "+test=displace"
+      "+test=displace",
+      "+test=restart_late",
+      "+test=restart_early",
+      "+test=load_wait"
     ],
     "timescale": "1ns/1ps"
   },

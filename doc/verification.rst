@@ -61,7 +61,12 @@ Checks on every run
   link's previous frame started.
 * No frame starts on a channel while a window closes it, and a frame that
   starts before a window that is not shuffling ends, gap included, before the
-  window starts.
+  window starts. A frame that starts within the decision-to-wire delay after
+  a window's start may have been decided on either side of it, so it breaks
+  one rule or the other unless it fits. A ``cycle_start`` that comes while a
+  blocking window closes the channel leaves it closed until the chip sees
+  the rise, so a decision after that window was known must also fit before
+  the new cycle's windows.
 * ``host_ready`` is low 3 ns after either reset falls, at any phase of
   ``io_clk``, and does not change while a reset is low. It is low at every
   rising ``io_clk`` edge while either reset is low and for 512 core cycles
@@ -221,6 +226,33 @@ Runs
        starts on B within 29.9 us of its end word. The lowest-ranked entry
        is the one replaced, in every place. No page is lost.
      - R10, displacement of partly granted entries
+   * - ``restart_late``
+     - Window 0 closes A and B for the first 2500 ticks of a 3000-tick
+       cycle. Links 110 (A), 111 (B) and 112 (both) keep two frames of 17
+       to 100 bytes queued, so a frame waits at every cycle end. 24
+       ``cycle_start`` rises in eight groups of three: one a core cycle
+       after the predicted start, which moves the rise to the next core
+       cycle of a tick, and two more exactly 3000 ticks apart.
+     - Window rules on every frame. The frame that waits at a cycle end
+       does not start before window 0 of the new cycle ends. Every frame.
+     - ``cycle_start`` just after the predicted start
+   * - ``restart_early``
+     - Window 0 closes A and B from 200 to 3000 ticks of a 6000-tick
+       cycle. After the first ``cycle_start``, five more come 1324, 2423,
+       1147, 2302 and 2187 ticks apart, each inside window 0. Links 90 (A),
+       91 (B) and 92 (both) keep three frames of 1000 to 1513 bytes
+       queued.
+     - No frame starts from the first rise until 3000 ticks after the last
+       one, since none fits in the 200 ticks ahead of window 0. Every
+       frame.
+     - ``cycle_start`` during a window
+   * - ``load_wait``
+     - Window 0 closes A from 2000 to 3000 ticks of a 6000-tick cycle.
+       Link 22 keeps three 1513-byte frames queued, and in two cycles the
+       time base is loaded 3966 ticks back at 1035 ticks, while a frame
+       waits for the end of window 0.
+     - The waiting frame does not start before window 0 ends. Every frame.
+     - time loads with the schedule running
 
 The run ``density_miss`` is not in the bench list, so neither the bench check
 nor CI runs it. It holds the schedules of Open items, with every check of the

@@ -404,6 +404,7 @@ package egr_model;
     real from_ns;
     real to_ns;
     real known_ns;
+    real guard_ns;     // from when a start decision must fit before it
     real horizon_ns;   // start of the first cycle that the bench did not predict
     real cycle_ns;     // start of the cycle that holds it
     int entry;         // window number in the schedule
@@ -850,6 +851,7 @@ package egr_model;
             window.from_ns = cs_ns + real'(first[23:0]) * tick_ns;
             window.to_ns = cs_ns + real'(second[23:0]) * tick_ns;
             window.known_ns = known_ns;
+            window.guard_ns = known_ns;
             window.horizon_ns = horizon_ns;
             window.cycle_ns = cs_ns;
             window.entry = w;
@@ -867,13 +869,30 @@ package egr_model;
     // A cycle start ends the windows in progress and replaces the predicted ones
     function void new_cycle(real cs_ns, int predicted);
       real horizon;
+      real held[2];
+      int first;
+
+      // A blocking window that holds a channel at the cycle start keeps it closed until the chip sees
+      // that start, and the new cycle's windows apply from then on. A decision after the held window's
+      // guard must therefore fit before the new windows as well. The window of a predicted cycle that
+      // starts together with the cycle start counts, to a picosecond of rounding.
+      held = '{1.0e30, 1.0e30};
+      foreach (closed[i])
+        if (!closed[i].shuffle && closed[i].from_ns <= cs_ns + 0.001 && closed[i].to_ns > cs_ns + tick_ns &&
+            closed[i].guard_ns < held[closed[i].channel])
+          held[closed[i].channel] = closed[i].guard_ns;
+
       windows_off(cs_ns);
       horizon = (cycle_length != 0) ? cs_ns + real'(predicted + 1) * real'(cycle_length) * tick_ns : 1.0e30;
+      first = closed.size();
       if (control[0]) begin
         add_cycle(cs_ns, cs_ns, horizon);
         for (int k = 1; k <= predicted && cycle_length != 0; k++)
           add_cycle(cs_ns + real'(k) * real'(cycle_length) * tick_ns, cs_ns, horizon);
       end
+      for (int i = first; i < closed.size(); i++)
+        if (held[closed[i].channel] < closed[i].guard_ns)
+          closed[i].guard_ns = held[closed[i].channel];
     endfunction
 
     function void windows_off(real now_ns);
@@ -889,7 +908,9 @@ package egr_model;
       end
     endfunction
 
-    // No frame starts on a closed channel, and one that starts before a blocking window ends before it
+    // No frame starts on a closed channel, and one that starts before a blocking window ends before it.
+    // A frame that starts just after a window's start may have been decided on either side of it, and
+    // breaks one rule or the other unless it fits. Each frame is reported at its first window only.
     function void check_windows(egr_wire_frame w, bit whole);
       real gap_end;
       string name;
@@ -898,13 +919,17 @@ package egr_model;
       foreach (closed[i]) begin
         if (closed[i].channel != w.channel)
           continue;
-        if (w.start_ns >= closed[i].from_ns + sync_ns + launch_ns && w.start_ns < closed[i].to_ns - tick_ns)
+        if (w.start_ns >= closed[i].from_ns + sync_ns + launch_ns && w.start_ns < closed[i].to_ns - tick_ns) begin
           error($sformatf("channel %s frame started at %0.1f ns inside a window from %0.1f to %0.1f ns", name,
                           w.start_ns, closed[i].from_ns, closed[i].to_ns));
-        if (whole && !closed[i].shuffle && w.start_ns < closed[i].from_ns && w.start_ns - launch_ns >
-            closed[i].known_ns + sync_ns && gap_end > closed[i].from_ns + sync_ns + tick_ns)
+          break;
+        end
+        if (whole && !closed[i].shuffle && w.start_ns < closed[i].to_ns - tick_ns && w.start_ns - launch_ns >
+            closed[i].guard_ns + sync_ns && gap_end > closed[i].from_ns + sync_ns + tick_ns) begin
           error($sformatf("channel %s frame from %0.1f ns ends with its gap at %0.1f ns, after a window starts at %0.1f ns",
                           name, w.start_ns, gap_end, closed[i].from_ns));
+          break;
+        end
       end
     endfunction
 

@@ -634,6 +634,24 @@ module egr_tb;
     join_none
   endtask
 
+  // Keeps depth frames queued on each traffic link, whatever their channels are doing
+  task automatic queue_process(int depth);
+    while (traffic_on) begin
+      @(negedge io_clk);
+      if (traffic_on && host_idle())
+        foreach (traffic_links[i])
+          if (held_estimate(traffic_links[i]) < depth)
+            void'(send_frame(traffic_links[i], $urandom_range(traffic_max_length, traffic_min_length), EXPECT_ADMIT));
+    end
+  endtask
+
+  task automatic keep_queued(int depth);
+    traffic_on = 1;
+    fork
+      queue_process(depth);
+    join_none
+  endtask
+
   task automatic traffic_stop();
     traffic_on = 0;
     @(negedge io_clk);
@@ -2012,6 +2030,130 @@ module egr_tb;
     end
     board.final_check(1);
     window_edge_report();
+  endtask
+
+  // CYCLE START AFTER ITS PREDICTION
+  // Window 0 closes A and B for the first 2500 ticks of every 3000-tick cycle. Short frames of links 110
+  // (A), 111 (B) and 112 (both) fill the open stretch, so at every cycle end the frame that did not fit
+  // waits for the next open stretch. Eight times, one cycle_start rises a core cycle after the start that
+  // the previous one predicts, and two more rise exactly one cycle length apart. Each late rise moves the
+  // chip's sight of cycle_start on by a core cycle within its tick, so in some of the cycles it sees the
+  // rise a few core cycles after its own predicted start. The waiting frames must not start inside
+  // window 0.
+  task automatic run_restart_late();
+    localparam int CYCLE = 3000;
+    localparam int CLOSED = 2500;
+    real cs;
+    real core_cycle;
+    watchdog_ns = 8.0e6;
+    core_cycle = tick_ns / TICK_CYCLES;
+
+    traffic_links = '{110, 111, 112};
+    stage_link(110, simple_link(110, 1, 0, 2, 8, 1));
+    stage_link(111, simple_link(111, 0, 1, 3, 8, 1));
+    stage_link(112, simple_link(112, 1, 1, 1, 8, 1));
+    window(0, 0, CLOSED, 1, 1, 0, 1);
+    send_config();
+    schedule_on(CYCLE);
+    cycle_pulse(1);
+    cs = last_cycle_ns;
+    traffic_min_length = LENGTH_MIN;
+    traffic_max_length = 100;
+    keep_queued(2);
+
+    // cycle_pulse rises a quarter cycle after a core edge, so calling it half a cycle ahead of a time
+    // on that grid makes it rise exactly then.
+    for (int phase = 0; phase < TICK_CYCLES; phase++)
+      for (int k = 0; k < 3; k++) begin
+        wait_until(cycle_time(cs, CYCLE) + ((k == 0) ? core_cycle : 0.0) - core_cycle / 2.0);
+        cycle_pulse(1);
+        cs = last_cycle_ns;
+      end
+
+    wait_until(cycle_time(cs, CYCLE - 100));
+    traffic_stop();
+    schedule_off();
+    drain(5000.0, 100000.0);
+    board.final_check(1);
+  endtask
+
+  // CYCLE STARTS INSIDE WINDOW 0
+  // Window 0 closes A and B from 200 to 3000 ticks of a 6000-tick cycle. After the first cycle_start, five
+  // more come 1324, 2423, 1147, 2302 and 2187 ticks after the one before, each inside window 0 of the
+  // cycle that it ends. Links 90 (A), 91 (B) and 92 (both) keep three frames of 1000 to 1513 bytes
+  // queued, none of which fits in the 200 ticks ahead of a window, so nothing may start from the first
+  // cycle_start until window 0 of the last cycle ends.
+  task automatic run_restart_early();
+    localparam int CYCLE = 6000;
+    int spacing[5];
+    real cs;
+    spacing = '{1324, 2423, 1147, 2302, 2187};
+
+    traffic_links = '{90, 91, 92};
+    stage_link(90, simple_link(90, 1, 0, 2, 8, 1));
+    stage_link(91, simple_link(91, 0, 1, 3, 8, 1));
+    stage_link(92, simple_link(92, 1, 1, 1, 8, 1));
+    window(0, 200, 3000, 1, 1, 0, 1);
+    send_config();
+    schedule_on(CYCLE);
+    cycle_pulse(1);
+    cs = last_cycle_ns;
+    traffic_min_length = 1000;
+    traffic_max_length = LENGTH_MAX;
+    keep_queued(3);
+
+    foreach (spacing[k]) begin
+      wait_until(cycle_time(cs, spacing[k]));
+      cycle_pulse(1);
+      cs = last_cycle_ns;
+    end
+
+    wait_until(cycle_time(cs, 3000));
+    traffic_stop();
+    schedule_off();
+    drain(5000.0, 1000000.0);
+    board.final_check(1);
+  endtask
+
+  // TIME LOAD WHILE A FRAME WAITS
+  // Window 0 closes A from 2000 to 3000 ticks of a 6000-tick cycle, and link 22 keeps three longest frames
+  // (1780 ticks) queued on A. From the second cycle on, the frame before frees A some 560 ticks into the
+  // cycle, and the next one does not fit before 2000 and waits. At 1035 ticks into each of two cycles the
+  // time base is loaded 3966 ticks back. The load keeps the position in the cycle, so the frame must still
+  // wait for the end of window 0.
+  task automatic run_load_wait();
+    localparam int CYCLE = 6000;
+    localparam int LOAD_AT = 1035;
+    localparam int BACK = 3966;
+    real cs;
+    real half_cycle;
+    half_cycle = tick_ns / (2.0 * TICK_CYCLES);
+
+    traffic_links = '{22};
+    stage_link(22, simple_link(22, 1, 0, 3, 8, 1));
+    window(0, 2000, 3000, 1, 0, 0, 1);
+    send_config();
+    time_load(100000);
+    schedule_on(CYCLE);
+    cycle_pulse(1);
+    cs = last_cycle_ns;
+    traffic_min_length = LENGTH_MAX;
+    traffic_max_length = LENGTH_MAX;
+    keep_queued(3);
+
+    for (int k = 0; k < 2; k++) begin
+      wait_until(cycle_time(cs, CYCLE) - half_cycle);
+      cycle_pulse(1);
+      cs = last_cycle_ns;
+      wait_until(cycle_time(cs, LOAD_AT));
+      time_load(load_value_for(time_at($realtime), BACK));
+    end
+
+    wait_until(cycle_time(cs, 3000));
+    traffic_stop();
+    schedule_off();
+    drain(5000.0, 1000000.0);
+    board.final_check(1);
   endtask
 
   // RESETS
@@ -3455,6 +3597,9 @@ module egr_tb;
       "same_link": run_same_link();
       "backlog": run_backlog();
       "displace": run_displace();
+      "restart_late": run_restart_late();
+      "restart_early": run_restart_early();
+      "load_wait": run_load_wait();
       "density_miss": run_density_miss();
       default: board.error($sformatf("no run named %s", test));
     endcase
