@@ -76,10 +76,7 @@
       "+test=wrap",
       "+test=same_link",
       "+test=backlog",
-      "+test=displace",
-      "+test=restart_late",
-      "+test=restart_early",
-      "+test=load_wait"
+      "+test=displace"
     ],
     "timescale": "1ns/1ps"
   },

@@ -150,7 +150,8 @@ Runs
    * - ``windows``
      - Block, shuffle and overlapping windows under traffic, a predicted
        second cycle, ``cycle_start`` inside a window, a schedule written
-       while enabled, ``cycle_length`` of 0, directed cases.
+       while enabled, ``cycle_length`` of 0, directed cases. Then
+       ``cycle_start`` just after the predicted start and inside window 0.
      - Window rules on every frame. A frame that would cross the next window
        by one tick is held, one that fits goes at the window end. A frame
        that would run through a shuffling window into a blocking one waits
@@ -165,6 +166,8 @@ Runs
        applies from the next cycle start. The window edge bound at every
        window end with a frame waiting (below), also at the schedule density
        that the bound needs, with entries of either channel around the edge.
+       No frame starts in or runs into the window that a ``cycle_start``
+       ends or brings.
      - R3, R4, window edge path
    * - ``resets``
      - Each reset alone and both, at the minimum length and at 1 us, in
@@ -190,13 +193,15 @@ Runs
        streaming through the wrap, a link idle past half the range. Then 24
        time loads, each just before a frame of a stream is decided. Then a
        load of 2^23 + 400 ticks while a frame waits for a closed A, and two
-       rounds of the same load with every entry waiting.
+       rounds of the same load with every entry waiting. Then a load 3966
+       ticks back while a frame waits for a window.
      - The long BAG holds across the wrap and ends within 20 ticks of its
        time. The stream keeps its BAG. The idle link sends at once. Every
        frame of the loaded stream starts within the decision-to-wire delay
        and a tick of the previous gap. The frame that waited across the load
        starts before a frame that became eligible after it. Frames aged by
-       the load start in the order of their link indices.
+       the load start in the order of their link indices. The load leaves
+       the window where it was.
      - R1, time loads
    * - ``same_link``
      - New frames timed at 50 offsets against the release of a link's head,
@@ -226,37 +231,19 @@ Runs
        starts on B within 29.9 us of its end word. The lowest-ranked entry
        is the one replaced, in every place. No page is lost.
      - R10, displacement of partly granted entries
-   * - ``restart_late``
-     - Window 0 closes A and B for the first 2500 ticks of a 3000-tick
-       cycle. Links 110 (A), 111 (B) and 112 (both) keep two frames of 17
-       to 100 bytes queued, so a frame waits at every cycle end. 24
-       ``cycle_start`` rises in eight groups of three: one a core cycle
-       after the predicted start, which moves the rise to the next core
-       cycle of a tick, and two more exactly 3000 ticks apart.
-     - Window rules on every frame. The frame that waits at a cycle end
-       does not start before window 0 of the new cycle ends. Every frame.
-     - ``cycle_start`` just after the predicted start
-   * - ``restart_early``
-     - Window 0 closes A and B from 200 to 3000 ticks of a 6000-tick
-       cycle. After the first ``cycle_start``, five more come 1324, 2423,
-       1147, 2302 and 2187 ticks apart, each inside window 0. Links 90 (A),
-       91 (B) and 92 (both) keep three frames of 1000 to 1513 bytes
-       queued.
-     - No frame starts from the first rise until 3000 ticks after the last
-       one, since none fits in the 200 ticks ahead of window 0. Every
-       frame.
-     - ``cycle_start`` during a window
-   * - ``load_wait``
-     - Window 0 closes A from 2000 to 3000 ticks of a 6000-tick cycle.
-       Link 22 keeps three 1513-byte frames queued, and in two cycles the
-       time base is loaded 3966 ticks back at 1035 ticks, while a frame
-       waits for the end of window 0.
-     - The waiting frame does not start before window 0 ends. Every frame.
-     - time loads with the schedule running
 
 The run ``density_miss`` is not in the bench list, so neither the bench check
 nor CI runs it. It holds the schedules of Open items, with every check of the
 bench, and is run by hand.
+
+The bench check takes twelve runs at most, so the cases of the window guard
+at a cycle start and at a time load run inside ``windows`` and ``wrap``.
+Each of them also runs alone as ``restart_late``, ``restart_early`` or
+``load_wait`` (Directed cases), in under 1.5 seconds each. On the RTL
+before the window guard change, ``restart_late`` fails at one of its eight
+cycle starts, ``restart_early`` at four of its five early rises, on both
+channels, and ``load_wait`` at its load. ``windows`` and ``wrap`` fail with
+them, and ``windows`` also at its first ``cycle_start`` inside a window.
 
 Besides ``+period_ns``, the bench reads ``+test``, ``+seed``, ``+trace``
 (which prints host words and frames) and ``+edge_bound_ns``, which replaces
@@ -341,6 +328,23 @@ Directed cases
   end. The chip reads ahead no further than the end of the predicted cycle,
   so it can read this blocking window only after the first predicted cycle
   has started.
+* ``windows`` (alone ``restart_late``): window 0 closes A and B for the
+  first 2500 ticks of a 3000-tick cycle. Links 110 (A, priority 2), 111 (B,
+  priority 3) and 112 (both, priority 1) with a BAG of one tick keep two
+  frames of 17 to 100 bytes queued, so the open stretch fills and a frame
+  that does not fit waits at every cycle end. Four times, ``cycle_start``
+  rises two core cycles after the start that the previous rise predicts,
+  and the next rise follows exactly 3000 ticks later. Each late rise moves
+  the rise by two core cycles within a tick, so in some cycles the chip
+  sees it a few core cycles after its own predicted start. The waiting
+  frame must not start until window 0 of the new cycle ends.
+* ``windows`` (alone ``restart_early``): window 0 closes A and B from 200
+  to 3000 ticks of a 6000-tick cycle. After the first ``cycle_start``,
+  five more rise 1324, 2423, 1147, 2302 and 2187 ticks apart, each inside
+  window 0 of the cycle before. Links 90 (A), 91 (B) and 92 (both) keep
+  three frames of 1000 to 1513 bytes queued. None fits in the 200 ticks
+  ahead of window 0, so no frame may start from the first rise until
+  3000 ticks after the last.
 * ``resets``: after an ``io_rst_n`` alone while ingress holds the first 40
   bytes of a frame and the host FIFO is empty, no frame on either channel is
   cut or carries that frame's tag, and the next whole frame goes out with
@@ -432,6 +436,14 @@ Directed cases
   reordered after the higher ones. A second round moves the groups one
   entry along, and every entry but entry 0 then holds such a lower link in
   one of the rounds.
+* ``wrap`` (alone ``load_wait``): window 0 closes A from 2000 to 3000
+  ticks of a 6000-tick cycle, and link 22 (A, BAG of one tick) keeps three
+  1513-byte frames (1780 ticks) queued. In the second cycle the frame
+  before frees A about 550 ticks after the cycle start, and the next one
+  does not fit before 2000 ticks and waits. At 1035 ticks the host loads
+  the time base with its value of that moment less 3966 ticks. The load
+  keeps the position in the cycle, so the frame must not start before 3000
+  ticks, less a tick.
 * ``displace``: 23 B-only links at priority 2 to 7 wait for a closed B and
   a priority-0 A-only link waits for a closed A, which fills the entries.
   A priority-1 A-only link ranks above the priority-0 link alone, so it

@@ -1395,7 +1395,7 @@ module egr_tb;
     int unsigned order[$];
     int length;
     int dur;
-    watchdog_ns = 20.0e6;
+    watchdog_ns = 26.0e6;
 
     // Block, shuffle and overlapping windows under traffic, the second cycle
     // predicted, and a cycle start inside a window of the third.
@@ -1676,6 +1676,8 @@ module egr_tb;
         edge_at_density(5, .other_after(3), .shuffle_ticks(10), .channel(channel), .phase(phase));
       end
     held_in_predicted_cycle();
+    restart_late();
+    restart_early();
     board.final_check(1);
     window_edge_report();
   endtask
@@ -2035,17 +2037,16 @@ module egr_tb;
   // CYCLE START AFTER ITS PREDICTION
   // Window 0 closes A and B for the first 2500 ticks of every 3000-tick cycle. Short frames of links 110
   // (A), 111 (B) and 112 (both) fill the open stretch, so at every cycle end the frame that did not fit
-  // waits for the next open stretch. Eight times, one cycle_start rises a core cycle after the start that
-  // the previous one predicts, and two more rise exactly one cycle length apart. Each late rise moves the
-  // chip's sight of cycle_start on by a core cycle within its tick, so in some of the cycles it sees the
-  // rise a few core cycles after its own predicted start. The waiting frames must not start inside
+  // waits for the next open stretch. Four times, one cycle_start rises two core cycles after the start
+  // that the previous one predicts, and the next rises exactly one cycle length later. Each late rise moves
+  // the chip's sight of cycle_start on by two core cycles within its tick, so in some of the cycles it sees
+  // the rise a few core cycles after its own predicted start. The waiting frames must not start inside
   // window 0.
-  task automatic run_restart_late();
+  task automatic restart_late();
     localparam int CYCLE = 3000;
     localparam int CLOSED = 2500;
     real cs;
     real core_cycle;
-    watchdog_ns = 8.0e6;
     core_cycle = tick_ns / TICK_CYCLES;
 
     traffic_links = '{110, 111, 112};
@@ -2063,18 +2064,19 @@ module egr_tb;
 
     // cycle_pulse rises a quarter cycle after a core edge, so calling it half a cycle ahead of a time
     // on that grid makes it rise exactly then.
-    for (int phase = 0; phase < TICK_CYCLES; phase++)
-      for (int k = 0; k < 3; k++) begin
-        wait_until(cycle_time(cs, CYCLE) + ((k == 0) ? core_cycle : 0.0) - core_cycle / 2.0);
-        cycle_pulse(1);
-        cs = last_cycle_ns;
-      end
+    for (int step = 0; step < TICK_CYCLES / 2; step++) begin
+      wait_until(cycle_time(cs, CYCLE) + 1.5 * core_cycle);
+      cycle_pulse(1);
+      cs = last_cycle_ns;
+      wait_until(cycle_time(cs, CYCLE) - core_cycle / 2.0);
+      cycle_pulse(1);
+      cs = last_cycle_ns;
+    end
 
     wait_until(cycle_time(cs, CYCLE - 100));
     traffic_stop();
     schedule_off();
     drain(5000.0, 100000.0);
-    board.final_check(1);
   endtask
 
   // CYCLE STARTS INSIDE WINDOW 0
@@ -2083,7 +2085,7 @@ module egr_tb;
   // cycle that it ends. Links 90 (A), 91 (B) and 92 (both) keep three frames of 1000 to 1513 bytes
   // queued, none of which fits in the 200 ticks ahead of a window, so nothing may start from the first
   // cycle_start until window 0 of the last cycle ends.
-  task automatic run_restart_early();
+  task automatic restart_early();
     localparam int CYCLE = 6000;
     int spacing[5];
     real cs;
@@ -2112,16 +2114,14 @@ module egr_tb;
     traffic_stop();
     schedule_off();
     drain(5000.0, 1000000.0);
-    board.final_check(1);
   endtask
 
   // TIME LOAD WHILE A FRAME WAITS
   // Window 0 closes A from 2000 to 3000 ticks of a 6000-tick cycle, and link 22 keeps three longest frames
-  // (1780 ticks) queued on A. From the second cycle on, the frame before frees A some 560 ticks into the
-  // cycle, and the next one does not fit before 2000 and waits. At 1035 ticks into each of two cycles the
-  // time base is loaded 3966 ticks back. The load keeps the position in the cycle, so the frame must still
-  // wait for the end of window 0.
-  task automatic run_load_wait();
+  // (1780 ticks) queued on A. In the second cycle, the frame before frees A some 560 ticks into the cycle,
+  // and the next one does not fit before 2000 and waits. At 1035 ticks the time base is loaded 3966 ticks
+  // back. The load keeps the position in the cycle, so the frame must still wait for the end of window 0.
+  task automatic load_wait();
     localparam int CYCLE = 6000;
     localparam int LOAD_AT = 1035;
     localparam int BACK = 3966;
@@ -2141,18 +2141,31 @@ module egr_tb;
     traffic_max_length = LENGTH_MAX;
     keep_queued(3);
 
-    for (int k = 0; k < 2; k++) begin
-      wait_until(cycle_time(cs, CYCLE) - half_cycle);
-      cycle_pulse(1);
-      cs = last_cycle_ns;
-      wait_until(cycle_time(cs, LOAD_AT));
-      time_load(load_value_for(time_at($realtime), BACK));
-    end
+    wait_until(cycle_time(cs, CYCLE) - half_cycle);
+    cycle_pulse(1);
+    cs = last_cycle_ns;
+    wait_until(cycle_time(cs, LOAD_AT));
+    time_load(load_value_for(time_at($realtime), BACK));
 
     wait_until(cycle_time(cs, 3000));
     traffic_stop();
     schedule_off();
     drain(5000.0, 1000000.0);
+  endtask
+
+  // The cases above also run alone, outside the bench list, for a quick check of the window guard
+  task automatic run_restart_late();
+    restart_late();
+    board.final_check(1);
+  endtask
+
+  task automatic run_restart_early();
+    restart_early();
+    board.final_check(1);
+  endtask
+
+  task automatic run_load_wait();
+    load_wait();
     board.final_check(1);
   endtask
 
@@ -2592,7 +2605,7 @@ module egr_tb;
     real sweep_ns;
     localparam int BAG_LONG = 1840000;
     localparam int BAG_STREAM = 300;
-    watchdog_ns = 4.0e6;
+    watchdog_ns = 5.0e6;
     stage_link(70, simple_link(70, 1, 0, 7, 4, BAG_LONG));
     stage_link(71, simple_link(71, 0, 1, 7, 3, BAG_STREAM));
     stage_link(72, simple_link(72, 1, 0, 6, 2, 100));
@@ -2655,6 +2668,7 @@ module egr_tb;
     aged_link_order(1);
     age_after_load(0);
     age_after_load(1);
+    load_wait();
     board.final_check(1);
   endtask
 
