@@ -248,8 +248,15 @@ them, and ``windows`` also at its first ``cycle_start`` inside a window.
 Besides ``+period_ns``, the bench reads ``+test``, ``+seed``, ``+trace``
 (which prints host words and frames) and ``+edge_bound_ns``, which replaces
 the window edge bound and serves only to show that check failing. Together
-the runs took 20.0 seconds on the RTL in the bench check of 0769e0b, the
-longest (``windows``) 6.7 seconds.
+the runs took 45.4 seconds on the RTL in the bench check of closure run 11
+(fc53910), the longest (``windows``) 18.5 seconds, on a machine that also
+ran the flow.
+
+The RTL assertion ``guard_current_when_open`` in each window tracker holds
+that an open channel with a valid guard compares against the guard start
+of its own cycle, not one still being summed. On a copy of fc53910 whose
+``window_closed`` leaves out the two cycles of the sum, the assertion
+stops ``windows``, ``restart_late``, ``restart_early`` and ``load_wait``.
 
 Directed cases
 --------------
