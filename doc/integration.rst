@@ -10,8 +10,8 @@ south-west corner, and a bond pad is given by its centre. Every bond pad is
 70 x 70 um on TopMetal2, 70 um inside the die edge.
 
 Unless stated otherwise, the measured figures come from the final database
-and filled GDS of release 1.4, closure run 10 of commit 1957a0d (run record
-Closure run of 1957a0d), with the timing of sign-off on it (parasitics from
+and filled GDS of release 1.5, closure run 11 of commit fc53910 (run record
+Closure run of fc53910), with the timing of sign-off on it (parasitics from
 sign-off's extraction, the committed SDC of each mode, 5% on-chip
 variation). The power figures come from the power runs of ``make
 signoff-scripts`` beside the sign-off step on the same database.
@@ -92,26 +92,25 @@ The outputs are ``sg13g2_IOPadOut16mA`` cells. Their Liberty limit of
 reach 15 pF, and sign-off holds them to that range. A heavier board load
 would fall outside any characterized figure.
 
-The pin figures of release 1.4 in func mode are:
+The pin figures of release 1.5 in func mode are:
 
 =================================== ========= ========= ========= ================
 figure                              slow      typical   fast      limit
 =================================== ========= ========= ========= ================
-host inputs, setup slack            8.144     8.889     9.308     at least 0
-host inputs, hold slack             0.077     0.634     0.922     at least 0
-``host_ready``, latest output       10.546    6.623     4.595     11.4 (12 less
+host inputs, setup slack            7.118     8.283     8.915     at least 0
+host inputs, hold slack             0.082     0.662     0.951     at least 0
+``host_ready``, latest output       10.378    6.554     4.589     11.4 (12 less
                                                                   0.6 uncertainty)
-``host_ready``, earliest output     9.062     5.519     3.755     0.05
-RMII outputs, latest output         10.699    6.658     4.634     11.4
-RMII outputs, earliest output       8.954     5.408     3.648     0.05
+``host_ready``, earliest output     9.136     5.582     3.808     0.05
+RMII outputs, latest output         10.954    6.777     4.609     11.4
+RMII outputs, earliest output       8.926     5.367     3.612     0.05
 =================================== ========= ========= ========= ================
 
 All figures are in ns after the ``io_clk`` edge at the pin, with 10 pF on
 each output. The worst host input for setup is ``host_valid`` at every
-corner, and for hold ``host_data[19]`` at slow and ``host_valid`` at
-typical and fast. The latest RMII output is ``txb_tx_en`` at slow and
-typical and ``txa_txd[1]`` at fast, and the earliest is ``txb_txd[1]`` at
-every corner. The figures come from the pin report of
+corner, and for hold ``host_data[20]`` at slow and typical and
+``host_valid`` at fast. The latest RMII output is ``txb_txd[0]`` and the
+earliest ``txb_txd[1]`` at every corner. The figures come from the pin report of
 ``make handoff`` (``egr_chip_slow_pins.txt`` and the same for typical and
 fast). It times the final database in a session of its own at each corner,
 with its own extraction under sign-off's rules and scaling and the func
@@ -144,25 +143,25 @@ ANDs the last flop with ``test_mode`` at ``scan_out[k]``. The flops are
 ordered by location: the core is read in 16 horizontal strips, alternately
 west to east and east to west, and that sequence is cut into four, so
 chain 0 covers the south of the core and chain 3 the north. The chains
-below are traced in the final database of release 1.4, from
+below are traced in the final database of release 1.5, from
 which the netlist that the scan shift simulation reads is written:
 
 ====== ========= ============ ======== ============== ============
 chain  flops     ``io_clk``   lockup   ``core_clk``   last flop
                  flops        latch    flops
 ====== ========= ============ ======== ============== ============
-0      2,537     811          yes      1,726          ``u_frame_buffer.g_bank[3].address_q[6]``
-1      2,538     623          yes      1,915          ``u_elig_array.grant_head_b[3]``
-2      2,538     89           yes      2,449          ``u_ingress.enq_link[4]``
-3      2,538     0            no       2,538          ``u_policer.s4_state1[31]``
+0      2,538     856          yes      1,682          ``u_frame_buffer.request_data[7]``
+1      2,539     648          yes      1,891          ``u_elig_array.offer_head_q[6]``
+2      2,539     19           yes      2,520          ``u_ingress.enq_length[3]``
+3      2,539     0            no       2,539          ``u_policer.s4_state1[31]``
 ====== ========= ============ ======== ============== ============
 
-A load takes 2,538 shift cycles, 101.5 us at 25 MHz. The lockup latch
+A load takes 2,539 shift cycles, 101.6 us at 25 MHz. The lockup latch
 (``sg13g2_dllrq_1``, reset tied high) is transparent while the ``io_clk``
 of the last I/O flop is low. It holds that flop's bit through the high
 phase, so a ``core_clk`` edge that arrives later than the ``io_clk`` edge
 still takes the old bit. The scan shift simulation passes on all four
-chains of release 1.4, each with the length traced above.
+chains of release 1.5, each with the length traced above.
 
 During the whole test program the tester must hold:
 
@@ -180,9 +179,9 @@ During the whole test program the tester must hold:
 The scan ports keep the host bus figures against the ``core_clk`` edge at
 the pin: ``scan_in`` is valid at most 9 ns after the edge and held 2 ns,
 and ``scan_out`` must be valid 8 ns before the next edge. Shift mode in
-release 1.4 has +2.909 ns of setup slack at slow, on the 8 ns bound of
+release 1.5 has +2.515 ns of setup slack at slow, on the 8 ns bound of
 ``core_rst_n`` (its path ends on the pin of an antenna diode,
-``ANTENNA_35/A``), and +0.031 ns of hold slack at fast.
+``ANTENNA_22/A``), and +0.031 ns of hold slack at fast.
 
 Capture has no mode of its own. The shift SDC times every path on one edge
 of the two clocks, functional inputs of the flops included, so it also
@@ -213,13 +212,13 @@ core supply around the die. The core ring joins them on the east and west
 edges, and the north and south supply pads feed the core through the rails
 (Floorplan, Power grid).
 
-The static IR drop of release 1.4 is 0.47% (5.68 mV) on the worst rail,
-``VDD``, and 0.40% (4.77 mV) on ``VSS``. Sign-off computes it from the
-activity of the whole workload run (47.42 mW at the typical corner), with
+The static IR drop of release 1.5 is 0.46% (5.56 mV) on the worst rail,
+``VDD``, and 0.43% (5.14 mV) on ``VSS``. Sign-off computes it from the
+activity of the whole workload run (47.59 mW at the typical corner), with
 the supply fed at the pads only. The steady phase of that run, which is
-full load, draws 53.65 mW. The limit is 2% at 1.25 times full-load power,
+full load, draws 53.72 mW. The limit is 2% at 1.25 times full-load power,
 and sign-off holds its figure to 1.6%. A static drop scales with the
-current, so at 1.25 times the steady phase it is about 0.67%.
+current, so at 1.25 times the steady phase it is about 0.65%.
 
 Keep-out for the process monitor and temperature sensor
 ---------------------------------------------------------
@@ -234,7 +233,7 @@ process monitor and the temperature sensor. It spans (2720.16, 2353.56) to
 * no Metal1, Metal2, Metal3 or Metal4, which routing obstructions keep out
   of it.
 
-Metal5 is open to signals over the square, but in release 1.4 no signal
+Metal5 is open to signals over the square, but in release 1.5 no signal
 or clock wire or via of any layer enters it. Only the
 core grid passes over it, with no via below TopMetal1:
 
@@ -255,7 +254,7 @@ square, four of them on that edge strap.
 
 The fill step leaves Activ, GatPoly and Metal1 to Metal4 out of the square
 and fills Metal5, TopMetal1 and TopMetal2 there, so the fill must be made
-again once the analog blocks are placed. In the filled GDS of release 1.4
+again once the analog blocks are placed. In the filled GDS of release 1.5
 the square holds no shape on Activ, GatPoly or Metal1 to Metal4, and fill
 covers 51% of it on Metal5, 27% on TopMetal1 and 24% on TopMetal2.
 
@@ -268,8 +267,8 @@ but not wires, so signals can leave the square on Metal2 to Metal5 across
 its west and south edges. The 69 um band between the two halos
 (y = 2351.18 to 2420.54) meets the square's west edge at its south end,
 and only there, from y = 2351.16 to 2426.76, do rows run up to that edge.
-Filler cells reach it, and the nearest logic cell in release 1.4, a slew
-buffer (``sg13g2_buf_8``), sits 32.6 um from the square. The
+Filler cells reach it, and the nearest logic cell in release 1.5, a slew
+buffer (``sg13g2_buf_8``), sits 25.0 um from the square. The
 nearest pads are the north and east supply pairs (VDD at (2568, 2985) and
 (3315, 2304), VSS at (2854, 2985) and (3315, 2557)). No signal pad is kept
 for the analog blocks.
@@ -357,13 +356,13 @@ or not. Their clock-to-output arcs start at the end of the clock tree, whose
 insertion delay the clock pins carry as clock-tree arcs, so they must be
 timed with propagated clocks. Derated by 5% at the top, they equal
 sign-off. Their setup and hold arcs carry no variation of the paths inside,
-and read 0.17 to 0.55 ns better than sign-off at the host inputs. The pin
+and read 0.18 to 0.60 ns better than sign-off at the host inputs. The pin
 figures above are the ones to design the board to. The arcs on the resets
 and ``cycle_start`` come from the SDC's 8 ns bounds on those asynchronous
 inputs, and the scan ports have no arcs, because func holds them by case
 analysis.
 
-The views of release 1.4, the pin reports included, come from ``make
+The views of release 1.5, the pin reports included, come from ``make
 handoff`` on its final database. Its GDS is the run's filled GDS, the one
 that sign-off read (the same SHA-256). ``make handoff-figures`` reads every
 figure of these notes from them and the sign-off report, and checks the
@@ -374,10 +373,10 @@ views against that report. It shows:
 * Each Liberty file loads in OpenSTA without a warning, and a wrapper
   around the model, timed with the func SDC and propagated clocks, gives
   the slack of the flat netlist below at ``host_ready`` and ``txa_txd[0]``
-  within 14 ps at every corner, for setup and hold. At ``host_valid`` and
-  ``host_data[0]`` it is better by 0.17 to 0.55 ns, as the derates above
+  within 7 ps at every corner, for setup and hold. At ``host_valid`` and
+  ``host_data[0]`` it is better by 0.18 to 0.60 ns, as the derates above
   explain.
-* The three SPEF files total 1,098, 981 and 863 pF of wire capacitance,
+* The three SPEF files total 1,090, 973 and 856 pF of wire capacitance,
   sign-off's extraction scaled by 1.12, 1.0 and 0.88, and the typical one
   is identical to sign-off's apart from its date.
 * The netlist with the SPEF, the kit's Liberty as sign-off reads it and the
@@ -398,15 +397,14 @@ Worst slack in func mode, in ns:
 ========= ========= ========= ========= ============
 check     slow      typical   fast      limit
 ========= ========= ========= ========= ============
-setup     +0.118    +3.385    +5.125    at least 0
-hold      +0.077    +0.088    +0.031    at least 0
+setup     +0.093    +3.365    +5.106    at least 0
+hold      +0.082    +0.073    +0.031    at least 0
 ========= ========= ========= ========= ============
 
-The worst setup path at slow runs from ``u_elig_array.commit_index[1]`` to
-the enable register of the buffer group's root gate
-(``u_clock_ctrl.group_enable_buffer``), and the worst hold path at fast
-from ``u_queue_mgr.offer_eligible_time[3]`` to
-``u_elig_array.offer_time_q[3]``. The other
+The worst setup path at slow runs from ``u_elig_array.scan_group[0]`` to
+``u_elig_array.scan_aged_q[1]`` in the array's scan of aged entries, and
+the worst hold path at fast from ``u_elig_array.grant_length_b[4]`` to the
+scan input of ``u_elig_array.entry_length[9]``. The other
 timing checks of sign-off (recovery, removal, pulse width, and setup and
 hold at the outputs) pass in both modes at every corner.
 
@@ -414,7 +412,7 @@ hold at the outputs) pass in both modes at every corner.
 check                                result                                      limit
 ==================================== =========================================== ==================
 slew, capacitance, fanout            no pin over, both modes, every corner       Liberty and SDC
-clock-pin slew (typical)             77.5 ps, no pin over                        150 ps
+clock-pin slew (typical)             74.3 ps, no pin over                        150 ps
 antenna                              0 nets over the ratio                       kit rules
 DRC                                  0 violations, density included              no waiver
 LVS                                  passes                                      no waiver
@@ -424,18 +422,18 @@ Open at release
 ---------------
 
 The design is not signed off. The views carry these open items of release
-1.4:
+1.5:
 
-* Standard-cell power at idle is 18.3% of full load against 15% (8.10 of
-  44.28 mW). Quarter load (37.1% against 40%) and SRAM idle power (1.8%
+* Standard-cell power at idle is 18.9% of full load against 15% (8.38 of
+  44.38 mW). Quarter load (37.2% against 40%) and SRAM idle power (1.8%
   against 10%) are met.
 * The window edge bound of the Interface (Window edge at the pins) holds
   only on schedules that meet the density stated there. Behind forty
   shuffling windows after a one-tick window ``tx_en`` rose up to 1,560 ns
   after the edge, so a board schedule should keep to that density.
-* Hold at fast is met by 31 ps in both modes, and setup at slow by 118 ps.
+* Hold at fast is met by 31 ps in both modes, and setup at slow by 93 ps.
 * Sign-off's routing check counts the bond pads on TopMetal2 of the 59
   signal ports as wires above Metal5. It is a fault of the command. The
   stand-in, ``make top-layer``, walks every signal and clock wire and via
-  of the final database, and in release 1.4 it reads "TOP LAYER PASS:
-  65984 signal and clock nets, no wire or via above Metal5".
+  of the final database, and in release 1.5 it reads "TOP LAYER PASS:
+  65742 signal and clock nets, no wire or via above Metal5".

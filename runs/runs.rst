@@ -94,6 +94,12 @@ closure run 10            1957a0d  global rt   -0.235   --         -0.833       
 closure run 10            1957a0d  post-route  +0.12    0.00       -0.07        0          --    repair's read with the diodes
 closure run 10            1957a0d  post-route  +0.12    0.00       +0.03        0          --    touch-up stage's read
 closure run 10 (rel. 1.4) 1957a0d  sign-off    +0.118   0.00       +0.031       0          0     66,376 cells, 1.380 mm2
+closure run 11 (stopped)  0d7b96d  placement   -0.954   -4.4       -0.694       not routed --    fitted wire RC, stopped at CTS
+CI dry run                1d8dc77  placement   -1.620   -58.1      -0.697       not routed --    56,614 cells, 1.106 mm2
+closure run 11            fc53910  global rt   -0.890   --         -0.316       0          --    RTL of main, ten threads
+closure run 11            fc53910  post-route  +0.09    0.00       -0.05        0          --    repair's read with the diodes
+closure run 11            fc53910  post-route  +0.09    0.00       +0.03        0          --    touch-up stage's read
+closure run 11 (rel. 1.5) fc53910  sign-off    +0.093   0.00       +0.031       0          0     65,957 cells, 1.370 mm2
 ========================= ======== =========== ======== ========== ============ ========== ===== ======================
 
 The full pass ran the flow of 0fd2e1b on the RTL of ff6e3e4 (the runs
@@ -141,7 +147,10 @@ touch-up stage of 26feeab stopped, and its second on the database of the
 mended stage of 143bc24 (Closure run of 143bc24). The CI dry run of
 26feeab placed the same netlist as closure run 9. Closure run 10 laid out
 the RTL of 1957a0d from synthesis at ten threads in one pass, and its CI
-dry run placed the same netlist (Closure run of 1957a0d).
+dry run placed the same netlist (Closure run of 1957a0d). Closure run 11
+laid out the window guard repair of fc53910 at ten threads in one pass
+after its first version (0d7b96d) was stopped at the clock tree, and the
+CI dry run of 1d8dc77 placed the same netlist (Closure run of fc53910).
 
 From commit a5c6229 on, placement and global route read the wire RC fitted
 to sign-off's extraction, which is about 0.5 ns more pessimistic at
@@ -163,11 +172,11 @@ Wire parasitics and repair on the final guides, Quarter-load power, Metal
 fill over the logic, Second release run, Workload power on the repaired
 release layout, Always-on clock branch, Hold repair at global route, Release
 1.0 with its generated power tables (Workload power) and pinout (Pinout of
-release 1.4, the same since release 1.0), Clock leaf drivers, Closure run of 02a85bc, Closure run of
+release 1.5, the same since release 1.0), Clock leaf drivers, Closure run of 02a85bc, Closure run of
 09afa6c, Closure run of 1778902, Closure run of 1bdba35 (release 1.1),
 Closure run of 66b7aba (the mended RTL), Closure run of b326074 (stopped),
 Closure run of 92fcd2e (release 1.2), Closure run of 78ab23b (stopped),
 Closure run of 143bc24 (release 1.3), Closure run of 1957a0d (release
-1.4). The
+1.4), Closure run of fc53910 (release 1.5). The
 split always-on head is a tree-stage trial on the placed database of
 closure run 3 (Always-on clock branch).
