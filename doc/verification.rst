@@ -590,6 +590,11 @@ bench``) it reads::
 
    run windows: window edge to tx_en: worst 10.06 io cycles (201.2 ns) over 92 edges, bound 10.85 io cycles (217.0 ns)
 
+In the bench check of closure run 11 (bench of 1d8dc77, RTL of fc53910) it
+reads::
+
+   run windows: window edge to tx_en: worst 10.22 io cycles (204.3 ns) over 92 edges, bound 10.85 io cycles (217.0 ns)
+
 The 16 density cases below the limit are not judged and each prints its own
 line, for example::
 

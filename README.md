@@ -67,7 +67,7 @@ from its final database, its views and this sign-off report.
 | SRAMs, pads | 13, 79 | 13, 79 | met |
 | core aspect, utilization | at most 1.3, 52% | 1.18; 50.4% placed (CI dry run of 1d8dc77), 55.1% routed | met at placement; routed 0.1 points over the floorplan check's window of +3 |
 | north-east keep-out | 300 um square, no cells or Metal1-4 | held by the floorplan check and the fill | met |
-| throughput | at most 8 core cycles per frame | 8.0 in the capacity run for eight admitted links, for dropped frames (no credit, disabled link, credit held) and for one link with credit 63 | met |
+| throughput | at most 8 core cycles per frame | 8.0 in the capacity run of closure run 11's bench check (1d8dc77) for eight admitted links, for dropped frames (no credit, disabled link, credit held) and for one link with credit 63 | met |
 | bench on RTL and netlists | every run passes | 16 of 16 items on the RTL and 24 of 24 at gate level on its netlist | met |
 | mutants | 26 of 30, 14 of 20 in control | 93.3% of all, 90.0% in control with the gating bench, 90.0% and 85.0% by the design's bench alone (the same on the CI dry run of 1d8dc77) | met |
 | line and branch coverage | 90% | 99.4% of lines, 98.7% of branches | met |
@@ -164,7 +164,8 @@ Open:
   rise just after its predicted start only in two neighbouring core cycles
   of a tick. The rise always comes a quarter core cycle after an edge, so
   a synchronizer that catches it a cycle late is not exercised.
-* Hold at fast is met by 31 ps (setup at slow by 93 ps), which leaves
+* Hold at fast is met by 31 ps (setup at slow by 93 ps) in closure run 11
+  of fc53910, which leaves
   little for a later change of the layout. Clock nets are routed like
   other nets, so a detour like the one of closure run 10's global route
   (one leaf 1 ns late) can come back with any new placement. Closure run
